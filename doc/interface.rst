@@ -1,0 +1,393 @@
+Interface description
+=====================
+
+This document gives every port and register of the encoder (module ``encoder``) and of the engine
+partition (module ``engine``), and the outcome wherever two requests meet on one resource. Formats and
+algorithms are in the specification. All ``clk`` ports are sampled and driven on the rising edge.
+
+Encoder ports
+-------------
+
+Tile commands (west edge, ``clk``). A command is accepted in a cycle with ``cmd_valid`` and
+``cmd_ready`` both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``cmd_valid``
+     - in
+     - 1
+     - Command offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - Command accepted this cycle if offered. Low in reset, during BIST, while the frame is closing,
+       and while no enabled engine holds a command credit
+   * - ``cmd_tile``
+     - in
+     - 12
+     - Tile number, row-major: ``row x TILES_ACROSS + column``
+   * - ``cmd_first``
+     - in
+     - 1
+     - First command of a frame
+   * - ``cmd_last``
+     - in
+     - 1
+     - Last command of a frame
+   * - ``cmd_engine``
+     - out
+     - 3
+     - Engine given the command, valid in the cycle of acceptance
+
+Pixels (west edge, ``clk``). The reader holds four pixel credits for each engine from the release of
+``rst_n``, spends one on each beat and gets one back on each ``pix_credit`` pulse. There is no ready:
+the encoder takes every beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``pix_valid``
+     - in
+     - 1
+     - Beat present
+   * - ``pix_tag``
+     - in
+     - 3
+     - Engine that the beat is for
+   * - ``pix_data``
+     - in
+     - 192
+     - Sixteen 12-bit pixels, pixel ``j`` of the beat in bits ``12j+11:12j``. Beat ``b`` of a tile holds
+       pixels ``16 (b mod 8)`` to ``16 (b mod 8) + 15`` of tile row ``b / 8``
+   * - ``pix_credit``
+     - out
+     - NUM_ENGINES
+     - One pulse returns one credit of that engine
+
+AXI4 write master (east edge, ``clk``). Signals that AXI4 lets a master leave out are left out: every
+burst is INCR with 32-byte beats (``AWSIZE`` 5), every strobe is set, and all IDs are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1, 1
+     - Address handshake
+   * - ``m_axi_awaddr``
+     - out
+     - 40
+     - Byte address of the burst, 32-byte aligned
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - Beats minus one, 0 to 15
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - 1, 1
+     - Data handshake
+   * - ``m_axi_wdata``
+     - out
+     - 256
+     - Data
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - Last beat of a burst
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1, 1
+     - Response handshake
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - Response; anything other than OKAY counts as an error
+
+The writer sends a burst's W beats no earlier than its AW, and has at most 16 bursts without a
+response. ``m_axi_bready`` is high outside reset.
+
+APB (south edge, ``apb_clk``): ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
+``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+``apb_pslverr`` and ``apb_irq``, as AMBA APB3. Every access takes two wait states. An access to an
+unlisted address returns ``apb_pslverr`` with read data 0 and changes nothing. ``apb_irq`` is high
+while any bit of ``IRQ_STATUS`` that ``CTRL`` enables is set.
+
+TAP (south edge, ``tck``): ``tck``, ``trst_n``, ``tms``, ``tdi`` and ``tdo``, as IEEE 1149.1. ``tdo``
+changes on the falling edge of ``tck`` and is driven low outside Shift-DR and Shift-IR (the block has
+no tri-state pads).
+
+Test (south edge): ``scan_mode``, ``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]``. In the RTL the
+scan outputs are driven low, and the chains are stitched in the layout.
+
+Core (south edge): ``clk`` and ``rst_n``.
+
+Registers
+---------
+
+Registers are 32 bits on ``apb_clk``. Writes to the frame registers (``FRAME_BASE_LO``,
+``FRAME_BASE_HI``, ``FRAME_SIZE``, ``ENGINE_EN`` and ``INACTIVITY``) may come at any time: the core
+takes a copy when a frame opens, so a write during a frame takes effect at the next one. Reads return
+the register as written. Status registers are copied from the core about every 16 ``apb_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x31455752
+     - Magic of the frame format
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ENABLE (commands are accepted), 1 ABORT (write 1, reads 0), 8 FRAME_DONE_IE, 9 AXI_ERROR_IE,
+       10 BIST_DONE_IE
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - 2:0 frame state (0 idle, 1 active, 2 stopping, 3 flushing, 4 merging, 5 header), 4 BIST busy,
+       5 AXI_ERROR (sticky until cleared in IRQ_STATUS), 15:8 engines idle
+   * - 0x00C
+     - ``ENGINE_EN``
+     - RW
+     - 0xFF
+     - One enable bit an engine. A disabled engine gets no command
+   * - 0x010
+     - ``FRAME_BASE_LO``
+     - RW
+     - 0
+     - 31:12 address bits 31:12; bits 11:0 read 0
+   * - 0x014
+     - ``FRAME_BASE_HI``
+     - RW
+     - 0
+     - 7:0 address bits 39:32
+   * - 0x018
+     - ``FRAME_SIZE``
+     - RW
+     - 0x4420
+     - 5:0 tiles across (1 to 32), 14:8 tiles down (1 to 68)
+   * - 0x01C
+     - ``INACTIVITY``
+     - RW
+     - 0x10000
+     - 23:0 cycles of ``clk`` without a forwarded pixel beat, while beats are owed, before the frame
+       closes; 0 disables the limit
+   * - 0x020
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - 0 FRAME_DONE, 1 AXI_ERROR, 2 BIST_DONE
+   * - 0x024
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - 15:0 frames closed since reset
+   * - 0x028
+     - ``LAST_FRAME``
+     - RO
+     - 0
+     - 15:0 missing tiles, 31:16 duplicate tiles of the last closed frame
+   * - 0x02C
+     - ``DROPPED``
+     - RO
+     - 0
+     - 15:0 pixel beats dropped since reset (saturates)
+   * - 0x030
+     - ``AXI_ERRORS``
+     - RO
+     - 0
+     - 15:0 error responses since reset (saturates)
+   * - 0x034
+     - ``LAST_END``
+     - RO
+     - 0
+     - 23:0 end offset of the last closed frame, 31:24 its close reason
+
+Engine ports
+------------
+
+Every engine input is registered next to its pin, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock; synchronous reset, active low, already synchronised by the top
+   * - ``engine_id``
+     - in
+     - 3
+     - Number of this engine, static
+   * - ``st_valid``, ``st_tag``, ``st_data``
+     - in
+     - 1, 3, 192
+     - Pixel beat and the engine it is for
+   * - ``st_head``, ``st_head_tag``, ``st_head_tile``
+     - in
+     - 1, 3, 12
+     - Command beat, its engine and tile number
+   * - ``st_cmd_credit``
+     - out
+     - 1
+     - Pulse: the command register emptied
+   * - ``st_pix_credit``
+     - out
+     - 1
+     - Pulse: one pixel FIFO entry freed, or one beat dropped
+   * - ``al_req``, ``al_rows``
+     - out
+     - 1, 8
+     - Offset request, held until ``al_gnt``, and the record's rows
+   * - ``al_gnt``, ``al_offset``
+     - in
+     - 1, 24
+     - Grant pulse for this engine and the offset
+   * - ``dr_req``, ``dr_rows``
+     - out
+     - 1, 8
+     - Drain request, held until the first ``dr_credit``, and the record's rows
+   * - ``dr_credit``
+     - in
+     - 1
+     - Pulse: one drain beat may be sent
+   * - ``dr_valid``, ``dr_desc``, ``dr_data``
+     - out
+     - 1, 1, 256
+     - Drain beat; ``dr_desc`` marks the descriptor
+   * - ``ix_rd``, ``ix_addr``
+     - in
+     - 1, 8
+     - Index word read
+   * - ``ix_valid``, ``ix_data``
+     - out
+     - 1, 128
+     - Index word, three cycles after ``ix_rd``
+   * - ``ctl_frame_start``, ``ctl_frame_num``
+     - in
+     - 1, 16
+     - Pulse at a frame's opening, and its number
+   * - ``ctl_flush``
+     - in
+     - 1
+     - Pulse: end the frame early (see Flush)
+   * - ``sts_idle``
+     - out
+     - 1
+     - No command, tile, pixel or drain is pending
+   * - ``sts_entries``
+     - out
+     - 10
+     - Index entries logged in this frame
+   * - ``bist_start``, ``bist_abort``
+     - in
+     - 1, 1
+     - Pulse to start March C- on all seven SRAMs; level that stops it
+   * - ``bist_busy``, ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1, 7
+     - BIST running; finished (until the next start); one fail bit an SRAM: 0 to 3 tile buffer
+       banks, 4 index, 5 and 6 row buffers
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - Test mode and shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 72 / NUM_ENGINES
+     - Chains, stitched in the layout
+
+MBIST_STATUS
+------------
+
+Bit 0 is shifted out first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 55:0
+     - Fail bit of SRAM ``7e + m`` for engine ``e`` and SRAM ``m`` (numbered as ``bist_fail``)
+   * - 63:56
+     - Done bit of each engine
+   * - 64
+     - BUSY
+   * - 65
+     - REFUSED: the last start came while the encoder was not idle
+   * - 66
+     - ABORTED: the last run was stopped by ``trst_n``
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Command dispatch
+     - Several enabled engines hold a credit
+     - Round robin from the engine after the last one chosen
+   * - Command dispatch
+     - ``cmd_first`` offered while a frame is open
+     - ``cmd_ready`` low until the frame has closed and its header is written
+   * - Pixel credits of one engine
+     - The engine returns a credit and the input stage drops a beat of the same engine in one cycle
+     - Both are returned, the second one cycle or more later
+   * - Allocator
+     - Several engines request in one cycle
+     - Round robin; each grant takes the running offset, which then grows by the grant's rows
+   * - Drain grant
+     - Several engines request
+     - Round robin; the grant passes on after the granted tile's last beat arrives
+   * - Tile buffer bank
+     - Packer or header write and drain read in one cycle
+     - The write wins; the read waits a cycle and keeps its credit
+   * - Merge
+     - Equal tile numbers in two indexes
+     - The entry of the lower engine number is kept and marked duplicate
+   * - Merge
+     - A tile number in no index
+     - Entry written as missing
+   * - APB registers
+     - Write to a frame register while a frame is open
+     - Takes effect at the next frame
+   * - APB registers
+     - ``CTRL.ABORT`` with no frame open
+     - No effect
+   * - APB registers
+     - W1C of ``IRQ_STATUS`` in the cycle its bit is set
+     - The bit stays set
+   * - BIST start
+     - Start while a frame is open or a tile is pending
+     - Refused, ``REFUSED`` set
+   * - BIST and commands
+     - Command offered during BIST
+     - ``cmd_ready`` low until BIST ends
