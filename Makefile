@@ -1,0 +1,80 @@
+# Raw wavelet tile encoder
+
+SHELL := /bin/bash
+PYTHON ?= python3
+FLOW_CORES ?= 8
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# One ORFS work folder a level, under build/
+orfs = mkdir -p build/flow/$(1) && cd build/flow/$(1) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  PROJECT_DIR=$(CURDIR) WORK_HOME=. NUM_CORES=$(FLOW_CORES) "DONT_USE_CELLS=$(ORFS_DONT_USE)" $(2)
+results = build/flow/$(1)/results/asap7/$(1)/base
+
+.PHONY: help cases check-cases model-check lint settle \
+  engine-synth engine-place engine-gp engine-views encoder-synth encoder-place \
+  early image check-floorplan ci
+
+help:
+	@echo "make cases | check-cases | model-check | lint"
+	@echo "make engine-place | engine-views | encoder-place | early | check-floorplan | image | ci"
+
+# Test cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+model-check:
+	$(PYTHON) model/rwe_decoder.py --selftest
+
+# Lint of the RTL
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module encoder \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/macros/*.v rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv
+
+# Inputs keep their old dates while their content is unchanged
+settle:
+	$(PYTHON) scripts/settle_dates.py
+
+# Engine partition
+engine-synth: settle
+	$(call orfs,engine,synth)
+
+engine-gp: settle
+	$(call orfs,engine,results/asap7/engine/base/3_3_place_gp.odb)
+
+engine-place: settle
+	$(call orfs,engine,place)
+
+# Views of the partition, one corner a session so that each view keeps its own delays
+engine-views: engine-place
+	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast)
+	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow)
+
+# Top level
+encoder-synth: settle
+	$(call orfs,encoder,synth)
+
+encoder-place: settle engine-views
+	$(call orfs,encoder,place)
+
+# Sign-off's early checks on both levels
+early:
+	signoff run signoff/engine.toml --early $(call results,engine)/3_3_place_gp.odb
+	signoff run signoff/encoder.toml --early $(call results,encoder)/1_2_yosys.v
+
+# Floorplan and scan targets that sign-off does not measure
+check-floorplan:
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Layout pictures
+image:
+	bash scripts/layout_image.sh engine $(call results,engine)/3_place.odb runs/engine_place.png
+	bash scripts/layout_image.sh encoder $(call results,encoder)/3_place.odb runs/encoder_place.png
+
+# What CI runs
+ci:
+	bash .ci/run

@@ -1,0 +1,4 @@
+# Encoder constraints, bist mode
+
+set sdc_mode bist
+source [file join [file dirname [info script]] encoder.sdc]

@@ -1,0 +1,4 @@
+# Encoder constraints, capture mode
+
+set sdc_mode capture
+source [file join [file dirname [info script]] encoder.sdc]

@@ -1,0 +1,4 @@
+# Engine constraints, bist mode
+
+set sdc_mode bist
+source [file join [file dirname [info script]] engine.sdc]

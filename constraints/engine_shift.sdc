@@ -1,0 +1,4 @@
+# Engine constraints, shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] engine.sdc]

@@ -1,0 +1,59 @@
+{
+  "top": "engine",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/engine/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "engine_tb",
+    "files": [
+      "tb/test_data_pkg.sv",
+      "tb/engine_tb.sv",
+      "tb/macros/*.v"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=index_full"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rwe_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine/config.mk",
+    "sdc": [
+      "constraints/engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

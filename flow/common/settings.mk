@@ -1,0 +1,21 @@
+# Settings shared by both levels
+
+# Synthesis for 1.0 GHz at the slow corner
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/common/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# Slow and fast corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Pins and reports
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export SKIP_REPORT_METRICS = 1

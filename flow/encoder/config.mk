@@ -1,0 +1,40 @@
+# Encoder top level
+
+export PLATFORM = asap7
+export DESIGN_NAME = encoder
+export DESIGN_NICKNAME = encoder
+ifeq ($(PROJECT_DIR),)
+  PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export PROJECT_DIR
+
+# Sources: the engines are hardened blocks, black boxes in synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+  $(PROJECT_DIR)/rtl/engine/engine.sv
+export SYNTH_BLACKBOXES = engine
+export SDC_FILE = $(PROJECT_DIR)/constraints/encoder.sdc
+export RWE_SDC = $(SDC_FILE)
+
+# Engine views from the partition's own run, from the floorplan on
+export ENGINE_RESULTS = $(PROJECT_DIR)/build/flow/engine/results/asap7/engine/base
+ifneq ($(wildcard $(ENGINE_RESULTS)/engine_slow.lib),)
+  export ADDITIONAL_LEFS = $(ENGINE_RESULTS)/engine.lef
+  export ADDITIONAL_LIBS = $(ENGINE_RESULTS)/engine_slow.lib
+endif
+
+# Synthesis
+include $(PROJECT_DIR)/flow/common/settings.mk
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_fast.lib
+
+# Floorplan: a 1.6:1 die, two rows of four engines around the spine
+export DIE_AREA = 0 0 563.976 352.35
+export CORE_AREA = 1.026 1.08 562.95 351.27
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/encoder/macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/encoder/pins.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/encoder/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.55

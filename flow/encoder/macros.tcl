@@ -1,0 +1,69 @@
+# Encoder floorplan: engines and the thermal keep-out
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# Engines by number, from the index in their instance names
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "engine"} {
+    if {![regexp {\[([0-9]+)\]} [$inst getName] -> number]} {
+      error "no engine number in [$inst getName]"
+    }
+    lappend engines [list $number [$inst getName] [$inst getMaster]]
+  }
+}
+set engines [lsort -integer -index 0 $engines]
+set engine_count [llength $engines]
+if {$engine_count ni {6 8}} {
+  error "expected 6 or 8 engines, found $engine_count"
+}
+set columns [expr {$engine_count / 2}]
+set master [lindex $engines 0 2]
+set engine_width [expr {[$master getWidth] / double($dbu)}]
+set engine_height [expr {[$master getHeight] / double($dbu)}]
+
+# Two rows around the spine, 12 um channels, the die's spare width split between the two edges
+# North engines keep their pins (bottom edge) towards the spine; south engines are mirrored about
+# the x axis so that theirs face it too.
+set channel 12.0
+set row_width [expr {$columns * $engine_width + ($columns - 1) * $channel}]
+set margin_x [expr {($die_width - $row_width) / 2.0}]
+set margin_y $margin_x
+foreach entry $engines {
+  lassign $entry number name
+  set column [expr {$number % $columns}]
+  set x [expr {$margin_x + $column * ($engine_width + $channel)}]
+  if {$number < $columns} {
+    set y [expr {$die_height - $margin_y - $engine_height}]
+    set orientation R0
+  } else {
+    set y $margin_y
+    set orientation MX
+  }
+  set x [expr {round($x / $site_width) * $site_width}]
+  set y [expr {round($y / $row_height) * $row_height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  puts "placed engine $number ($name) at $x $y $orientation"
+}
+
+# Thermal monitor keep-out: 40 x 40 um on the spine at two thirds of the width from the west edge,
+# with no cells and no wires on M1 to M7
+set keepout_x [expr {2.0 * $die_width / 3.0 - 20.0}]
+set keepout_y [expr {$die_height / 2.0 - 20.0}]
+set box [list [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
+  [expr {round(($keepout_x + 40.0) * $dbu)}] [expr {round(($keepout_y + 40.0) * $dbu)}]]
+set blockage [odb::dbBlockage_create $block {*}$box]
+$blockage setSoft 0
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+}
+puts "keep-out at $keepout_x $keepout_y, 40 x 40 um"

@@ -1,0 +1,51 @@
+# Encoder pin placement
+
+proc ports_matching {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Spine between the engine rows
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set spine_low [expr {$height / 2.0 - 45.0}]
+set spine_high [expr {$height / 2.0 + 45.0}]
+
+# Frame reader on the west edge and AXI4 on the east edge, both at the spine
+set_io_pin_constraint -region left:$spine_low-$spine_high -pin_names [ports_matching {cmd_* pix_*}]
+set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [ports_matching {m_axi_*}]
+
+# South edge: each group enters through a channel between the south engines; clk in the centre one
+set dbu_per_um $dbu
+set south {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "engine" && [$inst getOrient] eq "MX"} {
+    set box [$inst getBBox]
+    lappend south [list [$box xMin] [$box xMax]]
+  }
+}
+set south [lsort -integer -index 0 $south]
+set channels {}
+for {set index 1} {$index < [llength $south]} {incr index} {
+  set left [expr {[lindex $south [expr {$index - 1}] 1] / double($dbu_per_um)}]
+  set right [expr {[lindex $south $index 0] / double($dbu_per_um)}]
+  lappend channels "[expr {$left + 1.0}]-[expr {$right - 1.0}]"
+}
+if {[llength $channels] < 2} {
+  error "the engines must be placed before the pins"
+}
+set centre [lindex $channels [expr {[llength $channels] / 2}]]
+set_io_pin_constraint -region bottom:[lindex $channels 0] -pin_names [ports_matching {apb_* rst_n}]
+set_io_pin_constraint -region bottom:$centre -pin_names [ports_matching {clk tck trst_n tms tdi tdo}]
+set_io_pin_constraint -region bottom:[lindex $channels end] -pin_names [ports_matching {scan_*}]

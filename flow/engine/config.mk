@@ -1,0 +1,36 @@
+# Engine partition
+
+export PLATFORM = asap7
+export DESIGN_NAME = engine
+export DESIGN_NICKNAME = engine
+ifeq ($(PROJECT_DIR),)
+  PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export PROJECT_DIR
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/engine/*.sv)) \
+  $(PROJECT_DIR)/rtl/common/clock_gate.sv \
+  $(PROJECT_DIR)/rtl/common/sync_bit.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/engine.sdc
+export RWE_SDC = $(SDC_FILE)
+
+# SRAM views of the kit
+export SRAMS = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+include $(PROJECT_DIR)/flow/common/settings.mk
+
+# Floorplan: a 130 x 120 um partition, pins on the spine-facing (bottom) edge
+export DIE_AREA = 0 0 130.032 119.88
+export CORE_AREA = 1.026 1.08 129.006 118.8
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/engine/macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/engine/pins.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/engine/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,307 @@
+// Input stage
+
+module input_stage #(
+  parameter int NUM_ENGINES = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Tile commands
+  input  logic                        cmd_valid,
+  output logic                        cmd_ready,
+  input  logic [11:0]                 cmd_tile,
+  input  logic                        cmd_first,
+  input  logic                        cmd_last,
+  output logic [2:0]                  cmd_engine,
+
+  // Pixels
+  input  logic                        pix_valid,
+  input  logic [2:0]                  pix_tag,
+  input  logic [191:0]                pix_data,
+  output logic [NUM_ENGINES-1:0]      pix_credit,
+
+  // Frame control
+  input  logic                        open_en,
+  input  logic                        dispatch_en,
+  input  logic [NUM_ENGINES-1:0]      engine_en,
+  input  logic                        flush,
+  input  logic                        rearm,
+  input  logic                        hold_credits,
+  output logic                        acc_any,
+  output logic                        acc_open,
+  output logic                        acc_dispatch,
+  output logic                        acc_last,
+  output logic                        offered_first,
+  output logic                        forwarded,
+  output logic                        owed_any,
+  output logic                        all_full,
+
+  // Dropped beats
+  input  logic                        drop_clear,
+  output logic [15:0]                 dropped_total,
+  output logic [15:0]                 dropped_frame,
+
+  // Stream to the first column stage
+  output logic                        st_valid,
+  output logic [2:0]                  st_tag,
+  output logic [191:0]                st_data,
+  output logic                        st_head,
+  output logic [2:0]                  st_head_tag,
+  output logic [11:0]                 st_head_tile,
+  output logic                        st_frame_start,
+
+  // Credits from the first column stage
+  input  logic [NUM_ENGINES-1:0]      cmd_credit_in,
+  input  logic [NUM_ENGINES-1:0]      pix_credit_in
+);
+
+  typedef enum logic [1:0] {
+    MODE_DISCARD  = 2'd0,
+    MODE_OPEN     = 2'd1,
+    MODE_DISPATCH = 2'd2
+  } mode_t;
+
+  logic                             accept;
+  logic                             cmd_valid_q;
+  logic                             cmd_accept_q;
+  logic [11:0]                      cmd_tile_q;
+  logic                             cmd_first_q;
+  logic                             cmd_last_q;
+  logic [1:0]                       holdoff;
+  mode_t                            mode_q;
+  mode_t                            mode_next;
+  logic                             ready_next;
+
+  logic [NUM_ENGINES-1:0]           credit;
+  logic [NUM_ENGINES-1:0]           spend;
+  logic [NUM_ENGINES-1:0][9:0]      dispatched;
+  logic [NUM_ENGINES-1:0]           full;
+  logic [NUM_ENGINES-1:0]           avail;
+  logic [2:0]                       last_engine;
+  logic [2:0]                       pick;
+  logic                             pick_found;
+
+  logic                             pix_valid_q;
+  logic [NUM_ENGINES-1:0]           pix_hit_q;
+  logic [NUM_ENGINES-1:0][9:0]      owed;
+  logic [NUM_ENGINES-1:0]           owed_nonzero;
+  logic [NUM_ENGINES-1:0]           forward;
+  logic [NUM_ENGINES-1:0]           drop_hit;
+  logic                             drop;
+  logic [NUM_ENGINES-1:0][2:0]      pending;
+  logic [NUM_ENGINES-1:0]           send;
+
+  // Register the command pins
+  assign accept = cmd_valid & cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_q  <= 1'b0;
+      cmd_accept_q <= 1'b0;
+    end else begin
+      cmd_valid_q  <= cmd_valid;
+      cmd_accept_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_tile_q  <= cmd_tile;
+    cmd_first_q <= cmd_first;
+    cmd_last_q  <= cmd_last;
+  end
+
+  // Pick round robin from the engine after the last one chosen
+  assign avail = credit & engine_en & ~full;
+
+  always_comb begin
+    pick       = last_engine;
+    pick_found = 1'b0;
+    for (int step = 1; step <= NUM_ENGINES; step++) begin
+      automatic logic [2:0] candidate = 3'((int'(last_engine) + step) % NUM_ENGINES);
+      if (!pick_found && avail[candidate]) begin
+        pick       = 3'(candidate);
+        pick_found = 1'b1;
+      end
+    end
+  end
+
+  // Examine the offered command for the next cycle
+  // cmd_ready is raised only for a command seen in the previous cycle, and stays low for two
+  // cycles after an acceptance, so the decision always uses settled credits and frame state.
+  always_comb begin
+    ready_next = 1'b0;
+    mode_next  = MODE_DISPATCH;
+    if (open_en) begin
+      ready_next = !cmd_first || pick_found;
+      mode_next  = cmd_first ? MODE_OPEN : MODE_DISCARD;
+    end else if (dispatch_en) begin
+      ready_next = !cmd_first && pick_found;
+    end
+    ready_next = ready_next && cmd_valid && !accept && (holdoff <= 2'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_ready  <= 1'b0;
+      cmd_engine <= '0;
+      mode_q     <= MODE_DISCARD;
+      holdoff    <= '0;
+    end else begin
+      cmd_ready <= ready_next;
+      if (accept) begin
+        holdoff <= 2'd2;
+      end else begin
+        if (holdoff != '0) begin
+          holdoff <= holdoff - 2'd1;
+        end
+        mode_q     <= mode_next;
+        cmd_engine <= (mode_next == MODE_DISCARD) ? 3'd0 : pick;
+      end
+    end
+  end
+
+  // Act on the accepted command
+  assign acc_any        = cmd_accept_q;
+  assign acc_open       = cmd_accept_q && (mode_q == MODE_OPEN);
+  assign acc_dispatch   = cmd_accept_q && (mode_q != MODE_DISCARD);
+  assign acc_last       = cmd_last_q;
+  assign offered_first  = cmd_valid_q && cmd_first_q && !cmd_accept_q;
+  assign st_frame_start = acc_open;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      spend[e] = acc_dispatch && (int'(cmd_engine) == e);
+    end
+  end
+
+  // Send the command beat one cycle after the frame start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_head     <= 1'b0;
+      last_engine <= 3'(NUM_ENGINES - 1);
+    end else begin
+      st_head <= acc_dispatch;
+      if (acc_dispatch) begin
+        last_engine <= cmd_engine;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    st_head_tag  <= cmd_engine;
+    st_head_tile <= cmd_tile_q;
+  end
+
+  // Track command credits and tiles dispatched in the frame
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (!rst_n) begin
+        credit[e]     <= 1'b1;
+        dispatched[e] <= '0;
+      end else begin
+        credit[e] <= rearm || cmd_credit_in[e] || (credit[e] && !spend[e]);
+        if (rearm) begin
+          dispatched[e] <= '0;
+        end else if (spend[e]) begin
+          dispatched[e] <= dispatched[e] + 10'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      full[e] = dispatched[e][9];
+    end
+  end
+
+  assign all_full = &(full | ~engine_en);
+
+  // Register the pixel pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pix_valid_q <= 1'b0;
+      pix_hit_q   <= '0;
+    end else begin
+      pix_valid_q <= pix_valid;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        pix_hit_q[e] <= pix_valid && (int'(pix_tag) == e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    st_tag  <= pix_tag;
+    st_data <= pix_data;
+  end
+
+  // Forward a beat only while its engine is owed one
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      owed_nonzero[e] = |owed[e];
+      forward[e]      = pix_hit_q[e] && owed_nonzero[e];
+      drop_hit[e]     = pix_hit_q[e] && !owed_nonzero[e];
+    end
+  end
+
+  assign st_valid = |forward;
+  assign drop     = pix_valid_q && !st_valid;
+  assign owed_any = |owed_nonzero;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (!rst_n || flush) begin
+        owed[e] <= '0;
+      end else begin
+        owed[e] <= owed[e] + (spend[e] ? 10'd256 : 10'd0) - (forward[e] ? 10'd1 : 10'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forwarded <= 1'b0;
+    end else begin
+      forwarded <= st_valid;
+    end
+  end
+
+  // Count dropped beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_total <= '0;
+      dropped_frame <= '0;
+    end else begin
+      if (drop && (dropped_total != 16'hFFFF)) begin
+        dropped_total <= dropped_total + 16'd1;
+      end
+      if (drop_clear) begin
+        dropped_frame <= {15'd0, drop};
+      end else if (drop && (dropped_frame != 16'hFFFF)) begin
+        dropped_frame <= dropped_frame + 16'd1;
+      end
+    end
+  end
+
+  // Return pixel credits
+  // A dropped beat's credit waits in pending when the engine returns one in the same cycle, and
+  // every credit waits while BIST runs.
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      send[e] = !hold_credits && (pix_credit_in[e] || (pending[e] != '0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (!rst_n) begin
+        pending[e]    <= '0;
+        pix_credit[e] <= 1'b0;
+      end else begin
+        pending[e]    <= pending[e] + {2'd0, drop_hit[e]} + {2'd0, pix_credit_in[e]} - {2'd0, send[e]};
+        pix_credit[e] <= send[e];
+      end
+    end
+  end
+
+endmodule

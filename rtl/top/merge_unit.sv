@@ -1,0 +1,445 @@
+// Index merge unit
+
+module merge_unit #(
+  parameter int NUM_ENGINES = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Frame control
+  input  logic                        start,
+  input  logic [12:0]                 tiles,
+  input  logic [10:0]                 table_beats,
+  output logic                        table_done,
+  output logic                        done,
+  output logic [12:0]                 missing,
+  output logic [12:0]                 duplicate,
+
+  // Header fields
+  input  logic [15:0]                 frame_num,
+  input  logic [5:0]                  tiles_across,
+  input  logic [6:0]                  tiles_down,
+  input  logic [15:0]                 dropped,
+  output logic                        drop_clear,
+  input  logic [23:0]                 end_offset,
+  input  logic [2:0]                  reason,
+
+  // Index read-out
+  input  logic [NUM_ENGINES-1:0][9:0] entries,
+  output logic                        ix_rd,
+  output logic [2:0]                  ix_engine,
+  output logic [7:0]                  ix_addr,
+  input  logic                        ix_valid,
+  input  logic [127:0]                ix_data,
+
+  // Writer port
+  input  logic                        rec_ready,
+  input  logic                        space,
+  input  logic                        quiet,
+  output logic                        rec_start,
+  output logic                        rec_header,
+  output logic                        lane_valid,
+  output logic [63:0]                 lane_data
+);
+
+  localparam int TOKENS = 8;
+  localparam logic [31:0] MAGIC = 32'h3145_5752;
+
+  typedef enum logic [2:0] {
+    MERGE_IDLE   = 3'd0,
+    MERGE_OPEN   = 3'd1,
+    MERGE_STEP   = 3'd2,
+    MERGE_DRAIN  = 3'd3,
+    MERGE_QUIET  = 3'd4,
+    MERGE_HEADER = 3'd5,
+    MERGE_FINISH = 3'd6
+  } state_t;
+
+  // Each engine keeps the tile numbers of its next two index entries
+  typedef enum logic [1:0] {
+    SLOT_NONE  = 2'd0,
+    SLOT_EMPTY = 2'd1,
+    SLOT_PEND  = 2'd2,
+    SLOT_READY = 2'd3
+  } slot_t;
+
+  // Every index read and every table entry leaves a token, in order
+  typedef enum logic [1:0] {
+    TOKEN_REFILL  = 2'd0,
+    TOKEN_ENTRY   = 2'd1,
+    TOKEN_MISSING = 2'd2,
+    TOKEN_PAD     = 2'd3
+  } kind_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [2:0] engine;
+    logic       half;
+    logic       dup;
+  } token_t;
+
+  state_t                             state;
+  logic [12:0]                        tile;
+  logic [1:0]                         lanes;
+  logic [1:0]                         header_lane;
+  logic                               act;
+  logic [NUM_ENGINES-1:0]             equal_q;
+  logic [NUM_ENGINES-1:0]             behind_q;
+
+  logic [NUM_ENGINES-1:0][8:0]        head_index;
+  logic [NUM_ENGINES-1:0][11:0]       slot0_tile;
+  logic [NUM_ENGINES-1:0][11:0]       slot1_tile;
+  slot_t [NUM_ENGINES-1:0]            slot0;
+  slot_t [NUM_ENGINES-1:0]            slot1;
+  slot_t [NUM_ENGINES-1:0]            slot0_next;
+  slot_t [NUM_ENGINES-1:0]            slot1_next;
+  logic [NUM_ENGINES-1:0][11:0]       tile0_next;
+  logic [NUM_ENGINES-1:0][11:0]       tile1_next;
+
+  token_t [TOKENS-1:0]                token;
+  logic [2:0]                         token_head;
+  logic [2:0]                         token_tail;
+  logic [3:0]                         token_count;
+  token_t                             token_out;
+  token_t                             token_in;
+  logic                               push;
+  logic                               pop;
+  logic                               room;
+
+  logic [NUM_ENGINES-1:0]             equal;
+  logic [NUM_ENGINES-1:0]             behind;
+  logic                               all_ready;
+  logic [NUM_ENGINES-1:0]             consume;
+  logic [NUM_ENGINES-1:0]             more;
+  logic                               stepping;
+  logic                               step_fire;
+  logic                               skip_fire;
+  logic                               pad_fire;
+  logic [2:0]                         winner;
+  logic                               several;
+  logic                               refill_fire;
+  logic [2:0]                         refill_engine;
+  logic                               refill_found;
+  logic [8:0]                         refill_index;
+  logic [8:0]                         read_index;
+  logic [43:0]                        half_data;
+  logic [63:0]                        entry;
+  logic [63:0]                        header_word;
+
+  // Token FIFO
+  assign token_out = token[token_head];
+  assign room      = token_count < 4'(TOKENS);
+  assign pop       = (token_count != '0)
+                     && (((token_out.kind != TOKEN_REFILL) && (token_out.kind != TOKEN_ENTRY)) || ix_valid);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      token[token_tail] <= token_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_head  <= '0;
+      token_tail  <= '0;
+      token_count <= '0;
+    end else begin
+      if (push) begin
+        token_tail <= token_tail + 3'd1;
+      end
+      if (pop) begin
+        token_head <= token_head + 3'd1;
+      end
+      token_count <= token_count + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  // Compare the head tiles with the current tile number
+  always_comb begin
+    all_ready = 1'b1;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      equal[e]  = (slot0[e] == SLOT_READY) && ({1'b0, slot0_tile[e]} == tile);
+      behind[e] = (slot0[e] == SLOT_READY) && ({1'b0, slot0_tile[e]} < tile);
+      if ((slot0[e] == SLOT_EMPTY) || (slot0[e] == SLOT_PEND)) begin
+        all_ready = 1'b0;
+      end
+      more[e] = ({2'd0, head_index[e]} + 11'd2) < {1'b0, entries[e]};
+    end
+  end
+
+  // Decide one tile every two cycles
+  // An entry behind the current tile (logged twice by one engine, or out of order) is skipped
+  // before the step, so a tile is never decided with a stale head in front of its entry.
+  assign stepping  = (state == MERGE_STEP) && (tile != tiles);
+  assign skip_fire = act && (|behind_q);
+  assign step_fire = act && !(|behind_q) && room && space;
+  assign pad_fire  = (state == MERGE_STEP) && (tile == tiles) && (lanes != '0) && room && space;
+
+  always_comb begin
+    winner = '0;
+    for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
+      if (equal_q[e]) begin
+        winner = 3'(e);
+      end
+    end
+  end
+
+  assign several = (equal_q & (equal_q - 1'b1)) != '0;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      consume[e] = (skip_fire && behind_q[e]) || (step_fire && equal_q[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      act <= 1'b0;
+    end else if (act) begin
+      act <= !(skip_fire || step_fire);
+    end else begin
+      act <= stepping && all_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!act) begin
+      equal_q  <= equal;
+      behind_q <= behind;
+    end
+  end
+
+  // Pick an engine whose next entries need reading
+  always_comb begin
+    refill_engine = '0;
+    refill_found  = 1'b0;
+    for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
+      if ((slot0[e] == SLOT_EMPTY) || (slot1[e] == SLOT_EMPTY)) begin
+        refill_engine = 3'(e);
+        refill_found  = 1'b1;
+      end
+    end
+    refill_index = head_index[refill_engine] + ((slot0[refill_engine] == SLOT_EMPTY) ? 9'd0 : 9'd1);
+  end
+
+  assign refill_fire = (state == MERGE_STEP) && !act && !pad_fire && refill_found && room;
+
+  // Push one token a cycle
+  always_comb begin
+    push       = 1'b0;
+    read_index = refill_index;
+    token_in   = '{kind: TOKEN_REFILL, engine: refill_engine, half: read_index[0], dup: 1'b0};
+    if (step_fire) begin
+      push       = 1'b1;
+      read_index = head_index[winner];
+      if (|equal_q) begin
+        token_in = '{kind: TOKEN_ENTRY, engine: winner, half: read_index[0], dup: several};
+      end else begin
+        token_in = '{kind: TOKEN_MISSING, engine: 3'd0, half: 1'b0, dup: 1'b0};
+      end
+    end else if (pad_fire) begin
+      push     = 1'b1;
+      token_in = '{kind: TOKEN_PAD, engine: 3'd0, half: 1'b0, dup: 1'b0};
+    end else if (refill_fire) begin
+      push = 1'b1;
+    end
+  end
+
+  // Read the index word for a refill or a table entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ix_rd <= 1'b0;
+    end else begin
+      ix_rd <= (step_fire && (|equal_q)) || refill_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ix_engine <= step_fire ? winner : refill_engine;
+    ix_addr   <= read_index[8:1];
+  end
+
+  // Keep each engine's next two entries
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      slot0_next[e] = slot0[e];
+      slot1_next[e] = slot1[e];
+      tile0_next[e] = slot0_tile[e];
+      tile1_next[e] = slot1_tile[e];
+
+      // Fill the older pending slot from a returned word
+      if (pop && (token_out.kind == TOKEN_REFILL) && (int'(token_out.engine) == e)) begin
+        if (slot0[e] == SLOT_PEND) begin
+          slot0_next[e] = SLOT_READY;
+          tile0_next[e] = half_data[11:0];
+        end else begin
+          slot1_next[e] = SLOT_READY;
+          tile1_next[e] = half_data[11:0];
+        end
+      end
+
+      // Mark the slot being read
+      if (refill_fire && (int'(refill_engine) == e)) begin
+        if (slot0[e] == SLOT_EMPTY) begin
+          slot0_next[e] = SLOT_PEND;
+        end else begin
+          slot1_next[e] = SLOT_PEND;
+        end
+      end
+
+      // Move up after the head entry is used
+      if (consume[e]) begin
+        slot0_next[e] = slot1_next[e];
+        tile0_next[e] = tile1_next[e];
+        slot1_next[e] = more[e] ? SLOT_EMPTY : SLOT_NONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (!rst_n) begin
+        slot0[e]      <= SLOT_NONE;
+        slot1[e]      <= SLOT_NONE;
+        head_index[e] <= '0;
+      end else if (start) begin
+        slot0[e]      <= (entries[e] != '0) ? SLOT_EMPTY : SLOT_NONE;
+        slot1[e]      <= (entries[e][9:1] != '0) ? SLOT_EMPTY : SLOT_NONE;
+        head_index[e] <= '0;
+      end else begin
+        slot0[e] <= slot0_next[e];
+        slot1[e] <= slot1_next[e];
+        if (consume[e]) begin
+          head_index[e] <= head_index[e] + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot0_tile <= tile0_next;
+    slot1_tile <= tile1_next;
+  end
+
+  // Form table entries from returned words
+  assign half_data = token_out.half ? ix_data[107:64] : ix_data[43:0];
+  assign entry     = {27'd0, token_out.dup, 1'b0, token_out.engine, half_data[43:36], half_data[35:12]};
+
+  always_comb begin
+    case (header_lane)
+      2'd0:    header_word = {{2'd0, tiles_across}, {1'd0, tiles_down}, frame_num, MAGIC};
+      2'd1:    header_word = {dropped, {3'd0, duplicate}, {3'd0, missing}, {3'd0, tiles}};
+      2'd2:    header_word = {32'd0, {5'd0, reason}, end_offset};
+      default: header_word = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= (pop && (token_out.kind != TOKEN_REFILL)) || (state == MERGE_HEADER);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == MERGE_HEADER) begin
+      lane_data <= header_word;
+    end else if (token_out.kind == TOKEN_ENTRY) begin
+      lane_data <= entry;
+    end else if (token_out.kind == TOKEN_MISSING) begin
+      lane_data <= 64'h0000_0008_0000_0000;
+    end else begin
+      lane_data <= '0;
+    end
+  end
+
+  assign drop_clear = (state == MERGE_HEADER) && (header_lane == 2'd1);
+
+  // Sequence the table, then the header after every earlier write has its response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= MERGE_IDLE;
+      tile        <= '0;
+      lanes       <= '0;
+      header_lane <= '0;
+      missing     <= '0;
+      duplicate   <= '0;
+      rec_start   <= 1'b0;
+      rec_header  <= 1'b0;
+      table_done  <= 1'b0;
+      done        <= 1'b0;
+    end else begin
+      rec_start  <= 1'b0;
+      table_done <= 1'b0;
+      done       <= 1'b0;
+      if (step_fire) begin
+        tile  <= tile + 13'd1;
+        lanes <= lanes + 2'd1;
+        if (!(|equal_q)) begin
+          missing <= missing + 13'd1;
+        end else if (several) begin
+          duplicate <= duplicate + 13'd1;
+        end
+      end
+      if (pad_fire) begin
+        lanes <= lanes + 2'd1;
+      end
+      case (state)
+        MERGE_IDLE: begin
+          if (start) begin
+            state     <= MERGE_OPEN;
+            tile      <= '0;
+            lanes     <= '0;
+            missing   <= '0;
+            duplicate <= '0;
+          end
+        end
+        MERGE_OPEN: begin
+          if (table_beats == '0) begin
+            state <= MERGE_DRAIN;
+          end else if (rec_ready && !rec_start) begin
+            rec_start  <= 1'b1;
+            rec_header <= 1'b0;
+            state      <= MERGE_STEP;
+          end
+        end
+        MERGE_STEP: begin
+          if ((tile == tiles) && (lanes == '0) && !pad_fire) begin
+            state <= MERGE_DRAIN;
+          end
+        end
+        MERGE_DRAIN: begin
+          if ((token_count == '0) && !lane_valid && rec_ready) begin
+            table_done <= 1'b1;
+            state      <= MERGE_QUIET;
+          end
+        end
+        MERGE_QUIET: begin
+          if (quiet && !table_done) begin
+            rec_start   <= 1'b1;
+            rec_header  <= 1'b1;
+            header_lane <= '0;
+            state       <= MERGE_HEADER;
+          end
+        end
+        MERGE_HEADER: begin
+          header_lane <= header_lane + 2'd1;
+          if (header_lane == 2'd3) begin
+            state <= MERGE_FINISH;
+          end
+        end
+        MERGE_FINISH: begin
+          if (quiet && !lane_valid) begin
+            done  <= 1'b1;
+            state <= MERGE_IDLE;
+          end
+        end
+        default: begin
+          state <= MERGE_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+
+[files]
+synth = "build/flow/engine/results/asap7/engine/base/1_2_yosys.v"
+odb = "build/flow/engine/results/asap7/engine/base/6_final.odb"
+gds = "build/flow/engine/results/asap7/engine/base/6_final.gds"
+
+# Port budgets: each engine port meets a register of the top's column stage, and the 1 ns path
+# between the two registers is split in halves (see the specification's floorplan and clocking)
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/engine_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/engine_bist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout; the RTL drives scan_out low"

@@ -1,0 +1,1511 @@
+// Encoder top-level testbench
+
+`timescale 1ns/1ps
+
+module encoder_tb;
+  import test_data_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CTRL          = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_ENGINE_EN     = 12'h00C;
+  localparam logic [11:0] REG_FRAME_BASE_LO = 12'h010;
+  localparam logic [11:0] REG_FRAME_BASE_HI = 12'h014;
+  localparam logic [11:0] REG_FRAME_SIZE    = 12'h018;
+  localparam logic [11:0] REG_INACTIVITY    = 12'h01C;
+  localparam logic [11:0] REG_IRQ_STATUS    = 12'h020;
+  localparam logic [11:0] REG_FRAME_COUNT   = 12'h024;
+  localparam logic [11:0] REG_LAST_FRAME    = 12'h028;
+  localparam logic [11:0] REG_DROPPED       = 12'h02C;
+  localparam logic [11:0] REG_AXI_ERRORS    = 12'h030;
+  localparam logic [11:0] REG_LAST_END      = 12'h034;
+
+  localparam logic [31:0] CTRL_ENABLE        = 32'h0000_0001;
+  localparam logic [31:0] CTRL_ABORT         = 32'h0000_0002;
+  localparam logic [31:0] CTRL_FRAME_DONE_IE = 32'h0000_0100;
+  localparam logic [31:0] CTRL_AXI_ERROR_IE  = 32'h0000_0200;
+  localparam logic [31:0] CTRL_BIST_DONE_IE  = 32'h0000_0400;
+
+  localparam logic [31:0] IRQ_FRAME_DONE = 32'h1;
+  localparam logic [31:0] IRQ_AXI_ERROR  = 32'h2;
+  localparam logic [31:0] IRQ_BIST_DONE  = 32'h4;
+
+  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+  localparam logic [3:0]  IR_MBIST_CTRL   = 4'b0100;
+  localparam logic [3:0]  IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0]  IR_BYPASS       = 4'b1111;
+  localparam logic [31:0] IDCODE          = 32'h1525_7001;
+
+  localparam int BIST_CYCLES = 5120;
+  localparam int BIST_LIMIT = 20000;
+
+  // Clocks and resets
+  logic   clk = 1'b0;
+  logic   apb_clk = 1'b0;
+  logic   tck = 1'b0;
+  logic   rst_n = 1'b0;
+  logic   apb_rst_n = 1'b0;
+  logic   trst_n = 1'b0;
+  real    clk_period = 1.0;
+  real    apb_period = 5.0;
+  real    tck_period = 20.0;
+  bit     tck_running = 1'b1;
+  longint cycle = 0;
+
+  // Ports
+  logic                 cmd_valid;
+  logic                 cmd_ready;
+  logic [11:0]          cmd_tile;
+  logic                 cmd_first;
+  logic                 cmd_last;
+  logic [2:0]           cmd_engine;
+  logic                 pix_valid;
+  logic [2:0]           pix_tag;
+  logic [191:0]         pix_data;
+  logic [ENGINES-1:0]   pix_credit;
+  logic                 m_axi_awvalid;
+  logic                 m_axi_awready;
+  logic [39:0]          m_axi_awaddr;
+  logic [7:0]           m_axi_awlen;
+  logic                 m_axi_wvalid;
+  logic                 m_axi_wready;
+  logic [255:0]         m_axi_wdata;
+  logic                 m_axi_wlast;
+  logic                 m_axi_bvalid;
+  logic                 m_axi_bready;
+  logic [1:0]           m_axi_bresp;
+  logic                 apb_psel;
+  logic                 apb_penable;
+  logic                 apb_pwrite;
+  logic [11:0]          apb_paddr;
+  logic [31:0]          apb_pwdata;
+  logic [31:0]          apb_prdata;
+  logic                 apb_pready;
+  logic                 apb_pslverr;
+  logic                 apb_irq;
+  logic                 tms;
+  logic                 tdi;
+  logic                 tdo;
+  logic                 scan_mode = 1'b0;
+  logic                 scan_en = 1'b0;
+  logic [35:0]          scan_in = '0;
+  logic [35:0]          scan_out;
+
+  // Events between the models
+  logic                 dispatch_valid;
+  logic [11:0]          dispatch_tile;
+  logic [2:0]           dispatch_engine;
+  logic                 dispatch_first;
+  logic                 dispatch_last;
+  int                   dispatch_image;
+  int                   dispatch_beats;
+  logic                 stray_valid;
+  logic [2:0]           stray_engine;
+  logic                 wr_valid;
+  logic [39:0]          wr_addr;
+  logic [255:0]         wr_data;
+
+  encoder dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_tile      (cmd_tile),
+    .cmd_first     (cmd_first),
+    .cmd_last      (cmd_last),
+    .cmd_engine    (cmd_engine),
+    .pix_valid     (pix_valid),
+    .pix_tag       (pix_tag),
+    .pix_data      (pix_data),
+    .pix_credit    (pix_credit),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bresp   (m_axi_bresp),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .apb_irq       (apb_irq),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  frame_reader u_reader (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_tile        (cmd_tile),
+    .cmd_first       (cmd_first),
+    .cmd_last        (cmd_last),
+    .cmd_engine      (cmd_engine),
+    .pix_valid       (pix_valid),
+    .pix_tag         (pix_tag),
+    .pix_data        (pix_data),
+    .pix_credit      (pix_credit),
+    .dispatch_valid  (dispatch_valid),
+    .dispatch_tile   (dispatch_tile),
+    .dispatch_engine (dispatch_engine),
+    .dispatch_first  (dispatch_first),
+    .dispatch_last   (dispatch_last),
+    .dispatch_image  (dispatch_image),
+    .dispatch_beats  (dispatch_beats),
+    .stray_valid     (stray_valid),
+    .stray_engine    (stray_engine)
+  );
+
+  axi_slave_model u_axi (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .awvalid  (m_axi_awvalid),
+    .awready  (m_axi_awready),
+    .awaddr   (m_axi_awaddr),
+    .awlen    (m_axi_awlen),
+    .wvalid   (m_axi_wvalid),
+    .wready   (m_axi_wready),
+    .wdata    (m_axi_wdata),
+    .wlast    (m_axi_wlast),
+    .bvalid   (m_axi_bvalid),
+    .bready   (m_axi_bready),
+    .bresp    (m_axi_bresp),
+    .wr_valid (wr_valid),
+    .wr_addr  (wr_addr),
+    .wr_data  (wr_data)
+  );
+
+  frame_checker u_checker (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .dispatch_valid  (dispatch_valid),
+    .dispatch_tile   (dispatch_tile),
+    .dispatch_engine (dispatch_engine),
+    .dispatch_first  (dispatch_first),
+    .dispatch_last   (dispatch_last),
+    .dispatch_image  (dispatch_image),
+    .dispatch_beats  (dispatch_beats),
+    .stray_valid     (stray_valid),
+    .stray_engine    (stray_engine),
+    .wr_valid        (wr_valid),
+    .wr_addr         (wr_addr),
+    .wr_data         (wr_data),
+    .responses_owed  (u_axi.outstanding)
+  );
+
+  apb_master u_apb (
+    .apb_clk   (apb_clk),
+    .apb_rst_n (apb_rst_n),
+    .psel      (apb_psel),
+    .penable   (apb_penable),
+    .pwrite    (apb_pwrite),
+    .paddr     (apb_paddr),
+    .pwdata    (apb_pwdata),
+    .prdata    (apb_prdata),
+    .pready    (apb_pready),
+    .pslverr   (apb_pslverr)
+  );
+
+  tap_driver u_tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  // Run control
+  string  test_name = "workload";
+  int     seed = 1;
+  real    watchdog_ns = 200000.0;
+  bit     finishing = 1'b0;
+
+  // Configuration written last
+  logic [39:0] frame_base = '0;
+  int          tiles_across = 32;
+  int          tiles_down = 68;
+  logic [7:0]  engine_mask = 8'hFF;
+  logic [31:0] ctrl_value = '0;
+
+  // Images by kind
+  int          noise_images [$];
+
+  // Background traffic
+  bit          traffic_stop = 1'b0;
+  int          traffic_running = 0;
+
+  // Clock generators with random phases
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  initial begin
+    #(0.37 + 0.9 * real'(seed % 7));
+    forever begin
+      #(apb_period / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  initial begin
+    #(1.13 + 1.7 * real'(seed % 5));
+    forever begin
+      #(tck_period / 2.0);
+      if (tck_running || tck) begin
+        tck = ~tck;
+      end
+    end
+  end
+
+  // Watchdog and error limit
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    wait (error_count >= error_limit);
+    $display("BENCH FAIL: %0d checks failed, stopping", error_count);
+    $finish;
+  end
+
+  // Helpers
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic apb_cycles(input int count);
+    repeat (count) @(posedge apb_clk);
+  endtask
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    cycles(4);
+    #(0.3 * clk_period);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    u_apb.access(1'b1, address, data, unused, error);
+    if (!u_apb.aborted && error) begin
+      fail($sformatf("pslverr on a write to register %h", address));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    u_apb.access(1'b0, address, '0, data, error);
+    if (!u_apb.aborted && error) begin
+      fail($sformatf("pslverr on a read of register %h", address));
+    end
+  endtask
+
+  task automatic expect_register(input string name, input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %h, expected %h under mask %h", name, value, expected, mask));
+    end
+  endtask
+
+  // Poll a status register, whose copy lags the core
+  task automatic await_register(input string name, input logic [11:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask = 32'hFFFF_FFFF, input int limit = 100);
+    logic [31:0] value;
+    for (int i = 0; i < limit; i++) begin
+      read_register(address, value);
+      if ((value & mask) === (expected & mask)) begin
+        return;
+      end
+    end
+    fail($sformatf("%s reads %h, expected %h under mask %h after %0d reads", name, value, expected, mask, limit));
+  endtask
+
+  task automatic set_ctrl(input logic [31:0] value);
+    ctrl_value = value;
+    write_register(REG_CTRL, value);
+  endtask
+
+  function automatic logic [39:0] random_base();
+    return {1'b0, 7'(random32()), 20'(random32()), 12'h000};
+  endfunction
+
+  // Write the frame registers and tell the checker
+  task automatic configure(input logic [39:0] base, input int across, input int down, input logic [7:0] mask);
+    write_register(REG_FRAME_BASE_LO, {base[31:12], 12'h000});
+    write_register(REG_FRAME_BASE_HI, {24'h0, base[39:32]});
+    write_register(REG_FRAME_SIZE, {17'h0, 7'(down), 2'b00, 6'(across)});
+    write_register(REG_ENGINE_EN, {24'h0, mask});
+    frame_base = base;
+    tiles_across = across;
+    tiles_down = down;
+    engine_mask = mask;
+    u_checker.set_next(base, across, down, mask);
+  endtask
+
+  // Give the core time to see register writes before a frame opens
+  task automatic settle();
+    apb_cycles(20);
+  endtask
+
+  // Queue a frame of tiles 0 to count - 1
+  function automatic void queue_frame(input int count, input int images [$], input bit with_last);
+    for (int t = 0; t < count; t++) begin
+      u_reader.push_command(t, t == 0, with_last && t == count - 1, images[random_range(images.size() - 1)]);
+    end
+  endfunction
+
+  task automatic wait_frames(input int target, input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (u_checker.frames_done < target) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("frame %0d not written within %0d cycles", target - 1, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_opened(input int target, input int limit = 100000);
+    int waited;
+    waited = 0;
+    while (u_checker.frames_opened < target) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("frame %0d did not open within %0d cycles", target - 1, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input longint target, input int limit = 100000);
+    int waited;
+    waited = 0;
+    while (u_reader.accepted < target) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d commands accepted within %0d cycles", u_reader.accepted, target, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_sent(input int limit = 100000);
+    int waited;
+    waited = 0;
+    while (u_reader.beats_pending() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d beats not sent within %0d cycles", u_reader.beats_pending(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Wait until the reader holds every pixel credit again
+  task automatic wait_credits_home(input int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!u_reader.credits_home()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("pixel credits not restored within %0d cycles: %0d %0d %0d %0d %0d %0d %0d %0d", limit,
+                       u_reader.credits[0], u_reader.credits[1], u_reader.credits[2], u_reader.credits[3],
+                       u_reader.credits[4], u_reader.credits[5], u_reader.credits[6], u_reader.credits[7]));
+        return;
+      end
+    end
+  endtask
+
+  // Check the registers that describe the last frame
+  task automatic check_last_frame_registers();
+    await_register("FRAME_COUNT", REG_FRAME_COUNT, 32'(u_checker.frames_checked), 32'h0000_FFFF);
+    expect_register("LAST_FRAME", REG_LAST_FRAME,
+                    {16'(u_checker.last_duplicate), 16'(u_checker.last_missing)});
+    expect_register("LAST_END", REG_LAST_END, {8'(u_checker.last_reason), 24'(u_checker.last_end)});
+    expect_register("DROPPED", REG_DROPPED, 32'(u_checker.strays_total), 32'h0000_FFFF);
+  endtask
+
+  // Reset every domain and bring the encoder up
+  task automatic bring_up();
+    real hold;
+    hold = 40.0 * clk_period;
+    if (hold < 60.0) begin
+      hold = 60.0;
+    end
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    trst_n = 1'b0;
+    #(hold + real'(random_range(1000)) / 100.0 + 0.013);
+    trst_n = 1'b1;
+    #(real'(random_range(1000)) / 100.0 + 0.013);
+    apb_rst_n = 1'b1;
+    #(real'(random_range(1000)) / 100.0 + 0.013);
+    rst_n = 1'b1;
+    apb_cycles(4);
+    cycles(8);
+  endtask
+
+  // TAP operations
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    u_tap.load_instruction(code, captured);
+  endtask
+
+  task automatic read_idcode(input string when);
+    logic [127:0] data_out;
+    u_tap.scan_data(32, '0, data_out);
+    if (!u_tap.cancel && data_out[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE %s reads %h, expected %h", when, data_out[31:0], IDCODE));
+    end
+  endtask
+
+  task automatic read_mbist(output logic [66:0] status);
+    logic [127:0] data_out;
+    tap_instruction(IR_MBIST_STATUS);
+    u_tap.scan_data(67, '0, data_out);
+    status = data_out[66:0];
+  endtask
+
+  task automatic write_mbist_ctrl(input logic [1:0] value);
+    logic [127:0] data_out;
+    tap_instruction(IR_MBIST_CTRL);
+    u_tap.scan_data(2, 128'(value), data_out);
+  endtask
+
+  // Poll MBIST_STATUS until BUSY falls
+  task automatic await_bist(input longint started, output logic [66:0] status);
+    forever begin
+      read_mbist(status);
+      if (!status[64]) begin
+        break;
+      end
+      if (cycle - started > BIST_LIMIT) begin
+        fail($sformatf("BIST still busy %0d cycles after its start", cycle - started));
+        break;
+      end
+    end
+    $display("[%0.1f ns] BIST idle %0d cycles after the start request: fail %h done %b refused %b aborted %b",
+             $realtime, cycle - started, status[55:0], status[63:56], status[65], status[66]);
+  endtask
+
+  // Background register and TAP traffic until traffic_stop
+  task automatic start_traffic();
+    traffic_stop = 1'b0;
+    traffic_running = 2;
+    fork
+      begin
+        logic [31:0] value;
+        while (!traffic_stop) begin
+          read_register(REG_STATUS, value);
+        end
+        traffic_running--;
+      end
+      begin
+        logic [127:0] data_out;
+        while (!traffic_stop) begin
+          u_tap.scan_data(32, '0, data_out);
+        end
+        traffic_running--;
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    u_tap.cancel = 1'b1;
+    wait (traffic_running == 0);
+    u_tap.cancel = 1'b0;
+  endtask
+
+  // Tests
+
+  // Sustained noise frames at full input rate
+  task automatic test_workload();
+    int frames;
+    longint used;
+    real rate;
+    frames = 3;
+    void'($value$plusargs("frames=%d", frames));
+    watchdog_ns = 1000.0 + real'(frames) * 30000.0 * clk_period;
+
+    bring_up();
+    configure(random_base(), 6, 8, 8'hFF);
+    set_ctrl(CTRL_ENABLE | CTRL_FRAME_DONE_IE);
+    settle();
+    for (int f = 0; f < frames; f++) begin
+      queue_frame(48, noise_images, 1'b1);
+    end
+
+    // Move the next frame while this one runs
+    for (int f = 0; f < frames; f++) begin
+      wait_opened(f + 1);
+      if (f + 1 < frames) begin
+        configure(random_base(), 6, 8, 8'hFF);
+      end
+    end
+    wait_frames(frames);
+    while (u_axi.outstanding != 0) begin
+      @(posedge clk);
+    end
+
+    used = u_axi.last_response_cycle - u_reader.first_offer_cycle;
+    rate = real'(frames * 48 * 4096) / real'(used);
+    $display("workload: %0d frames of 48 noise tiles in %0d cycles, peak %0d bursts outstanding", frames, used,
+             u_axi.peak_outstanding);
+    $display("FIGURE pixels_per_cycle %0.2f", rate);
+    $display("FIGURE cycles %0d", used);
+    if (rate < 8.9) begin
+      fail($sformatf("sustained rate %0.2f pixels a cycle, below 8.9", rate));
+    end
+    check_last_frame_registers();
+    expect_register("IRQ_STATUS", REG_IRQ_STATUS, IRQ_FRAME_DONE);
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low with FRAME_DONE set and enabled");
+    end
+  endtask
+
+  // Smooth, natural, hot-pixel, adversarial, flat and checkerboard tiles, and a partial engine mask
+  task automatic test_content();
+    int images [$];
+    int mixed [$];
+    int adversarial;
+    int hot;
+    watchdog_ns = 60000.0 * clk_period;
+
+    adversarial = need_image("advers");
+    hot = need_image("hot");
+    images = '{need_image("smooth"), need_image("natural"), need_image("flat"), need_image("checker")};
+
+    bring_up();
+    configure(random_base(), 4, 4, 8'hFF);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+
+    // Tiles 0 and 8, 1 and 9 usually meet in one engine, so a large tile drains while the next codes
+    for (int t = 0; t < 16; t++) begin
+      int image;
+      case (t)
+        0, 8, 13:  image = adversarial;
+        1, 9, 14:  image = hot;
+        default:   image = images[random_range(images.size() - 1)];
+      endcase
+      u_reader.push_command(t, t == 0, t == 15, image);
+    end
+    wait_frames(1);
+
+    // Engines 1, 3, 4 and 6 only
+    configure(random_base(), 4, 2, 8'h5A);
+    settle();
+    mixed = '{images[0], images[1], hot, adversarial};
+    queue_frame(8, mixed, 1'b1);
+    wait_frames(2);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engine_mask[e] && u_checker.last_engine_records[e] != 0) begin
+        fail($sformatf("disabled engine %0d wrote %0d tiles", e, u_checker.last_engine_records[e]));
+      end
+    end
+    check_last_frame_registers();
+  endtask
+
+  // Record lengths from 17 to 241 rows under AXI back-pressure, one error response, one free engine
+  task automatic test_lengths();
+    int images [$];
+    int count;
+    int engine;
+    int big [$];
+    logic [31:0] value;
+    watchdog_ns = 120000.0 * clk_period;
+
+    count = count_images("grad");
+    for (int i = 0; i < count; i++) begin
+      images.push_back(need_image("grad", i));
+    end
+    images.push_back(need_image("flat"));
+    images.push_back(need_image("advers"));
+
+    bring_up();
+    u_axi.aw_ready_pct = 40;
+    u_axi.w_ready_pct = 55;
+    u_axi.b_delay_max = 40;
+    u_axi.error_on_burst(random_range(15));
+
+    configure(random_base(), 6, (images.size() + 5) / 6, 8'hFF);
+    set_ctrl(CTRL_ENABLE | CTRL_AXI_ERROR_IE);
+    settle();
+    for (int t = 0; t < tiles_across * tiles_down; t++) begin
+      u_reader.push_command(t, t == 0, t == tiles_across * tiles_down - 1, images[t % images.size()]);
+    end
+    wait_frames(1);
+    while (u_axi.outstanding != 0) begin
+      @(posedge clk);
+    end
+    if (u_axi.errors_sent != 1) begin
+      fail($sformatf("bench sent %0d error responses, expected 1", u_axi.errors_sent));
+    end
+
+    // Error reporting
+    await_register("AXI_ERRORS", REG_AXI_ERRORS, 32'h1, 32'h0000_FFFF);
+    await_register("STATUS.AXI_ERROR", REG_STATUS, 32'h20, 32'h20);
+    expect_register("IRQ_STATUS", REG_IRQ_STATUS, IRQ_AXI_ERROR, IRQ_AXI_ERROR);
+    apb_cycles(2);
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low with AXI_ERROR set and enabled");
+    end
+    write_register(REG_IRQ_STATUS, IRQ_AXI_ERROR);
+    expect_register("IRQ_STATUS after W1C", REG_IRQ_STATUS, 32'h0, IRQ_AXI_ERROR);
+    apb_cycles(2);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after AXI_ERROR was cleared");
+    end
+    await_register("STATUS.AXI_ERROR after W1C", REG_STATUS, 32'h0, 32'h20);
+    check_last_frame_registers();
+
+    // One enabled engine and commands back to back
+    engine = random_range(ENGINES - 1);
+    big = '{need_image("advers"), noise_images[0]};
+    configure(random_base(), 6, 1, 8'(1 << engine));
+    settle();
+    queue_frame(6, big, 1'b1);
+    wait_frames(2);
+    if (u_checker.last_engine_records[engine] != 6) begin
+      fail($sformatf("engine %0d wrote %0d of 6 tiles", engine, u_checker.last_engine_records[engine]));
+    end
+    expect_register("AXI_ERRORS", REG_AXI_ERRORS, 32'h1, 32'h0000_FFFF);
+  endtask
+
+  // Lost cmd_last, duplicate, missing and stray beats, each followed by a good frame
+  task automatic test_recovery();
+    int images [$];
+    int done;
+    int first_engine [2];
+    watchdog_ns = 80000.0 * clk_period;
+
+    images = '{noise_images[0], need_image("natural"), need_image("smooth")};
+    bring_up();
+    configure(random_base(), 4, 2, 8'hFF);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+    done = 0;
+
+    // Lost cmd_last: the tile count closes the frame
+    $display("recovery: frame without cmd_last");
+    queue_frame(8, images, 1'b0);
+    wait_frames(++done);
+    queue_frame(8, images, 1'b1);
+    wait_frames(++done);
+
+    // Tile 2 twice, tile 3 never
+    $display("recovery: duplicate and missing tile");
+    for (int t = 0; t < 8; t++) begin
+      u_reader.push_command((t == 3) ? 2 : t, t == 0, t == 7, images[t % images.size()]);
+    end
+    wait_frames(++done);
+    if (u_checker.last_missing != 1 || u_checker.last_duplicate != 1) begin
+      fail($sformatf("duplicate frame shows %0d missing and %0d duplicate, expected 1 and 1",
+                     u_checker.last_missing, u_checker.last_duplicate));
+    end
+    check_last_frame_registers();
+    queue_frame(8, images, 1'b1);
+    wait_frames(++done);
+
+    // Seven tiles and no cmd_last; the next cmd_first waits while they code
+    $display("recovery: missing tile closed by the next cmd_first");
+    for (int t = 0; t < 7; t++) begin
+      u_reader.push_command(t, t == 0, 1'b0, images[t % images.size()]);
+    end
+    u_checker.expect_next(2, 1'b1);
+    queue_frame(8, images, 1'b1);
+    wait_frames(++done);
+    if (u_checker.last_missing != 1 || u_checker.last_records != 7) begin
+      fail($sformatf("frame closed by cmd_first has %0d records and %0d missing, expected 7 and 1",
+                     u_checker.last_records, u_checker.last_missing));
+    end
+    wait_frames(++done);
+
+    // Stray beats for disabled engine 7 and for engines that are owed nothing
+    $display("recovery: stray beats");
+    configure(random_base(), 4, 2, 8'h7F);
+    settle();
+    u_reader.push_strays(7, 3);
+    queue_frame(8, images, 1'b1);
+    wait_accepted(u_reader.accepted + 8);
+    wait_sent();
+    u_reader.push_strays(0, 1);
+    u_reader.push_strays(1, 1);
+    wait_frames(++done);
+    if (u_checker.last_engine_records[7] != 0) begin
+      fail("disabled engine 7 wrote a tile");
+    end
+    check_last_frame_registers();
+
+    // More strays for engine 7 between frames, then a frame that uses it
+    u_reader.push_strays(7, 3);
+    wait_sent();
+    wait_credits_home();
+    configure(random_base(), 4, 2, 8'hFF);
+    settle();
+    queue_frame(8, images, 1'b1);
+    wait_frames(++done);
+    if (u_checker.last_engine_records[7] == 0) begin
+      fail("engine 7 wrote no tile after its stray beats");
+    end
+    check_last_frame_registers();
+    wait_credits_home();
+  endtask
+
+  // APB abort with part-coded tiles and the inactivity limit, each followed by a good frame
+  task automatic test_abort();
+    int images [$];
+    logic [31:0] value;
+    watchdog_ns = 60000.0 * clk_period;
+
+    images = noise_images;
+    bring_up();
+    configure(random_base(), 4, 4, 8'hFF);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+
+    // Abort with no frame open does nothing
+    write_register(REG_CTRL, CTRL_ENABLE | CTRL_ABORT);
+    expect_register("CTRL after ABORT", REG_CTRL, CTRL_ENABLE, 32'h0000_0703);
+    cycles(300);
+    if (u_axi.bursts != 0 || u_checker.frames_opened != 0) begin
+      fail("ABORT with no frame open wrote to memory");
+    end
+    await_register("FRAME_COUNT", REG_FRAME_COUNT, 32'h0, 32'h0000_FFFF, 4);
+
+    // Eight full tiles, eight part-sent tiles, then abort
+    $display("abort: frame with part-coded tiles");
+    for (int t = 0; t < 16; t++) begin
+      u_reader.push_command(t, t == 0, 1'b0, images[t % images.size()], (t < 8) ? TILE_BEATS : 120);
+    end
+    wait_accepted(16);
+    cycles(3200);
+    u_checker.expect_current(3, 1'b0);
+    write_register(REG_CTRL, CTRL_ENABLE | CTRL_ABORT);
+    wait_frames(1, 20000);
+    if (u_checker.last_records != 8 || u_checker.last_missing != 8) begin
+      fail($sformatf("aborted frame has %0d records and %0d missing, expected 8 and 8",
+                     u_checker.last_records, u_checker.last_missing));
+    end
+    u_reader.drop_pending();
+    wait_credits_home();
+    check_last_frame_registers();
+
+    // Good frame on every engine
+    configure(random_base(), 8, 2, 8'hFF);
+    settle();
+    queue_frame(16, images, 1'b1);
+    wait_frames(2);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (u_checker.last_engine_records[e] == 0) begin
+        fail($sformatf("engine %0d wrote no tile after the abort", e));
+      end
+    end
+
+    // Inactivity limit
+    $display("abort: pixel inactivity");
+    write_register(REG_INACTIVITY, 32'd400);
+    expect_register("INACTIVITY", REG_INACTIVITY, 32'd400, 32'h00FF_FFFF);
+    configure(random_base(), 4, 2, 8'hFF);
+    settle();
+    u_checker.expect_next(4, 1'b0);
+    for (int t = 0; t < 8; t++) begin
+      u_reader.push_command(t, t == 0, 1'b0, images[t % images.size()], 100);
+    end
+    wait_frames(3, 20000);
+    if (u_checker.last_records != 0 || u_checker.last_missing != 8) begin
+      fail($sformatf("inactive frame has %0d records and %0d missing, expected 0 and 8",
+                     u_checker.last_records, u_checker.last_missing));
+    end
+    u_reader.drop_pending();
+    wait_credits_home();
+    check_last_frame_registers();
+
+    // A pause longer than before with the limit off
+    write_register(REG_INACTIVITY, 32'd0);
+    settle();
+    queue_frame(8, images, 1'b1);
+    wait_accepted(u_reader.accepted + 8);
+    cycles(200);
+    u_reader.pixels_on = 1'b0;
+    cycles(1500);
+    u_reader.pixels_on = 1'b1;
+    wait_frames(4);
+    wait_credits_home();
+  endtask
+
+  // Register map, interrupts and the TAP's IDCODE and BYPASS
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [127:0] data_out;
+    logic [127:0] pattern;
+    logic [3:0] captured;
+    bit error;
+    logic [11:0] unlisted [6];
+    watchdog_ns = 40000.0 * clk_period;
+
+    bring_up();
+
+    // Reset values
+    $display("registers: reset values");
+    expect_register("ID", REG_ID, FRAME_MAGIC);
+    expect_register("CTRL", REG_CTRL, 32'h0);
+    expect_register("ENGINE_EN", REG_ENGINE_EN, 32'hFF, 32'hFF);
+    expect_register("FRAME_BASE_LO", REG_FRAME_BASE_LO, 32'h0);
+    expect_register("FRAME_BASE_HI", REG_FRAME_BASE_HI, 32'h0, 32'hFF);
+    expect_register("FRAME_SIZE", REG_FRAME_SIZE, 32'h4420, 32'h7F3F);
+    expect_register("INACTIVITY", REG_INACTIVITY, 32'h10000, 32'hFF_FFFF);
+    expect_register("IRQ_STATUS", REG_IRQ_STATUS, 32'h0, 32'h7);
+    expect_register("FRAME_COUNT", REG_FRAME_COUNT, 32'h0, 32'hFFFF);
+    expect_register("LAST_FRAME", REG_LAST_FRAME, 32'h0);
+    expect_register("DROPPED", REG_DROPPED, 32'h0, 32'hFFFF);
+    expect_register("AXI_ERRORS", REG_AXI_ERRORS, 32'h0, 32'hFFFF);
+    expect_register("LAST_END", REG_LAST_END, 32'h0);
+    await_register("STATUS", REG_STATUS, 32'h0000_FF00, 32'h0000_FF37);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after reset");
+    end
+
+    // Read and write
+    $display("registers: read and write");
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] pattern_a;
+      logic [31:0] pattern_b;
+      logic [31:0] pattern_c;
+      logic [31:0] pattern_d;
+      pattern_a = random32();
+      pattern_b = random32();
+      pattern_c = random32();
+      pattern_d = random32();
+      write_register(REG_ENGINE_EN, pattern_a);
+      write_register(REG_FRAME_BASE_LO, pattern_b);
+      write_register(REG_FRAME_BASE_HI, pattern_c);
+      write_register(REG_INACTIVITY, pattern_d);
+      write_register(REG_FRAME_SIZE, pattern_a ^ pattern_b);
+      write_register(REG_CTRL, pattern_c & 32'h0000_0700);
+      expect_register("ENGINE_EN", REG_ENGINE_EN, pattern_a, 32'hFF);
+      expect_register("FRAME_BASE_LO", REG_FRAME_BASE_LO, pattern_b & 32'hFFFF_F000);
+      expect_register("FRAME_BASE_HI", REG_FRAME_BASE_HI, pattern_c, 32'hFF);
+      expect_register("INACTIVITY", REG_INACTIVITY, pattern_d, 32'hFF_FFFF);
+      expect_register("FRAME_SIZE", REG_FRAME_SIZE, pattern_a ^ pattern_b, 32'h7F3F);
+      expect_register("CTRL", REG_CTRL, pattern_c & 32'h0000_0700, 32'h0000_0703);
+    end
+    write_register(REG_ID, 32'h0);
+    expect_register("ID after a write", REG_ID, FRAME_MAGIC);
+
+    // Unlisted addresses
+    $display("registers: unlisted addresses");
+    write_register(REG_ENGINE_EN, 32'h3C);
+    write_register(REG_INACTIVITY, 32'h1234);
+    unlisted = '{12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC, 12'h006};
+    foreach (unlisted[i]) begin
+      u_apb.access(1'b0, unlisted[i], '0, value, error);
+      if (!error || value !== 32'h0) begin
+        fail($sformatf("read of unlisted %h: pslverr %0d data %h", unlisted[i], error, value));
+      end
+      u_apb.access(1'b1, unlisted[i], 32'hFFFF_FFFF, value, error);
+      if (!error) begin
+        fail($sformatf("write to unlisted %h without pslverr", unlisted[i]));
+      end
+    end
+    expect_register("ENGINE_EN after unlisted writes", REG_ENGINE_EN, 32'h3C, 32'hFF);
+    expect_register("INACTIVITY after unlisted writes", REG_INACTIVITY, 32'h1234, 32'hFF_FFFF);
+    write_register(REG_INACTIVITY, 32'h10000);
+
+    // Frame done interrupt, W1C, and an engine mask
+    $display("registers: frame done interrupt");
+    configure(random_base(), 2, 1, 8'h81);
+    set_ctrl(CTRL_ENABLE | CTRL_FRAME_DONE_IE);
+    settle();
+    queue_frame(2, noise_images, 1'b1);
+    wait_opened(1);
+    for (int i = 0; i < 8; i++) begin
+      read_register(REG_STATUS, value);
+      if (value[2:0] != 3'd0) begin
+        break;
+      end
+    end
+    if (value[2:0] != 3'd1 && value[2:0] != 3'd2) begin
+      fail($sformatf("STATUS reads %h while a frame is open", value));
+    end
+    wait_frames(1);
+    check_last_frame_registers();
+    expect_register("IRQ_STATUS", REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'h7);
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low with FRAME_DONE set and enabled");
+    end
+    write_register(REG_IRQ_STATUS, 32'h6);
+    expect_register("IRQ_STATUS after W1C of other bits", REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'h7);
+    write_register(REG_IRQ_STATUS, 32'h0);
+    expect_register("IRQ_STATUS after writing 0", REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'h7);
+    write_register(REG_IRQ_STATUS, IRQ_FRAME_DONE);
+    expect_register("IRQ_STATUS after W1C", REG_IRQ_STATUS, 32'h0, 32'h7);
+    apb_cycles(2);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after FRAME_DONE was cleared");
+    end
+
+    // Interrupt disabled, then enabled with the bit set
+    set_ctrl(CTRL_ENABLE);
+    configure(random_base(), 1, 2, 8'h18);
+    settle();
+    queue_frame(2, noise_images, 1'b1);
+    wait_frames(2);
+    await_register("IRQ_STATUS", REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'h7);
+    apb_cycles(4);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high with FRAME_DONE disabled");
+    end
+    set_ctrl(CTRL_ENABLE | CTRL_FRAME_DONE_IE);
+    apb_cycles(2);
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low after FRAME_DONE_IE was set with FRAME_DONE pending");
+    end
+    write_register(REG_IRQ_STATUS, IRQ_FRAME_DONE);
+    check_last_frame_registers();
+    await_register("STATUS when idle", REG_STATUS, 32'h0000_FF00, 32'h0000_FF37);
+
+    // TAP
+    $display("registers: TAP");
+    read_idcode("after trst_n");
+    u_tap.reset_by_tms();
+    read_idcode("after Test-Logic-Reset");
+    tap_instruction(IR_IDCODE);
+    read_idcode("after loading IDCODE");
+    for (int i = 0; i < 6; i++) begin
+      logic [3:0] code;
+      code = (i == 0) ? IR_BYPASS : 4'(random_range(15));
+      if (code == IR_IDCODE || code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) begin
+        code = 4'b0000;
+      end
+      tap_instruction(code);
+      pattern = {random32(), random32(), random32(), random32()};
+      u_tap.scan_data(40, pattern, data_out);
+      if (data_out[0] !== 1'b0 || data_out[39:1] !== pattern[38:0]) begin
+        fail($sformatf("instruction %b: bypass shifted %h from %h", code, data_out[39:0], pattern[39:0]));
+      end
+    end
+    u_tap.reset_by_tms();
+    read_idcode("after the bypass tests");
+  endtask
+
+  // Full BIST, BIST refused while busy, commands during BIST and trst_n during BIST
+  task automatic test_bist();
+    logic [66:0] status;
+    longint started;
+    longint accepted_at;
+    longint credit_at;
+    watchdog_ns = 100000.0 * clk_period;
+
+    bring_up();
+    configure(random_base(), 4, 2, 8'hFF);
+    set_ctrl(CTRL_ENABLE | CTRL_BIST_DONE_IE);
+    settle();
+
+    // Refused while a frame is open
+    $display("bist: start while a frame is open");
+    queue_frame(8, noise_images, 1'b1);
+    wait_opened(1);
+    write_mbist_ctrl(2'b01);
+    read_mbist(status);
+    if (!status[65] || status[64]) begin
+      fail($sformatf("BIST start during a frame: refused %b busy %b", status[65], status[64]));
+    end
+    wait_frames(1);
+    wait_credits_home();
+
+    // Full run; a command and a stray beat wait for its end
+    $display("bist: full run");
+    write_mbist_ctrl(2'b01);
+    started = cycle;
+    read_mbist(status);
+    if (!status[64]) begin
+      fail("MBIST_STATUS.BUSY low after the start");
+    end
+    await_register("STATUS.BIST_BUSY", REG_STATUS, 32'h10, 32'h10, 10);
+    queue_frame(8, noise_images, 1'b1);
+    u_reader.push_strays(3, 1);
+    accepted_at = -1;
+    credit_at = -1;
+    fork
+      begin
+        while (u_reader.accepted < 9) begin
+          @(posedge clk);
+        end
+        accepted_at = cycle;
+      end
+      begin
+        while (u_reader.credits[3] != 4 || u_reader.strays[3] != 0) begin
+          @(posedge clk);
+        end
+        credit_at = cycle;
+      end
+    join_none
+    await_bist(started, status);
+    if (status[55:0] != '0 || status[63:56] != 8'hFF || status[65] || status[66]) begin
+      fail($sformatf("BIST result: fail %h done %b refused %b aborted %b", status[55:0], status[63:56],
+                     status[65], status[66]));
+    end
+    await_register("IRQ_STATUS.BIST_DONE", REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE, 10);
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low with BIST_DONE set and enabled");
+    end
+    write_register(REG_IRQ_STATUS, IRQ_BIST_DONE);
+    apb_cycles(2);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after BIST_DONE was cleared");
+    end
+    wait_frames(2);
+    if (accepted_at >= 0 && accepted_at - started < BIST_CYCLES) begin
+      fail($sformatf("command accepted %0d cycles after the BIST start", accepted_at - started));
+    end
+    wait_credits_home();
+    if (credit_at >= 0 && credit_at - started < BIST_CYCLES) begin
+      fail($sformatf("pixel credit returned %0d cycles after the BIST start", credit_at - started));
+    end
+    check_last_frame_registers();
+
+    // trst_n during BIST
+    $display("bist: trst_n during a run");
+    write_mbist_ctrl(2'b01);
+    started = cycle;
+    read_mbist(status);
+    if (!status[64]) begin
+      fail("MBIST_STATUS.BUSY low after the start");
+    end
+    @(negedge tck);
+    trst_n = 1'b0;
+    #(tck_period);
+    trst_n = 1'b1;
+    read_idcode("in the first cycle after trst_n");
+    read_mbist(status);
+    if (status[64] || !status[66]) begin
+      fail($sformatf("after trst_n during BIST: busy %b aborted %b", status[64], status[66]));
+    end
+    if (cycle - started >= BIST_CYCLES) begin
+      fail("BIST ended before trst_n could stop it");
+    end
+    await_register("STATUS after the BIST abort", REG_STATUS, 32'h0000_FF00, 32'h0000_FF17, 10);
+
+    // Good frame after the abort
+    configure(random_base(), 4, 2, 8'hFF);
+    settle();
+    queue_frame(8, noise_images, 1'b1);
+    wait_frames(3);
+  endtask
+
+  // BIST with a stuck-at fault in one macro of every engine
+  task automatic test_bist_fault();
+    logic [66:0] status;
+    logic [55:0] expected;
+    longint started;
+    string fault;
+    string macros [7];
+    int macro;
+    int engines;
+    watchdog_ns = 60000.0 * clk_period;
+
+    // Expected fail bits from +sram_fault and +fault_engines
+    macros = '{"u_tb0", "u_tb1", "u_tb2", "u_tb3", "u_ix", "u_rb0", "u_rb1"};
+    fault = "";
+    void'($value$plusargs("sram_fault=%s", fault));
+    engines = 8'hFF;
+    void'($value$plusargs("fault_engines=%h", engines));
+    macro = -1;
+    foreach (macros[m]) begin
+      for (int i = 0; i + macros[m].len() <= fault.len(); i++) begin
+        if (fault.substr(i, i + macros[m].len() - 1) == macros[m]) begin
+          macro = m;
+        end
+      end
+    end
+    if (macro < 0) begin
+      fail($sformatf("+sram_fault=%s names no macro of the bench's list", fault));
+      return;
+    end
+    expected = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (engines[e]) begin
+        expected[7 * e + macro] = 1'b1;
+      end
+    end
+
+    bring_up();
+    set_ctrl(CTRL_BIST_DONE_IE);
+    write_mbist_ctrl(2'b01);
+    started = cycle;
+    await_bist(started, status);
+    if (status[55:0] !== expected || status[63:56] != 8'hFF || status[65] || status[66]) begin
+      fail($sformatf("BIST with %s: fail %h, expected %h; done %b refused %b aborted %b", fault, status[55:0],
+                     expected, status[63:56], status[65], status[66]));
+    end
+    await_register("IRQ_STATUS.BIST_DONE", REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE, 10);
+
+    // Clear the results
+    write_mbist_ctrl(2'b10);
+    read_mbist(status);
+    if (status[55:0] != '0 || status[64]) begin
+      fail($sformatf("after clearing: fail %h busy %b", status[55:0], status[64]));
+    end
+  endtask
+
+  // Each reset alone in traffic, all together from a random state, and first accesses after each
+  task automatic test_resets();
+    logic [31:0] value;
+    bit error;
+    int engine;
+    int done;
+    watchdog_ns = 150000.0 * clk_period;
+
+    bring_up();
+    write_register(REG_INACTIVITY, 32'h0);
+    configure(random_base(), 4, 4, 8'hEF);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+
+    // rst_n alone in a frame; the configuration stays on the APB side
+    $display("resets: rst_n alone");
+    queue_frame(16, noise_images, 1'b1);
+    cycles(1000 + random_range(2000));
+    #((real'(random_range(98)) + 1.3) / 100.0 * clk_period);
+    rst_n = 1'b0;
+    u_reader.drop_commands();
+    queue_frame(8, noise_images, 1'b0);
+    u_checker.set_next(frame_base, 4, 4, 8'hEF);
+    u_checker.expect_next(2, 1'b1);
+    u_reader.offer_at_release = 1'b1;
+    engine = random_range(ENGINES - 1);
+    u_reader.stray_at_release = engine;
+    #(32.0 * clk_period);
+    rst_n = 1'b1;
+    u_reader.offer_at_release = 1'b0;
+    write_register(REG_CTRL, ctrl_value);
+
+    // Eight of sixteen tiles, closed by the next cmd_first, then eight with cmd_last
+    queue_frame(8, noise_images, 1'b1);
+    wait_frames(2);
+    if (u_checker.last_missing != 8) begin
+      fail($sformatf("frame after rst_n has %0d missing, expected 8", u_checker.last_missing));
+    end
+    check_last_frame_registers();
+    wait_credits_home();
+
+    // apb_rst_n alone in a frame and in an access
+    $display("resets: apb_rst_n alone");
+    done = u_checker.frames_done;
+    u_checker.expect_next(1, 1'b1);
+    queue_frame(16, noise_images, 1'b1);
+    wait_opened(u_checker.frames_opened + 1);
+    start_traffic();
+    apb_cycles(20 + random_range(40));
+    #((real'(random_range(98)) + 1.3) / 100.0 * apb_period);
+    apb_rst_n = 1'b0;
+    fork
+      stop_traffic();
+    join_none
+    #(8.0 * apb_period);
+    apb_rst_n = 1'b1;
+    u_apb.relaxed = 1'b1;
+    u_apb.access(1'b0, REG_ID, '0, value, error, 1'b1);
+    if (error || value !== FRAME_MAGIC) begin
+      fail($sformatf("first APB read after apb_rst_n: pslverr %0d ID %h", error, value));
+    end
+    expect_register("CTRL after apb_rst_n", REG_CTRL, 32'h0);
+    expect_register("ENGINE_EN after apb_rst_n", REG_ENGINE_EN, 32'hFF, 32'hFF);
+    expect_register("FRAME_SIZE after apb_rst_n", REG_FRAME_SIZE, 32'h4420, 32'h7F3F);
+    expect_register("FRAME_BASE_LO after apb_rst_n", REG_FRAME_BASE_LO, 32'h0);
+    expect_register("INACTIVITY after apb_rst_n", REG_INACTIVITY, 32'h10000, 32'hFF_FFFF);
+    wait_frames(done + 1);
+    wait (traffic_running == 0);
+    check_last_frame_registers();
+
+    // Configure again for the next frame
+    write_register(REG_INACTIVITY, 32'h0);
+    configure(random_base(), 4, 2, 8'hFF);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+    queue_frame(8, noise_images, 1'b1);
+    wait_frames(done + 2);
+
+    // trst_n alone in a scan, at one tck cycle and then with tck stopped
+    $display("resets: trst_n alone");
+    queue_frame(8, noise_images, 1'b1);
+    start_traffic();
+    cycles(500 + random_range(500));
+    @(negedge tck);
+    #((real'(random_range(98)) + 1.3) / 100.0 * tck_period);
+    trst_n = 1'b0;
+    stop_traffic();
+    #(tck_period);
+    trst_n = 1'b1;
+    read_idcode("in the first cycle after trst_n");
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    tck_running = 1'b0;
+    #(2.0 * tck_period);
+    trst_n = 1'b0;
+    #(tck_period);
+    trst_n = 1'b1;
+    #(real'(random_range(99)) / 10.0);
+    tck_running = 1'b1;
+    read_idcode("after trst_n with tck stopped");
+    wait_frames(done + 3);
+
+    // All three at their minimum lengths from a random state
+    for (int round = 0; round < 2; round++) begin
+      $display("resets: all three together, round %0d", round);
+      u_axi.aw_ready_pct = 60;
+      u_axi.w_ready_pct = 70;
+      u_axi.b_delay_max = 20;
+      configure(random_base(), 4, 4, 8'hFF);
+      settle();
+      queue_frame(16, noise_images, 1'b1);
+      start_traffic();
+      cycles(500 + random_range(3000));
+      u_reader.drop_commands();
+      queue_frame(8, noise_images, 1'b1);
+      fork
+        begin
+          #(real'(random_range(2000)) / 100.0 + 0.013);
+          rst_n = 1'b0;
+          #(32.0 * clk_period);
+          u_reader.offer_at_release = 1'b1;
+          u_reader.stray_at_release = random_range(ENGINES - 1);
+          rst_n = 1'b1;
+          u_reader.offer_at_release = 1'b0;
+        end
+        begin
+          #(real'(random_range(2000)) / 100.0 + 0.013);
+          apb_rst_n = 1'b0;
+          traffic_stop = 1'b1;
+          #(8.0 * apb_period);
+          apb_rst_n = 1'b1;
+        end
+        begin
+          #(real'(random_range(2000)) / 100.0 + 0.013);
+          trst_n = 1'b0;
+          u_tap.cancel = 1'b1;
+          #(tck_period);
+          trst_n = 1'b1;
+        end
+      join
+      wait (traffic_running == 0);
+      u_tap.cancel = 1'b0;
+      fork
+        begin
+          u_apb.relaxed = 1'b1;
+          u_apb.access(1'b0, REG_ID, '0, value, error, 1'b1);
+          if (error || value !== FRAME_MAGIC) begin
+            fail($sformatf("first APB read after the resets: pslverr %0d ID %h", error, value));
+          end
+        end
+        read_idcode("in the first cycle after the resets");
+      join
+      u_axi.aw_ready_pct = 100;
+      u_axi.w_ready_pct = 100;
+      u_axi.b_delay_max = 0;
+      write_register(REG_INACTIVITY, 32'h0);
+      configure(random_base(), 4, 2, 8'hFF);
+      set_ctrl(CTRL_ENABLE);
+      wait_frames(u_checker.frames_done + 1);
+      check_last_frame_registers();
+      wait_credits_home();
+    end
+  endtask
+
+  // Sweep each reset across the cycles of a transfer between clocks
+  task automatic test_sweep();
+    logic [31:0] value;
+    logic [66:0] status;
+    bit error;
+    logic [7:0] mask;
+    int offset;
+    int done;
+    watchdog_ns = 200000.0 * clk_period;
+
+    bring_up();
+    write_register(REG_INACTIVITY, 32'h0);
+    configure(random_base(), 2, 1, 8'hFF);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+    done = 0;
+
+    // rst_n asserted, then released, in each few cycles of an ENGINE_EN write and its transfer
+    for (int step = 0; step < 16; step++) begin
+      mask = 8'(random32()) | 8'(3 << random_range(6));
+      offset = (step % 8) * 5 + random_range(4);
+      $display("sweep: rst_n %s %0d cycles into a write of ENGINE_EN %b", (step < 8) ? "asserted" : "released",
+               offset, mask);
+      if (step >= 8) begin
+        rst_n = 1'b0;
+        cycles(32);
+      end
+      fork
+        write_register(REG_ENGINE_EN, {24'h0, mask});
+        begin
+          cycles(offset);
+          if (step < 8) begin
+            #(0.3 * clk_period);
+            rst_n = 1'b0;
+            cycles(32);
+          end else begin
+            #(0.6 * clk_period);
+          end
+          rst_n = 1'b1;
+        end
+      join
+      write_register(REG_CTRL, ctrl_value);
+      u_checker.set_next(frame_base, 2, 1, mask);
+      settle();
+      queue_frame(2, noise_images, 1'b1);
+      wait_frames(++done);
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!mask[e] && u_checker.last_engine_records[e] != 0) begin
+          fail($sformatf("engine %0d outside mask %b wrote a tile", e, mask));
+        end
+      end
+    end
+
+    // apb_rst_n in each cycle of a FRAME_SIZE write and its transfer
+    for (int step = 0; step < 10; step++) begin
+      offset = step;
+      $display("sweep: apb_rst_n %0d apb_clk cycles into a write of FRAME_SIZE", offset);
+      fork
+        write_register(REG_FRAME_SIZE, {17'h0, 7'd3, 2'b00, 6'd5});
+        begin
+          apb_cycles(offset);
+          #((real'(random_range(98)) + 1.3) / 100.0 * apb_period);
+          apb_rst_n = 1'b0;
+          #(8.0 * apb_period);
+          apb_rst_n = 1'b1;
+        end
+      join
+      u_apb.relaxed = 1'b1;
+      u_apb.access(1'b0, REG_FRAME_SIZE, '0, value, error, 1'b1);
+      if (error || (value & 32'h7F3F) !== 32'h4420) begin
+        fail($sformatf("first APB read after apb_rst_n: pslverr %0d FRAME_SIZE %h", error, value));
+      end
+      write_register(REG_INACTIVITY, 32'h0);
+      configure(frame_base, 1 + step % 2, 1 + step / 5, 8'(random32()) | 8'h01);
+      set_ctrl(CTRL_ENABLE);
+      settle();
+      queue_frame(tiles_across * tiles_down, noise_images, 1'b1);
+      wait_frames(++done);
+    end
+
+    // trst_n in each few cycles of a BIST start crossing to clk
+    for (int step = 0; step < 5; step++) begin
+      logic [3:0] captured;
+      logic [127:0] data_out;
+      offset = step * 6 + random_range(5);
+      $display("sweep: trst_n %0d cycles after the MBIST_CTRL update", offset);
+      tap_instruction(IR_MBIST_CTRL);
+      u_tap.shift(1'b0, 2, 128'b01, data_out);
+      cycles(offset);
+      trst_n = 1'b0;
+      #(tck_period);
+      trst_n = 1'b1;
+      read_idcode("after trst_n near a BIST start");
+      read_mbist(status);
+      if (status[64]) begin
+        fail("BIST still busy after trst_n");
+      end
+      cycles(200);
+      read_mbist(status);
+      if (status[64]) begin
+        fail("BIST started after trst_n");
+      end
+    end
+    await_register("STATUS after the BIST sweep", REG_STATUS, 32'h0000_FF00, 32'h0000_FF17, 10);
+    configure(frame_base, 4, 2, 8'hFF);
+    settle();
+    queue_frame(8, noise_images, 1'b1);
+    wait_frames(++done);
+  endtask
+
+  // Run the test named by +test
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    $timeformat(-9, 1, " ns", 10);
+    load();
+    for (int i = 0; i < count_images("noise"); i++) begin
+      noise_images.push_back(need_image("noise", i));
+    end
+    if (noise_images.size() == 0) begin
+      noise_images.push_back(0);
+    end
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    #1;
+
+    case (test_name)
+      "workload":   test_workload();
+      "content":    test_content();
+      "lengths":    test_lengths();
+      "recovery":   test_recovery();
+      "abort":      test_abort();
+      "registers":  test_registers();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      "resets":     test_resets();
+      "sweep":      test_sweep();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s done at %0.1f ns, %0d frames checked", test_name, $realtime, u_checker.frames_done);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,762 @@
+// Engine partition testbench
+
+`timescale 1ns/1ps
+
+module engine_tb;
+  import test_data_pkg::*;
+
+  localparam int SCAN_CHAINS = 72 / ENGINES;
+  localparam int BIST_CYCLES = 5120;
+  localparam int BIST_MARGIN = 40;
+  localparam int INDEX_ENTRIES = 512;
+
+  // Clock and reset
+  logic   clk = 1'b0;
+  logic   rst_n = 1'b0;
+  real    clk_period = 1.0;
+  longint cycle = 0;
+
+  // Ports
+  logic [2:0]             engine_id = 3'd0;
+  logic                   st_valid = 1'b0;
+  logic [2:0]             st_tag = '0;
+  logic [191:0]           st_data = '0;
+  logic                   st_head = 1'b0;
+  logic [2:0]             st_head_tag = '0;
+  logic [11:0]            st_head_tile = '0;
+  logic                   st_cmd_credit;
+  logic                   st_pix_credit;
+  logic                   al_req;
+  logic [7:0]             al_rows;
+  logic                   al_gnt = 1'b0;
+  logic [23:0]            al_offset = '0;
+  logic                   dr_req;
+  logic [7:0]             dr_rows;
+  logic                   dr_credit = 1'b0;
+  logic                   dr_valid;
+  logic                   dr_desc;
+  logic [255:0]           dr_data;
+  logic                   ix_rd = 1'b0;
+  logic [7:0]             ix_addr = '0;
+  logic                   ix_valid;
+  logic [127:0]           ix_data;
+  logic                   ctl_frame_start = 1'b0;
+  logic [15:0]            ctl_frame_num = '0;
+  logic                   ctl_flush = 1'b0;
+  logic                   sts_idle;
+  logic [9:0]             sts_entries;
+  logic                   bist_start = 1'b0;
+  logic                   bist_abort = 1'b0;
+  logic                   bist_busy;
+  logic                   bist_done;
+  logic [6:0]             bist_fail;
+  logic                   scan_mode = 1'b0;
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  engine dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .engine_id       (engine_id),
+    .st_valid        (st_valid),
+    .st_tag          (st_tag),
+    .st_data         (st_data),
+    .st_head         (st_head),
+    .st_head_tag     (st_head_tag),
+    .st_head_tile    (st_head_tile),
+    .st_cmd_credit   (st_cmd_credit),
+    .st_pix_credit   (st_pix_credit),
+    .al_req          (al_req),
+    .al_rows         (al_rows),
+    .al_gnt          (al_gnt),
+    .al_offset       (al_offset),
+    .dr_req          (dr_req),
+    .dr_rows         (dr_rows),
+    .dr_credit       (dr_credit),
+    .dr_valid        (dr_valid),
+    .dr_desc         (dr_desc),
+    .dr_data         (dr_data),
+    .ix_rd           (ix_rd),
+    .ix_addr         (ix_addr),
+    .ix_valid        (ix_valid),
+    .ix_data         (ix_data),
+    .ctl_frame_start (ctl_frame_start),
+    .ctl_frame_num   (ctl_frame_num),
+    .ctl_flush       (ctl_flush),
+    .sts_idle        (sts_idle),
+    .sts_entries     (sts_entries),
+    .bist_start      (bist_start),
+    .bist_abort      (bist_abort),
+    .bist_busy       (bist_busy),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  typedef struct {
+    int tile;
+    int image;
+    int beats;
+  } command_t;
+
+  typedef struct {
+    int tile;
+    int image;
+    int beats;
+    int sent;
+  } job_t;
+
+  typedef struct {
+    int tile;
+    int image;
+    int rows;
+    int offset;
+    int frame;
+  } tile_t;
+
+  // Run control
+  string  test_name = "images";
+  int     seed = 1;
+  real    watchdog_ns = 100000.0;
+  int     frame_number = 0;
+
+  // Stream source
+  command_t commands [$];
+  job_t     jobs [$];
+  int       command_credits = 1;
+  int       pixel_credits = 4;
+  bit       commands_on = 1'b1;
+  bit       pixels_on = 1'b1;
+  int       foreign_pct = 5;
+  int       commands_sent = 0;
+  int       strays_pending = 0;
+  longint   last_command_cycle = 0;
+
+  // Tiles in coding order, then granted and draining
+  tile_t    coding [$];
+  tile_t    granted [$];
+  tile_t    logged [$];
+  int       running_offset = 0;
+  int       grant_delay = -1;
+  bit       grant_wait_low = 1'b0;
+  int       grant_low_cycles = 0;
+  int       tiles_drained = 0;
+
+  // Drain
+  bit       draining = 1'b0;
+  int       drain_rows = 0;
+  int       credits_given = 0;
+  int       beats_seen = 0;
+  int       drain_credit_pct = 70;
+  int       request_low_cycles = 0;
+  bit       expect_request_low = 1'b0;
+
+  // Index read-out
+  int       index_reads [$];
+  logic [127:0] index_words [256];
+  bit       index_seen [256];
+  int       index_pipe [3];
+
+  // Clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // Watchdog and error limit
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    wait (error_count >= error_limit);
+    $display("BENCH FAIL: %0d checks failed, stopping", error_count);
+    $finish;
+  end
+
+  function automatic logic [191:0] random_beat();
+    logic [191:0] value;
+    for (int i = 0; i < 6; i++) begin
+      value[32*i +: 32] = random32();
+    end
+    return value;
+  endfunction
+
+  function automatic logic [2:0] other_tag();
+    return engine_id + 3'(1 + random_range(6));
+  endfunction
+
+  // Stream source: commands and pixel beats on credits, with beats for other engines mixed in
+  always @(posedge clk) begin
+    st_head <= 1'b0;
+    st_valid <= 1'b0;
+    if (!rst_n) begin
+      command_credits = 1;
+      pixel_credits = 4;
+    end else begin
+      if (st_cmd_credit) begin
+        command_credits++;
+        if (command_credits > 1) begin
+          fail("st_cmd_credit with the command register already credited");
+          command_credits = 1;
+        end
+      end
+      if (st_pix_credit) begin
+        pixel_credits++;
+        if (pixel_credits > 4) begin
+          fail("st_pix_credit beyond the four pixel credits");
+          pixel_credits = 4;
+        end
+      end
+
+      // Command beat
+      if (commands_on && command_credits > 0 && commands.size() > 0) begin
+        job_t job;
+        st_head <= 1'b1;
+        st_head_tag <= engine_id;
+        st_head_tile <= 12'(commands[0].tile);
+        command_credits--;
+        commands_sent++;
+        last_command_cycle = cycle;
+        if (commands[0].beats > 0) begin
+          job.tile = commands[0].tile;
+          job.image = commands[0].image;
+          job.beats = commands[0].beats;
+          job.sent = 0;
+          jobs.push_back(job);
+        end
+        if (commands[0].beats == TILE_BEATS) begin
+          coding.push_back('{tile: commands[0].tile, image: commands[0].image, rows: rows_of(commands[0].image),
+                             offset: 0, frame: frame_number});
+        end
+        void'(commands.pop_front());
+      end else if (foreign_pct > 0 && random_range(99) < foreign_pct) begin
+        st_head <= 1'b1;
+        st_head_tag <= other_tag();
+        st_head_tile <= 12'(random32());
+      end
+
+      // Pixel beat
+      if (pixels_on && pixel_credits > 0 && jobs.size() > 0 && jobs[0].sent < jobs[0].beats) begin
+        st_valid <= 1'b1;
+        st_tag <= engine_id;
+        st_data <= beat_of(jobs[0].image, jobs[0].sent);
+        pixel_credits--;
+        jobs[0].sent++;
+        if (jobs[0].sent == TILE_BEATS) begin
+          void'(jobs.pop_front());
+        end
+      end else if (pixel_credits > 0 && jobs.size() == 0 && strays_pending > 0) begin
+        st_valid <= 1'b1;
+        st_tag <= engine_id;
+        st_data <= random_beat();
+        pixel_credits--;
+        strays_pending--;
+      end else if (foreign_pct > 0 && random_range(99) < foreign_pct) begin
+        st_valid <= 1'b1;
+        st_tag <= other_tag();
+        st_data <= random_beat();
+      end
+    end
+  end
+
+  // Allocator: grant within eight cycles
+  always @(posedge clk) begin
+    al_gnt <= 1'b0;
+    if (!rst_n) begin
+      grant_delay = -1;
+      grant_wait_low = 1'b0;
+    end else begin
+      if (grant_wait_low) begin
+        grant_low_cycles++;
+        if (!al_req) begin
+          grant_wait_low = 1'b0;
+        end else if (grant_low_cycles > 4) begin
+          fail("al_req still high four cycles after al_gnt");
+          grant_wait_low = 1'b0;
+        end
+      end else if (grant_delay > 0) begin
+        if (!al_req) begin
+          fail("al_req dropped before al_gnt");
+          grant_delay = -1;
+        end else begin
+          grant_delay--;
+        end
+      end else if (grant_delay == 0) begin
+        tile_t tile;
+        if (coding.size() == 0) begin
+          fail($sformatf("al_req for %0d rows with no tile coded", al_rows));
+        end else begin
+          tile = coding.pop_front();
+          if (int'(al_rows) != tile.rows) begin
+            fail($sformatf("tile %0d (%s) requests %0d rows, expected %0d", tile.tile, image_names[tile.image],
+                           al_rows, tile.rows));
+          end
+          tile.offset = running_offset;
+          running_offset = (running_offset + int'(al_rows)) % (1 << 24);
+          granted.push_back(tile);
+          logged.push_back(tile);
+          al_gnt <= 1'b1;
+          al_offset <= 24'(tile.offset);
+        end
+        grant_delay = -1;
+        grant_wait_low = 1'b1;
+        grant_low_cycles = 0;
+      end else if (al_req) begin
+        grant_delay = random_range(6);
+      end
+    end
+  end
+
+  // Drain: credits for the record's rows and its descriptor, paced at random
+  always @(posedge clk) begin
+    dr_credit <= 1'b0;
+    if (!rst_n) begin
+      draining = 1'b0;
+      expect_request_low = 1'b0;
+    end else begin
+      // Take a beat
+      if (dr_valid) begin
+        if (!draining || beats_seen >= credits_given) begin
+          fail("drain beat without a drain credit");
+        end else begin
+          check_drain_beat();
+        end
+        beats_seen++;
+      end
+
+      // The request falls on the first credit
+      if (expect_request_low) begin
+        request_low_cycles++;
+        if (!dr_req) begin
+          expect_request_low = 1'b0;
+        end else if (request_low_cycles > 4) begin
+          fail("dr_req still high four cycles after the first drain credit");
+          expect_request_low = 1'b0;
+        end
+      end
+
+      // Finish or start a drain
+      if (draining && beats_seen == drain_rows + 1) begin
+        draining = 1'b0;
+        tiles_drained++;
+        void'(granted.pop_front());
+      end else if (!draining && dr_req && !expect_request_low) begin
+        if (granted.size() == 0) begin
+          fail("dr_req before any al_gnt");
+        end else begin
+          if (int'(dr_rows) != granted[0].rows) begin
+            fail($sformatf("tile %0d drains %0d rows, granted %0d", granted[0].tile, dr_rows, granted[0].rows));
+          end
+          draining = 1'b1;
+          drain_rows = granted[0].rows;
+          credits_given = 0;
+          beats_seen = 0;
+        end
+      end
+
+      // Give a credit, at most twelve ahead of the beats
+      if (draining && credits_given < drain_rows + 1 && credits_given - beats_seen < 12 &&
+          random_range(99) < drain_credit_pct) begin
+        dr_credit <= 1'b1;
+        if (credits_given == 0) begin
+          expect_request_low = 1'b1;
+          request_low_cycles = 0;
+        end
+        credits_given++;
+      end
+    end
+  end
+
+  function automatic void check_drain_beat();
+    tile_t tile;
+    logic [255:0] expected;
+    tile = granted[0];
+    if (beats_seen == 0) begin
+      expected = '0;
+      expected[23:0] = 24'(tile.offset);
+      expected[31:24] = 8'(tile.rows);
+      expected[43:32] = 12'(tile.tile);
+      expected[46:44] = engine_id;
+      if (!dr_desc || dr_data !== expected) begin
+        fail($sformatf("descriptor of tile %0d: desc %b data %h, expected %h", tile.tile, dr_desc, dr_data[63:0],
+                       expected[63:0]));
+      end
+    end else begin
+      expected = expected_row(tile.image, beats_seen - 1, tile.tile, int'(engine_id), tile.frame);
+      if (dr_desc || dr_data !== expected) begin
+        fail($sformatf("tile %0d (%s) row %0d: desc %b\n  expected %h\n  seen     %h", tile.tile,
+                       image_names[tile.image], beats_seen - 1, dr_desc, expected, dr_data));
+      end
+    end
+  endfunction
+
+  // Index read-out: data three cycles after the read
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        index_pipe[i] = -1;
+      end
+    end else begin
+      if (index_pipe[2] >= 0) begin
+        if (!ix_valid) begin
+          fail($sformatf("ix_valid low three cycles after the read of word %0d", index_pipe[2]));
+        end else begin
+          index_words[index_pipe[2]] = ix_data;
+          index_seen[index_pipe[2]] = 1'b1;
+        end
+      end else if (ix_valid) begin
+        fail("ix_valid without a read three cycles before");
+      end
+      index_pipe[2] = index_pipe[1];
+      index_pipe[1] = index_pipe[0];
+      index_pipe[0] = ix_rd ? int'(ix_addr) : -1;
+    end
+  end
+
+  // Idle flag against the bench's view
+  always @(posedge clk) begin
+    if (rst_n && sts_idle && (coding.size() > 0 || granted.size() > 0) && cycle - last_command_cycle > 4) begin
+      fail($sformatf("sts_idle high with %0d tiles coding and %0d to drain", coding.size(), granted.size()));
+    end
+  end
+
+  // Helpers
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    cycles(4);
+    #(0.3 * clk_period);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic reset_engine();
+    rst_n = 1'b0;
+    cycles(40);
+    #(0.3 * clk_period);
+    rst_n = 1'b1;
+    cycles(4);
+  endtask
+
+  task automatic start_frame(input int number);
+    @(negedge clk);
+    frame_number = number;
+    ctl_frame_num = 16'(number);
+    ctl_frame_start = 1'b1;
+    @(negedge clk);
+    ctl_frame_start = 1'b0;
+    running_offset = 1 + random_range(1000);
+    logged.delete();
+  endtask
+
+  task automatic push_command(input int tile, input int image, input int beats = TILE_BEATS);
+    command_t command;
+    command.tile = tile;
+    command.image = image;
+    command.beats = beats;
+    commands.push_back(command);
+  endtask
+
+  // Wait until every command is sent, coded and drained
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while (commands.size() > 0 || jobs.size() > 0 || coding.size() > 0 || granted.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d commands, %0d pixel jobs, %0d coding and %0d draining after %0d cycles",
+                       commands.size(), jobs.size(), coding.size(), granted.size(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input int limit = 200);
+    int waited;
+    waited = 0;
+    while (!sts_idle) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("sts_idle low %0d cycles after the work ended", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Read the index words of the logged entries and compare them
+  task automatic check_index();
+    int words;
+    int count;
+    logic [63:0] entry;
+    logic [63:0] expected;
+    count = logged.size();
+    if (int'(sts_entries) != count) begin
+      fail($sformatf("sts_entries is %0d, expected %0d", sts_entries, count));
+    end
+    words = (count + 1) / 2;
+    for (int w = 0; w < 256; w++) begin
+      index_seen[w] = 1'b0;
+    end
+    for (int w = 0; w < words; w++) begin
+      @(negedge clk);
+      ix_rd = 1'b1;
+      ix_addr = 8'(w);
+      if (random_range(3) == 0) begin
+        @(negedge clk);
+        ix_rd = 1'b0;
+      end
+    end
+    @(negedge clk);
+    ix_rd = 1'b0;
+    cycles(6);
+    for (int e = 0; e < count; e++) begin
+      if (!index_seen[e / 2]) begin
+        fail($sformatf("index word %0d never returned", e / 2));
+        continue;
+      end
+      entry = index_words[e / 2][64 * (e % 2) +: 64];
+      expected = '0;
+      expected[11:0] = 12'(logged[e].tile);
+      expected[35:12] = 24'(logged[e].offset);
+      expected[43:36] = 8'(logged[e].rows);
+      expected[44] = 1'b1;
+      if (entry !== expected) begin
+        fail($sformatf("index entry %0d is %h, expected %h", e, entry, expected));
+      end
+    end
+    $display("[%0.1f ns] index: %0d entries checked", $realtime, count);
+  endtask
+
+  // Tests
+
+  // Every test image through the engine, a flush, strays and beats for other engines
+  task automatic test_images();
+    int order [$];
+    int tile;
+    watchdog_ns = 1000.0 + real'(image_count + 4) * 4000.0 * clk_period;
+
+    reset_engine();
+    start_frame(random_range(65535));
+    for (int i = 0; i < image_count; i++) begin
+      order.push_back(i);
+    end
+    order.shuffle();
+    tile = random_range(100);
+
+    // First half, with the drain slow
+    drain_credit_pct = 30;
+    for (int i = 0; i < order.size() / 2; i++) begin
+      push_command(tile++, order[i]);
+    end
+    wait_drained(40000 + 4000 * order.size());
+    wait_idle();
+
+    // A beat with no tile is dropped and credited
+    $display("[%0.1f ns] engine: stray beat", $realtime);
+    strays_pending = 1;
+    cycles(30);
+    if (pixel_credits != 4) begin
+      fail("stray beat was not credited");
+    end
+
+    // Flush a part-sent tile
+    $display("[%0.1f ns] engine: flush", $realtime);
+    push_command(tile++, order[0], 90);
+    while (commands.size() > 0 || jobs[0].sent < 90) begin
+      @(posedge clk);
+    end
+    cycles(300);
+    @(negedge clk);
+    ctl_flush = 1'b1;
+    @(negedge clk);
+    ctl_flush = 1'b0;
+    jobs.delete();
+    wait_idle();
+    cycles(20);
+    if (pixel_credits != 4 || command_credits != 1) begin
+      fail($sformatf("after the flush the reader holds %0d pixel and %0d command credits", pixel_credits,
+                     command_credits));
+    end
+
+    // Second half, with the drain fast
+    drain_credit_pct = 100;
+    for (int i = order.size() / 2; i < order.size(); i++) begin
+      push_command(tile++, order[i]);
+    end
+    wait_drained(40000 + 4000 * order.size());
+    wait_idle();
+    $display("[%0.1f ns] engine: %0d tiles drained", $realtime, tiles_drained);
+    check_index();
+  endtask
+
+  // More than 512 tiles in one frame: the command credit stops at 512
+  task automatic test_index_full();
+    int flat;
+    int tiles;
+    watchdog_ns = 1000.0 + 2500.0 * real'(INDEX_ENTRIES + 2) * clk_period;
+
+    flat = need_image("flat");
+    tiles = INDEX_ENTRIES + 1;
+    foreign_pct = 0;
+    drain_credit_pct = 100;
+    reset_engine();
+    start_frame(16'h7A5C);
+    for (int t = 0; t < tiles; t++) begin
+      push_command(t, flat);
+    end
+
+    // Wait for 512 tiles, then check that the last one stays out
+    while (tiles_drained < INDEX_ENTRIES) begin
+      @(posedge clk);
+      if (cycle % 100000 == 0) begin
+        $display("[%0.1f ns] engine: %0d tiles drained, %0d commands sent", $realtime, tiles_drained,
+                 commands_sent);
+      end
+    end
+    cycles(3000);
+    if (commands_sent != INDEX_ENTRIES || commands.size() != 1) begin
+      fail($sformatf("%0d commands accepted in one frame, expected %0d", commands_sent, INDEX_ENTRIES));
+    end
+    wait_idle();
+    check_index();
+
+    // The next frame gives the credit back
+    start_frame(16'h7A5D);
+    cycles(20);
+    if (commands_sent != INDEX_ENTRIES + 1) begin
+      fail("no command credit after the next frame start");
+    end
+    wait_drained(5000);
+    wait_idle();
+    check_index();
+  endtask
+
+  // March C- on all seven macros, a stuck-at fault if one is given, and an abort
+  task automatic test_bist();
+    string fault;
+    string macros [7];
+    logic [6:0] expected;
+    longint started;
+    longint busy_cycles;
+    watchdog_ns = 20000.0 * clk_period;
+
+    macros = '{"u_tb0", "u_tb1", "u_tb2", "u_tb3", "u_ix", "u_rb0", "u_rb1"};
+    fault = "";
+    expected = '0;
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      foreach (macros[m]) begin
+        for (int i = 0; i + macros[m].len() <= fault.len(); i++) begin
+          if (fault.substr(i, i + macros[m].len() - 1) == macros[m]) begin
+            expected[m] = 1'b1;
+          end
+        end
+      end
+      if (expected == '0) begin
+        fail($sformatf("+sram_fault=%s names no macro of the bench's list", fault));
+      end
+    end
+
+    reset_engine();
+    @(negedge clk);
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    started = cycle;
+    cycles(4);
+    if (!bist_busy) begin
+      fail("bist_busy low after bist_start");
+    end
+    while (bist_busy) begin
+      @(posedge clk);
+      if (cycle - started > BIST_CYCLES + 16 + BIST_MARGIN) begin
+        fail("BIST still busy past its length");
+        break;
+      end
+    end
+    busy_cycles = cycle - started;
+    $display("[%0.1f ns] BIST busy for %0d cycles, fail %b done %b", $realtime, busy_cycles, bist_fail, bist_done);
+    if (busy_cycles < BIST_CYCLES) begin
+      fail($sformatf("BIST took %0d cycles, fewer than the %0d of March C- on 256 words", busy_cycles, BIST_CYCLES));
+    end
+    cycles(2);
+    if (!bist_done || bist_fail !== expected) begin
+      fail($sformatf("BIST done %b fail %b, expected fail %b", bist_done, bist_fail, expected));
+    end
+
+    // Abort a second run
+    @(negedge clk);
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    cycles(1000);
+    if (!bist_busy || bist_done) begin
+      fail($sformatf("second run: busy %b done %b", bist_busy, bist_done));
+    end
+    @(negedge clk);
+    bist_abort = 1'b1;
+    cycles(8);
+    if (bist_busy) begin
+      fail("bist_busy high eight cycles after bist_abort");
+    end
+    @(negedge clk);
+    bist_abort = 1'b0;
+    wait_idle();
+
+    // A tile after BIST, when the macros are sound
+    if (expected == '0) begin
+      start_frame(3);
+      push_command(9, need_image("natural"));
+      wait_drained(6000);
+      wait_idle();
+      check_index();
+    end
+  endtask
+
+  // Run the test named by +test
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    load();
+    engine_id = 3'(random_range(7));
+    $display("engine test %s, seed %0d, engine %0d, clk period %0.3f ns", test_name, seed, engine_id, clk_period);
+    #1;
+    case (test_name)
+      "images":      test_images();
+      "index_full":  test_index_full();
+      "bist":        test_bist();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("engine test %s done at %0.1f ns", test_name, $realtime);
+    finish_run();
+  end
+
+endmodule
