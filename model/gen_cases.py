@@ -3,7 +3,6 @@
 
 import argparse
 import filecmp
-import math
 import os
 import random
 import sys
@@ -57,7 +56,7 @@ def natural(rng):
         shapes.append((rng.uniform(-20, 148), rng.uniform(-10, 42), rng.uniform(6, 50), rng.uniform(4, 20),
                        rng.uniform(-900, 1500), rng.uniform(-8, 8)))
     gains = [[rng.uniform(0.85, 1.0), rng.uniform(0.95, 1.05)], [rng.uniform(0.95, 1.05), rng.uniform(0.6, 0.9)]]
-    texture = rng.uniform(4, 20)
+    texture = rng.uniform(2, 8)
 
     def pixel(row, column):
         value = base + slope_x * (column - 64) + slope_y * (row - 16)
@@ -70,7 +69,7 @@ def natural(rng):
 
 
 def dark_hot(rng, hot_pixels):
-    pixels = tile(lambda row, column: rng.gauss(rng.choice((60, 64)), 3))
+    pixels = tile(lambda row, column: rng.gauss(64, 2))
     for _ in range(hot_pixels):
         pixels[rng.randrange(rwe_model.TILE_HEIGHT)][rng.randrange(rwe_model.TILE_WIDTH)] = 4095
     return pixels
@@ -130,6 +129,9 @@ def graded(count, top_rows):
         density = 0.004 * 1.15 ** step
         if density < 1:
             candidates.append((1, density))
+    for amplitude in (2, 3, 4):
+        for density in (0.3, 0.5, 0.7):
+            candidates.append((amplitude, density))
     for step in range(45):
         candidates.append((max(1, int(round(2047 ** (step / 44)))), 1.0))
     measured = []
@@ -183,6 +185,8 @@ def write_cases(directory):
         table_lines.append("%2d %-22s %3d %d %4d %5d 0x%08x" % (index, name, header["rows"], header["fixed"],
                                                                  header["first_fixed"], header["bits"], header["crc"]))
         print("  %2d %-22s %3d rows" % (index, name, header["rows"]))
+    lengths = sorted(rwe_model.split_header(int(line, 16))["rows"] for line in record_lines[1::rwe_model.MAX_RECORD_ROWS])
+    print("records from %d to %d rows" % (lengths[0], lengths[-1]))
     for name, lines in (("images.hex", image_lines), ("records.hex", record_lines), ("images.txt", table_lines)):
         with open(os.path.join(directory, name), "w") as handle:
             handle.write("\n".join(lines) + "\n")

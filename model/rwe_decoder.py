@@ -36,6 +36,28 @@ class BitReader:
         return value
 
 
+def rice_parameter(context, width):
+    total, count = context
+    for k in range(width):
+        if count << k >= total:
+            return k
+    return width - 1
+
+
+def update_context(context, u):
+    context[0] += u
+    context[1] += 1
+    if context[1] == 64:
+        context[0] >>= 1
+        context[1] = 32
+
+
+def codeword_length(value, width, context):
+    k = rice_parameter(context, width)
+    u = 2 * value if value >= 0 else -2 * value - 1
+    return min(32, (u >> k) + 1 + k)
+
+
 def signed(value, width):
     return value - (1 << width) if value >> (width - 1) else value
 
@@ -55,15 +77,14 @@ def decode_stream(stream, bits, first_fixed):
         start = reader.position
         if index >= first_fixed:
             value = signed(reader.bits(width), width)
-            _, length = rwe_model.rice_codeword(value, width, contexts[band])
-            if index == first_fixed and excess + length - width <= SWITCH_MARGIN:
+            if index == first_fixed and excess + codeword_length(value, width, contexts[band]) - width <= SWITCH_MARGIN:
                 raise DecodeError("coefficient %d coded fixed although its codeword fits the margin" % index)
             coefs.append((band, value))
             continue
 
         # Count the unary prefix up to the escape length
         escape = 32 - width
-        k = rwe_model.rice_parameter(contexts[band], width)
+        k = rice_parameter(contexts[band], width)
         q = 0
         while q < escape and reader.bit():
             q += 1
@@ -72,13 +93,14 @@ def decode_stream(stream, bits, first_fixed):
             value = u >> 1 if u % 2 == 0 else -((u + 1) >> 1)
         else:
             value = signed(reader.bits(width), width)
-            if rwe_model.zigzag(value) >> k < escape:
+            u = 2 * value if value >= 0 else -2 * value - 1
+            if u >> k < escape:
                 raise DecodeError("coefficient %d escaped although its prefix is short" % index)
         length = reader.position - start
         excess += length - width
         if excess > SWITCH_MARGIN:
             raise DecodeError("coefficient %d passes the switch margin in adaptive mode" % index)
-        rwe_model.update_context(contexts[band], rwe_model.zigzag(value))
+        update_context(contexts[band], u)
         coefs.append((band, value))
     if reader.position != bits:
         raise DecodeError("decoded %d bits, header says %d" % (reader.position, bits))
@@ -231,7 +253,10 @@ def main():
         if len(images) != len(records):
             raise SystemExit("FAIL %d images and %d records" % (len(images), len(records)))
         for index, (pixels, rows) in enumerate(zip(images, records)):
-            _, decoded = decode_record(rows)
+            try:
+                _, decoded = decode_record(rows)
+            except DecodeError as error:
+                raise SystemExit("FAIL record %d: %s" % (index, error))
             if decoded != pixels:
                 raise SystemExit("FAIL record %d does not decode to its image" % index)
         print("PASS %d records decode to their images" % len(records))

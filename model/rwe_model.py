@@ -72,11 +72,13 @@ def code_tile(coefs):
         else:
             update_context(contexts[band], zigzag(value))
             excess += count - width
-        pieces.append(format(bits, "0%db" % count) if count else "")
+        assert 1 <= count <= 32
+        pieces.append(format(bits, "0%db" % count))
         length += count
 
     # Pad to whole rows
     rows = (length + ROW_BITS - 1) // ROW_BITS
+    assert rows + 1 <= MAX_RECORD_ROWS
     text = "".join(pieces) + "0" * (rows * ROW_BITS - length)
     stream = int(text, 2).to_bytes(rows * ROW_BITS // 8, "big")
     info = {
@@ -99,10 +101,10 @@ def zigzag(value):
 
 def rice_parameter(context, width):
     total, count = context
-    for k in range(width):
-        if count << k >= total:
-            return k
-    return width - 1
+    k = max(0, total.bit_length() - count.bit_length())
+    if count << k < total:
+        k += 1
+    return min(k, width - 1)
 
 
 def rice_codeword(value, width, context):
@@ -446,7 +448,7 @@ def track(peaks, key, value):
 
 
 def lift_linear(forms):
-    """Lift a sequence of linear forms (lists of Fractions) without rounding."""
+    """Lift a sequence of linear forms (lists of taps) without rounding."""
     half = len(forms) // 2
     extended = list(forms) + [forms[-2]]
     d = []
@@ -462,26 +464,25 @@ def lift_linear(forms):
 
 def lift_errors(errors):
     """Carry rounding error intervals (lo, hi) through one lifting pass, soundly but loosely."""
-    from fractions import Fraction
     half = len(errors) // 2
     extended = list(errors) + [errors[-2]]
     d = []
     for n in range(half):
         (lo0, hi0), (lo1, hi1), (lo2, hi2) = extended[2 * n], extended[2 * n + 1], extended[2 * n + 2]
-        d.append((lo1 - (hi0 + hi2) / 2, hi1 - (lo0 + lo2) / 2 + Fraction(1, 2)))
+        d.append((lo1 - (hi0 + hi2) / 2, hi1 - (lo0 + lo2) / 2 + 0.5))
     s = []
     for n in range(half):
         previous = d[n - 1] if n else d[0]
         lo0, hi0 = extended[2 * n]
-        s.append((lo0 + (previous[0] + d[n][0]) / 4 - Fraction(1, 4),
-                  hi0 + (previous[1] + d[n][1]) / 4 + Fraction(1, 2)))
+        s.append((lo0 + (previous[0] + d[n][0]) / 4 - 0.25,
+                  hi0 + (previous[1] + d[n][1]) / 4 + 0.5))
     return s, d
 
 
 def one_dimensional_forms(length):
     """Return, by level, the vertical or horizontal input forms and the L and H output forms."""
-    from fractions import Fraction
-    current = [[Fraction(int(i == j)) for j in range(length)] for i in range(length)]
+    # Every tap and error limit is a short dyadic fraction, so floats hold them exactly.
+    current = [[float(i == j) for j in range(length)] for i in range(length)]
     levels = {}
     for level in range(1, LEVELS + 1):
         s, d = lift_linear(current)
@@ -523,14 +524,13 @@ def filter_bounds():
     if _BOUNDS is not None:
         return _BOUNDS
     import math
-    from fractions import Fraction
     horizontal = one_dimensional_forms(TILE_WIDTH)
     vertical = one_dimensional_forms(TILE_HEIGHT)
     results = {}
 
     def record(key, hform, vform, error, constant=0):
         lowest, highest, taps = outer_range(tap_sums(hform), tap_sums(vform))
-        lowest = math.floor(lowest + constant + error[0])
+        lowest = math.ceil(lowest + constant + error[0])
         highest = math.floor(highest + constant + error[1])
         plain = math.floor(2048 * taps + abs(constant) + max(abs(error[0]), abs(error[1])))
         entry = results.setdefault(key, {"low": 0, "high": 0, "plain": 0})
@@ -542,7 +542,7 @@ def filter_bounds():
             entry["low_forms"] = (hform, vform)
         entry["plain"] = max(entry["plain"], plain)
 
-    zero = (Fraction(0), Fraction(0))
+    zero = (0.0, 0.0)
     plane_errors = [[zero] * TILE_WIDTH for _ in range(TILE_HEIGHT)]
     for level in range(1, LEVELS + 1):
         hin = horizontal[level]
@@ -588,7 +588,7 @@ def filter_bounds():
                         record((level, "stored"), hform, form, error, constant)
 
         # LL errors feed the next level
-        low_columns = [errors[1][0] for _, errors in [(None, e) for e in column_errors["L"]]]
+        low_columns = [s_errors for _, (s_errors, _) in column_errors["L"]]
         plane_errors = transpose(low_columns)
     _BOUNDS = results
     return results
@@ -1013,6 +1013,25 @@ def selftest():
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     import gen_cases
 
+    # Check the schedule against the rules stated with it
+    events = level_events()
+    if events[0][0] != 1 or events[-1][0] != STEPS - 1:
+        raise SystemExit("FAIL events run from step %d to %d" % (events[0][0], events[-1][0]))
+    for level, pairs in ((2, 32), (3, 16)):
+        tail = [step for step, event_level, row, _ in events if event_level == level and row == LEVEL_ROWS[level]]
+        spacing, first = (2, 2) if level == 2 else (4, 6)
+        expected = [2049 + spacing * pair + first for pair in range(pairs - 1)] + [2049 + 63]
+        if tail != expected:
+            raise SystemExit("FAIL level %d tail events at steps %s" % (level, tail))
+    by_step = {}
+    for step, (band, _, _) in zip(coefficient_steps(), coded_order()):
+        by_step.setdefault(step, []).append(band)
+    if any(len(set(bands)) != len(bands) for bands in by_step.values()):
+        raise SystemExit("FAIL a step emits two coefficients of one subband")
+    cycles = sum((len(bands) + 1) // 2 for bands in by_step.values())
+    print("schedule: %d level events, %d steps emit, %d coder cycles at two coefficients of one step a cycle"
+          % (len(events), len(by_step), cycles))
+
     # Compare the step model with the plain lifting
     rng = random.Random(99)
     tiles = []
@@ -1090,7 +1109,10 @@ def print_bounds():
 
 
 def main(arguments):
-    usage = "usage: rwe_model.py coefs INDEX | words INDEX | selftest | bounds  [--images PATH]"
+    import signal
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
+    usage = ("usage: rwe_model.py coefs CASE | words CASE | selftest | bounds  [--images PATH]\n"
+             "CASE is an image index in images.hex or a fixed-mode run: " + ", ".join(switch_sequences()))
     images = None
     if "--images" in arguments:
         position = arguments.index("--images")
@@ -1100,8 +1122,11 @@ def main(arguments):
         raise SystemExit(usage)
     command = arguments[0]
     if command in ("coefs", "words") and len(arguments) == 2:
-        pixels = read_images(images)[int(arguments[1])]
-        coefs = transform_tile(pixels)
+        runs = switch_sequences()
+        if arguments[1] in runs:
+            coefs = runs[arguments[1]]
+        else:
+            coefs = transform_tile(read_images(images)[int(arguments[1])])
         if command == "coefs":
             for band, value in coefs:
                 print(band, value)

@@ -678,7 +678,7 @@ module encoder_tb;
     u_axi.aw_ready_pct = 40;
     u_axi.w_ready_pct = 55;
     u_axi.b_delay_max = 40;
-    u_axi.error_on_burst(random_range(15));
+    u_axi.error_on_burst(random_range(5));
 
     configure(random_base(), 6, (images.size() + 5) / 6, 8'hFF);
     set_ctrl(CTRL_ENABLE | CTRL_AXI_ERROR_IE);

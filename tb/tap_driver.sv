@@ -100,6 +100,17 @@ module tap_driver
   task automatic shift(input bit instruction, input int length, input logic [127:0] data_in,
                        output logic [127:0] data_out);
     data_out = '0;
+
+    // Walk to Run-Test/Idle first, through Test-Logic-Reset if needed
+    @(negedge tck);
+    while (!cancel && state != RUN_TEST_IDLE) begin
+      tms = (state == TEST_LOGIC_RESET) ? 1'b0 : 1'b1;
+      @(posedge tck);
+      @(negedge tck);
+    end
+    tms = 1'b0;
+    @(posedge tck);
+
     step(1'b1);
     if (instruction) begin
       step(1'b1);

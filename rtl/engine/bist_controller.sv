@@ -60,7 +60,7 @@ module bist_controller #(
   assign op_pattern[0] = op_value ^ alternate;
   assign op_pattern[1] = op_value;
 
-  // Start, clearing the fail bits at the same edge; the caller holds start low while busy
+  // Start and clear the fail bits at the same edge. The caller must hold start low while busy.
   assign clear = start && !abort;
 
   // Sequence the run

@@ -237,7 +237,7 @@ module coder (
     // Test D + len - W > 2816 as excess > slack, with slack = 2816 - D never negative
     excess_pair = excess[0] + (s2_second ? excess[1] : 7'd0);
     fire_first  = !fixed && ($signed({1'b0, slack_q}) < $signed({{10{excess[0][6]}}, excess[0]}));
-    fire_second = !fixed && !fire_first && s2_second
+    fire_second = !fixed && s2_second
                   && ($signed({1'b0, slack_q}) < $signed({{10{excess_pair[6]}}, excess_pair}));
     lane_fixed[0] = fixed || fire_first;
     lane_fixed[1] = fixed || fire_first || fire_second;

@@ -34,7 +34,7 @@ module column_stage #(
   output logic [2:0]                   ix_engine_east,
   output logic [7:0]                   ix_addr_east,
 
-  // Drain and index beats, west to east
+  // Drain and index beats, west to east, on one data bus
   input  logic                         dr_valid_west,
   input  logic                         dr_desc_west,
   input  logic [255:0]                 dr_data_west,
@@ -42,9 +42,7 @@ module column_stage #(
   output logic                         dr_desc_east,
   output logic [255:0]                 dr_data_east,
   input  logic                         ix_valid_west,
-  input  logic [127:0]                 ix_data_west,
   output logic                         ix_valid_east,
-  output logic [127:0]                 ix_data_east,
 
   // Credits, east to west
   input  logic [NUM_ENGINES-1:0]       cmd_credit_east,
@@ -138,9 +136,10 @@ module column_stage #(
   assign eng_ix_rd[0] = ix_rd_east && (int'(ix_engine_east) == NORTH);
   assign eng_ix_rd[1] = ix_rd_east && (int'(ix_engine_east) == SOUTH);
 
-  // Merge drain and index beats into the stream from the west
+  // Merge drain beats and index words into the stream from the west
   // Only the granted engine sends drain beats and only the engine being read sends an index word,
-  // so the valid bits select. Data from the west is already zero when it is not valid.
+  // so the valid bits select. Index words are read only while no tile drains, so they share the
+  // low half of the drain data bus. Data from the west is already zero when it is not valid.
   always_ff @(posedge clk) begin
     if (!rst_n_west) begin
       dr_valid_east <= 1'b0;
@@ -157,10 +156,9 @@ module column_stage #(
                     | (eng_dr_valid[1] & eng_dr_desc[1]);
     dr_data_east <= dr_data_west
                     | ({256{eng_dr_valid[0]}} & eng_dr_data[0])
-                    | ({256{eng_dr_valid[1]}} & eng_dr_data[1]);
-    ix_data_east <= ix_data_west
-                    | ({128{eng_ix_valid[0]}} & eng_ix_data[0])
-                    | ({128{eng_ix_valid[1]}} & eng_ix_data[1]);
+                    | ({256{eng_dr_valid[1]}} & eng_dr_data[1])
+                    | {128'd0, {128{eng_ix_valid[0]}} & eng_ix_data[0]}
+                    | {128'd0, {128{eng_ix_valid[1]}} & eng_ix_data[1]};
   end
 
   // Add this column's credits to those from the east

@@ -107,7 +107,6 @@ module encoder #(
   logic                              open_en;
   logic                              dispatch_en;
   logic                              flush;
-  logic                              rearm;
   logic                              hold_credits;
   logic                              acc_any;
   logic                              acc_open;
@@ -157,12 +156,11 @@ module encoder #(
   logic [2:0]                        ix_engine_chain   [COLUMNS+1];
   logic [7:0]                        ix_addr_chain     [COLUMNS+1];
 
-  // Drain and index beats, west to east; entry c feeds column c
+  // Drain beats and index words, west to east on one data bus; entry c feeds column c
   logic                              dr_valid_chain    [COLUMNS+1];
   logic                              dr_desc_chain     [COLUMNS+1];
   logic [255:0]                      dr_data_chain     [COLUMNS+1];
   logic                              ix_valid_chain    [COLUMNS+1];
-  logic [127:0]                      ix_data_chain     [COLUMNS+1];
 
   // Credits, east to west; entry c leaves column c
   logic [NUM_ENGINES-1:0]            cmd_credit_chain  [COLUMNS+1];
@@ -295,7 +293,6 @@ module encoder #(
     .dispatch_en    (dispatch_en),
     .engine_en      (engine_en),
     .flush          (flush),
-    .rearm          (rearm),
     .hold_credits   (hold_credits),
     .acc_any        (acc_any),
     .acc_open       (acc_open),
@@ -343,7 +340,6 @@ module encoder #(
     .open_en            (open_en),
     .dispatch_en        (dispatch_en),
     .flush              (flush),
-    .rearm              (rearm),
     .hold_credits       (hold_credits),
     .acc_any            (acc_any),
     .acc_open           (acc_open),
@@ -424,7 +420,7 @@ module encoder #(
     .ix_engine    (merge_ix_engine),
     .ix_addr      (merge_ix_addr),
     .ix_valid     (ix_valid_chain[COLUMNS]),
-    .ix_data      (ix_data_chain[COLUMNS]),
+    .ix_data      (dr_data_chain[COLUMNS][127:0]),
     .rec_ready    (rec_ready),
     .space        (wbuf_space),
     .quiet        (quiet),
@@ -483,7 +479,6 @@ module encoder #(
   assign dr_desc_chain[0]   = 1'b0;
   assign dr_data_chain[0]   = '0;
   assign ix_valid_chain[0]  = 1'b0;
-  assign ix_data_chain[0]   = '0;
 
   // Feed the east ends of the credit chains
   assign cmd_credit_chain[COLUMNS] = '0;
@@ -548,9 +543,7 @@ module encoder #(
       .dr_desc_east          (dr_desc_chain[c+1]),
       .dr_data_east          (dr_data_chain[c+1]),
       .ix_valid_west         (ix_valid_chain[c]),
-      .ix_data_west          (ix_data_chain[c]),
       .ix_valid_east         (ix_valid_chain[c+1]),
-      .ix_data_east          (ix_data_chain[c+1]),
       .cmd_credit_east       (cmd_credit_chain[c+1]),
       .pix_credit_east       (pix_credit_chain[c+1]),
       .cmd_credit_west       (cmd_credit_chain[c]),

@@ -29,7 +29,6 @@ module frame_ctrl #(
   output logic                        open_en,
   output logic                        dispatch_en,
   output logic                        flush,
-  output logic                        rearm,
   output logic                        hold_credits,
   input  logic                        acc_any,
   input  logic                        acc_open,
@@ -102,7 +101,6 @@ module frame_ctrl #(
   logic [23:0] quiet_cycles;
   logic        counting_quiet;
   logic        timeout;
-  logic        abort_now;
   logic        stop_now;
   logic [4:0]  settle;
   logic        all_idle;
@@ -184,9 +182,8 @@ module frame_ctrl #(
     end
   end
 
-  assign timeout   = counting_quiet && (inactivity != '0) && (quiet_cycles == inactivity - 24'd1);
-  assign abort_now = ctl_abort || timeout;
-  assign stop_now  = abort_now || offered_first || all_full;
+  assign timeout  = counting_quiet && (inactivity != '0) && (quiet_cycles == inactivity);
+  assign stop_now = ctl_abort || timeout || offered_first || all_full;
 
   // Gate command acceptance
   assign open_en     = (state == FRAME_IDLE) && cfg_enable && !bist_running && !bist_claim && !bist_start_req;
@@ -201,13 +198,11 @@ module frame_ctrl #(
       settle         <= '0;
       flush          <= 1'b0;
       merge_start    <= 1'b0;
-      rearm          <= 1'b0;
       evt_frame_done <= 1'b0;
       frame_num      <= '0;
     end else begin
       flush          <= 1'b0;
       merge_start    <= 1'b0;
-      rearm          <= 1'b0;
       evt_frame_done <= 1'b0;
       case (state)
         FRAME_IDLE: begin
@@ -272,7 +267,6 @@ module frame_ctrl #(
         FRAME_HEADER: begin
           if (merge_done) begin
             state          <= FRAME_IDLE;
-            rearm          <= 1'b1;
             evt_frame_done <= 1'b1;
             frame_num      <= frame_num + 16'd1;
           end

@@ -25,7 +25,6 @@ module input_stage #(
   input  logic                        dispatch_en,
   input  logic [NUM_ENGINES-1:0]      engine_en,
   input  logic                        flush,
-  input  logic                        rearm,
   input  logic                        hold_credits,
   output logic                        acc_any,
   output logic                        acc_open,
@@ -74,8 +73,8 @@ module input_stage #(
 
   logic [NUM_ENGINES-1:0]           credit;
   logic [NUM_ENGINES-1:0]           spend;
-  logic [NUM_ENGINES-1:0][9:0]      dispatched;
-  logic [NUM_ENGINES-1:0]           full;
+  logic [12:0]                      dispatched;
+  logic [3:0]                       enabled;
   logic [NUM_ENGINES-1:0]           avail;
   logic [2:0]                       last_engine;
   logic [2:0]                       pick;
@@ -111,7 +110,7 @@ module input_stage #(
   end
 
   // Pick round robin from the engine after the last one chosen
-  assign avail = credit & engine_en & ~full;
+  assign avail = credit & engine_en;
 
   always_comb begin
     pick       = last_engine;
@@ -192,30 +191,38 @@ module input_stage #(
     st_head_tile <= cmd_tile_q;
   end
 
-  // Track command credits and tiles dispatched in the frame
+  // Track command credits
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (!rst_n) begin
-        credit[e]     <= 1'b1;
-        dispatched[e] <= '0;
+        credit[e] <= 1'b1;
       end else begin
-        credit[e] <= rearm || cmd_credit_in[e] || (credit[e] && !spend[e]);
-        if (rearm) begin
-          dispatched[e] <= '0;
-        end else if (spend[e]) begin
-          dispatched[e] <= dispatched[e] + 10'd1;
-        end
+        credit[e] <= cmd_credit_in[e] || (credit[e] && !spend[e]);
       end
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      full[e] = dispatched[e][9];
+  // Count tiles dispatched in the frame
+  // No engine takes more than 512 tiles of a frame, so every enabled index is full exactly when
+  // the count reaches 512 for each enabled engine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatched <= '0;
+    end else if (acc_open) begin
+      dispatched <= 13'd1;
+    end else if (acc_dispatch) begin
+      dispatched <= dispatched + 13'd1;
     end
   end
 
-  assign all_full = &(full | ~engine_en);
+  always_comb begin
+    enabled = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      enabled = enabled + {3'd0, engine_en[e]};
+    end
+  end
+
+  assign all_full = (dispatched[12:9] == enabled) && (dispatched[8:0] == '0);
 
   // Register the pixel pins
   always_ff @(posedge clk) begin

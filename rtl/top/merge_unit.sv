@@ -42,8 +42,8 @@ module merge_unit #(
   output logic [63:0]                 lane_data
 );
 
-  localparam int TOKENS = 8;
-  localparam logic [31:0] MAGIC = 32'h3145_5752;
+  localparam int          TOKENS = 4;
+  localparam logic [31:0] MAGIC  = 32'h3145_5752;
 
   typedef enum logic [2:0] {
     MERGE_IDLE   = 3'd0,
@@ -55,13 +55,13 @@ module merge_unit #(
     MERGE_FINISH = 3'd6
   } state_t;
 
-  // Each engine keeps the tile numbers of its next two index entries
+  // Each engine holds the tile number of its next unread index entry
   typedef enum logic [1:0] {
-    SLOT_NONE  = 2'd0,
-    SLOT_EMPTY = 2'd1,
-    SLOT_PEND  = 2'd2,
-    SLOT_READY = 2'd3
-  } slot_t;
+    HEAD_NONE  = 2'd0,
+    HEAD_EMPTY = 2'd1,
+    HEAD_PEND  = 2'd2,
+    HEAD_READY = 2'd3
+  } head_t;
 
   // Every index read and every table entry leaves a token, in order
   typedef enum logic [1:0] {
@@ -78,57 +78,47 @@ module merge_unit #(
     logic       dup;
   } token_t;
 
-  state_t                             state;
-  logic [12:0]                        tile;
-  logic [1:0]                         lanes;
-  logic [1:0]                         header_lane;
-  logic                               act;
-  logic [NUM_ENGINES-1:0]             equal_q;
-  logic [NUM_ENGINES-1:0]             behind_q;
+  state_t                        state;
+  logic [12:0]                   tile;
+  logic [1:0]                    lanes;
+  logic [1:0]                    header_lane;
+  logic                          act;
+  logic [NUM_ENGINES-1:0]        match_q;
 
-  logic [NUM_ENGINES-1:0][8:0]        head_index;
-  logic [NUM_ENGINES-1:0][11:0]       slot0_tile;
-  logic [NUM_ENGINES-1:0][11:0]       slot1_tile;
-  slot_t [NUM_ENGINES-1:0]            slot0;
-  slot_t [NUM_ENGINES-1:0]            slot1;
-  slot_t [NUM_ENGINES-1:0]            slot0_next;
-  slot_t [NUM_ENGINES-1:0]            slot1_next;
-  logic [NUM_ENGINES-1:0][11:0]       tile0_next;
-  logic [NUM_ENGINES-1:0][11:0]       tile1_next;
+  logic [NUM_ENGINES-1:0][9:0]   head_index;
+  logic [NUM_ENGINES-1:0][11:0]  head_tile;
+  head_t [NUM_ENGINES-1:0]       head;
 
-  token_t [TOKENS-1:0]                token;
-  logic [2:0]                         token_head;
-  logic [2:0]                         token_tail;
-  logic [3:0]                         token_count;
-  token_t                             token_out;
-  token_t                             token_in;
-  logic                               push;
-  logic                               pop;
-  logic                               room;
+  token_t [TOKENS-1:0]           token;
+  logic [1:0]                    token_head;
+  logic [1:0]                    token_tail;
+  logic [2:0]                    token_count;
+  token_t                        token_out;
+  token_t                        token_in;
+  logic                          push;
+  logic                          pop;
+  logic                          room;
 
-  logic [NUM_ENGINES-1:0]             equal;
-  logic [NUM_ENGINES-1:0]             behind;
-  logic                               all_ready;
-  logic [NUM_ENGINES-1:0]             consume;
-  logic [NUM_ENGINES-1:0]             more;
-  logic                               stepping;
-  logic                               step_fire;
-  logic                               skip_fire;
-  logic                               pad_fire;
-  logic [2:0]                         winner;
-  logic                               several;
-  logic                               refill_fire;
-  logic [2:0]                         refill_engine;
-  logic                               refill_found;
-  logic [8:0]                         refill_index;
-  logic [8:0]                         read_index;
-  logic [43:0]                        half_data;
-  logic [63:0]                        entry;
-  logic [63:0]                        header_word;
+  logic [NUM_ENGINES-1:0]        match;
+  logic                          all_ready;
+  logic                          step_fire;
+  logic                          pad_fire;
+  logic [2:0]                    winner;
+  logic                          several;
+  logic                          fill;
+  logic [2:0]                    fill_engine;
+  logic                          fill_found;
+  logic [9:0]                    fill_index;
+  logic                          fill_read;
+  logic                          returned;
+  logic [43:0]                   half_data;
+  logic                          behind;
+  logic [63:0]                   entry;
+  logic [63:0]                   header_word;
 
   // Token FIFO
   assign token_out = token[token_head];
-  assign room      = token_count < 4'(TOKENS);
+  assign room      = token_count < 3'(TOKENS);
   assign pop       = (token_count != '0)
                      && (((token_out.kind != TOKEN_REFILL) && (token_out.kind != TOKEN_ENTRY)) || ix_valid);
 
@@ -145,12 +135,12 @@ module merge_unit #(
       token_count <= '0;
     end else begin
       if (push) begin
-        token_tail <= token_tail + 3'd1;
+        token_tail <= token_tail + 2'd1;
       end
       if (pop) begin
-        token_head <= token_head + 3'd1;
+        token_head <= token_head + 2'd1;
       end
-      token_count <= token_count + {3'd0, push} - {3'd0, pop};
+      token_count <= token_count + {2'd0, push} - {2'd0, pop};
     end
   end
 
@@ -158,176 +148,135 @@ module merge_unit #(
   always_comb begin
     all_ready = 1'b1;
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      equal[e]  = (slot0[e] == SLOT_READY) && ({1'b0, slot0_tile[e]} == tile);
-      behind[e] = (slot0[e] == SLOT_READY) && ({1'b0, slot0_tile[e]} < tile);
-      if ((slot0[e] == SLOT_EMPTY) || (slot0[e] == SLOT_PEND)) begin
+      match[e] = (head[e] == HEAD_READY) && ({1'b0, head_tile[e]} == tile);
+      if ((head[e] == HEAD_EMPTY) || (head[e] == HEAD_PEND)) begin
         all_ready = 1'b0;
       end
-      more[e] = ({2'd0, head_index[e]} + 11'd2) < {1'b0, entries[e]};
     end
   end
 
-  // Decide one tile every two cycles
-  // An entry behind the current tile (logged twice by one engine, or out of order) is skipped
-  // before the step, so a tile is never decided with a stale head in front of its entry.
-  assign stepping  = (state == MERGE_STEP) && (tile != tiles);
-  assign skip_fire = act && (|behind_q);
-  assign step_fire = act && !(|behind_q) && room && space;
+  // Decide one tile once every head is known
+  assign step_fire = act && room && space;
   assign pad_fire  = (state == MERGE_STEP) && (tile == tiles) && (lanes != '0) && room && space;
-
-  always_comb begin
-    winner = '0;
-    for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
-      if (equal_q[e]) begin
-        winner = 3'(e);
-      end
-    end
-  end
-
-  assign several = (equal_q & (equal_q - 1'b1)) != '0;
-
-  always_comb begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      consume[e] = (skip_fire && behind_q[e]) || (step_fire && equal_q[e]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       act <= 1'b0;
     end else if (act) begin
-      act <= !(skip_fire || step_fire);
+      act <= !step_fire;
     end else begin
-      act <= stepping && all_ready;
+      act <= (state == MERGE_STEP) && (tile != tiles) && all_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!act) begin
-      equal_q  <= equal;
-      behind_q <= behind;
+      match_q <= match;
     end
   end
 
-  // Pick an engine whose next entries need reading
   always_comb begin
-    refill_engine = '0;
-    refill_found  = 1'b0;
+    winner = '0;
     for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
-      if ((slot0[e] == SLOT_EMPTY) || (slot1[e] == SLOT_EMPTY)) begin
-        refill_engine = 3'(e);
-        refill_found  = 1'b1;
+      if (match_q[e]) begin
+        winner = 3'(e);
       end
     end
-    refill_index = head_index[refill_engine] + ((slot0[refill_engine] == SLOT_EMPTY) ? 9'd0 : 9'd1);
   end
 
-  assign refill_fire = (state == MERGE_STEP) && !act && !pad_fire && refill_found && room;
+  assign several = (match_q & (match_q - 1'b1)) != '0;
+
+  // Read the next entry of an engine whose head is empty
+  always_comb begin
+    fill_engine = '0;
+    fill_found  = 1'b0;
+    for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
+      if (head[e] == HEAD_EMPTY) begin
+        fill_engine = 3'(e);
+        fill_found  = 1'b1;
+      end
+    end
+    fill_index = head_index[fill_engine];
+  end
+
+  assign fill      = (state == MERGE_STEP) && !act && !pad_fire && fill_found && room;
+  assign fill_read = fill && (fill_index < entries[fill_engine]);
 
   // Push one token a cycle
   always_comb begin
-    push       = 1'b0;
-    read_index = refill_index;
-    token_in   = '{kind: TOKEN_REFILL, engine: refill_engine, half: read_index[0], dup: 1'b0};
+    push     = 1'b0;
+    token_in = '{kind: TOKEN_REFILL, engine: fill_engine, half: fill_index[0], dup: 1'b0};
     if (step_fire) begin
-      push       = 1'b1;
-      read_index = head_index[winner];
-      if (|equal_q) begin
-        token_in = '{kind: TOKEN_ENTRY, engine: winner, half: read_index[0], dup: several};
+      push = 1'b1;
+      if (|match_q) begin
+        token_in = '{kind: TOKEN_ENTRY, engine: winner, half: head_index[winner][0], dup: several};
       end else begin
         token_in = '{kind: TOKEN_MISSING, engine: 3'd0, half: 1'b0, dup: 1'b0};
       end
     end else if (pad_fire) begin
       push     = 1'b1;
       token_in = '{kind: TOKEN_PAD, engine: 3'd0, half: 1'b0, dup: 1'b0};
-    end else if (refill_fire) begin
+    end else if (fill_read) begin
       push = 1'b1;
     end
   end
 
-  // Read the index word for a refill or a table entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ix_rd <= 1'b0;
     end else begin
-      ix_rd <= (step_fire && (|equal_q)) || refill_fire;
+      ix_rd <= (step_fire && (|match_q)) || fill_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    ix_engine <= step_fire ? winner : refill_engine;
-    ix_addr   <= read_index[8:1];
+    ix_engine <= step_fire ? winner : fill_engine;
+    ix_addr   <= step_fire ? head_index[winner][8:1] : fill_index[8:1];
   end
 
-  // Keep each engine's next two entries
-  always_comb begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      slot0_next[e] = slot0[e];
-      slot1_next[e] = slot1[e];
-      tile0_next[e] = slot0_tile[e];
-      tile1_next[e] = slot1_tile[e];
-
-      // Fill the older pending slot from a returned word
-      if (pop && (token_out.kind == TOKEN_REFILL) && (int'(token_out.engine) == e)) begin
-        if (slot0[e] == SLOT_PEND) begin
-          slot0_next[e] = SLOT_READY;
-          tile0_next[e] = half_data[11:0];
-        end else begin
-          slot1_next[e] = SLOT_READY;
-          tile1_next[e] = half_data[11:0];
-        end
-      end
-
-      // Mark the slot being read
-      if (refill_fire && (int'(refill_engine) == e)) begin
-        if (slot0[e] == SLOT_EMPTY) begin
-          slot0_next[e] = SLOT_PEND;
-        end else begin
-          slot1_next[e] = SLOT_PEND;
-        end
-      end
-
-      // Move up after the head entry is used
-      if (consume[e]) begin
-        slot0_next[e] = slot1_next[e];
-        tile0_next[e] = tile1_next[e];
-        slot1_next[e] = more[e] ? SLOT_EMPTY : SLOT_NONE;
-      end
-    end
-  end
+  // Take a returned head, skipping an entry behind the current tile
+  // Such an entry was logged twice by one engine or out of order. No tile is decided while a read
+  // is pending, so the current tile number is the right reference.
+  assign half_data = token_out.half ? ix_data[107:64] : ix_data[43:0];
+  assign returned  = pop && (token_out.kind == TOKEN_REFILL);
+  assign behind    = {1'b0, half_data[11:0]} < tile;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (!rst_n) begin
-        slot0[e]      <= SLOT_NONE;
-        slot1[e]      <= SLOT_NONE;
+        head[e]       <= HEAD_NONE;
         head_index[e] <= '0;
       end else if (start) begin
-        slot0[e]      <= (entries[e] != '0) ? SLOT_EMPTY : SLOT_NONE;
-        slot1[e]      <= (entries[e][9:1] != '0) ? SLOT_EMPTY : SLOT_NONE;
+        head[e]       <= HEAD_EMPTY;
         head_index[e] <= '0;
-      end else begin
-        slot0[e] <= slot0_next[e];
-        slot1[e] <= slot1_next[e];
-        if (consume[e]) begin
-          head_index[e] <= head_index[e] + 9'd1;
+      end else if (returned && (int'(token_out.engine) == e)) begin
+        head[e] <= behind ? HEAD_EMPTY : HEAD_READY;
+        if (behind) begin
+          head_index[e] <= head_index[e] + 10'd1;
         end
+      end else if (fill && (int'(fill_engine) == e)) begin
+        head[e] <= fill_read ? HEAD_PEND : HEAD_NONE;
+      end else if (step_fire && match_q[e]) begin
+        head[e]       <= HEAD_EMPTY;
+        head_index[e] <= head_index[e] + 10'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    slot0_tile <= tile0_next;
-    slot1_tile <= tile1_next;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (returned && (int'(token_out.engine) == e)) begin
+        head_tile[e] <= half_data[11:0];
+      end
+    end
   end
 
-  // Form table entries from returned words
-  assign half_data = token_out.half ? ix_data[107:64] : ix_data[43:0];
-  assign entry     = {27'd0, token_out.dup, 1'b0, token_out.engine, half_data[43:36], half_data[35:12]};
+  // Form table and header lanes
+  assign entry = {27'd0, token_out.dup, 1'b0, token_out.engine, half_data[43:36], half_data[35:12]};
 
   always_comb begin
     case (header_lane)
-      2'd0:    header_word = {{2'd0, tiles_across}, {1'd0, tiles_down}, frame_num, MAGIC};
+      2'd0:    header_word = {{1'd0, tiles_down}, {2'd0, tiles_across}, frame_num, MAGIC};
       2'd1:    header_word = {dropped, {3'd0, duplicate}, {3'd0, missing}, {3'd0, tiles}};
       2'd2:    header_word = {32'd0, {5'd0, reason}, end_offset};
       default: header_word = '0;
@@ -356,7 +305,7 @@ module merge_unit #(
 
   assign drop_clear = (state == MERGE_HEADER) && (header_lane == 2'd1);
 
-  // Sequence the table, then the header after every earlier write has its response
+  // Sequence the table, then the header once every earlier write has its response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= MERGE_IDLE;
@@ -376,7 +325,7 @@ module merge_unit #(
       if (step_fire) begin
         tile  <= tile + 13'd1;
         lanes <= lanes + 2'd1;
-        if (!(|equal_q)) begin
+        if (!(|match_q)) begin
           missing <= missing + 13'd1;
         end else if (several) begin
           duplicate <= duplicate + 13'd1;
@@ -398,25 +347,25 @@ module merge_unit #(
         MERGE_OPEN: begin
           if (table_beats == '0) begin
             state <= MERGE_DRAIN;
-          end else if (rec_ready && !rec_start) begin
+          end else if (rec_ready) begin
             rec_start  <= 1'b1;
             rec_header <= 1'b0;
             state      <= MERGE_STEP;
           end
         end
         MERGE_STEP: begin
-          if ((tile == tiles) && (lanes == '0) && !pad_fire) begin
+          if ((tile == tiles) && (lanes == '0)) begin
             state <= MERGE_DRAIN;
           end
         end
         MERGE_DRAIN: begin
-          if ((token_count == '0) && !lane_valid && rec_ready) begin
+          if ((token_count == '0) && !lane_valid && rec_ready && !rec_start) begin
             table_done <= 1'b1;
             state      <= MERGE_QUIET;
           end
         end
         MERGE_QUIET: begin
-          if (quiet && !table_done) begin
+          if (quiet) begin
             rec_start   <= 1'b1;
             rec_header  <= 1'b1;
             header_lane <= '0;
