@@ -54,9 +54,13 @@ engine-views: engine-place
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow)
 
-# Top level
-encoder-synth: settle
-	$(call orfs,encoder,synth)
+# Top level, with the engine as a black box in synthesis
+build/engine_blackbox.v: rtl/engine/engine.sv scripts/engine_blackbox.py
+	mkdir -p build
+	$(PYTHON) scripts/engine_blackbox.py rtl/engine/engine.sv $@
+
+encoder-synth: settle build/engine_blackbox.v
+	$(call orfs,encoder,results/asap7/encoder/base/1_2_yosys.v)
 
 encoder-place: settle engine-views
 	$(call orfs,encoder,place)

@@ -63,7 +63,7 @@ so.
      - Serious
      - The drain request carries the row count, the writer issues exactly rows + 1 credits, and
        the grant passes on after the last beat.
-     - ``drain`` (records of 17 to 241 rows under random AXI back-pressure and an error response)
+     - ``drain`` (records of 18 to 241 rows under random AXI back-pressure and an error response)
    * - R7
      - A lost ``cmd_last`` or a beat with a bad tag left a frame that never closed, so ``cmd_ready``
        stayed low until reset and the missing tile was never reported.

@@ -52,14 +52,17 @@ Sizes and margins
      - 2,113
      - 33 rows of 64 steps, plus one (see Transform)
    * - Coder cycles a tile
-     - about 2,200
-     - 4,096 coefficients at two a cycle, plus steps that carry one or three
+     - about 2,430
+     - 4,096 coefficients at two a cycle from one step at a time; steps with an odd count leave a lane idle
    * - Engine throughput
-     - about 1.86 pixels a cycle
-     - 4,096 / 2,200
+     - about 1.68 pixels a cycle
+     - 4,096 / 2,430
    * - Encoder throughput
-     - about 14.9 pixels a cycle (eight engines), 11.2 (six)
+     - about 13.5 pixels a cycle (eight engines), 10.1 (six)
      - against 8.9 needed
+   * - Smallest coded tile
+     - 18 rows
+     - at least 4,136 bits: the first codewords of each subband cost 3, 2 and 2 bits
    * - Largest coded tile
      - 241 rows of 256 bits
      - 240 data rows by the switch rule, plus the tile header
@@ -166,7 +169,7 @@ Tile header (first row of the record):
    * - 15:0
      - Tile number
    * - 23:16
-     - Rows of the record, header included (17 to 241)
+     - Rows of the record, header included (18 to 241)
    * - 24
      - Fixed mode: the switch rule fired in this tile
    * - 27:25
@@ -214,13 +217,13 @@ order.
      - Bound from the equivalent filters
    * - HL1, LH1, HH1
      - 14 bits
-     - magnitude at most 8,192 (HH1)
+     - magnitude at most 8,191 (HH1)
    * - HL2, LH2, HH2
      - 15 bits
-     - at most 12,800 (HH2)
+     - at most 12,803 (HH2)
    * - HL3, LH3, HH3, LL3
      - 16 bits
-     - at most 15,490 (HH3)
+     - at most 15,515 (HH3)
 
 The bound is the sum of the magnitudes of the equivalent filter's taps times 2,048, plus the
 rounding of each lifting step. Level 3 is coded at 16 bits although 15 would hold it, which keeps the
@@ -239,8 +242,8 @@ Row buffers. Two ``fakeregfile_64x64`` SRAMs hold the state, the first value of 
 and the second in SRAM 1. Values are bit-packed in column order at 16, 18 and 20 bits for levels 1, 2
 and 3 (the horizontal output widths 14, 16 and 18 bits plus two bits for ``B``), so a level occupies
 whole words: words 0 to 31 (level 1, 128 columns), 32 to 49 (level 2, 64 columns) and 50 to 59
-(level 3, 32 columns). Column ``c`` of a level starts at bit ``c x width`` of the level's region, bit 0
-being bit 0 of its first word.
+(level 3, 32 columns). The order of the columns within a region is the implementation's own, since
+nothing outside the engine sees it.
 
 Transform schedule and coefficient order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +294,7 @@ Each of the ten subbands has one adaptive Golomb-Rice context ``(A, N)``, set to
 the start of each tile. For a coefficient ``v`` of subband ``b`` with width ``W`` and escape length
 ``Q = 32 - W``:
 
-1. ``k`` is the smallest value from 0 to ``W - 1`` with ``N x 2^k >= A``, else ``W - 1``.
+1. ``k`` is the smallest value from 0 to ``W - 6`` with ``N x 2^k >= A``, else ``W - 6``.
 2. ``u = 2v`` for ``v >= 0`` and ``u = -2v - 1`` otherwise.
 3. ``q = u >> k``. If ``q < Q`` the codeword is ``q`` one bits, a zero bit and the low ``k`` bits of
    ``u``. Otherwise it is ``Q`` one bits followed by ``v`` in ``W``-bit two's complement (the escape).
@@ -299,7 +302,9 @@ the start of each tile. For a coefficient ``v`` of subband ``b`` with width ``W`
    are halved (``A >> 1``, ``N = 32``).
 
 Every codeword is at most 32 bits, so the packer never sees a longer one. Bits are written most
-significant first.
+significant first. The cap on ``k`` makes a coefficient beyond about ``2^(W-3)`` in magnitude an escape,
+which is rare in image content and common in noise. Full-scale noise therefore reaches the switch
+rule below, and the coded size of a tile is bounded by that rule rather than by the adaptation.
 
 Switch rule. Coded tiles are bounded at 240 data rows (61,440 bits). The coder keeps
 ``D = L - F``, where ``L`` is the coded length so far and ``F`` the sum of ``W`` over the coefficients
@@ -497,12 +502,16 @@ the core clock, all seven of an engine's SRAMs at once:
 The algorithm runs once with the data background all zeros and once with alternating bits
 (``0x5555...``, inverted for the ``1`` operations). The collar registers the read data at the macro pins
 and compares it in the next cycle. A March element takes one cycle an operation, so a 256-word SRAM
-takes 10 x 256 = 2,560 cycles a background and the whole run 5,120 cycles plus 16 cycles of start and
-end, under the 20,000 allowed. The two-port row-buffer SRAMs write on the write port and read the same
+takes 10 x 256 = 2,560 cycles a background, and an engine's run takes 5,122 cycles from
+``bist_start`` (5,120 operations and two cycles to compare the last read), under the 20,000 allowed. The two-port row-buffer SRAMs write on the write port and read the same
 address on the read port. ``MBIST_STATUS`` holds one fail bit for each of the 56 SRAMs and one done bit
 for each engine.
 
-TAP. IEEE 1149.1, with a 4-bit instruction register that resets to IDCODE.
+TAP. IEEE 1149.1, with a 4-bit instruction register that resets to IDCODE. The TAP's copy of
+MBIST_STATUS is renewed every 6 ``tck`` cycles while ``tck`` runs, so after a pause of ``tck`` you
+clock at least 7 cycles (for example in Run-Test/Idle) before Capture-DR of MBIST_STATUS. After
+``trst_n`` is released, the abort it caused stays asserted in the core until ``tck`` has given two
+rising edges.
 
 .. list-table::
    :header-rows: 1

@@ -185,7 +185,8 @@ def write_cases(directory):
         table_lines.append("%2d %-22s %3d %d %4d %5d 0x%08x" % (index, name, header["rows"], header["fixed"],
                                                                  header["first_fixed"], header["bits"], header["crc"]))
         print("  %2d %-22s %3d rows" % (index, name, header["rows"]))
-    lengths = sorted(rwe_model.split_header(int(line, 16))["rows"] for line in record_lines[1::rwe_model.MAX_RECORD_ROWS])
+    headers = record_lines[1::rwe_model.MAX_RECORD_ROWS]
+    lengths = sorted(rwe_model.split_header(int(line, 16))["rows"] for line in headers)
     print("records from %d to %d rows" % (lengths[0], lengths[-1]))
     for name, lines in (("images.hex", image_lines), ("records.hex", record_lines), ("images.txt", table_lines)):
         with open(os.path.join(directory, name), "w") as handle:

@@ -38,10 +38,10 @@ class BitReader:
 
 def rice_parameter(context, width):
     total, count = context
-    for k in range(width):
+    for k in range(width - 5):
         if count << k >= total:
             return k
-    return width - 1
+    return width - 6
 
 
 def update_context(context, u):
@@ -55,7 +55,9 @@ def update_context(context, u):
 def codeword_length(value, width, context):
     k = rice_parameter(context, width)
     u = 2 * value if value >= 0 else -2 * value - 1
-    return min(32, (u >> k) + 1 + k)
+    if u >> k >= 32 - width:
+        return 32
+    return (u >> k) + 1 + k
 
 
 def signed(value, width):
@@ -127,6 +129,12 @@ def pixels_from_coefficients(coefs):
 
 def decode_record(rows):
     """Check a tile record and return (header fields, pixels)."""
+    header, coefs = decode_record_coefficients(rows)
+    return header, pixels_from_coefficients(coefs)
+
+
+def decode_record_coefficients(rows):
+    """Check a tile record and return (header fields, coefficients in coded order)."""
     if not rows:
         raise DecodeError("empty record")
     header = rwe_model.split_header(rows[0])
@@ -141,8 +149,7 @@ def decode_record(rows):
         raise DecodeError("%d bits do not fill %d coded rows" % (header["bits"], len(rows) - 1))
     if header["first_fixed"] > COEFFICIENTS or header["fixed"] != int(header["first_fixed"] < COEFFICIENTS):
         raise DecodeError("fixed flag %d with first fixed index %d" % (header["fixed"], header["first_fixed"]))
-    coefs = decode_stream(stream, header["bits"], header["first_fixed"])
-    return header, pixels_from_coefficients(coefs)
+    return header, decode_stream(stream, header["bits"], header["first_fixed"])
 
 
 # Self-test
@@ -178,11 +185,14 @@ def switch_stream_selftest():
     """Round-trip synthetic coefficient runs that force fixed mode, which no pixel tile reaches."""
     for name, coefs in rwe_model.switch_sequences().items():
         stream, info = rwe_model.code_tile(coefs)
-        decoded = decode_stream(stream, info["bits"], info["first_fixed"])
+        header = rwe_model.header_row(5, info["rows"], info["fixed"], 6, info["bits"], info["first_fixed"],
+                                      info["crc"], 7)
+        _, decoded = decode_record_coefficients([header] + rwe_model.stream_rows(stream))
         if decoded != coefs:
             raise SystemExit("FAIL %s: fixed-mode coefficients differ after decoding" % name)
         if not info["fixed"] or info["rows"] != rwe_model.MAX_RECORD_ROWS:
-            raise SystemExit("FAIL %s: expected a fixed tile of %d rows, got %s" % (name, rwe_model.MAX_RECORD_ROWS, info))
+            raise SystemExit("FAIL %s: expected a fixed tile of %d rows, got %s"
+                             % (name, rwe_model.MAX_RECORD_ROWS, info))
         print("  %-28s fixed from %4d, %5d bits, %3d rows" % (name, info["first_fixed"], info["bits"], info["rows"]))
 
 
@@ -190,12 +200,17 @@ def corruption_selftest(rows):
     """Check that the decoder rejects damaged copies of a record."""
     rng = random.Random(7)
     cases = 0
-    for trial in range(20):
+    header_bits = [16, 23, 24, 32, 40, 48, 60, 64, 95]
+    for trial in range(20 + len(header_bits)):
         damaged = list(rows)
-        row = rng.randrange(1, len(rows))
-        bit = rng.randrange(256)
+        if trial < 20:
+            row = rng.randrange(1, len(rows))
+            bit = rng.randrange(256)
+        else:
+            row = 0
+            bit = header_bits[trial - 20]
         damaged[row] ^= 1 << bit
-        if trial % 2:
+        if trial % 2 and row:
             # Repair the CRC so that the coder checks must find the damage.
             stream = b"".join(r.to_bytes(32, "little") for r in damaged[1:])
             damaged[0] = (damaged[0] & ~(0xFFFFFFFF << 64)) | zlib.crc32(stream) << 64
@@ -210,7 +225,7 @@ def corruption_selftest(rows):
     return cases
 
 
-def selftest(count_limit=None):
+def selftest():
     started = time.time()
     checked = 0
     worst = (0, "")
@@ -219,6 +234,8 @@ def selftest(count_limit=None):
         header, decoded = decode_record(record)
         if decoded != pixels:
             raise SystemExit("FAIL %s: decoded pixels differ" % name)
+        if (header["tile"], header["engine"], header["frame"]) != (checked & 0xFFF, checked % 8, checked):
+            raise SystemExit("FAIL %s: header fields %s" % (name, header))
         coefs = rwe_model.transform_tile(pixels)
         if rwe_model.step_model(pixels) != coefs:
             raise SystemExit("FAIL %s: step model differs from the transform" % name)
@@ -226,8 +243,6 @@ def selftest(count_limit=None):
         checked += 1
         if checked % 20 == 0:
             print("  %d tiles round-tripped" % checked)
-        if count_limit and checked >= count_limit:
-            break
     print("round trip: %d tiles match, largest record %d rows (%s)" % (checked, worst[0], worst[1]))
 
     print("fixed mode round trip:")

@@ -104,7 +104,7 @@ def rice_parameter(context, width):
     k = max(0, total.bit_length() - count.bit_length())
     if count << k < total:
         k += 1
-    return min(k, width - 1)
+    return min(k, width - 6)
 
 
 def rice_codeword(value, width, context):
@@ -354,7 +354,8 @@ class LevelState:
         last = 2 * self.pairs - 1
         needed = min(2 * pair + 2, last)
         for index in range(2 * pair, needed + 1):
-            assert (row, index) in self.samples, ("level %d row %d sample %d not yet produced" % (self.level, row, index))
+            assert (row, index) in self.samples, ("level %d row %d sample %d not yet produced"
+                                                  % (self.level, row, index))
         x0 = self.samples[(row, 2 * pair)]
         x1 = self.samples[(row, 2 * pair + 1)]
         x2 = self.samples[(row, 2 * pair + 2)] if pair < self.pairs - 1 else x0
@@ -927,13 +928,13 @@ def switch_sequences():
         elif band == LL3:
             value = lowest[band] if excess > SWITCH_MARGIN - (32 - width) else 0
         else:
-            value = lowest[band] if excess < SWITCH_MARGIN else 3 << (width - 4)
+            value = lowest[band] if excess + 32 - width <= SWITCH_MARGIN else 5 << (width - 7)
         runs["escape_at_switch"].append((band, value))
         if switched:
             continue
         _, length = rice_codeword(value, width, contexts[band])
         if excess + length - width > SWITCH_MARGIN:
-            assert band == LL3 and length == 32
+            assert length == 32, (band, length, excess, value)
             switched = True
             continue
         update_context(contexts[band], zigzag(value))

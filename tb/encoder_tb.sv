@@ -1039,6 +1039,22 @@ module encoder_tb;
     end
     u_tap.reset_by_tms();
     read_idcode("after the bypass tests");
+
+    // No command is taken while CTRL.ENABLE is 0
+    $display("registers: commands with CTRL.ENABLE 0");
+    set_ctrl(32'h0);
+    settle();
+    u_reader.push_command(0, 1'b1, 1'b1, noise_images[0]);
+    cycles(300);
+    if (u_reader.accepted != 4) begin
+      fail($sformatf("cmd_first accepted with CTRL.ENABLE 0 (%0d commands in all, expected 4)",
+                     u_reader.accepted));
+    end
+    u_reader.withdraw = 1'b1;
+    cycles(2);
+    u_reader.drop_commands();
+    u_reader.drop_pending();
+    u_reader.withdraw = 1'b0;
   endtask
 
   // Full BIST, BIST refused while busy, commands during BIST and trst_n during BIST

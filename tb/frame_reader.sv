@@ -58,6 +58,7 @@ module frame_reader
   int       pixel_idle_pct = 0;
   int       command_gap_max = 0;
   bit       offer_at_release = 1'b0;
+  bit       withdraw = 1'b0;
   int       stray_at_release = -1;
 
   // Statistics read by the test
@@ -269,6 +270,8 @@ module frame_reader
         if (commands_on && commands.size() > 0 && gap == 0) begin
           offer_head();
         end
+      end else if (withdraw) begin
+        cmd_valid <= 1'b0;
       end else if (!cmd_valid) begin
         if (gap > 0) begin
           gap--;

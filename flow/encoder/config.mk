@@ -12,8 +12,7 @@ export PROJECT_DIR
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
   $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
-  $(PROJECT_DIR)/rtl/engine/engine.sv
-export SYNTH_BLACKBOXES = engine
+  $(PROJECT_DIR)/build/engine_blackbox.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/encoder.sdc
 export RWE_SDC = $(SDC_FILE)
 

@@ -22,6 +22,24 @@ module coder (
   localparam logic [5:0]  COUNT_INIT = 6'd1;
   localparam logic [15:0] SLACK_INIT = 16'd2816;
 
+  // Add with a Sklansky carry tree, to keep the context loop short when synthesis would
+  // otherwise build a ripple chain
+  function automatic logic [21:0] add_prefix(logic [21:0] a, logic [21:0] b);
+    logic [21:0] carry_generate;
+    logic [21:0] carry_propagate;
+    carry_generate  = a & b;
+    carry_propagate = a ^ b;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 22; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[((i >> level) << level) - 1]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[((i >> level) << level) - 1];
+        end
+      end
+    end
+    return a ^ b ^ {carry_generate[20:0], 1'b0};
+  endfunction
+
   // Context state, one (A, N) pair a subband
   logic [9:0][21:0] total_q;
   logic [9:0][5:0]  count_q;
@@ -35,7 +53,7 @@ module coder (
   logic [1:0][5:0]  count_new;
   logic [1:0]       level1;
   logic [1:0]       level2;
-  logic [1:0][14:0] below;
+  logic [1:0][9:0]  below;
   logic [1:0][3:0]  rice;
 
   always_comb begin
@@ -52,7 +70,7 @@ module coder (
       folded[l] = {in_value[l][14:0], 1'b0} ^ {16{in_value[l][15]}};
 
       // Accumulate and halve at 64 uses
-      total_sum[l] = total_sel[l] + {6'd0, folded[l]};
+      total_sum[l] = add_prefix(total_sel[l], {6'd0, folded[l]});
       if (count_sel[l] == 6'd63) begin
         total_new[l] = {1'b0, total_sum[l][21:1]};
         count_new[l] = 6'd32;
@@ -65,7 +83,7 @@ module coder (
       level2[l] = |in_band[l][5:3];
 
       // Flag each k with N x 2^k < A, a thermometer in k
-      for (int k = 0; k < 15; k++) begin
+      for (int k = 0; k < 10; k++) begin
         logic       high_zero;
         logic [5:0] middle;
         logic       low_set;
@@ -75,19 +93,19 @@ module coder (
         below[l][k] = !(high_zero && ({count_sel[l], 1'b0} >= {middle, low_set}));
       end
 
-      // Cap k at W - 1
+      // Cap k at W - 6
       if (level1[l]) begin
-        below[l][14:13] = 2'b00;
+        below[l][9:8] = 2'b00;
       end
       if (level2[l]) begin
-        below[l][14] = 1'b0;
+        below[l][9] = 1'b0;
       end
 
       // Count the thermometer
       rice[l] = '0;
-      for (int k = 0; k < 15; k++) begin
+      for (int k = 0; k < 10; k++) begin
         logic edge_here;
-        edge_here = below[l][k] && (k == 14 || !below[l][k + 1]);
+        edge_here = below[l][k] && (k == 9 || !below[l][k + 1]);
         if (edge_here) begin
           rice[l] = rice[l] | 4'(k + 1);
         end
@@ -144,6 +162,8 @@ module coder (
   logic [1:0]       escape;
   logic [1:0][4:0]  prefix;
   logic [1:0][4:0]  reach;
+  logic [1:0][6:0]  rice_offset;
+  logic [1:0][6:0]  excess;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -152,6 +172,10 @@ module coder (
       escape[l]        = (quotient[l][15:5] != 11'd0) || (quotient[l][4:0] >= escape_length[l]);
       prefix[l]        = quotient[l][4:0];
       reach[l]         = escape[l] ? 5'd31 : prefix[l] + {1'b0, s1_rice[l]};
+
+      // Form len - W beside the quotient, the offset k + 1 - W first
+      rice_offset[l] = {3'd0, s1_rice[l]} - (s1_level1[l] ? 7'd13 : (s1_level2[l] ? 7'd14 : 7'd15));
+      excess[l]      = escape[l] ? {2'd0, escape_length[l]} : {2'd0, prefix[l]} + rice_offset[l];
     end
   end
 
@@ -163,6 +187,7 @@ module coder (
   logic [1:0][4:0]  s2_prefix;
   logic [1:0]       s2_escape;
   logic [1:0][4:0]  s2_reach;
+  logic [1:0][6:0]  s2_excess;
   logic [1:0]       s2_level1;
   logic [1:0]       s2_level2;
 
@@ -183,6 +208,7 @@ module coder (
       s2_prefix <= prefix;
       s2_escape <= escape;
       s2_reach  <= reach;
+      s2_excess <= excess;
       s2_level1 <= s1_level1;
       s2_level2 <= s1_level2;
     end
@@ -193,8 +219,10 @@ module coder (
   logic [12:0]      index_q;
   logic [1:0][4:0]  width;
   logic [1:0][5:0]  length;
-  logic [1:0][6:0]  excess;
   logic [6:0]       excess_pair;
+  logic             slack_small;
+  logic [7:0]       slack_low;
+  logic [9:0]       slack_high;
   logic             fire_first;
   logic             fire_second;
   logic [1:0]       lane_fixed;
@@ -211,7 +239,6 @@ module coder (
     for (int l = 0; l < 2; l++) begin
       width[l]  = s2_level1[l] ? 5'd14 : (s2_level2[l] ? 5'd15 : 5'd16);
       length[l] = {1'b0, s2_reach[l]} + 6'd1;
-      excess[l] = {2'd0, s2_reach[l]} + 7'd1 - {2'd0, width[l]};
 
       // Unfold v, at the top for the fixed code and at the bottom for the escape
       value[l] = {s2_folded[l][0], s2_folded[l][15:1] ^ {15{s2_folded[l][0]}}};
@@ -234,11 +261,23 @@ module coder (
       adaptive_code[l] = ~(32'hFFFF_FFFF >> ones[l]) | ({16'd0, tail[l]} << ~s2_reach[l]);
     end
 
-    // Test D + len - W > 2816 as excess > slack, with slack = 2816 - D never negative
-    excess_pair = excess[0] + (s2_second ? excess[1] : 7'd0);
-    fire_first  = !fixed && ($signed({1'b0, slack_q}) < $signed({{10{excess[0][6]}}, excess[0]}));
-    fire_second = !fixed && s2_second
-                  && ($signed({1'b0, slack_q}) < $signed({{10{excess_pair[6]}}, excess_pair}));
+    // Test D + len - W > 2816 as excess > slack, with slack = 2816 - D never negative. The
+    // excess is at most 36, so only a slack below 64 can fire.
+    excess_pair = s2_excess[0] + (s2_second ? s2_excess[1] : 7'd0);
+    slack_small = slack_q[15:6] == 10'd0;
+    fire_first  = !fixed && slack_small && !s2_excess[0][6] && (s2_excess[0][5:0] > slack_q[5:0]);
+    fire_second = !fixed && slack_small && s2_second && !excess_pair[6] && (excess_pair[5:0] > slack_q[5:0]);
+
+    // Subtract the pair from the low six bits and carry into the high bits by selection
+    slack_low = {2'd0, slack_q[5:0]} - {excess_pair[6], excess_pair};
+    if (slack_low[7]) begin
+      slack_high = slack_q[15:6] - 10'd1;
+    end else if (slack_low[6]) begin
+      slack_high = slack_q[15:6] + 10'd1;
+    end else begin
+      slack_high = slack_q[15:6];
+    end
+
     lane_fixed[0] = fixed || fire_first;
     lane_fixed[1] = fixed || fire_first || fire_second;
 
@@ -261,7 +300,7 @@ module coder (
       fixed       <= 1'b0;
       first_fixed <= 13'd4096;
     end else if (advance && s2_valid) begin
-      slack_q <= slack_q - {{9{excess_pair[6]}}, excess_pair};
+      slack_q <= {slack_high, slack_low[5:0]};
       index_q <= index_q + (s2_second ? 13'd2 : 13'd1);
       fixed   <= lane_fixed[1];
       if (fire_first) begin

@@ -11,14 +11,38 @@ module crc32 (
 
   localparam logic [31:0] POLYNOMIAL = 32'hEDB8_8320;
 
-  logic [31:0] state_q;
-  logic [31:0] state_next;
+  // Build the taps of each state bit over {data, state} by running the serial CRC on masks, so
+  // that every next-state bit is one balanced XOR tree
+  typedef logic [31:0][159:0] taps_t;
+
+  function automatic taps_t build_taps();
+    taps_t term;
+    logic [159:0] feedback;
+    for (int j = 0; j < 32; j++) begin
+      term[j] = 160'd1 << j;
+    end
+    for (int i = 0; i < 128; i++) begin
+      feedback = term[0] ^ (160'd1 << (32 + i));
+      for (int j = 0; j < 31; j++) begin
+        term[j] = term[j + 1] ^ (POLYNOMIAL[j] ? feedback : 160'd0);
+      end
+      term[31] = POLYNOMIAL[31] ? feedback : 160'd0;
+    end
+    return term;
+  endfunction
+
+  localparam taps_t TAPS = build_taps();
+
+  logic [31:0]  state_q;
+  logic [31:0]  state_next;
+  logic [159:0] source;
 
   // Take the bytes in memory order, each from its least significant bit
+  assign source = {data, state_q};
+
   always_comb begin
-    state_next = state_q;
-    for (int i = 0; i < 128; i++) begin
-      state_next = {1'b0, state_next[31:1]} ^ ({32{state_next[0] ^ data[i]}} & POLYNOMIAL);
+    for (int j = 0; j < 32; j++) begin
+      state_next[j] = ^(source & TAPS[j]);
     end
   end
 

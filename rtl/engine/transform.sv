@@ -332,7 +332,8 @@ module transform (
   // Issue the exact read of level 1 or 2 with the step; level 3 prefetches into a free cycle
   assign read_stall     = l3_read_stall;
   assign exact_issue    = advance && (l1_read_need || l2_read_need);
-  assign prefetch_issue = running && !prefetch_valid && !prefetch_return && !exact_issue;
+  assign prefetch_issue = running && !prefetch_return && !exact_issue &&
+                          (!prefetch_valid || (advance && l3_read_take));
 
   assign rb_rd_en = {2{exact_issue || prefetch_issue}};
 
@@ -383,18 +384,24 @@ module transform (
     end
   end
 
-  // Write level 1 with the step; levels 2 and 3 go through one pending word
+  // Write levels 1 and 3 with the step; level 2, and level 3 when level 1 writes, go through one
+  // pending word that takes any free cycle
   logic             level1_write;
+  logic             level3_write;
   logic             pending_load;
+  logic             pending_from2;
   logic             pending_valid;
   logic             pending_write;
   logic [5:0]       pending_address;
   logic [1:0][63:0] pending_word;
 
   assign level1_write  = advance && l1_write_complete;
-  assign pending_load  = advance && (l2_write_complete || l3_write_complete);
-  assign pending_write = pending_valid && !level1_write;
-  assign write_stall   = (l2_write_complete || l3_write_complete) && pending_valid && l1_write_complete;
+  assign level3_write  = advance && l3_write_complete && !l1_write_complete;
+  assign pending_from2 = l2_write_complete;
+  assign pending_load  = advance && (l2_write_complete || (l3_write_complete && l1_write_complete));
+  assign pending_write = pending_valid && !level1_write && !level3_write;
+  assign write_stall   = pending_valid && (l1_write_complete || l3_write_complete) &&
+                         (l2_write_complete || (l3_write_complete && l1_write_complete));
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -408,17 +415,25 @@ module transform (
 
   always_ff @(posedge clk) begin
     if (pending_load) begin
-      pending_address <= l2_write_complete ? l2_write_address : l3_write_address;
-      pending_word    <= l2_write_complete ? l2_write_word : l3_write_word;
+      pending_address <= pending_from2 ? l2_write_address : l3_write_address;
+      pending_word    <= pending_from2 ? l2_write_word : l3_write_word;
     end
   end
 
-  assign rb_wr_en = {2{level1_write || pending_write}};
+  assign rb_wr_en = {2{level1_write || level3_write || pending_write}};
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      rb_wr_addr[r] = level1_write ? l1_write_address : pending_address;
-      rb_wr_data[r] = level1_write ? l1_write_word[r] : pending_word[r];
+      if (level1_write) begin
+        rb_wr_addr[r] = l1_write_address;
+        rb_wr_data[r] = l1_write_word[r];
+      end else if (level3_write) begin
+        rb_wr_addr[r] = l3_write_address;
+        rb_wr_data[r] = l3_write_word[r];
+      end else begin
+        rb_wr_addr[r] = pending_address;
+        rb_wr_data[r] = pending_word[r];
+      end
     end
   end
 

@@ -189,7 +189,7 @@ module apb_regs (
     end
   end
 
-  // Set and clear interrupt flags; a flag set in the cycle of its clear stays set
+  // Set and clear interrupt flags, setting first
   assign irq_clear = (write && word == IRQ_STATUS) ? apb_pwdata[2:0] : 3'd0;
 
   always_ff @(posedge apb_clk) begin
@@ -202,7 +202,7 @@ module apb_regs (
 
   assign apb_irq = |(irq_status & settings.irq_enable);
 
-  // Select read data; STATUS.AXI_ERROR is the sticky interrupt flag, so sts_axi_error is left unread
+  // Select read data. STATUS.AXI_ERROR reads the sticky interrupt flag, so sts_axi_error is not used.
   always_comb begin
     register_data = 32'd0;
     case (word)
@@ -234,7 +234,11 @@ module apb_regs (
 
   // Register the response
   always_ff @(posedge apb_clk) begin
-    apb_prdata  <= (ending & !apb_pwrite & listed) ? (register_data | (status_data & {32{status_valid}})) : 32'd0;
+    if (ending & !apb_pwrite & listed) begin
+      apb_prdata <= register_data | (status_data & {32{status_valid}});
+    end else begin
+      apb_prdata <= 32'd0;
+    end
     apb_pslverr <= ending & !listed;
   end
 
@@ -247,8 +251,8 @@ module apb_regs (
   );
 
   // Resend whenever the channel is idle, so that the core copy follows the registers after either reset. The
-  // settings are the held data: the request is withdrawn from the setup phase of a write to them, three cycles
-  // before they change, and the core sees it fall within three clk cycles.
+  // settings registers themselves are the held data. The request is withdrawn from the setup phase of a write
+  // to them, three cycles before they change, and the core sees it fall within three clk cycles.
   assign settings_write = apb_psel & apb_pwrite & listed & (word != ID) & (word <= INACTIVITY);
 
   always_ff @(posedge apb_clk) begin
@@ -323,8 +327,8 @@ module apb_regs (
   );
 
   // Hold the acknowledge high in reset. The APB side then withdraws a request that the core reset has
-  // overtaken, within the minimum reset length, so that it is dropped rather than taken twice; the reset has
-  // closed the frame anyway. Requests made during the reset wait and are taken once after it.
+  // overtaken well within the minimum reset length, so that it is dropped rather than taken twice. The reset
+  // has closed the frame anyway. An abort written during the reset waits and is taken once after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_ack <= 1'b1;

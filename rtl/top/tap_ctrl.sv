@@ -230,7 +230,7 @@ module tap_ctrl (
 
   // Pulse only after trst_n has been seen high for two cycles. This also skips the first cycles after the
   // core reset, in which the toggle synchroniser still shows its reset value, so that an update made before
-  // the reset is not taken a second time.
+  // or during the core reset is not taken after it.
   assign control_event = tap_released & tap_released_last & (control_toggle_seen ^ control_toggle_last);
 
   always_ff @(posedge clk) begin
