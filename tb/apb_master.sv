@@ -47,7 +47,7 @@ module apb_master
     end
   end
 
-  // One access; now starts the setup phase at once instead of at the next falling edge
+  // Run one access, from the next falling edge or at once
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit error, input bit now = 1'b0);
     aborted = 1'b0;
@@ -55,7 +55,7 @@ module apb_master
     read_data = '0;
     error = 1'b0;
 
-    // Setup phase, driven on the falling edge
+    // Drive the setup phase
     if (!now) begin
       @(negedge apb_clk);
     end
@@ -65,7 +65,7 @@ module apb_master
     paddr = address;
     pwdata = data;
 
-    // Access phase
+    // Wait in the access phase
     @(negedge apb_clk);
     penable = 1'b1;
     forever begin

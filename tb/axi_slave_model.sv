@@ -54,6 +54,7 @@ module axi_slave_model
   longint    beats = 0;
   longint    errors_sent = 0;
   longint    last_response_cycle = 0;
+  real       last_response_ns = 0.0;
 
   int        reset_edges = 0;
   int        run_edges = 0;
@@ -189,6 +190,7 @@ module axi_slave_model
           void'(response_queue.pop_front());
           outstanding--;
           last_response_cycle = cycle;
+          last_response_ns = $realtime;
         end
       end
 

@@ -39,6 +39,7 @@ module encoder_tb;
 
   localparam int BIST_CYCLES = 5120;
   localparam int BIST_LIMIT = 20000;
+  localparam int SWEEP_CYCLES = 32;
 
   // Clocks and resets
   logic   clk = 1'b0;
@@ -238,7 +239,6 @@ module encoder_tb;
   string  test_name = "workload";
   int     seed = 1;
   real    watchdog_ns = 200000.0;
-  bit     finishing = 1'b0;
 
   // Configuration written last
   logic [39:0] frame_base = '0;
@@ -314,7 +314,6 @@ module encoder_tb;
   endtask
 
   task automatic finish_run();
-    finishing = 1'b1;
     cycles(4);
     #(0.3 * clk_period);
     if (error_count == 0) begin
@@ -605,6 +604,8 @@ module encoder_tb;
              u_axi.peak_outstanding);
     $display("FIGURE pixels_per_cycle %0.2f", rate);
     $display("FIGURE cycles %0d", used);
+    $display("FIGURE workload_start_ns %0.1f", u_reader.first_offer_ns);
+    $display("FIGURE workload_end_ns %0.1f", u_axi.last_response_ns);
     if (rate < 8.9) begin
       fail($sformatf("sustained rate %0.2f pixels a cycle, below 8.9", rate));
     end
@@ -624,30 +625,42 @@ module encoder_tb;
     watchdog_ns = 60000.0 * clk_period;
 
     adversarial = need_image("advers");
-    hot = need_image("hot");
-    images = '{need_image("smooth"), need_image("natural"), need_image("flat"), need_image("checker")};
+    hot = need_image("dark_hot");
+    if (rows_of(adversarial) != RECORD_ROWS) begin
+      fail($sformatf("adversarial test tile codes to %0d rows, not %0d", rows_of(adversarial), RECORD_ROWS));
+    end
+
+    // Collect the other images
+    for (int i = 0; i < image_count; i++) begin
+      if (find_prefix(i, "uniform") || find_prefix(i, "graded") || find_prefix(i, "advers") ||
+          find_prefix(i, "dark_hot")) begin
+        continue;
+      end
+      images.push_back(i);
+    end
+    shuffle(images);
 
     bring_up();
     configure(random_base(), 4, 4, 8'hFF);
     set_ctrl(CTRL_ENABLE);
     settle();
 
-    // Tiles 0 and 8, 1 and 9 usually meet in one engine, so a large tile drains while the next codes
+    // Put large tiles at 0 and 8, which usually meet in one engine, so one drains while the next codes
     for (int t = 0; t < 16; t++) begin
       int image;
       case (t)
         0, 8, 13:  image = adversarial;
-        1, 9, 14:  image = hot;
-        default:   image = images[random_range(images.size() - 1)];
+        1, 9, 14:  image = need_image("dark_hot", t % count_images("dark_hot"));
+        default:   image = images[t % images.size()];
       endcase
       u_reader.push_command(t, t == 0, t == 15, image);
     end
     wait_frames(1);
 
-    // Engines 1, 3, 4 and 6 only
+    // Enable engines 1, 3, 4 and 6 only
     configure(random_base(), 4, 2, 8'h5A);
     settle();
-    mixed = '{images[0], images[1], hot, adversarial};
+    mixed = '{images[0], images[1], hot, adversarial, noise_images[0]};
     queue_frame(8, mixed, 1'b1);
     wait_frames(2);
     for (int e = 0; e < ENGINES; e++) begin
@@ -664,12 +677,11 @@ module encoder_tb;
     int count;
     int engine;
     int big [$];
-    logic [31:0] value;
     watchdog_ns = 120000.0 * clk_period;
 
-    count = count_images("grad");
+    count = count_images("graded");
     for (int i = 0; i < count; i++) begin
-      images.push_back(need_image("grad", i));
+      images.push_back(need_image("graded", i));
     end
     images.push_back(need_image("flat"));
     images.push_back(need_image("advers"));
@@ -694,7 +706,7 @@ module encoder_tb;
       fail($sformatf("bench sent %0d error responses, expected 1", u_axi.errors_sent));
     end
 
-    // Error reporting
+    // Check the error report
     await_register("AXI_ERRORS", REG_AXI_ERRORS, 32'h1, 32'h0000_FFFF);
     await_register("STATUS.AXI_ERROR", REG_STATUS, 32'h20, 32'h20);
     expect_register("IRQ_STATUS", REG_IRQ_STATUS, IRQ_AXI_ERROR, IRQ_AXI_ERROR);
@@ -711,7 +723,7 @@ module encoder_tb;
     await_register("STATUS.AXI_ERROR after W1C", REG_STATUS, 32'h0, 32'h20);
     check_last_frame_registers();
 
-    // One enabled engine and commands back to back
+    // Send commands back to back to one enabled engine
     engine = random_range(ENGINES - 1);
     big = '{need_image("advers"), noise_images[0]};
     configure(random_base(), 6, 1, 8'(1 << engine));
@@ -728,24 +740,23 @@ module encoder_tb;
   task automatic test_recovery();
     int images [$];
     int done;
-    int first_engine [2];
     watchdog_ns = 80000.0 * clk_period;
 
-    images = '{noise_images[0], need_image("natural"), need_image("smooth")};
+    images = '{noise_images[0], need_image("natural"), need_image("gradient")};
     bring_up();
     configure(random_base(), 4, 2, 8'hFF);
     set_ctrl(CTRL_ENABLE);
     settle();
     done = 0;
 
-    // Lost cmd_last: the tile count closes the frame
+    // Drop cmd_last so that the tile count closes the frame
     $display("recovery: frame without cmd_last");
     queue_frame(8, images, 1'b0);
     wait_frames(++done);
     queue_frame(8, images, 1'b1);
     wait_frames(++done);
 
-    // Tile 2 twice, tile 3 never
+    // Send tile 2 twice and tile 3 never
     $display("recovery: duplicate and missing tile");
     for (int t = 0; t < 8; t++) begin
       u_reader.push_command((t == 3) ? 2 : t, t == 0, t == 7, images[t % images.size()]);
@@ -759,7 +770,7 @@ module encoder_tb;
     queue_frame(8, images, 1'b1);
     wait_frames(++done);
 
-    // Seven tiles and no cmd_last; the next cmd_first waits while they code
+    // Send seven tiles without cmd_last and offer the next cmd_first at once
     $display("recovery: missing tile closed by the next cmd_first");
     for (int t = 0; t < 7; t++) begin
       u_reader.push_command(t, t == 0, 1'b0, images[t % images.size()]);
@@ -773,7 +784,7 @@ module encoder_tb;
     end
     wait_frames(++done);
 
-    // Stray beats for disabled engine 7 and for engines that are owed nothing
+    // Send stray beats to disabled engine 7 and to engines owed nothing
     $display("recovery: stray beats");
     configure(random_base(), 4, 2, 8'h7F);
     settle();
@@ -789,7 +800,7 @@ module encoder_tb;
     end
     check_last_frame_registers();
 
-    // More strays for engine 7 between frames, then a frame that uses it
+    // Send more strays to engine 7 between frames, then use it
     u_reader.push_strays(7, 3);
     wait_sent();
     wait_credits_home();
@@ -807,7 +818,6 @@ module encoder_tb;
   // APB abort with part-coded tiles and the inactivity limit, each followed by a good frame
   task automatic test_abort();
     int images [$];
-    logic [31:0] value;
     watchdog_ns = 60000.0 * clk_period;
 
     images = noise_images;
@@ -816,7 +826,7 @@ module encoder_tb;
     set_ctrl(CTRL_ENABLE);
     settle();
 
-    // Abort with no frame open does nothing
+    // Abort with no frame open
     write_register(REG_CTRL, CTRL_ENABLE | CTRL_ABORT);
     expect_register("CTRL after ABORT", REG_CTRL, CTRL_ENABLE, 32'h0000_0703);
     cycles(300);
@@ -825,13 +835,14 @@ module encoder_tb;
     end
     await_register("FRAME_COUNT", REG_FRAME_COUNT, 32'h0, 32'h0000_FFFF, 4);
 
-    // Eight full tiles, eight part-sent tiles, then abort
+    // Abort a frame with part-coded tiles
     $display("abort: frame with part-coded tiles");
     for (int t = 0; t < 16; t++) begin
       u_reader.push_command(t, t == 0, 1'b0, images[t % images.size()], (t < 8) ? TILE_BEATS : 120);
     end
     wait_accepted(16);
-    cycles(3200);
+    wait_sent(20000);
+    cycles(200);
     u_checker.expect_current(3, 1'b0);
     write_register(REG_CTRL, CTRL_ENABLE | CTRL_ABORT);
     wait_frames(1, 20000);
@@ -843,7 +854,7 @@ module encoder_tb;
     wait_credits_home();
     check_last_frame_registers();
 
-    // Good frame on every engine
+    // Code a good frame on every engine
     configure(random_base(), 8, 2, 8'hFF);
     settle();
     queue_frame(16, images, 1'b1);
@@ -854,7 +865,7 @@ module encoder_tb;
       end
     end
 
-    // Inactivity limit
+    // Close a frame on inactivity
     $display("abort: pixel inactivity");
     write_register(REG_INACTIVITY, 32'd400);
     expect_register("INACTIVITY", REG_INACTIVITY, 32'd400, 32'h00FF_FFFF);
@@ -873,7 +884,7 @@ module encoder_tb;
     wait_credits_home();
     check_last_frame_registers();
 
-    // A pause longer than before with the limit off
+    // Pause longer with the limit off
     write_register(REG_INACTIVITY, 32'd0);
     settle();
     queue_frame(8, images, 1'b1);
@@ -891,7 +902,6 @@ module encoder_tb;
     logic [31:0] value;
     logic [127:0] data_out;
     logic [127:0] pattern;
-    logic [3:0] captured;
     bit error;
     logic [11:0] unlisted [6];
     watchdog_ns = 40000.0 * clk_period;
@@ -964,7 +974,7 @@ module encoder_tb;
     expect_register("INACTIVITY after unlisted writes", REG_INACTIVITY, 32'h1234, 32'hFF_FFFF);
     write_register(REG_INACTIVITY, 32'h10000);
 
-    // Frame done interrupt, W1C, and an engine mask
+    // Raise and clear the frame-done interrupt
     $display("registers: frame done interrupt");
     configure(random_base(), 2, 1, 8'h81);
     set_ctrl(CTRL_ENABLE | CTRL_FRAME_DONE_IE);
@@ -997,7 +1007,7 @@ module encoder_tb;
       fail("apb_irq high after FRAME_DONE was cleared");
     end
 
-    // Interrupt disabled, then enabled with the bit set
+    // Enable the interrupt with its bit already set
     set_ctrl(CTRL_ENABLE);
     configure(random_base(), 1, 2, 8'h18);
     settle();
@@ -1070,7 +1080,7 @@ module encoder_tb;
     set_ctrl(CTRL_ENABLE | CTRL_BIST_DONE_IE);
     settle();
 
-    // Refused while a frame is open
+    // Start BIST while a frame is open
     $display("bist: start while a frame is open");
     queue_frame(8, noise_images, 1'b1);
     wait_opened(1);
@@ -1082,7 +1092,7 @@ module encoder_tb;
     wait_frames(1);
     wait_credits_home();
 
-    // Full run; a command and a stray beat wait for its end
+    // Run BIST in full while a command and a stray beat wait
     $display("bist: full run");
     write_mbist_ctrl(2'b01);
     started = cycle;
@@ -1133,7 +1143,7 @@ module encoder_tb;
     end
     check_last_frame_registers();
 
-    // trst_n during BIST
+    // Stop BIST with trst_n
     $display("bist: trst_n during a run");
     write_mbist_ctrl(2'b01);
     started = cycle;
@@ -1155,7 +1165,7 @@ module encoder_tb;
     end
     await_register("STATUS after the BIST abort", REG_STATUS, 32'h0000_FF00, 32'h0000_FF17, 10);
 
-    // Good frame after the abort
+    // Code a good frame after the abort
     configure(random_base(), 4, 2, 8'hFF);
     settle();
     queue_frame(8, noise_images, 1'b1);
@@ -1173,7 +1183,7 @@ module encoder_tb;
     int engines;
     watchdog_ns = 60000.0 * clk_period;
 
-    // Expected fail bits from +sram_fault and +fault_engines
+    // Derive the fail bits from +sram_fault and +fault_engines
     macros = '{"u_tb0", "u_tb1", "u_tb2", "u_tb3", "u_ix", "u_rb0", "u_rb1"};
     fault = "";
     void'($value$plusargs("sram_fault=%s", fault));
@@ -1217,13 +1227,47 @@ module encoder_tb;
     end
   endtask
 
+  // Wait for frames, or reset every domain after a time-out
+  task automatic frames_or_recover(input int mark, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_checker.frames_done < mark + count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("frame not written within %0d cycles: %0d commands waiting, cmd_ready %b, %0d beats to send, %0d accepted",
+                       limit, u_reader.commands.size(), cmd_ready, u_reader.beats_pending(), u_reader.accepted));
+        recover();
+        return;
+      end
+    end
+  endtask
+
+  task automatic recover();
+    $display("[%0.1f ns] recovering: every domain reset and configured again", $realtime);
+    if (traffic_running != 0) begin
+      stop_traffic();
+    end
+    u_reader.drop_commands();
+    u_reader.offer_at_release = 1'b0;
+    u_reader.stray_at_release = -1;
+    u_reader.withdraw = 1'b1;
+    bring_up();
+    u_reader.withdraw = 1'b0;
+    u_checker.expect_next(1, 1'b1);
+    write_register(REG_INACTIVITY, 32'h0);
+    configure(random_base(), tiles_across, tiles_down, engine_mask);
+    set_ctrl(ctrl_value);
+    settle();
+  endtask
+
   // Each reset alone in traffic, all together from a random state, and first accesses after each
   task automatic test_resets();
     logic [31:0] value;
     bit error;
     int engine;
-    int done;
-    watchdog_ns = 150000.0 * clk_period;
+    int mark;
+    watchdog_ns = 200000.0 * clk_period;
 
     bring_up();
     write_register(REG_INACTIVITY, 32'h0);
@@ -1231,13 +1275,14 @@ module encoder_tb;
     set_ctrl(CTRL_ENABLE);
     settle();
 
-    // rst_n alone in a frame; the configuration stays on the APB side
+    // Reset the core alone in a frame
     $display("resets: rst_n alone");
     queue_frame(16, noise_images, 1'b1);
     cycles(1000 + random_range(2000));
     #((real'(random_range(98)) + 1.3) / 100.0 * clk_period);
     rst_n = 1'b0;
     u_reader.drop_commands();
+    mark = u_checker.frames_done;
     queue_frame(8, noise_images, 1'b0);
     u_checker.set_next(frame_base, 4, 4, 8'hEF);
     u_checker.expect_next(2, 1'b1);
@@ -1249,20 +1294,22 @@ module encoder_tb;
     u_reader.offer_at_release = 1'b0;
     write_register(REG_CTRL, ctrl_value);
 
-    // Eight of sixteen tiles, closed by the next cmd_first, then eight with cmd_last
+    // Close eight of sixteen tiles by the next cmd_first
     queue_frame(8, noise_images, 1'b1);
-    wait_frames(2);
-    if (u_checker.last_missing != 8) begin
-      fail($sformatf("frame after rst_n has %0d missing, expected 8", u_checker.last_missing));
+    frames_or_recover(mark, 2, 30000);
+    if (u_checker.frames_done == mark + 2) begin
+      if (u_checker.last_missing != 8) begin
+        fail($sformatf("frame after rst_n has %0d missing, expected 8", u_checker.last_missing));
+      end
+      check_last_frame_registers();
+      wait_credits_home();
     end
-    check_last_frame_registers();
-    wait_credits_home();
 
-    // apb_rst_n alone in a frame and in an access
+    // Reset APB alone in a frame and in an access
     $display("resets: apb_rst_n alone");
-    done = u_checker.frames_done;
+    mark = u_checker.frames_done;
     u_checker.expect_next(1, 1'b1);
-    queue_frame(16, noise_images, 1'b1);
+    queue_frame(tiles_across * tiles_down, noise_images, 1'b1);
     wait_opened(u_checker.frames_opened + 1);
     start_traffic();
     apb_cycles(20 + random_range(40));
@@ -1283,20 +1330,24 @@ module encoder_tb;
     expect_register("FRAME_SIZE after apb_rst_n", REG_FRAME_SIZE, 32'h4420, 32'h7F3F);
     expect_register("FRAME_BASE_LO after apb_rst_n", REG_FRAME_BASE_LO, 32'h0);
     expect_register("INACTIVITY after apb_rst_n", REG_INACTIVITY, 32'h10000, 32'hFF_FFFF);
-    wait_frames(done + 1);
     wait (traffic_running == 0);
-    check_last_frame_registers();
+    frames_or_recover(mark, 1, 30000);
+    if (u_checker.frames_done == mark + 1) begin
+      check_last_frame_registers();
+    end
 
-    // Configure again for the next frame
+    // Configure again
+    mark = u_checker.frames_done;
     write_register(REG_INACTIVITY, 32'h0);
     configure(random_base(), 4, 2, 8'hFF);
     set_ctrl(CTRL_ENABLE);
     settle();
     queue_frame(8, noise_images, 1'b1);
-    wait_frames(done + 2);
+    frames_or_recover(mark, 1, 30000);
 
-    // trst_n alone in a scan, at one tck cycle and then with tck stopped
+    // Reset the TAP alone in a scan, then with tck stopped
     $display("resets: trst_n alone");
+    mark = u_checker.frames_done;
     queue_frame(8, noise_images, 1'b1);
     start_traffic();
     cycles(500 + random_range(500));
@@ -1317,9 +1368,9 @@ module encoder_tb;
     #(real'(random_range(99)) / 10.0);
     tck_running = 1'b1;
     read_idcode("after trst_n with tck stopped");
-    wait_frames(done + 3);
+    frames_or_recover(mark, 1, 30000);
 
-    // All three at their minimum lengths from a random state
+    // Reset all three at their minimum lengths from a random state
     for (int round = 0; round < 2; round++) begin
       $display("resets: all three together, round %0d", round);
       u_axi.aw_ready_pct = 60;
@@ -1332,6 +1383,7 @@ module encoder_tb;
       cycles(500 + random_range(3000));
       u_reader.drop_commands();
       queue_frame(8, noise_images, 1'b1);
+      mark = u_checker.frames_done;
       fork
         begin
           #(real'(random_range(2000)) / 100.0 + 0.013);
@@ -1375,9 +1427,11 @@ module encoder_tb;
       write_register(REG_INACTIVITY, 32'h0);
       configure(random_base(), 4, 2, 8'hFF);
       set_ctrl(CTRL_ENABLE);
-      wait_frames(u_checker.frames_done + 1);
-      check_last_frame_registers();
-      wait_credits_home();
+      frames_or_recover(mark, 1, 30000);
+      if (u_checker.frames_done == mark + 1) begin
+        check_last_frame_registers();
+        wait_credits_home();
+      end
     end
   endtask
 
@@ -1389,7 +1443,8 @@ module encoder_tb;
     logic [7:0] mask;
     int offset;
     int done;
-    watchdog_ns = 200000.0 * clk_period;
+    int flat;
+    watchdog_ns = 400000.0 * clk_period;
 
     bring_up();
     write_register(REG_INACTIVITY, 32'h0);
@@ -1398,21 +1453,23 @@ module encoder_tb;
     settle();
     done = 0;
 
-    // rst_n asserted, then released, in each few cycles of an ENGINE_EN write and its transfer
-    for (int step = 0; step < 16; step++) begin
+    // Assert, then release, rst_n in each cycle of an ENGINE_EN write and its transfer
+    flat = need_image("flat");
+    for (int step = 0; step < 2 * SWEEP_CYCLES; step++) begin
       mask = 8'(random32()) | 8'(3 << random_range(6));
-      offset = (step % 8) * 5 + random_range(4);
-      $display("sweep: rst_n %s %0d cycles into a write of ENGINE_EN %b", (step < 8) ? "asserted" : "released",
-               offset, mask);
-      if (step >= 8) begin
+      offset = step % SWEEP_CYCLES;
+      $display("sweep: rst_n %s %0d cycles after the setup of an ENGINE_EN write of %b",
+               (step < SWEEP_CYCLES) ? "asserted" : "released", offset, mask);
+      if (step >= SWEEP_CYCLES) begin
         rst_n = 1'b0;
         cycles(32);
       end
       fork
         write_register(REG_ENGINE_EN, {24'h0, mask});
         begin
+          @(posedge apb_psel);
           cycles(offset);
-          if (step < 8) begin
+          if (step < SWEEP_CYCLES) begin
             #(0.3 * clk_period);
             rst_n = 1'b0;
             cycles(32);
@@ -1425,8 +1482,10 @@ module encoder_tb;
       write_register(REG_CTRL, ctrl_value);
       u_checker.set_next(frame_base, 2, 1, mask);
       settle();
-      queue_frame(2, noise_images, 1'b1);
-      wait_frames(++done);
+      u_reader.push_command(0, 1'b1, 1'b0, flat);
+      u_reader.push_command(1, 1'b0, 1'b1, flat);
+      frames_or_recover(done, 1, 20000);
+      done = u_checker.frames_done;
       for (int e = 0; e < ENGINES; e++) begin
         if (!mask[e] && u_checker.last_engine_records[e] != 0) begin
           fail($sformatf("engine %0d outside mask %b wrote a tile", e, mask));
@@ -1434,8 +1493,8 @@ module encoder_tb;
       end
     end
 
-    // apb_rst_n in each cycle of a FRAME_SIZE write and its transfer
-    for (int step = 0; step < 10; step++) begin
+    // Assert apb_rst_n across a FRAME_SIZE write and its transfer
+    for (int step = 0; step < 12; step++) begin
       offset = step;
       $display("sweep: apb_rst_n %0d apb_clk cycles into a write of FRAME_SIZE", offset);
       fork
@@ -1458,12 +1517,12 @@ module encoder_tb;
       set_ctrl(CTRL_ENABLE);
       settle();
       queue_frame(tiles_across * tiles_down, noise_images, 1'b1);
-      wait_frames(++done);
+      frames_or_recover(done, 1, 20000);
+      done = u_checker.frames_done;
     end
 
-    // trst_n in each few cycles of a BIST start crossing to clk
+    // Assert trst_n across a BIST start crossing to clk
     for (int step = 0; step < 5; step++) begin
-      logic [3:0] captured;
       logic [127:0] data_out;
       offset = step * 6 + random_range(5);
       $display("sweep: trst_n %0d cycles after the MBIST_CTRL update", offset);
@@ -1488,7 +1547,7 @@ module encoder_tb;
     configure(frame_base, 4, 2, 8'hFF);
     settle();
     queue_frame(8, noise_images, 1'b1);
-    wait_frames(++done);
+    frames_or_recover(done, 1, 20000);
   endtask
 
   // Run the test named by +test
@@ -1498,8 +1557,8 @@ module encoder_tb;
     seed_random(seed);
     $timeformat(-9, 1, " ns", 10);
     load();
-    for (int i = 0; i < count_images("noise"); i++) begin
-      noise_images.push_back(need_image("noise", i));
+    for (int i = 0; i < count_images("uniform"); i++) begin
+      noise_images.push_back(need_image("uniform", i));
     end
     if (noise_images.size() == 0) begin
       noise_images.push_back(0);

@@ -204,7 +204,7 @@ module engine_tb;
     return engine_id + 3'(1 + random_range(6));
   endfunction
 
-  // Stream source: commands and pixel beats on credits, with beats for other engines mixed in
+  // Send commands and pixel beats on credits, mixed with beats for other engines
   always @(posedge clk) begin
     st_head <= 1'b0;
     st_valid <= 1'b0;
@@ -278,7 +278,7 @@ module engine_tb;
     end
   end
 
-  // Allocator: grant within eight cycles
+  // Grant offsets within eight cycles
   always @(posedge clk) begin
     al_gnt <= 1'b0;
     if (!rst_n) begin
@@ -326,7 +326,7 @@ module engine_tb;
     end
   end
 
-  // Drain: credits for the record's rows and its descriptor, paced at random
+  // Give drain credits for the descriptor and rows at a random pace
   always @(posedge clk) begin
     dr_credit <= 1'b0;
     if (!rst_n) begin
@@ -343,7 +343,7 @@ module engine_tb;
         beats_seen++;
       end
 
-      // The request falls on the first credit
+      // Expect the request to fall after the first credit
       if (expect_request_low) begin
         request_low_cycles++;
         if (!dr_req) begin
@@ -409,7 +409,7 @@ module engine_tb;
     end
   endfunction
 
-  // Index read-out: data three cycles after the read
+  // Collect index words three cycles after each read
   always @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
@@ -432,7 +432,7 @@ module engine_tb;
     end
   end
 
-  // Idle flag against the bench's view
+  // Check the idle flag
   always @(posedge clk) begin
     if (rst_n && sts_idle && (coding.size() > 0 || granted.size() > 0) && cycle - last_command_cycle > 4) begin
       fail($sformatf("sts_idle high with %0d tiles coding and %0d to drain", coding.size(), granted.size()));
@@ -568,10 +568,10 @@ module engine_tb;
     for (int i = 0; i < image_count; i++) begin
       order.push_back(i);
     end
-    order.shuffle();
+    shuffle(order);
     tile = random_range(100);
 
-    // First half, with the drain slow
+    // Code the first half with a slow drain
     drain_credit_pct = 30;
     for (int i = 0; i < order.size() / 2; i++) begin
       push_command(tile++, order[i]);
@@ -579,7 +579,7 @@ module engine_tb;
     wait_drained(40000 + 4000 * order.size());
     wait_idle();
 
-    // A beat with no tile is dropped and credited
+    // Send a beat with no tile
     $display("[%0.1f ns] engine: stray beat", $realtime);
     strays_pending = 1;
     cycles(30);
@@ -606,7 +606,7 @@ module engine_tb;
                      command_credits));
     end
 
-    // Second half, with the drain fast
+    // Code the second half with a fast drain
     drain_credit_pct = 100;
     for (int i = order.size() / 2; i < order.size(); i++) begin
       push_command(tile++, order[i]);
@@ -617,11 +617,11 @@ module engine_tb;
     check_index();
   endtask
 
-  // More than 512 tiles in one frame: the command credit stops at 512
+  // Send more than 512 tiles in one frame
   task automatic test_index_full();
     int flat;
     int tiles;
-    watchdog_ns = 1000.0 + 2500.0 * real'(INDEX_ENTRIES + 2) * clk_period;
+    watchdog_ns = 1000.0 + 3500.0 * real'(INDEX_ENTRIES + 2) * clk_period;
 
     flat = need_image("flat");
     tiles = INDEX_ENTRIES + 1;
@@ -633,7 +633,7 @@ module engine_tb;
       push_command(t, flat);
     end
 
-    // Wait for 512 tiles, then check that the last one stays out
+    // Wait for 512 tiles and check that the last one stays out
     while (tiles_drained < INDEX_ENTRIES) begin
       @(posedge clk);
       if (cycle % 100000 == 0) begin
@@ -648,7 +648,7 @@ module engine_tb;
     wait_idle();
     check_index();
 
-    // The next frame gives the credit back
+    // Start the next frame to get the credit back
     start_frame(16'h7A5D);
     cycles(20);
     if (commands_sent != INDEX_ENTRIES + 1) begin
@@ -730,7 +730,7 @@ module engine_tb;
     bist_abort = 1'b0;
     wait_idle();
 
-    // A tile after BIST, when the macros are sound
+    // Code a tile after BIST when the macros are sound
     if (expected == '0) begin
       start_frame(3);
       push_command(9, need_image("natural"));

@@ -59,6 +59,7 @@ module frame_checker
   int           reason = 1;
   bit           complete = 1'b1;
   int           accepted = 0;
+  int           previous_engine = 0;
   dispatch_t    dispatches [$];
   logic [255:0] memory [int];
   int           writes [int];
@@ -98,7 +99,7 @@ module frame_checker
     next_setup.mask = mask;
   endfunction
 
-  // Set the close reason expected of the next frame; complete asks for every sent tile
+  // Set the close reason of the next frame, and whether every sent tile must be written
   function automatic void expect_next(input int close_reason, input bit every_tile);
     next_reason = close_reason;
     next_complete = every_tile;
@@ -118,7 +119,7 @@ module frame_checker
     writes.delete();
   endfunction
 
-  // Frame opening and dispatched tiles
+  // Open frames and note dispatched tiles
   function automatic void take_dispatch();
     int engine;
     engine = int'(dispatch_engine);
@@ -157,6 +158,20 @@ module frame_checker
     if (!setup.mask[engine]) begin
       fail($sformatf("tile %0d dispatched to disabled engine %0d (mask %b)", dispatch_tile, engine, setup.mask));
     end
+
+    // Every engine holds its credit when a frame opens, so its first commands go round robin
+    if (accepted > 0 && accepted < $countones(setup.mask)) begin
+      int expected;
+      expected = (previous_engine + 1) % ENGINES;
+      while (!setup.mask[expected]) begin
+        expected = (expected + 1) % ENGINES;
+      end
+      if (engine != expected) begin
+        fail($sformatf("command %0d of frame %0d went to engine %0d, round robin gives %0d", accepted, number,
+                       engine, expected));
+      end
+    end
+    previous_engine = engine;
     dispatches.push_back('{tile: int'(dispatch_tile), engine: engine, image: dispatch_image,
                            beats: dispatch_beats, matched: 1'b0});
     accepted++;
@@ -224,7 +239,7 @@ module frame_checker
     table_end = 1 + (count + 3) / 4;
     end_offset = int'(header[151:128]);
 
-    // Header fields
+    // Check the header
     compare_field("magic", header[31:0], FRAME_MAGIC);
     compare_field("frame number", header[47:32], 16'(number));
     compare_field("tiles across", header[55:48], setup.across);
@@ -239,7 +254,7 @@ module frame_checker
       fail($sformatf("frame %0d: end offset %0d inside the tile table", number, end_offset));
     end
 
-    // Every beat once, inside the frame
+    // Check that every beat is written once, inside the frame
     foreach (writes[beat]) begin
       if (writes[beat] != 1) begin
         fail($sformatf("frame %0d: beat %0d written %0d times", number, beat, writes[beat]));
@@ -307,7 +322,7 @@ module frame_checker
       offset += rows;
     end
 
-    // Tile table against the records
+    // Compare the tile table with the records
     missing = 0;
     duplicate = 0;
     for (int t = 0; t < count; t++) begin
@@ -350,7 +365,7 @@ module frame_checker
     compare_field("missing tiles", header[95:80], missing);
     compare_field("duplicate tiles", header[111:96], duplicate);
 
-    // Every tile fully sent is written after an ordinary stop
+    // Expect every fully sent tile after an ordinary stop
     if (complete) begin
       foreach (dispatches[i]) begin
         if (!dispatches[i].matched && dispatches[i].beats == TILE_BEATS) begin

@@ -64,6 +64,7 @@ module frame_reader
   // Statistics read by the test
   longint   cycle = 0;
   longint   first_offer_cycle = -1;
+  real      first_offer_ns = 0.0;
   longint   accepted = 0;
   longint   beats_sent = 0;
   longint   strays_sent = 0;
@@ -165,6 +166,7 @@ module frame_reader
     cmd_last <= commands[0].last;
     if (first_offer_cycle < 0) begin
       first_offer_cycle = cycle;
+      first_offer_ns = $realtime;
     end
   endfunction
 
@@ -185,6 +187,7 @@ module frame_reader
       cmd_last = commands[0].last;
       if (first_offer_cycle < 0) begin
         first_offer_cycle = cycle;
+        first_offer_ns = $realtime;
       end
     end
     if (stray_at_release >= 0) begin

@@ -20,7 +20,7 @@ package test_data_pkg;
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 
   int           error_count = 0;
-  int           error_limit = 20;
+  int           error_limit = 100;
 
   // Report one failed check
   function automatic void fail(input string message);
@@ -164,6 +164,26 @@ package test_data_pkg;
       end
     end
     return -1;
+  endfunction
+
+  // Shuffle a list with the bench's own random stream
+  function automatic void shuffle(ref int items [$]);
+    int other;
+    int swap;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      other = random_range(i);
+      swap = items[i];
+      items[i] = items[other];
+      items[other] = swap;
+    end
+  endfunction
+
+  // Check whether an image name starts with a key
+  function automatic bit find_prefix(input int image, input string key);
+    if (image_names[image].len() < key.len()) begin
+      return 1'b0;
+    end
+    return image_names[image].substr(0, key.len() - 1) == key;
   endfunction
 
   // Count the images whose name contains a key

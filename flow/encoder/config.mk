@@ -28,9 +28,15 @@ include $(PROJECT_DIR)/flow/common/settings.mk
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_fast.lib
 
-# Floorplan: a 1.6:1 die, two rows of four engines around the spine
-export DIE_AREA = 0 0 563.976 352.35
-export CORE_AREA = 1.026 1.08 562.95 351.27
+# Floorplan: a 1.6:1 die, two rows of engines around a spine of about 100 um
+export NUM_ENGINES ?= 6
+ifeq ($(NUM_ENGINES),8)
+  export DIE_AREA = 0 0 563.976 352.35
+  export CORE_AREA = 1.026 1.08 562.95 351.27
+else
+  export DIE_AREA = 0 0 518.022 323.73
+  export CORE_AREA = 1.026 1.08 516.996 322.65
+endif
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/encoder/macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/encoder/pins.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/encoder/pdn.tcl

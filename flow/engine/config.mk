@@ -25,9 +25,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # Synthesis
 include $(PROJECT_DIR)/flow/common/settings.mk
 
-# Floorplan: a 130 x 120 um partition, pins on the spine-facing (bottom) edge
-export DIE_AREA = 0 0 130.032 119.88
-export CORE_AREA = 1.026 1.08 129.006 118.8
+# Floorplan: the partition's outline follows the engine count, pins on the spine-facing (bottom) edge
+export NUM_ENGINES ?= 6
+ifeq ($(NUM_ENGINES),8)
+  export DIE_AREA = 0 0 130.032 119.88
+  export CORE_AREA = 1.026 1.08 129.006 118.8
+else
+  export DIE_AREA = 0 0 162.0 108.0
+  export CORE_AREA = 1.026 1.08 160.974 106.92
+endif
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/engine/macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/engine/pins.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/engine/pdn.tcl

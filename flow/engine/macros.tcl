@@ -46,7 +46,9 @@ set channel 10.0
 set bank_width 16.72
 place_at [lindex $index 0] 0.0 $pin_band MY
 
-set pair_x [expr {$core_width - 5.0 - 4 * $bank_width - 2 * $channel - 2.0}]
+set index_width 16.72
+set banks_width [expr {4 * $bank_width + 2 * $channel + 2.0}]
+set pair_x [expr {$index_width + ($core_width - $index_width - $banks_width) / 2.0}]
 place_at [lindex $banks 0] $pair_x $pin_band MY
 place_at [lindex $banks 1] [expr {$pair_x + $bank_width + $channel}] $pin_band R0
 set pair_x [expr {$pair_x + 2 * $bank_width + $channel + 2.0}]

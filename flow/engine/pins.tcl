@@ -16,8 +16,15 @@ proc ports_matching {patterns} {
   return $found
 }
 
-set_io_pin_constraint -region bottom:2-45 -pin_names [ports_matching {st_* engine_id* rst_n ctl_*}]
-set_io_pin_constraint -region bottom:45-63 -pin_names [ports_matching {al_* sts_* bist_* scan_* ix_rd ix_addr*}]
-set_io_pin_constraint -region bottom:64-66 -pin_names [ports_matching {clk}]
-set_io_pin_constraint -region bottom:67-86 -pin_names [ports_matching {ix_valid ix_data*}]
-set_io_pin_constraint -region bottom:86-128 -pin_names [ports_matching {dr_*}]
+# Shares of the edge follow the pin counts: about 215 stream, 60 control, 130 index and 270 drain
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+proc span {from to} {
+  upvar width width
+  return "bottom:[format %.2f [expr {$from * $width}]]-[format %.2f [expr {$to * $width}]]"
+}
+set_io_pin_constraint -region [span 0.02 0.34] -pin_names [ports_matching {st_* engine_id* rst_n ctl_*}]
+set_io_pin_constraint -region [span 0.34 0.48] -pin_names [ports_matching {al_* sts_* bist_* scan_* ix_rd ix_addr*}]
+set_io_pin_constraint -region [span 0.49 0.51] -pin_names [ports_matching {clk}]
+set_io_pin_constraint -region [span 0.52 0.66] -pin_names [ports_matching {ix_valid ix_data*}]
+set_io_pin_constraint -region [span 0.66 0.98] -pin_names [ports_matching {dr_*}]

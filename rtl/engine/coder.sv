@@ -22,24 +22,6 @@ module coder (
   localparam logic [5:0]  COUNT_INIT = 6'd1;
   localparam logic [15:0] SLACK_INIT = 16'd2816;
 
-  // Add with a Sklansky carry tree, to keep the context loop short when synthesis would
-  // otherwise build a ripple chain
-  function automatic logic [21:0] add_prefix(logic [21:0] a, logic [21:0] b);
-    logic [21:0] carry_generate;
-    logic [21:0] carry_propagate;
-    carry_generate  = a & b;
-    carry_propagate = a ^ b;
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < 22; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[((i >> level) << level) - 1]);
-          carry_propagate[i] = carry_propagate[i] & carry_propagate[((i >> level) << level) - 1];
-        end
-      end
-    end
-    return a ^ b ^ {carry_generate[20:0], 1'b0};
-  endfunction
-
   // Context state, one (A, N) pair a subband
   logic [9:0][21:0] total_q;
   logic [9:0][5:0]  count_q;
@@ -70,7 +52,7 @@ module coder (
       folded[l] = {in_value[l][14:0], 1'b0} ^ {16{in_value[l][15]}};
 
       // Accumulate and halve at 64 uses
-      total_sum[l] = add_prefix(total_sel[l], {6'd0, folded[l]});
+      total_sum[l] = total_sel[l] + {6'd0, folded[l]};
       if (count_sel[l] == 6'd63) begin
         total_new[l] = {1'b0, total_sum[l][21:1]};
         count_new[l] = 6'd32;
@@ -113,18 +95,32 @@ module coder (
     end
   end
 
-  // Write back the contexts; the two lanes never share a subband
+  // Write back the contexts; the two lanes never share a subband. The initial values are
+  // written under the same enable, so that each context can take one clock gate.
+  logic       initialise;
+  logic [9:0] context_write;
+
+  assign initialise = !rst_n || clear;
+
+  always_comb begin
+    for (int b = 0; b < 10; b++) begin
+      context_write[b] = initialise || (advance && in_valid && (in_band[0][b] || in_band[1][b]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 10; b++) begin
-      if (!rst_n || clear) begin
-        total_q[b] <= TOTAL_INIT;
-        count_q[b] <= COUNT_INIT;
-      end else if (advance && in_valid && in_band[0][b]) begin
-        total_q[b] <= total_new[0];
-        count_q[b] <= count_new[0];
-      end else if (advance && in_valid && in_band[1][b]) begin
-        total_q[b] <= total_new[1];
-        count_q[b] <= count_new[1];
+      if (context_write[b]) begin
+        if (initialise) begin
+          total_q[b] <= TOTAL_INIT;
+          count_q[b] <= COUNT_INIT;
+        end else if (in_band[0][b]) begin
+          total_q[b] <= total_new[0];
+          count_q[b] <= count_new[0];
+        end else begin
+          total_q[b] <= total_new[1];
+          count_q[b] <= count_new[1];
+        end
       end
     end
   end
@@ -266,7 +262,8 @@ module coder (
     excess_pair = s2_excess[0] + (s2_second ? s2_excess[1] : 7'd0);
     slack_small = slack_q[15:6] == 10'd0;
     fire_first  = !fixed && slack_small && !s2_excess[0][6] && (s2_excess[0][5:0] > slack_q[5:0]);
-    fire_second = !fixed && slack_small && s2_second && !excess_pair[6] && (excess_pair[5:0] > slack_q[5:0]);
+    fire_second = !fixed && slack_small && s2_second
+                  && !excess_pair[6] && (excess_pair[5:0] > slack_q[5:0]);
 
     // Subtract the pair from the low six bits and carry into the high bits by selection
     slack_low = {2'd0, slack_q[5:0]} - {excess_pair[6], excess_pair};

@@ -43,13 +43,13 @@ module drain_ctrl (
 );
 
   typedef enum logic [2:0] {
-    Wait,
-    Peek,
-    Header,
-    Allocate,
-    Log,
-    Request,
-    Drain
+    DRAIN_WAIT     = 3'd0,
+    DRAIN_PEEK     = 3'd1,
+    DRAIN_HEADER   = 3'd2,
+    DRAIN_ALLOCATE = 3'd3,
+    DRAIN_LOG      = 3'd4,
+    DRAIN_REQUEST  = 3'd5,
+    DRAIN_ROWS     = 3'd6
   } state_t;
 
   state_t      state;
@@ -65,72 +65,72 @@ module drain_ctrl (
   logic        row_pending;
   logic [46:0] descriptor;
 
-  // Read the header row first to learn the tile number and rows
+  // Read the header row first to learn the tile number and rows, then the record
   assign credit    = (credits != '0) | dr_credit;
-  assign read_req  = (state == Peek) | ((state == Drain) & credit);
-  assign read_free = state == Drain;
-  assign desc_fire = (state == Request) & dr_credit;
-  assign row_fire  = (state == Drain) & read_grant;
+  assign read_req  = (state == DRAIN_PEEK) | ((state == DRAIN_ROWS) & credit);
+  assign read_free = state == DRAIN_ROWS;
+  assign desc_fire = (state == DRAIN_REQUEST) & dr_credit;
+  assign row_fire  = (state == DRAIN_ROWS) & read_grant;
   assign finished  = row_fire & (rows_left == 8'd1);
 
   always_comb begin
     state_next = state;
     case (state)
-      Wait: begin
+      DRAIN_WAIT: begin
         if (complete != '0) begin
-          state_next = Peek;
+          state_next = DRAIN_PEEK;
         end
       end
-      Peek: begin
+      DRAIN_PEEK: begin
         if (read_grant) begin
-          state_next = Header;
+          state_next = DRAIN_HEADER;
         end
       end
-      Header: begin
-        state_next = Allocate;
+      DRAIN_HEADER: begin
+        state_next = DRAIN_ALLOCATE;
       end
-      Allocate: begin
+      DRAIN_ALLOCATE: begin
         if (al_gnt) begin
-          state_next = Log;
+          state_next = DRAIN_LOG;
         end
       end
-      Log: begin
+      DRAIN_LOG: begin
         if (log_ready) begin
-          state_next = Request;
+          state_next = DRAIN_REQUEST;
         end
       end
-      Request: begin
+      DRAIN_REQUEST: begin
         if (dr_credit) begin
-          state_next = Drain;
+          state_next = DRAIN_ROWS;
         end
       end
-      Drain: begin
+      DRAIN_ROWS: begin
         if (finished) begin
-          state_next = Wait;
+          state_next = DRAIN_WAIT;
         end
       end
       default: begin
-        state_next = Wait;
+        state_next = DRAIN_WAIT;
       end
     endcase
   end
 
   // Keep a tile over a flush once it has an offset; a grant in the flush cycle counts
-  assign kept      = (state == Log) | (state == Request) | (state == Drain) | ((state == Allocate) & al_gnt);
+  assign kept      = (state == DRAIN_LOG) | (state == DRAIN_REQUEST) | (state == DRAIN_ROWS) | ((state == DRAIN_ALLOCATE) & al_gnt);
   assign keep_rows = kept ? rows_left : '0;
   assign keep_end  = read_row + keep_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= Wait;
+      state <= DRAIN_WAIT;
     end else if (flush && !kept) begin
-      state <= Wait;
+      state <= DRAIN_WAIT;
     end else begin
       state <= state_next;
     end
   end
 
-  // Count coded tiles not yet drained
+  // Count coded tiles not yet drained; the buffer holds at most 15 tiles of 17 rows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete <= '0;
@@ -153,7 +153,7 @@ module drain_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rows_left <= '0;
-    end else if (state == Header) begin
+    end else if (state == DRAIN_HEADER) begin
       rows_left <= tb_rdata[0][23:16];
     end else begin
       rows_left <= rows_left - {7'd0, row_fire};
@@ -162,14 +162,14 @@ module drain_ctrl (
 
   // Capture the tile and its offset
   always_ff @(posedge clk) begin
-    if (state == Header) begin
+    if (state == DRAIN_HEADER) begin
       tile <= tb_rdata[0][11:0];
       rows <= tb_rdata[0][23:16];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == Allocate && al_gnt) begin
+    if (state == DRAIN_ALLOCATE && al_gnt) begin
       offset <= al_offset;
     end
   end
@@ -181,13 +181,14 @@ module drain_ctrl (
       log_valid <= 1'b0;
       dr_req    <= 1'b0;
     end else begin
-      al_req    <= (state_next == Allocate) & ~flush;
-      log_valid <= state_next == Log;
-      dr_req    <= state_next == Request;
+      al_req    <= (state_next == DRAIN_ALLOCATE) & ~flush;
+      log_valid <= state_next == DRAIN_LOG;
+      dr_req    <= state_next == DRAIN_REQUEST;
     end
   end
 
-  // Count drain credits; a read that waits keeps its credit
+  // Count drain credits; a read that waits keeps its credit. The writer has at most 12
+  // credits out, one for each free W-buffer entry, so four bits hold them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= '0;
@@ -217,6 +218,6 @@ module drain_ctrl (
     dr_data[255:64] <= {tb_rdata[3], tb_rdata[2], tb_rdata[1]} & {192{~desc_fire}};
   end
 
-  assign idle = (state == Wait) & (complete == '0) & ~row_pending & ~dr_valid;
+  assign idle = (state == DRAIN_WAIT) & (complete == '0) & ~row_pending & ~dr_valid;
 
 endmodule

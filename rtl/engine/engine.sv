@@ -171,6 +171,7 @@ module engine #(
   ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_q_n),
+    .scan_en       (scan_en),
     .engine_id     (engine_id_q),
     .st_valid      (st_valid_q),
     .st_tag        (st_tag_q),

@@ -96,8 +96,9 @@ module engine_ctrl (
     end
   end
 
-  // Clock the transform and coding path in reset, at a start, during a tile and in a flush
-  assign enable = ~rst_n | flush | tile_start | busy | (in_progress != '0);
+  // Clock the transform and coding path in reset, at a start and until the tile's header; a
+  // flush needs no term of its own because it only acts while a tile is in progress
+  assign enable = ~rst_n | tile_start | busy | (in_progress != '0);
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -41,7 +41,7 @@ module index_log (
 
   // Write whole words; an odd entry rewrites its even partner from a copy
   always_ff @(posedge clk) begin
-    if (log_fire && !entries[0]) begin
+    if (log_fire) begin
       even_entry <= entry;
     end
   end

@@ -3,6 +3,7 @@
 module ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [2:0]   engine_id,
 
   // stream beats, registered at the pins
@@ -31,14 +32,13 @@ module ingress (
   output logic         idle
 );
 
-  localparam int unsigned TileLimit = 512;
+  localparam int unsigned TILE_LIMIT = 512;
 
   logic         cmd_arrive;
   logic         beat_arrive;
   logic         beat_owed;
   logic         push;
   logic         drop;
-  logic         pop;
   logic         emptied;
   logic         limit;
   logic [9:0]   owed;
@@ -47,6 +47,7 @@ module ingress (
   logic [2:0]   credits_due;
   logic [2:0]   credits_back;
   logic [191:0] fifo [4];
+  logic [3:0]   entry_clk;
   logic [1:0]   write_ptr;
   logic [1:0]   read_ptr;
   logic [2:0]   fifo_count;
@@ -59,7 +60,6 @@ module ingress (
   assign beat_owed = (owed != '0) | cmd_arrive;
   assign push      = beat_arrive & beat_owed & ~flush;
   assign drop      = beat_arrive & ~push;
-  assign pop       = pix_pop & ~flush;
 
   // Count owed beats
   always_ff @(posedge clk) begin
@@ -70,13 +70,25 @@ module ingress (
     end
   end
 
-  // Pixel FIFO
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[write_ptr] <= st_data;
+  // Clock each FIFO entry only when it is written, which saves a hold multiplexer on every bit
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push & (write_ptr == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic [191:0] entry;
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry <= st_data;
     end
+
+    assign fifo[e] = entry;
   end
 
+  // Step the FIFO pointers
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       write_ptr  <= '0;
@@ -84,8 +96,8 @@ module ingress (
       fifo_count <= '0;
     end else begin
       write_ptr  <= write_ptr + {1'b0, push};
-      read_ptr   <= read_ptr + {1'b0, pop};
-      fifo_count <= fifo_count + {2'd0, push} - {2'd0, pop};
+      read_ptr   <= read_ptr + {1'b0, pix_pop};
+      fifo_count <= fifo_count + {2'd0, push} - {2'd0, pix_pop};
     end
   end
 
@@ -94,7 +106,7 @@ module ingress (
 
   // Return pixel credits one a cycle; a flush returns one for every discarded entry
   always_comb begin
-    credits_back = {2'd0, pop} + {2'd0, drop};
+    credits_back = {2'd0, pix_pop} + {2'd0, drop};
     if (flush) begin
       credits_back = fifo_count + {2'd0, drop};
     end
@@ -138,7 +150,7 @@ module ingress (
     end
   end
 
-  assign limit   = accepted >= 10'(TileLimit);
+  assign limit   = accepted >= 10'(TILE_LIMIT);
   assign emptied = cmd_take | (flush & (cmd_valid | cmd_arrive));
 
   // Return the command credit, or hold it from the tile limit until the next frame

@@ -2,7 +2,8 @@
 
 module lift_vertical #(
   parameter int H_WIDTH = 14,
-  parameter int S_WIDTH = 16
+  parameter int S_WIDTH = 16,
+  parameter int W       = 17
 ) (
   input  logic                      row_odd,    // odd row before the last, row 1 included
   input  logic                      row_one,    // row 1
@@ -17,79 +18,89 @@ module lift_vertical #(
   output logic signed [S_WIDTH-1:0] low
 );
 
-  localparam int W = S_WIDTH + 4;
-
-  logic signed [W-1:0] x;
-  logic signed [W-1:0] f;
-  logic signed [W-1:0] s;
-  logic signed [W-1:0] diff_plus;
-  logic signed [W-1:0] diff_minus;
-  logic        [1:0]   diff_carry;
-  logic signed [W-1:0] diff;
-  logic signed [W-1:0] sum_second;
-  logic signed [W-1:0] sum_first;
-  logic signed [W-1:0] sum_extra;
-  logic signed [W-1:0] sum_sample;
-  logic        [1:0]   sum_carry;
-  logic signed [W-1:0] sum;
-  logic signed [W-1:0] half;
+  logic [W-1:0] x;
+  logic [W-1:0] f;
+  logic [W-1:0] s;
 
   assign x = W'(sample);
   assign f = W'(first);
   assign s = W'(second);
 
   // Select the difference operands: F - x + 1 (even), 2x - F (odd), x - F (last)
+  logic [W-1:0] diff_a;
+  logic [W-1:0] diff_b;
+  logic [W-1:0] diff_c;
+  logic [W-1:0] diff_sum;
+  logic [W-1:0] diff_carry;
+  logic signed [W-1:0] diff;
+
   always_comb begin
+    diff_c = W'({row_even, !row_even});
     if (row_even) begin
-      diff_plus  = f;
-      diff_minus = ~x;
-      diff_carry = 2'd2;
+      diff_a = f;
+      diff_b = ~x;
     end else if (row_odd) begin
-      diff_plus  = x <<< 1;
-      diff_minus = ~f;
-      diff_carry = 2'd1;
+      diff_a = x << 1;
+      diff_b = ~f;
     end else begin
-      diff_plus  = x;
-      diff_minus = ~f;
-      diff_carry = 2'd1;
+      diff_a = x;
+      diff_b = ~f;
     end
   end
 
-  assign diff = diff_plus + diff_minus + W'(diff_carry);
-  assign half = diff >>> 1;
+  assign diff_sum   = diff_a ^ diff_b ^ diff_c;
+  assign diff_carry = (diff_a & diff_b) | (diff_a & diff_c) | (diff_b & diff_c);
+  assign diff       = diff_sum + {diff_carry[W-2:0], 1'b0};
 
-  // Select the sum operands: 2S + F - x + 1 (even), S + F - x + lsb (row 2), 4F + S + 2 (odd),
-  // 3F + S + x + 2 (last)
+  // Select the sum operands; the 2 of each sum goes into the free low bits of the carries.
+  // even 2S + F - x + 1, row 2 S + F - x + lsb, odd 4F + S + 2, last 3F + S + x + 2
+  logic [W-1:0] sum_a;
+  logic [W-1:0] sum_b;
+  logic [W-1:0] sum_c;
+  logic [W-1:0] sum_d;
+  logic         sum_e;
+  logic [W-1:0] first_sum;
+  logic [W-1:0] first_carry;
+  logic [W-1:0] second_in;
+  logic [W-1:0] second_sum;
+  logic [W-1:0] second_carry;
+  logic signed [W-1:0] sum;
+
   always_comb begin
-    sum_second = s;
-    sum_first  = f;
-    sum_extra  = '0;
-    sum_sample = '0;
-    sum_carry  = 2'd2;
+    sum_a = s;
+    sum_b = f;
+    sum_c = '0;
+    sum_d = '0;
+    sum_e = 1'b1;
     if (row_two) begin
-      sum_sample = ~x;
-      sum_carry  = {1'b0, 1'b1} + {1'b0, first[0] ^ sample[0]};
+      sum_c = ~x;
+      sum_e = first[0] ^ sample[0];
     end else if (row_even) begin
-      sum_second = s <<< 1;
-      sum_sample = ~x;
+      sum_a = s << 1;
+      sum_c = ~x;
     end else if (row_odd) begin
-      sum_first = f <<< 2;
+      sum_b = f << 2;
       if (row_one) begin
-        sum_second = '0;
+        sum_a = '0;
       end
     end else begin
-      sum_first  = f <<< 1;
-      sum_extra  = f;
-      sum_sample = x;
+      sum_b = f << 1;
+      sum_c = x;
+      sum_d = f;
     end
   end
 
-  assign sum = sum_second + sum_first + sum_extra + sum_sample + W'(sum_carry);
+  assign first_sum    = sum_a ^ sum_b ^ sum_c;
+  assign first_carry  = (sum_a & sum_b) | (sum_a & sum_c) | (sum_b & sum_c);
+  assign second_in    = {first_carry[W-2:0], 1'b1};
+  assign second_sum   = first_sum ^ second_in ^ sum_d;
+  assign second_carry = (first_sum & second_in) | (first_sum & sum_d) | (second_in & sum_d);
+  assign sum          = second_sum + {second_carry[W-2:0], sum_e};
 
   // Select the stored values and the low-pass output
   always_comb begin
     new_first  = S_WIDTH'(x);
-    new_second = S_WIDTH'(half);
+    new_second = S_WIDTH'(diff >>> 1);
     low        = S_WIDTH'(sum >>> 2);
     if (row_odd) begin
       new_first  = S_WIDTH'(diff);

@@ -79,7 +79,8 @@ module packer (
 
     // Shift and merge; this is the one-cycle loop through fill_q
     placed          = {pair_code_gated, 64'd0} >> fill_q;
-    window[127:64]  = (window_q[63:0] & {64{move}}) | (window_q[127:64] & {64{stay}}) | placed[127:64];
+    window[127:64]  = (window_q[63:0] & {64{move}}) | (window_q[127:64] & {64{stay}})
+                      | placed[127:64];
     window[63:0]    = (window_q[63:0] & {64{!advance}}) | placed[63:0];
 
     fill_sum = {1'b0, fill_q} + pair_length_gated;

@@ -39,7 +39,6 @@ module tile_buffer (
 );
 
   logic         header_reserved;
-  logic         header_free;
   logic         room;
   logic         upper_half;
   logic         word_fire;
@@ -55,18 +54,19 @@ module tile_buffer (
   logic [127:0] low_data;
   logic [127:0] high_data;
   logic [7:0]   address;
+  logic         low_write;
+  logic         high_write;
 
   // Accept word 0 of a row only into a free row, and no word while the header is written
   assign room       = ~used[8];
   assign word_ready = header_reserved & (upper_half | room) & ~tile_done;
   assign word_fire  = word_valid & word_ready;
 
-  // Reserve the next header row as soon as the previous header is written
-  assign header_free = ~header_reserved | tile_done;
-  assign reserve     = header_free & room;
-  assign row_taken   = reserve | (word_fire & ~upper_half);
-  assign row_done    = reserve | (word_fire & upper_half);
-  assign row_freed   = read_grant & read_free;
+  // Reserve the header row of the next tile once the previous header is written
+  assign reserve   = ~header_reserved & room;
+  assign row_taken = reserve | (word_fire & ~upper_half);
+  assign row_done  = reserve | (word_fire & upper_half);
+  assign row_freed = read_grant & read_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,19 +110,12 @@ module tile_buffer (
   assign low_data  = tile_done ? header : word_data;
   assign high_data = tile_done ? '0 : word_data;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      tb_addr[b] = address;
-    end
-    tb_we[0] = tile_done | (word_fire & ~upper_half);
-    tb_we[1] = tb_we[0];
-    tb_we[2] = tile_done | (word_fire & upper_half);
-    tb_we[3] = tb_we[2];
-    tb_ce    = tb_we | {4{read_grant}};
-    tb_wdata[0] = low_data[63:0];
-    tb_wdata[1] = low_data[127:64];
-    tb_wdata[2] = high_data[63:0];
-    tb_wdata[3] = high_data[127:64];
-  end
+  assign low_write  = tile_done | (word_fire & ~upper_half);
+  assign high_write = tile_done | (word_fire & upper_half);
+
+  assign tb_we    = {high_write, high_write, low_write, low_write};
+  assign tb_ce    = tb_we | {4{read_grant}};
+  assign tb_addr  = {4{address}};
+  assign tb_wdata = {high_data, low_data};
 
 endmodule

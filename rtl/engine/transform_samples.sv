@@ -1,14 +1,14 @@
 // Sample pairs of the next level
 
 module transform_samples #(
-  parameter int WIDTH = 14,
-  parameter int PAIRS = 64
+  parameter int WIDTH = 14
 ) (
   input  logic                    clk,
   input  logic                    advance,
   input  logic                    in_low,
   input  logic                    in_tail,
-  input  logic [5:0]              in_pair,
+  input  logic                    in_pair_even,
+  input  logic                    in_pair_last,
   input  logic signed [WIDTH-1:0] in_sample,
   output logic                    event_valid,
   output logic signed [WIDTH-1:0] sample_even,
@@ -16,16 +16,11 @@ module transform_samples #(
   output logic signed [WIDTH-1:0] sample_next
 );
 
-  logic                    last_pair;
-  logic                    even_pair;
   logic signed [WIDTH-1:0] history_near;
   logic signed [WIDTH-1:0] history_far;
 
-  assign last_pair = (in_pair == 6'(PAIRS - 1));
-  assign even_pair = !in_pair[0] && (in_pair != '0);
-
   // Fire pair k on sample 2k+2, and the last pair on the last sample
-  assign event_valid = (in_low || in_tail) && (even_pair || last_pair);
+  assign event_valid = (in_low || in_tail) && (in_pair_even || in_pair_last);
 
   always_ff @(posedge clk) begin
     if (advance && in_low) begin
@@ -36,7 +31,7 @@ module transform_samples #(
 
   // Mirror the last pair: x(2m) = x(2m-2)
   always_comb begin
-    if (last_pair) begin
+    if (in_pair_last) begin
       sample_even = history_near;
       sample_odd  = in_sample;
       sample_next = history_near;

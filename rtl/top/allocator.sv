@@ -26,7 +26,6 @@ module allocator #(
   logic                   pick_found;
   logic                   chosen_valid;
   logic [2:0]             chosen_engine;
-  logic [7:0]             chosen_rows;
 
   // Skip engines whose request is still high from their last grant
   assign candidates = req & ~waiting;
@@ -62,7 +61,6 @@ module allocator #(
 
   always_ff @(posedge clk) begin
     chosen_engine <= pick;
-    chosen_rows   <= rows[pick];
   end
 
   // Grant it the running offset
@@ -77,7 +75,7 @@ module allocator #(
       if (load) begin
         end_offset <= start_offset;
       end else if (enable && chosen_valid) begin
-        end_offset <= end_offset + {16'd0, chosen_rows};
+        end_offset <= end_offset + {16'd0, rows[chosen_engine]};
       end
     end
   end

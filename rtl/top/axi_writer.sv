@@ -54,8 +54,9 @@ module axi_writer #(
 
   typedef enum logic [1:0] {
     GRANT_IDLE   = 2'd0,
-    GRANT_ENGINE = 2'd1,
-    GRANT_MERGE  = 2'd2
+    GRANT_LOAD   = 2'd1,
+    GRANT_ENGINE = 2'd2,
+    GRANT_MERGE  = 2'd3
   } grant_t;
 
   grant_t                 grant;
@@ -146,12 +147,15 @@ module axi_writer #(
             grant      <= GRANT_MERGE;
             beats_left <= rec_header ? 11'd1 : rec_beats;
           end else if (pick_found && !plan_valid) begin
-            grant        <= GRANT_ENGINE;
+            grant        <= GRANT_LOAD;
             grant_engine <= pick;
             last_engine  <= pick;
-            credits_left <= {1'b0, dr_rows[pick]} + 9'd1;
-            beats_left   <= {3'd0, dr_rows[pick]};
           end
+        end
+        GRANT_LOAD: begin
+          grant        <= GRANT_ENGINE;
+          credits_left <= {1'b0, dr_rows[grant_engine]} + 9'd1;
+          beats_left   <= {3'd0, dr_rows[grant_engine]};
         end
         default: begin
           if (issue) begin

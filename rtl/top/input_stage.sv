@@ -225,15 +225,13 @@ module input_stage #(
   assign all_full = (dispatched[12:9] == enabled) && (dispatched[8:0] == '0);
 
   // Register the pixel pins
+  // These registers run through reset. A beat in the first cycle after rst_n rises is still held
+  // here on the last edge of the synchronised reset, and the reset values below count it as a drop,
+  // because the reader already owns four credits again.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pix_valid_q <= 1'b0;
-      pix_hit_q   <= '0;
-    end else begin
-      pix_valid_q <= pix_valid;
-      for (int e = 0; e < NUM_ENGINES; e++) begin
-        pix_hit_q[e] <= pix_valid && (int'(pix_tag) == e);
-      end
+    pix_valid_q <= pix_valid;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      pix_hit_q[e] <= pix_valid && (int'(pix_tag) == e);
     end
   end
 
@@ -276,8 +274,8 @@ module input_stage #(
   // Count dropped beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropped_total <= '0;
-      dropped_frame <= '0;
+      dropped_total <= {15'd0, pix_valid_q};
+      dropped_frame <= {15'd0, pix_valid_q};
     end else begin
       if (drop && (dropped_total != 16'hFFFF)) begin
         dropped_total <= dropped_total + 16'd1;
@@ -302,7 +300,7 @@ module input_stage #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (!rst_n) begin
-        pending[e]    <= '0;
+        pending[e]    <= {2'd0, pix_hit_q[e]};
         pix_credit[e] <= 1'b0;
       end else begin
         pending[e]    <= pending[e] + {2'd0, drop_hit[e]} + {2'd0, pix_credit_in[e]} - {2'd0, send[e]};
