@@ -11,9 +11,10 @@ orfs = mkdir -p build/flow/$(1) && cd build/flow/$(1) && \
   PROJECT_DIR=$(CURDIR) WORK_HOME=. NUM_CORES=$(FLOW_CORES) "DONT_USE_CELLS=$(ORFS_DONT_USE)" $(2)
 results = build/flow/$(1)/results/asap7/$(1)/base
 
-.PHONY: help cases check-cases model-check lint settle \
+
+.PHONY: test help cases check-cases model-check lint settle \
   engine-synth engine-place engine-gp engine-views encoder-synth encoder-place \
-  early image check-floorplan ci
+  early image check-floorplan test
 
 help:
 	@echo "make cases | check-cases | model-check | lint"
@@ -79,6 +80,6 @@ image:
 	bash scripts/layout_image.sh engine $(call results,engine)/3_place.odb runs/engine_place.png
 	bash scripts/layout_image.sh encoder $(call results,encoder)/3_place.odb runs/encoder_place.png
 
-# What CI runs
-ci:
-	bash .ci/run
+# The project's tests, as CI runs them
+test:
+	bash scripts/test.sh

@@ -52,12 +52,23 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=content +seed=2",
+      "+test=lengths +seed=3",
+      "+test=recovery +seed=4",
+      "+test=abort +seed=5",
+      "+test=registers +seed=6",
+      "+test=bist +seed=7",
+      "+test=bist_fault +seed=8 +sram_fault=u_tb1:17:5:1",
+      "+test=bist_fault +seed=11 +sram_fault=u_rb0:9:3:0",
+      "+test=resets +seed=9",
+      "+test=sweep +seed=10"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rwe_model.py",
   "macros": [
+    "engine",
     "fakeram_256x64",
     "fakeram_256x128",
     "fakeregfile_64x64"

@@ -31,7 +31,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=index_full"
+      "+test=images +seed=1",
+      "+test=index_full +seed=2",
+      "+test=bist +seed=3",
+      "+test=bist +seed=4 +sram_fault=u_ix:200:77:0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1281,6 +1281,7 @@ module encoder_tb;
     cycles(1000 + random_range(2000));
     #((real'(random_range(98)) + 1.3) / 100.0 * clk_period);
     rst_n = 1'b0;
+    $display("[%0.3f ns] rst_n asserted for 32 cycles", $realtime);
     u_reader.drop_commands();
     mark = u_checker.frames_done;
     queue_frame(8, noise_images, 1'b0);
@@ -1315,6 +1316,7 @@ module encoder_tb;
     apb_cycles(20 + random_range(40));
     #((real'(random_range(98)) + 1.3) / 100.0 * apb_period);
     apb_rst_n = 1'b0;
+    $display("[%0.3f ns] apb_rst_n asserted for 8 apb_clk cycles", $realtime);
     fork
       stop_traffic();
     join_none
@@ -1354,6 +1356,7 @@ module encoder_tb;
     @(negedge tck);
     #((real'(random_range(98)) + 1.3) / 100.0 * tck_period);
     trst_n = 1'b0;
+    $display("[%0.3f ns] trst_n asserted for one tck cycle", $realtime);
     stop_traffic();
     #(tck_period);
     trst_n = 1'b1;

@@ -221,10 +221,9 @@ module frame_reader
       for (int e = 0; e < ENGINES; e++) begin
         credits[e] = 4;
       end
+      // Withdraw the command in reset and offer it again at the release
       pix_valid <= 1'b0;
-      if (!offer_at_release) begin
-        cmd_valid <= 1'b0;
-      end
+      cmd_valid <= 1'b0;
     end else begin
       reset_edges = 0;
 

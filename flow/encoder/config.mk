@@ -29,10 +29,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_fast.lib
 
 # Floorplan: a 1.6:1 die, two rows of engines around a spine of about 100 um
-export NUM_ENGINES ?= 6
+export NUM_ENGINES ?= 8
 ifeq ($(NUM_ENGINES),8)
-  export DIE_AREA = 0 0 563.976 352.35
-  export CORE_AREA = 1.026 1.08 562.95 351.27
+  export DIE_AREA = 0 0 584.028 365.04
+  export CORE_AREA = 1.026 1.08 583.002 363.96
 else
   export DIE_AREA = 0 0 518.022 323.73
   export CORE_AREA = 1.026 1.08 516.996 322.65

@@ -26,10 +26,10 @@ export GDS_ALLOW_EMPTY = fake.*
 include $(PROJECT_DIR)/flow/common/settings.mk
 
 # Floorplan: the partition's outline follows the engine count, pins on the spine-facing (bottom) edge
-export NUM_ENGINES ?= 6
+export NUM_ENGINES ?= 8
 ifeq ($(NUM_ENGINES),8)
-  export DIE_AREA = 0 0 130.032 119.88
-  export CORE_AREA = 1.026 1.08 129.006 118.8
+  export DIE_AREA = 0 0 135.0 128.25
+  export CORE_AREA = 1.026 1.08 133.974 127.17
 else
   export DIE_AREA = 0 0 162.0 108.0
   export CORE_AREA = 1.026 1.08 160.974 106.92

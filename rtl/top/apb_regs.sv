@@ -100,6 +100,9 @@ module apb_regs (
   logic        config_request_seen;
   logic        config_ack;
   logic        config_ack_seen;
+  logic        config_pending;
+  logic        config_loaded;
+  logic        config_missing;
   config_t     core_config;
 
   logic        abort_write;
@@ -250,16 +253,34 @@ module apb_regs (
     .q     (config_ack_seen)
   );
 
-  // Resend whenever the channel is idle, so that the core copy follows the registers after either reset. The
-  // settings registers themselves are the held data. The request is withdrawn from the setup phase of a write
-  // to them, three cycles before they change, and the core sees it fall within three clk cycles.
+  // Send after a write to the settings, and when the core has no copy (after rst_n). An APB reset alone
+  // sends nothing, so the core keeps the configuration it runs with until software writes again. The
+  // settings registers themselves are the held data. The request is withdrawn from the setup phase of a
+  // write to them, three cycles before they change, and the core sees it fall within three clk cycles.
   assign settings_write = apb_psel & apb_pwrite & listed & (word != ID) & (word <= INACTIVITY);
+
+  sync_bit u_config_missing_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_reset_n),
+    .d     (!config_loaded),
+    .q     (config_missing)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_reset_n) begin
+      config_pending <= 1'b0;
+    end else if ((write & settings_write) | config_missing) begin
+      config_pending <= 1'b1;
+    end else if (config_request) begin
+      config_pending <= 1'b0;
+    end
+  end
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
       config_request <= 1'b0;
     end else begin
-      config_request <= !config_ack_seen & !settings_write;
+      config_request <= !config_ack_seen & !settings_write & (config_request | config_pending);
     end
   end
 
@@ -287,6 +308,14 @@ module apb_regs (
       core_config <= CONFIG_RESET;
     end else if (config_request_seen & !config_ack) begin
       core_config <= settings;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_loaded <= 1'b0;
+    end else if (config_request_seen & !config_ack) begin
+      config_loaded <= 1'b1;
     end
   end
 
