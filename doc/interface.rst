@@ -138,9 +138,15 @@ Registers
 ---------
 
 Registers are 32 bits on ``apb_clk``. Writes to the frame registers (``FRAME_BASE_LO``,
-``FRAME_BASE_HI``, ``FRAME_SIZE``, ``ENGINE_EN`` and ``INACTIVITY``) may come at any time: the core
-takes a copy when a frame opens, so a write during a frame takes effect at the next one. Reads return
-the register as written. Status registers are copied from the core about every 16 ``apb_clk`` cycles.
+``FRAME_BASE_HI``, ``FRAME_SIZE``, ``ENGINE_EN`` and ``INACTIVITY``) and to ``CTRL`` may come at any
+time. Each such write sends the whole set to the core, where it arrives within 20 ``apb_clk`` cycles.
+The frame logic takes its own copy when a frame opens, so a write during a frame takes effect at the
+next one, except ``CTRL.ENABLE``, which gates the acceptance of commands at once. Reads return the
+register as written. Status registers are copied from the core about every 16 ``apb_clk`` cycles.
+
+After ``apb_rst_n`` alone the registers read their reset values, and the core keeps the
+configuration it had until software writes a register of the set again. After ``rst_n`` the core
+takes the set as the registers hold it.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +269,8 @@ Every engine input is registered next to its pin, and every output comes from a 
    * - ``al_req``, ``al_rows``
      - out
      - 1, 8
-     - Offset request, held until ``al_gnt``, and the record's rows
+     - Offset request, held until ``al_gnt``, and the record's rows. A flush withdraws a request that
+       has no grant yet; a grant in the flush cycle still counts
    * - ``al_gnt``, ``al_offset``
      - in
      - 1, 24
@@ -303,7 +310,8 @@ Every engine input is registered next to its pin, and every output comes from a 
    * - ``sts_entries``
      - out
      - 10
-     - Index entries logged in this frame
+     - Index entries logged in this frame. The index is not cleared when a frame opens, so only the
+       first ``sts_entries`` entries are valid
    * - ``bist_start``, ``bist_abort``
      - in
      - 1, 1

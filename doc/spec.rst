@@ -359,9 +359,12 @@ bits ``64 (e mod 2)`` upwards. An entry holds bits 11:0 tile number, 35:12 offse
 the rest zero. Entries are logged in allocation order and counted on ``sts_entries`` from the frame's
 ``ctl_frame_start``.
 
+A command that arrives in the cycle of ``ctl_frame_start`` counts in the new frame.
+
 Flush. ``ctl_flush`` ends the frame early in an engine. Tiles that have an offset are drained as
 usual. The tile being coded, a coded tile that has no offset yet, the command register and the pixel
-FIFO are discarded, the FIFO's entries returning their credits. The engine then shows ``sts_idle``.
+FIFO are discarded, the FIFO's entries returning their credits, and the command credit is returned. A
+command that arrives in the flush cycle is discarded too. The engine then shows ``sts_idle``.
 
 Top level
 ---------
@@ -455,7 +458,8 @@ domain. Apart from the TAP, all flip-flops are reset synchronously from the sync
      - 1 ``tck`` cycle, or 20 ns with ``tck`` stopped
 
 While ``rst_n`` is low, ``cmd_ready`` is low, no pixel credit is returned and no AXI request is made.
-Beats that arrive in reset are ignored. While ``apb_rst_n`` is low, ``apb_pready`` is low. The reader
+Beats that arrive in reset are ignored. The frame reader must withdraw ``cmd_valid`` while ``rst_n`` is
+low and start again with a frame's first command after it. While ``apb_rst_n`` is low, ``apb_pready`` is low. The reader
 must treat its pixel credits as reset to four an engine when ``rst_n`` is released.
 
 .. list-table:: Modes
@@ -551,11 +555,11 @@ centre channel.
    * - Engine macros
      - 4 x 702 + 1,405 + 2 x 234 = 4,682 um2
    * - Engine cells
-     - about 3,300 um2 after scan and repair
+     - about 4,000 um2 at synthesis, 4,500 after scan and repair (first synthesis, in the run records)
    * - Engine core at 53% utilization
-     - about 15,000 um2, for example 128 x 118 um
+     - about 16,800 um2: an outline of 135 x 128.25 um
    * - Die
-     - about 552 x 345 um with a spine of about 100 um
+     - 584 x 365 um (1.6:1), with a spine of about 100 um and channels of 12 um
 
 Inside an engine the tile buffer and index SRAMs stand along the spine-facing half, pins facing the
 logic, with ingress and drain control beside the pins. The row buffers and the transform lie in the

@@ -40,3 +40,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/engine/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
+
+# Scan: 72 chains shared by the engines
+export SCAN_CHAINS = $(shell echo $$((72 / $(NUM_ENGINES))))
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl

@@ -53,12 +53,13 @@ module lift_vertical #(
   assign diff       = diff_sum + {diff_carry[W-2:0], 1'b0};
 
   // Select the sum operands; the 2 of each sum goes into the free low bits of the carries.
-  // even 2S + F - x + 1, row 2 S + F - x + lsb, odd 4F + S + 2, last 3F + S + x + 2
+  // even 2S + F - x + 1, row 2 S + F - x + 1, odd 4F + S + 2, last 3F + S + x + 2
+  // Row 2 needs (B + 2d) >> 2 with B + 2d even, and S + F - x + 1 is B + 2d or one more, so the
+  // quotient is the same.
   logic [W-1:0] sum_a;
   logic [W-1:0] sum_b;
   logic [W-1:0] sum_c;
   logic [W-1:0] sum_d;
-  logic         sum_e;
   logic [W-1:0] first_sum;
   logic [W-1:0] first_carry;
   logic [W-1:0] second_in;
@@ -71,10 +72,8 @@ module lift_vertical #(
     sum_b = f;
     sum_c = '0;
     sum_d = '0;
-    sum_e = 1'b1;
     if (row_two) begin
       sum_c = ~x;
-      sum_e = first[0] ^ sample[0];
     end else if (row_even) begin
       sum_a = s << 1;
       sum_c = ~x;
@@ -95,7 +94,7 @@ module lift_vertical #(
   assign second_in    = {first_carry[W-2:0], 1'b1};
   assign second_sum   = first_sum ^ second_in ^ sum_d;
   assign second_carry = (first_sum & second_in) | (first_sum & sum_d) | (second_in & sum_d);
-  assign sum          = second_sum + {second_carry[W-2:0], sum_e};
+  assign sum          = second_sum + {second_carry[W-2:0], 1'b1};
 
   // Select the stored values and the low-pass output
   always_comb begin

@@ -38,7 +38,6 @@ module transform (
   logic        advance;
   logic        bundle_done;
   logic        exact_pending;
-  logic        exact_return;
   logic        read_stall;
   logic        write_stall;
 
@@ -69,8 +68,10 @@ module transform (
     end
   end
 
+  // The word of an exact read is always on the port when the step moves: a read lost to a
+  // prefetch is repeated in the next cycle, while the level-3 stall still holds the step.
   assign advance = running && bundle_done && (pix_valid || !need_pixel || gap) &&
-                   (!exact_pending || exact_return) && !read_stall && !write_stall;
+                   !read_stall && !write_stall;
   assign pix_pop = advance && need_pixel && !gap && (step[2:0] == 3'd7);
   assign busy    = running;
 
@@ -107,7 +108,8 @@ module transform (
     end
   end
 
-  // level signals
+  // level signals; the generic level has outputs that not every instance uses
+  /* verilator lint_off UNUSEDSIGNAL */
   logic                    l1_read_need;
   logic [5:0]              l1_read_address;
   logic                    l1_read_take;
@@ -228,6 +230,8 @@ module transform (
   logic signed [14:0]      l3_coef_hh;
   logic signed [14:0]      l3_coef_hl;
   logic signed [14:0]      l3_coef_ll;
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // shared vertical units and word assembly of levels 2 and 3
   logic signed [16:0]      upper_new_first_low;
@@ -689,10 +693,8 @@ module transform (
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      exact_return    <= 1'b0;
       prefetch_return <= 1'b0;
     end else begin
-      exact_return    <= exact_issue || exact_repeat;
       prefetch_return <= prefetch_issue;
     end
   end

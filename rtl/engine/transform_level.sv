@@ -99,7 +99,7 @@ module transform_level #(
   localparam int TWO  = 1;
   localparam int ONE  = 0;
 
-  // stage 0: row, pair and word offset of the event
+  // Count rows, pairs and the word offset of each event
   logic [5:0]    row;
   logic [5:0]    pair;
   logic [OB-1:0] offset0;
@@ -153,7 +153,7 @@ module transform_level #(
 
   assign read_address = 6'(BASE) + read_index;
 
-  // horizontal high pass: d = (2 x1 - x0 - x2 + 1) >> 1, from a carry-save row
+  // Compute d = (2 x1 - x0 - x2 + 1) >> 1 from one carry-save row
   logic [HW-1:0]        high_a;
   logic [HW-1:0]        high_b;
   logic [HW-1:0]        high_c;
@@ -209,7 +209,7 @@ module transform_level #(
     end
   end
 
-  // horizontal low pass: s = (4 x0 + d(n-1) + d(n) + 2) >> 2, d(-1) = d(0)
+  // Compute s = (4 x0 + d(n-1) + d(n) + 2) >> 2, with d(-1) = d(0) on the first pair
   logic signed [H_WIDTH-1:0] high_previous;
   logic [HW-1:0]             low_a;
   logic [HW-1:0]             low_b;
@@ -326,7 +326,7 @@ module transform_level #(
     end
   end
 
-  // word assembly (stage 3)
+  // Assemble the new fields into row buffer words
   assign deposit_valid    = valid3 && !tail3;
   assign deposit_offset   = D_OB'(int'(offset3) * (UNIT / D_UNIT));
   assign deposit_field[0] = D_FIELD'(new_field3[0]);
