@@ -51,15 +51,16 @@ Sizes and margins
    * - Transform steps a tile
      - 2,113
      - 33 rows of 64 steps, plus one (see Transform)
-   * - Coder cycles a tile
-     - about 2,430
-     - 4,096 coefficients at two a cycle from one step at a time; steps with an odd count leave a lane idle
+   * - Cycles a tile
+     - about 2,580
+     - 4,096 coefficients at two a cycle from one step at a time (2,432 cycles), plus the 129 steps
+       before the first coefficient and one inserted step
    * - Engine throughput
-     - about 1.68 pixels a cycle
-     - 4,096 / 2,430
+     - about 1.59 pixels a cycle
+     - 4,096 / 2,580
    * - Encoder throughput
-     - about 13.5 pixels a cycle (eight engines), 10.1 (six)
-     - against 8.9 needed
+     - at most 12.7 pixels a cycle (eight engines), 9.5 (six)
+     - against 8.9 needed; 10.8 measured on back-to-back frames of 48 noise tiles (run records)
    * - Smallest coded tile
      - 18 rows
      - at least 4,136 bits: the first codewords of each subband cost 3, 2 and 2 bits
@@ -242,8 +243,9 @@ Row buffers. Two ``fakeregfile_64x64`` SRAMs hold the state, the first value of 
 and the second in SRAM 1. Values are bit-packed in column order at 16, 18 and 20 bits for levels 1, 2
 and 3 (the horizontal output widths 14, 16 and 18 bits plus two bits for ``B``), so a level occupies
 whole words: words 0 to 31 (level 1, 128 columns), 32 to 49 (level 2, 64 columns) and 50 to 59
-(level 3, 32 columns). The order of the columns within a region is the implementation's own, since
-nothing outside the engine sees it.
+(level 3, 32 columns). Within a region the columns are interleaved: L column ``c`` is column ``2c``
+and H column ``c`` is column ``2c+1``, and column ``j`` starts at bit ``j x width`` of the region. Values
+are sign-extended to the packed width.
 
 Transform schedule and coefficient order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
