@@ -37,7 +37,8 @@ module encoder_tb;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [31:0] IDCODE          = 32'h1525_7001;
 
-  localparam int BIST_CYCLES = 5120;
+  localparam int BIST_CYCLES = 5122;
+  localparam int BIST_LATENCY = 64;
   localparam int BIST_LIMIT = 20000;
   localparam int SWEEP_CYCLES = 32;
 
@@ -677,7 +678,7 @@ module encoder_tb;
     int count;
     int engine;
     int big [$];
-    watchdog_ns = 120000.0 * clk_period;
+    watchdog_ns = 150000.0 * clk_period;
 
     count = count_images("graded");
     for (int i = 0; i < count; i++) begin
@@ -734,6 +735,27 @@ module encoder_tb;
       fail($sformatf("engine %0d wrote %0d of 6 tiles", engine, u_checker.last_engine_records[engine]));
     end
     expect_register("AXI_ERRORS", REG_AXI_ERRORS, 32'h1, 32'h0000_FFFF);
+
+    // Hold the W channel while every engine codes two large tiles, so that every tile buffer fills
+    $display("lengths: W channel stopped");
+    big = '{need_image("advers"), noise_images[random_range(noise_images.size() - 1)]};
+    configure(random_base(), 8, 2, 8'hFF);
+    settle();
+    u_axi.w_ready_pct = 0;
+    queue_frame(16, big, 1'b1);
+    wait_accepted(u_reader.accepted + 16);
+    cycles(8000);
+    if (u_reader.beats_pending() == 0) begin
+      fail("every pixel beat taken while the W channel was stopped");
+    end
+    $display("lengths: W channel restarted with %0d beats to send", u_reader.beats_pending());
+    u_axi.w_ready_pct = 55;
+    wait_frames(3);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (u_checker.last_engine_records[e] != 2) begin
+        fail($sformatf("engine %0d wrote %0d of 2 tiles", e, u_checker.last_engine_records[e]));
+      end
+    end
   endtask
 
   // Lost cmd_last, duplicate, missing and stray beats, each followed by a good frame
@@ -1134,12 +1156,21 @@ module encoder_tb;
       fail("apb_irq high after BIST_DONE was cleared");
     end
     wait_frames(2);
-    if (accepted_at >= 0 && accepted_at - started < BIST_CYCLES) begin
-      fail($sformatf("command accepted %0d cycles after the BIST start", accepted_at - started));
+
+    // Expect the 5,122 cycles of an engine's run, plus a few tens of cycles for the TAP crossing, the
+    // column stages and the wait for the busy flags
+    $display("bist: command accepted %0d cycles and pixel credit returned %0d cycles after the start request",
+             accepted_at - started, credit_at - started);
+    if (accepted_at < 0 || accepted_at - started < BIST_CYCLES ||
+        accepted_at - started > BIST_CYCLES + BIST_LATENCY) begin
+      fail($sformatf("command accepted %0d cycles after the BIST start request, expected %0d to %0d",
+                     accepted_at - started, BIST_CYCLES, BIST_CYCLES + BIST_LATENCY));
     end
     wait_credits_home();
-    if (credit_at >= 0 && credit_at - started < BIST_CYCLES) begin
-      fail($sformatf("pixel credit returned %0d cycles after the BIST start", credit_at - started));
+    if (credit_at < 0 || credit_at - started < BIST_CYCLES ||
+        credit_at - started > BIST_CYCLES + BIST_LATENCY) begin
+      fail($sformatf("pixel credit returned %0d cycles after the BIST start request, expected %0d to %0d",
+                     credit_at - started, BIST_CYCLES, BIST_CYCLES + BIST_LATENCY));
     end
     check_last_frame_registers();
 

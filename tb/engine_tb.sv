@@ -6,8 +6,7 @@ module engine_tb;
   import test_data_pkg::*;
 
   localparam int SCAN_CHAINS = 72 / ENGINES;
-  localparam int BIST_CYCLES = 5120;
-  localparam int BIST_MARGIN = 40;
+  localparam int BIST_CYCLES = 5122;
   localparam int INDEX_ENTRIES = 512;
 
   // Clock and reset
@@ -154,6 +153,13 @@ module engine_tb;
   int       drain_credit_pct = 70;
   int       request_low_cycles = 0;
   bit       expect_request_low = 1'b0;
+
+  // BIST flag timing
+  logic     bist_busy_last = 1'b0;
+  longint   busy_rise_cycle = -1;
+  longint   busy_fall_cycle = -1;
+  bit       done_at_fall = 1'b0;
+  bit       done_in_busy = 1'b0;
 
   // Index read-out
   int       index_reads [$];
@@ -439,6 +445,27 @@ module engine_tb;
     end
   end
 
+  // Check that bist_done stays low while BIST runs, and time the busy flag
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (bist_busy && !bist_busy_last) begin
+        busy_rise_cycle = cycle;
+        done_in_busy = 1'b0;
+      end
+      if (bist_busy && bist_done && !done_in_busy) begin
+        fail($sformatf("bist_done high while bist_busy is high, %0d cycles into the run", cycle - busy_rise_cycle));
+        done_in_busy = 1'b1;
+      end
+      if (!bist_busy && bist_busy_last) begin
+        busy_fall_cycle = cycle;
+        done_at_fall = bist_done;
+      end
+      bist_busy_last = bist_busy;
+    end else begin
+      bist_busy_last = 1'b0;
+    end
+  end
+
   // Helpers
 
   task automatic cycles(input int count);
@@ -659,14 +686,125 @@ module engine_tb;
     check_index();
   endtask
 
-  // March C- on all seven macros, a stuck-at fault if one is given, and an abort
+  // Fill the tile buffer against a stopped drain, then reset in the middle of a fixed-mode tile
+  task automatic test_stalls();
+    int tile;
+    int adversarial;
+    int big [$];
+    watchdog_ns = 150000.0 * clk_period;
+
+    adversarial = need_image("advers");
+    big = '{need_image("uniform", random_range(count_images("uniform") - 1)), need_image("natural"),
+            need_image("uniform", random_range(count_images("uniform") - 1)), need_image("dark_hot")};
+    reset_engine();
+    start_frame(random_range(65535));
+    tile = random_range(1000);
+
+    // Hold every drain credit while four large tiles are sent
+    $display("[%0.1f ns] engine: drain stopped", $realtime);
+    drain_credit_pct = 0;
+    foreach (big[i]) begin
+      push_command(tile++, big[i]);
+    end
+    cycles(8000);
+
+    // Check that the first record fills the buffer and holds back the second tile
+    if (granted.size() != 1 || coding.size() + commands.size() != big.size() - 1) begin
+      fail($sformatf("with the drain stopped, %0d tiles allocated and %0d waiting, expected 1 and %0d",
+                     granted.size(), coding.size() + commands.size(), big.size() - 1));
+    end
+    if (jobs.size() == 0) begin
+      fail("every pixel beat taken while the tile buffer is full");
+    end
+
+    // Drain a row now and then, so the coder stops and starts on single rows
+    $display("[%0.1f ns] engine: slow drain", $realtime);
+    drain_credit_pct = 4;
+    while (tiles_drained < 2) begin
+      @(posedge clk);
+    end
+    drain_credit_pct = 100;
+    wait_drained(40000);
+    wait_idle();
+    check_index();
+
+    // Reset the engine after a tile has switched to fixed mode and before it ends
+    $display("[%0.1f ns] engine: reset in a fixed-mode tile", $realtime);
+    drain_credit_pct = 70;
+    push_command(tile++, adversarial);
+    while (jobs.size() == 0 || jobs[0].sent < 160) begin
+      @(posedge clk);
+    end
+    rst_n = 1'b0;
+    cycles(40);
+    commands.delete();
+    jobs.delete();
+    coding.delete();
+    granted.delete();
+    strays_pending = 0;
+    #(0.3 * clk_period);
+    rst_n = 1'b1;
+    cycles(4);
+
+    // Code the next tiles from a clean coder
+    start_frame(random_range(65535));
+    push_command(tile++, need_image("natural", 1));
+    push_command(tile++, need_image("gradient"));
+    push_command(tile++, adversarial);
+    push_command(tile++, need_image("flat"));
+    wait_drained(20000);
+    wait_idle();
+    check_index();
+  endtask
+
+  // Start BIST and check its length, flags and result
+  task automatic run_bist(input string label, input logic [6:0] expected);
+    longint started;
+    @(negedge clk);
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    started = cycle;
+    busy_rise_cycle = -1;
+    busy_fall_cycle = -1;
+    cycles(4);
+    if (!bist_busy || busy_rise_cycle < 0) begin
+      fail($sformatf("%s: bist_busy low four cycles after bist_start", label));
+    end
+    while (busy_fall_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - started > 2 * BIST_CYCLES) begin
+        fail($sformatf("%s: BIST still busy %0d cycles after bist_start", label, cycle - started));
+        return;
+      end
+    end
+    $display("[%0.1f ns] %s: BIST busy for %0d cycles, fail %b done %b", $realtime, label,
+             busy_fall_cycle - busy_rise_cycle, bist_fail, bist_done);
+
+    // 5,120 March operations and two cycles to compare the last read
+    if (busy_fall_cycle - busy_rise_cycle != BIST_CYCLES) begin
+      fail($sformatf("%s: bist_busy high for %0d cycles, expected %0d", label, busy_fall_cycle - busy_rise_cycle,
+                     BIST_CYCLES));
+    end
+    if (!done_at_fall) begin
+      fail($sformatf("%s: bist_done low in the cycle bist_busy fell", label));
+    end
+    if (bist_fail !== expected) begin
+      fail($sformatf("%s: BIST fail %b, expected %b", label, bist_fail, expected));
+    end
+    cycles(20);
+    if (!bist_done || bist_busy || bist_fail !== expected) begin
+      fail($sformatf("%s: 20 cycles after the run busy %b done %b fail %b, expected fail %b", label, bist_busy,
+                     bist_done, bist_fail, expected));
+    end
+  endtask
+
+  // March C- on all seven macros, a stuck-at fault if one is given, an abort and a run after it
   task automatic test_bist();
     string fault;
     string macros [7];
     logic [6:0] expected;
-    longint started;
-    longint busy_cycles;
-    watchdog_ns = 20000.0 * clk_period;
+    watchdog_ns = 30000.0 * clk_period;
 
     macros = '{"u_tb0", "u_tb1", "u_tb2", "u_tb3", "u_ix", "u_rb0", "u_rb1"};
     fault = "";
@@ -685,38 +823,18 @@ module engine_tb;
     end
 
     reset_engine();
-    @(negedge clk);
-    bist_start = 1'b1;
-    @(negedge clk);
-    bist_start = 1'b0;
-    started = cycle;
-    cycles(4);
-    if (!bist_busy) begin
-      fail("bist_busy low after bist_start");
+    if (bist_done || bist_busy) begin
+      fail($sformatf("after reset: bist_busy %b bist_done %b", bist_busy, bist_done));
     end
-    while (bist_busy) begin
-      @(posedge clk);
-      if (cycle - started > BIST_CYCLES + 16 + BIST_MARGIN) begin
-        fail("BIST still busy past its length");
-        break;
-      end
-    end
-    busy_cycles = cycle - started;
-    $display("[%0.1f ns] BIST busy for %0d cycles, fail %b done %b", $realtime, busy_cycles, bist_fail, bist_done);
-    if (busy_cycles < BIST_CYCLES) begin
-      fail($sformatf("BIST took %0d cycles, fewer than the %0d of March C- on 256 words", busy_cycles, BIST_CYCLES));
-    end
-    cycles(2);
-    if (!bist_done || bist_fail !== expected) begin
-      fail($sformatf("BIST done %b fail %b, expected fail %b", bist_done, bist_fail, expected));
-    end
+    run_bist("first run", expected);
 
-    // Abort a second run
+    // Abort a second run; an aborted run never shows done
+    $display("[%0.1f ns] engine: abort a BIST run", $realtime);
     @(negedge clk);
     bist_start = 1'b1;
     @(negedge clk);
     bist_start = 1'b0;
-    cycles(1000);
+    cycles(2000);
     if (!bist_busy || bist_done) begin
       fail($sformatf("second run: busy %b done %b", bist_busy, bist_done));
     end
@@ -728,7 +846,14 @@ module engine_tb;
     end
     @(negedge clk);
     bist_abort = 1'b0;
+    cycles(40);
+    if (bist_busy || bist_done) begin
+      fail($sformatf("after the abort: busy %b done %b", bist_busy, bist_done));
+    end
     wait_idle();
+
+    // Run again in full after the abort
+    run_bist("run after the abort", expected);
 
     // Code a tile after BIST when the macros are sound
     if (expected == '0) begin
@@ -753,6 +878,7 @@ module engine_tb;
       "images":      test_images();
       "index_full":  test_index_full();
       "bist":        test_bist();
+      "stalls":      test_stalls();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     $display("engine test %s done at %0.1f ns", test_name, $realtime);

@@ -15,7 +15,7 @@ set die_height [expr {[$die dy] / double($dbu)}]
 set engines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "engine"} {
-    if {![regexp {\[([0-9]+)\]} [$inst getName] -> number]} {
+    if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> number]} {
       error "no engine number in [$inst getName]"
     }
     lappend engines [list $number [$inst getName] [$inst getMaster]]
@@ -62,7 +62,6 @@ set keepout_y [expr {$die_height / 2.0 - 20.0}]
 set box [list [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
   [expr {round(($keepout_x + 40.0) * $dbu)}] [expr {round(($keepout_y + 40.0) * $dbu)}]]
 set blockage [odb::dbBlockage_create $block {*}$box]
-$blockage setSoft 0
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
 }

@@ -28,9 +28,11 @@ set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [ports_mat
 
 # South edge: each group enters through a channel between the south engines; clk in the centre one
 set dbu_per_um $dbu
+# At the floorplan's first pin placement the engines are not placed yet: the pins then only keep
+# to the south edge, and the pin placement after global placement puts them into the channels.
 set south {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "engine" && [$inst getOrient] eq "MX"} {
+  if {[[$inst getMaster] getName] eq "engine" && [$inst getOrient] eq "MX" && [$inst isPlaced]} {
     set box [$inst getBBox]
     lappend south [list [$box xMin] [$box xMax]]
   }
@@ -43,7 +45,8 @@ for {set index 1} {$index < [llength $south]} {incr index} {
   lappend channels "[expr {$left + 1.0}]-[expr {$right - 1.0}]"
 }
 if {[llength $channels] < 2} {
-  error "the engines must be placed before the pins"
+  set_io_pin_constraint -region bottom:* -pin_names [ports_matching {apb_* rst_n clk tck trst_n tms tdi tdo scan_*}]
+  return
 }
 set centre [lindex $channels [expr {[llength $channels] / 2}]]
 set_io_pin_constraint -region bottom:[lindex $channels 0] -pin_names [ports_matching {apb_* rst_n}]

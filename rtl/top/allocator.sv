@@ -19,13 +19,19 @@ module allocator #(
   output logic [23:0]                 offset
 );
 
+  typedef enum logic [1:0] {
+    ALLOC_PICK   = 2'd0,
+    ALLOC_SELECT = 2'd1,
+    ALLOC_GRANT  = 2'd2
+  } phase_t;
+
+  phase_t                 phase;
   logic [NUM_ENGINES-1:0] waiting;
   logic [NUM_ENGINES-1:0] candidates;
   logic [2:0]             last_engine;
   logic [2:0]             pick;
   logic                   pick_found;
-  logic                   chosen_valid;
-  logic [2:0]             chosen_engine;
+  logic [7:0]             chosen_rows;
 
   // Skip engines whose request is still high from their last grant
   assign candidates = req & ~waiting;
@@ -34,54 +40,57 @@ module allocator #(
     pick       = last_engine;
     pick_found = 1'b0;
     for (int step = 1; step <= NUM_ENGINES; step++) begin
-      automatic logic [2:0] candidate = 3'((int'(last_engine) + step) % NUM_ENGINES);
-      if (!pick_found && candidates[candidate]) begin
-        pick       = 3'(candidate);
+      if (!pick_found && candidates[(int'(last_engine) + step) % NUM_ENGINES]) begin
+        pick       = 3'((int'(last_engine) + step) % NUM_ENGINES);
         pick_found = 1'b1;
       end
     end
   end
 
-  // Choose an engine
+  // Pick an engine, take its rows, then grant it the running offset
+  // The three steps keep the arbiter, the rows multiplexer and the 24-bit adder in separate cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chosen_valid <= 1'b0;
-      last_engine  <= 3'(NUM_ENGINES - 1);
-      waiting      <= '0;
+      phase       <= ALLOC_PICK;
+      last_engine <= 3'(NUM_ENGINES - 1);
+      waiting     <= '0;
+      gnt         <= '0;
+      end_offset  <= '0;
     end else begin
-      chosen_valid <= enable && pick_found;
-      if (enable && pick_found) begin
-        last_engine <= pick;
-      end
+      gnt <= '0;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        waiting[e] <= (waiting[e] && req[e]) || (enable && pick_found && (int'(pick) == e));
+        waiting[e] <= (waiting[e] && req[e])
+                      || ((phase == ALLOC_PICK) && enable && pick_found && (int'(pick) == e));
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    chosen_engine <= pick;
-  end
-
-  // Grant it the running offset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gnt        <= '0;
-      end_offset <= '0;
-    end else begin
-      for (int e = 0; e < NUM_ENGINES; e++) begin
-        gnt[e] <= enable && chosen_valid && (int'(chosen_engine) == e);
-      end
+      case (phase)
+        ALLOC_PICK: begin
+          if (enable && pick_found) begin
+            last_engine <= pick;
+            phase       <= ALLOC_SELECT;
+          end
+        end
+        ALLOC_SELECT: begin
+          phase <= ALLOC_GRANT;
+        end
+        default: begin
+          phase <= ALLOC_PICK;
+          if (enable) begin
+            for (int e = 0; e < NUM_ENGINES; e++) begin
+              gnt[e] <= int'(last_engine) == e;
+            end
+            end_offset <= end_offset + {16'd0, chosen_rows};
+          end
+        end
+      endcase
       if (load) begin
         end_offset <= start_offset;
-      end else if (enable && chosen_valid) begin
-        end_offset <= end_offset + {16'd0, rows[chosen_engine]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    offset <= end_offset;
+    chosen_rows <= rows[last_engine];
+    offset      <= end_offset;
   end
 
 endmodule

@@ -80,7 +80,7 @@ module axi_writer #(
   logic [255:0]           head_data;
   logic [3:0]             count;
   logic [SLOTS-1:0][255:0] slot_data;
-  logic [SLOTS-1:0][3:0]  slot_write;
+  logic [4*SLOTS-1:0]     slot_write;
   logic [SLOTS-1:0][3:0]  slot_clk;
   logic [3:0][63:0]       lane_in;
   logic                   out_valid;
@@ -112,9 +112,8 @@ module axi_writer #(
     pick       = last_engine;
     pick_found = 1'b0;
     for (int step = 1; step <= NUM_ENGINES; step++) begin
-      automatic logic [2:0] candidate = 3'((int'(last_engine) + step) % NUM_ENGINES);
-      if (!pick_found && dr_req[candidate]) begin
-        pick       = 3'(candidate);
+      if (!pick_found && dr_req[(int'(last_engine) + step) % NUM_ENGINES]) begin
+        pick       = 3'((int'(last_engine) + step) % NUM_ENGINES);
         pick_found = 1'b1;
       end
     end
@@ -208,7 +207,7 @@ module axi_writer #(
     end
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < 4; j++) begin
-        slot_write[s][j] = tail[s] && (drain_write || (merge_write && (int'(lane) == j)));
+        slot_write[4*s+j] = tail[s] && (drain_write || (merge_write && (int'(lane) == j)));
       end
     end
   end
@@ -217,7 +216,7 @@ module axi_writer #(
     for (genvar j = 0; j < 4; j++) begin : g_lane
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (slot_write[s][j]),
+        .enable      (slot_write[4*s+j]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk[s][j])
       );
@@ -294,6 +293,7 @@ module axi_writer #(
       plan_valid    <= 1'b0;
       plan_len_ok   <= 1'b0;
       m_axi_awvalid <= 1'b0;
+      m_axi_awlen   <= '0;
     end else begin
       plan_len_ok <= plan_valid && !aw_load;
       if (grant == GRANT_IDLE && rec_start) begin
@@ -305,6 +305,7 @@ module axi_writer #(
       end
       if (aw_load) begin
         m_axi_awvalid <= 1'b1;
+        m_axi_awlen   <= {4'd0, plan_len[3:0] - 4'd1};
       end else if (aw_fire) begin
         m_axi_awvalid <= 1'b0;
       end
@@ -324,7 +325,6 @@ module axi_writer #(
     end
     if (aw_load) begin
       m_axi_awaddr <= {frame_base + {11'd0, plan_offset[23:7]}, plan_offset[6:0], 5'd0};
-      m_axi_awlen  <= {4'd0, plan_len[3:0] - 4'd1};
     end
   end
 

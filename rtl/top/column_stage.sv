@@ -162,14 +162,8 @@ module column_stage #(
   end
 
   // Add this column's credits to those from the east
-  always_comb begin
-    own_cmd_credit        = '0;
-    own_pix_credit        = '0;
-    own_cmd_credit[NORTH] = eng_cmd_credit[0];
-    own_cmd_credit[SOUTH] = eng_cmd_credit[1];
-    own_pix_credit[NORTH] = eng_pix_credit[0];
-    own_pix_credit[SOUTH] = eng_pix_credit[1];
-  end
+  assign own_cmd_credit = (NUM_ENGINES'(eng_cmd_credit[0]) << NORTH) | (NUM_ENGINES'(eng_cmd_credit[1]) << SOUTH);
+  assign own_pix_credit = (NUM_ENGINES'(eng_pix_credit[0]) << NORTH) | (NUM_ENGINES'(eng_pix_credit[1]) << SOUTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n_west) begin

@@ -640,9 +640,9 @@ module encoder #(
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine
     localparam int COLUMN = e % COLUMNS;
 
-    engine #(
-      .NUM_ENGINES (NUM_ENGINES)
-    ) u_engine (
+    // The engine is a hardened block, so it takes no parameter here; its own NUM_ENGINES default
+    // must equal this one.
+    engine u_engine (
       .clk             (clk),
       .rst_n           (eng_rst_n[e]),
       .engine_id       (3'(e)),

@@ -116,9 +116,8 @@ module input_stage #(
     pick       = last_engine;
     pick_found = 1'b0;
     for (int step = 1; step <= NUM_ENGINES; step++) begin
-      automatic logic [2:0] candidate = 3'((int'(last_engine) + step) % NUM_ENGINES);
-      if (!pick_found && avail[candidate]) begin
-        pick       = 3'(candidate);
+      if (!pick_found && avail[(int'(last_engine) + step) % NUM_ENGINES]) begin
+        pick       = 3'((int'(last_engine) + step) % NUM_ENGINES);
         pick_found = 1'b1;
       end
     end
@@ -132,7 +131,10 @@ module input_stage #(
     mode_next  = MODE_DISPATCH;
     if (open_en) begin
       ready_next = !cmd_first || pick_found;
-      mode_next  = cmd_first ? MODE_OPEN : MODE_DISCARD;
+      mode_next  = MODE_DISCARD;
+      if (cmd_first) begin
+        mode_next = MODE_OPEN;
+      end
     end else if (dispatch_en) begin
       ready_next = !cmd_first && pick_found;
     end

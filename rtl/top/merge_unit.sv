@@ -72,7 +72,7 @@ module merge_unit #(
   } kind_t;
 
   typedef struct packed {
-    kind_t      kind;
+    logic [1:0] kind;
     logic [2:0] engine;
     logic       half;
     logic       dup;
@@ -85,7 +85,7 @@ module merge_unit #(
   logic                          act;
   logic [NUM_ENGINES-1:0]        match_q;
 
-  logic [NUM_ENGINES-1:0][9:0]   head_index;
+  logic [9:0]                    head_index [NUM_ENGINES];
   logic [NUM_ENGINES-1:0][11:0]  head_tile;
   head_t [NUM_ENGINES-1:0]       head;
 
@@ -104,6 +104,9 @@ module merge_unit #(
   logic                          step_fire;
   logic                          pad_fire;
   logic [2:0]                    winner;
+  logic [8:0]                    winner_index;
+  logic                          winner_half;
+  logic                          fill_half;
   logic                          several;
   logic                          fill;
   logic [2:0]                    fill_engine;
@@ -112,6 +115,9 @@ module merge_unit #(
   logic                          fill_read;
   logic                          returned;
   logic [43:0]                   half_data;
+  logic                          ret_valid;
+  logic [2:0]                    ret_engine;
+  logic [11:0]                   ret_tile;
   logic                          behind;
   logic [63:0]                   entry;
   logic [63:0]                   header_word;
@@ -176,10 +182,12 @@ module merge_unit #(
   end
 
   always_comb begin
-    winner = '0;
+    winner       = '0;
+    winner_index = '0;
     for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
       if (match_q[e]) begin
-        winner = 3'(e);
+        winner       = 3'(e);
+        winner_index = head_index[e][8:0];
       end
     end
   end
@@ -203,19 +211,22 @@ module merge_unit #(
   assign fill_read = fill && (fill_index < entries[fill_engine]);
 
   // Push one token a cycle
+  assign fill_half   = fill_index[0];
+  assign winner_half = winner_index[0];
+
   always_comb begin
     push     = 1'b0;
-    token_in = '{kind: TOKEN_REFILL, engine: fill_engine, half: fill_index[0], dup: 1'b0};
+    token_in = {TOKEN_REFILL, fill_engine, fill_half, 1'b0};
     if (step_fire) begin
       push = 1'b1;
       if (|match_q) begin
-        token_in = '{kind: TOKEN_ENTRY, engine: winner, half: head_index[winner][0], dup: several};
+        token_in = {TOKEN_ENTRY, winner, winner_half, several};
       end else begin
-        token_in = '{kind: TOKEN_MISSING, engine: 3'd0, half: 1'b0, dup: 1'b0};
+        token_in = {TOKEN_MISSING, 3'd0, 1'b0, 1'b0};
       end
     end else if (pad_fire) begin
       push     = 1'b1;
-      token_in = '{kind: TOKEN_PAD, engine: 3'd0, half: 1'b0, dup: 1'b0};
+      token_in = {TOKEN_PAD, 3'd0, 1'b0, 1'b0};
     end else if (fill_read) begin
       push = 1'b1;
     end
@@ -231,15 +242,30 @@ module merge_unit #(
 
   always_ff @(posedge clk) begin
     ix_engine <= step_fire ? winner : fill_engine;
-    ix_addr   <= step_fire ? head_index[winner][8:1] : fill_index[8:1];
+    ix_addr   <= step_fire ? winner_index[8:1] : fill_index[8:1];
   end
 
-  // Take a returned head, skipping an entry behind the current tile
-  // Such an entry was logged twice by one engine or out of order. No tile is decided while a read
-  // is pending, so the current tile number is the right reference.
+  // Register a returned head
   assign half_data = token_out.half ? ix_data[107:64] : ix_data[43:0];
   assign returned  = pop && (token_out.kind == TOKEN_REFILL);
-  assign behind    = {1'b0, half_data[11:0]} < tile;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid <= 1'b0;
+    end else begin
+      ret_valid <= returned;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ret_engine <= token_out.engine;
+    ret_tile   <= half_data[11:0];
+  end
+
+  // Take the head, skipping an entry behind the current tile
+  // Such an entry was logged twice by one engine or out of order. No tile is decided while a read
+  // is pending, so the current tile number is the right reference.
+  assign behind = {1'b0, ret_tile} < tile;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -249,7 +275,7 @@ module merge_unit #(
       end else if (start) begin
         head[e]       <= HEAD_EMPTY;
         head_index[e] <= '0;
-      end else if (returned && (int'(token_out.engine) == e)) begin
+      end else if (ret_valid && (int'(ret_engine) == e)) begin
         head[e] <= behind ? HEAD_EMPTY : HEAD_READY;
         if (behind) begin
           head_index[e] <= head_index[e] + 10'd1;
@@ -265,8 +291,8 @@ module merge_unit #(
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (returned && (int'(token_out.engine) == e)) begin
-        head_tile[e] <= half_data[11:0];
+      if (ret_valid && (int'(ret_engine) == e)) begin
+        head_tile[e] <= ret_tile;
       end
     end
   end
