@@ -54,6 +54,7 @@ engine-place: settle
 engine-views: engine-place
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow)
+	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical)
 
 # Top level, with the engine as a black box in synthesis
 build/engine_blackbox.v: rtl/engine/engine.sv scripts/engine_blackbox.py

@@ -44,7 +44,9 @@ if {$sdc_mode eq "flow"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Loads
+# Drivers and loads
+# The partition's timing views are written from the flow's constraints, which leave out the driving
+# cell: a view would otherwise count it into every arc.
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ne "clk"} {
@@ -52,6 +54,9 @@ foreach port [all_inputs] {
   }
 }
 set_load 5 [all_outputs]
+if {$sdc_mode ne "flow"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # Port budgets, from the top's column stages
 # Each engine port meets a column-stage register of the top, so the 1 ns path is split in halves.

@@ -28,13 +28,13 @@ mkdir -p build
 step model-selftest python3 model/rwe_decoder.py --selftest
 step cases-current python3 model/gen_cases.py --check
 
-# Sign-off of the sources and the benches
-step signoff-engine-bench signoff run signoff/engine.toml --only lock,design,bench
-step signoff-encoder-bench signoff run signoff/encoder.toml --only lock,design,bench
+# Sign-off of the sources, the benches and their mutants
+step signoff-engine-bench signoff run signoff/engine.toml --only lock,design,bench,mutants
+step signoff-encoder-bench signoff run signoff/encoder.toml --only lock,design,bench,mutants
 
 # Engine flow through global placement and legalisation, with its own checks
 placed=build/flow/engine/results/asap7/engine/base/3_place.odb
-step engine-place make engine-place FLOW_CORES=8
+step engine-place make engine-views FLOW_CORES=8
 step engine-flow-checks bash scripts/check_flow.sh engine $placed
 step engine-floorplan env CHECK_DB=$placed CHECK_LEVEL=engine CHECK_UTIL_MIN=45 CHECK_UTIL_MAX=56 \
   openroad -no_init -exit scripts/check_floorplan.tcl

@@ -26,7 +26,7 @@ sdc = ["constraints/encoder_bist.sdc"]
 name = "engine"
 lef = "build/flow/engine/results/asap7/engine/base/engine.lef"
 gds = "build/flow/engine/results/asap7/engine/base/6_final.gds"
-lib = { slow = "build/flow/engine/results/asap7/engine/base/engine_slow.lib", fast = "build/flow/engine/results/asap7/engine/base/engine_fast.lib" }
+lib = { slow = "build/flow/engine/results/asap7/engine/base/engine_slow.lib", typical = "build/flow/engine/results/asap7/engine/base/engine_typical.lib", fast = "build/flow/engine/results/asap7/engine/base/engine_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

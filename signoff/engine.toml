@@ -20,6 +20,12 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Driver and load of every port: a column-stage register of the top through its pin buffer
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/engine_func.sdc"]

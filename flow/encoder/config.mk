@@ -43,3 +43,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/encoder/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
+
+# Timing-driven global placement stops in its rebuffering on an input buffer (RSZ-2008), so the
+# top is placed by wire length and repaired afterwards
+export GPL_TIMING_DRIVEN = 0

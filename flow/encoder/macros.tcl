@@ -66,3 +66,38 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
 }
 puts "keep-out at $keepout_x $keepout_y, 40 x 40 um"
+
+# Cut the rows at the keep-out, so that no tap or filler is placed in it
+set keep_xmin [lindex $box 0]
+set keep_ymin [lindex $box 1]
+set keep_xmax [lindex $box 2]
+set keep_ymax [lindex $box 3]
+set cut 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= $keep_ymin || [$row_box yMin] >= $keep_ymax} {
+    continue
+  }
+  if {[$row_box xMax] <= $keep_xmin || [$row_box xMin] >= $keep_xmax} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set x0 [$row_box xMin]
+  set y0 [$row_box yMin]
+  set x1 [$row_box xMax]
+  odb::dbRow_destroy $row
+  set left_sites [expr {($keep_xmin - $x0) / $spacing}]
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $x0 $y0 $orient HORIZONTAL $left_sites $spacing
+  }
+  set right_start [expr {$x0 + (($keep_xmax - $x0 + $spacing - 1) / $spacing) * $spacing}]
+  set right_sites [expr {($x1 - $right_start) / $spacing}]
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $right_start $y0 $orient HORIZONTAL $right_sites $spacing
+  }
+  incr cut
+}
+puts "keep-out: $cut rows cut"
