@@ -1,0 +1,90 @@
+Runs
+====
+
+Each run that decided something, with the stage it reached. Slack is setup at the slow corner with
+placement parasitics and ideal clocks unless a record says otherwise; hold, overflow and DRC come
+with the clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - E1
+     - engine
+     - synthesis (RTL not final)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,593 um2, 30,590 cells
+     - ``engine-count.rst``
+   * - E2
+     - engine, 130 x 120 um
+     - placement
+     - -80.9
+     - -17,610
+     - not run
+     - not run
+     - not run
+     - utilization 58.0%
+     - ``engine-placement.rst``
+   * - E3
+     - engine, 162 x 108 um (six-engine outline)
+     - placement
+     - -111.4
+     - -26,538
+     - not run
+     - not run
+     - not run
+     - utilization 51.8%
+     - ``engine-placement.rst``
+   * - E4
+     - engine, 135 x 128.25 um, scan
+     - placement
+     - -112.8
+     - -43,984
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``engine-placement.rst``
+   * - E5
+     - engine, 135 x 128.25 um, scan
+     - placement, timing views
+     - +87.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - utilization 54.5%, 30,094 cells, 4,364 um2 of cells
+     - ``engine-placement.rst``
+   * - T0
+     - top
+     - synthesis (RTL not final)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,494 um2, 21,341 cells
+     - ``engine-count.rst``
+   * - T1
+     - top, 584 x 365 um
+     - placement
+     - see record
+     - see record
+     - not run
+     - not run
+     - not run
+     - see record
+     - ``encoder-placement.rst``
