@@ -31,26 +31,27 @@ set master [lindex $engines 0 2]
 set engine_width [expr {[$master getWidth] / double($dbu)}]
 set engine_height [expr {[$master getHeight] / double($dbu)}]
 
-# Two rows around the spine, 12 um channels, the die's spare width split between the two edges
+# Two rows around the spine, channels of at most 12 um, the die's spare width split between the two
+# edges. Positions are counted in whole sites so that every channel has the same width.
 # North engines keep their pins (bottom edge) towards the spine; south engines are mirrored about
 # the x axis so that theirs face it too.
-set channel 12.0
-set row_width [expr {$columns * $engine_width + ($columns - 1) * $channel}]
-set margin_x [expr {($die_width - $row_width) / 2.0}]
-set margin_y $margin_x
+set engine_sites [expr {round($engine_width / $site_width)}]
+set channel_sites [expr {int(floor(12.0 / $site_width))}]
+set die_sites [expr {round($die_width / $site_width)}]
+set row_sites [expr {$columns * $engine_sites + ($columns - 1) * $channel_sites}]
+set margin_sites [expr {($die_sites - $row_sites) / 2}]
+set margin_y [expr {round($margin_sites * $site_width / $row_height) * $row_height}]
 foreach entry $engines {
   lassign $entry number name
   set column [expr {$number % $columns}]
-  set x [expr {$margin_x + $column * ($engine_width + $channel)}]
+  set x [expr {($margin_sites + $column * ($engine_sites + $channel_sites)) * $site_width}]
   if {$number < $columns} {
-    set y [expr {$die_height - $margin_y - $engine_height}]
+    set y [expr {round(($die_height - $margin_y - $engine_height) / $row_height) * $row_height}]
     set orientation R0
   } else {
     set y $margin_y
     set orientation MX
   }
-  set x [expr {round($x / $site_width) * $site_width}]
-  set y [expr {round($y / $row_height) * $row_height}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   puts "placed engine $number ($name) at $x $y $orientation"
 }
