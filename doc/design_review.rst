@@ -40,7 +40,8 @@ so.
      - Serious
      - Packer and header writes win the banks. A drain read that meets one waits a cycle and keeps
        its credit. The coder stalls only while the buffer is full.
-     - ``drain`` (large tiles draining while the next tiles code)
+     - ``content`` (large tiles that meet in one engine, so one drains while the next codes) and
+       ``lengths`` (the W channel held until every tile buffer is full)
    * - R4
      - A TAP held in reset with ``tck`` stopped keeps random state in synchronously reset
        flip-flops, so a set BIST run bit starts BIST after ``rst_n``, and a TAP reset cannot stop a
@@ -49,28 +50,29 @@ so.
      - The TAP controller, instruction register and MBIST_CTRL update stage are reset
        asynchronously by ``trst_n``. The BIST start in the ``clk`` domain is qualified by ``trst_n``
        synchronised into ``clk``.
-     - ``tap`` (``trst_n`` during BIST); the four-state reset simulation is not written yet
+     - ``bist`` (``trst_n`` during a run) and ``sweep`` (``trst_n`` at each cycle after an MBIST_CTRL
+       update); the four-state reset simulation of the whole encoder is not written yet
    * - R5
      - Engine status seen at the west end is about 13 cycles old, so with one engine free and
        commands back to back it is given two commands and loses one.
      - Serious
      - One command credit for each engine, spent on dispatch and returned when its command
        register empties.
-     - ``dispatch`` (back-to-back commands with one enabled engine)
+     - ``lengths`` (commands back to back to one enabled engine)
    * - R6
      - The writer credited every free W entry before it knew the tile's length, so a short tile
        left stray credits that mixed beats into another burst or deadlocked the drain.
      - Serious
      - The drain request carries the row count, the writer issues exactly rows + 1 credits, and
        the grant passes on after the last beat.
-     - ``drain`` (records of 18 to 241 rows under random AXI back-pressure and an error response)
+     - ``lengths`` (records of 18 to 241 rows under random AXI back-pressure and an error response)
    * - R7
      - A lost ``cmd_last`` or a beat with a bad tag left a frame that never closed, so ``cmd_ready``
        stayed low until reset and the missing tile was never reported.
      - Serious
      - The frame closes on its tile count, on the next ``cmd_first`` or on an abort, the merge marks
        unwritten tiles missing, and beats that no engine is owed are dropped and counted.
-     - ``faults`` (dropped ``cmd_last``, duplicate, missing tile and stray tag, each followed by a
+     - ``recovery`` (dropped ``cmd_last``, duplicate and missing tile, stray beats, each followed by a
        good frame)
    * - R8
      - The index-full rule counted logged entries, so an engine with 511 logged and one in coding
@@ -110,7 +112,8 @@ so.
      - An offered ``cmd_first`` holds ``cmd_ready`` low and stops dispatch. The frame closes once
        every dispatched tile is written. A pixel-inactivity limit closes a frame whose pixels never
        arrive.
-     - ``faults`` (next ``cmd_first`` offered while the last tiles code) and the inactivity close
+     - ``recovery`` (seven tiles, then the next ``cmd_first`` at once: seven records and one missing)
+       and ``abort`` (the inactivity close)
    * - C2
      - An early close or abort left part-coded tiles and owed beats in the engines, which shifted
        every later tile of that engine by the missing beats until reset.
@@ -118,14 +121,14 @@ so.
      - On an abort or time-out the engines are flushed: tiles with an offset are drained, the rest,
        the command register and the pixel FIFO are discarded, and the owed counts are cleared.
        Beats that arrive before the next frame opens are dropped with their credits returned.
-     - ``faults`` (abort in mid-frame followed by a good frame)
+     - ``abort`` (abort of a frame with part-coded tiles, followed by a good frame)
    * - C3
      - Each dropped beat lost its pixel credit for good, and after four the reader could never send
        pixels to that engine again.
      - Serious
      - The input stage returns the credit of every beat it drops, queued with the engine's own
        credits so that two due in one cycle are both delivered.
-     - ``faults`` (five stray beats for one engine, then a frame that uses it)
+     - ``recovery`` (six stray beats for engine 7, then a frame that uses it)
    * - C4
      - In capture, one pair of ``clk`` and ``apb_clk`` edges from separate tester pins could make a
        ``clk`` flip-flop capture the new value of an ``apb_clk`` flip-flop, unseen by the timing of

@@ -9,7 +9,9 @@ Encoder ports
 -------------
 
 Tile commands (west edge, ``clk``). A command is accepted in a cycle with ``cmd_valid`` and
-``cmd_ready`` both high.
+``cmd_ready`` both high. Once the reader raises ``cmd_valid`` it holds it and the command's fields
+until the command is accepted. The encoder takes at most one command every three cycles, which is
+far more than a tile's 256 pixel beats need.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +317,8 @@ Every engine input is registered next to its pin, and every output comes from a 
    * - ``bist_start``, ``bist_abort``
      - in
      - 1, 1
-     - Pulse to start March C- on all seven SRAMs; level that stops it
+     - Pulse to start March C- on all seven SRAMs, ignored while a run is on; level that stops it at
+       once, after which ``bist_done`` stays low
    * - ``bist_busy``, ``bist_done``, ``bist_fail``
      - out
      - 1, 1, 7

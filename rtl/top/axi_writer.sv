@@ -85,6 +85,13 @@ module axi_writer #(
   logic [3:0][63:0]       lane_in;
   logic                   out_valid;
   logic                   out_load;
+  logic                   load_idle;
+  logic                   load_pop;
+  logic [3:0]             count_hold;
+  logic [3:0]             count_take;
+  logic                   w_end;
+  logic                   w_start_idle;
+  logic                   w_start_pop;
   logic                   out_clk;
   logic                   pop;
 
@@ -125,7 +132,7 @@ module axi_writer #(
   assign merge_write = (grant == GRANT_MERGE) && lane_valid;
   assign commit      = drain_write || (merge_write && (lane == 2'd3));
   assign record_end  = (commit && (beats_left == 11'd1)) || (desc_in && (beats_left == '0));
-  assign issue       = (grant == GRANT_ENGINE) && (credits_left != '0) && (used != 4'(ENTRIES));
+  assign issue       = (grant == GRANT_ENGINE) && (credits_left != '1) && (used != 4'(ENTRIES));
 
   // Grant one record at a time
   // A new record waits for the planner to finish the last one, because the planner holds one
@@ -135,7 +142,7 @@ module axi_writer #(
       grant        <= GRANT_IDLE;
       grant_engine <= '0;
       last_engine  <= 3'(NUM_ENGINES - 1);
-      credits_left <= '0;
+      credits_left <= '1;
       beats_left   <= '0;
       lane         <= '0;
     end else begin
@@ -151,9 +158,10 @@ module axi_writer #(
             last_engine  <= pick;
           end
         end
+        // Load the rows without the extra descriptor credit, which the count to minus one adds
         GRANT_LOAD: begin
           grant        <= GRANT_ENGINE;
-          credits_left <= {1'b0, dr_rows[grant_engine]} + 9'd1;
+          credits_left <= {1'b0, dr_rows[grant_engine]};
           beats_left   <= {3'd0, dr_rows[grant_engine]};
         end
         default: begin
@@ -232,8 +240,15 @@ module axi_writer #(
   end
 
   // Move the oldest beat to the W data register
-  assign pop      = m_axi_wvalid && m_axi_wready;
-  assign out_load = (count != '0) && (!out_valid || pop);
+  // m_axi_wready arrives late, so every term below is prepared from flip-flops and the ready
+  // only selects between them.
+  assign pop       = m_axi_wvalid && m_axi_wready;
+  assign load_idle = (count != '0) && !out_valid;
+  assign load_pop  = (count != '0) && m_axi_wvalid;
+  assign out_load  = load_idle || (load_pop && m_axi_wready);
+
+  assign count_hold = count + {3'd0, commit};
+  assign count_take = count + {3'd0, commit} - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,7 +263,7 @@ module axi_writer #(
       if (out_load) begin
         head <= {head[SLOTS-2:0], head[SLOTS-1]};
       end
-      count <= count + {3'd0, commit} - {3'd0, out_load};
+      count <= out_load ? count_take : count_hold;
       if (out_load) begin
         out_valid <= 1'b1;
       end else if (pop) begin
@@ -335,7 +350,11 @@ module axi_writer #(
     end
   end
 
-  assign w_start = (burst_count != '0) && (!w_active || (pop && m_axi_wlast));
+  // Prepare the burst start for both values of m_axi_wready
+  assign w_end        = m_axi_wvalid && m_axi_wlast;
+  assign w_start_idle = (burst_count != '0) && !w_active;
+  assign w_start_pop  = (burst_count != '0) && (!w_active || w_end);
+  assign w_start      = m_axi_wready ? w_start_pop : w_start_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,6 +363,7 @@ module axi_writer #(
       burst_count <= '0;
       w_active    <= 1'b0;
       w_left      <= '0;
+      m_axi_wlast <= 1'b1;
     end else begin
       if (aw_fire) begin
         burst_tail <= burst_tail + 2'd1;
@@ -353,18 +373,29 @@ module axi_writer #(
       end
       burst_count <= burst_count + {2'd0, aw_fire} - {2'd0, w_start};
       if (w_start) begin
-        w_active <= 1'b1;
-        w_left   <= burst_len[burst_head];
+        w_active    <= 1'b1;
+        w_left      <= burst_len[burst_head];
+        m_axi_wlast <= burst_len[burst_head] == '0;
       end else if (pop && m_axi_wlast) begin
         w_active <= 1'b0;
       end else if (pop) begin
-        w_left <= w_left - 4'd1;
+        w_left      <= w_left - 4'd1;
+        m_axi_wlast <= w_left == 4'd1;
       end
     end
   end
 
-  assign m_axi_wvalid = out_valid && w_active;
-  assign m_axi_wlast  = (w_left == '0);
+  // Register the W valid from the next values of out_valid and w_active
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wvalid <= 1'b0;
+    end else if (m_axi_wready) begin
+      m_axi_wvalid <= (load_idle || load_pop || (out_valid && !m_axi_wvalid))
+                      && (w_start_pop || (w_active && !w_end));
+    end else begin
+      m_axi_wvalid <= (load_idle || out_valid) && (w_start_idle || w_active);
+    end
+  end
 
   // Count responses and errors
   assign b_fire = m_axi_bvalid && m_axi_bready;
@@ -379,7 +410,7 @@ module axi_writer #(
       m_axi_bready <= 1'b1;
       outstanding  <= outstanding + {4'd0, aw_load} - {4'd0, b_fire};
       axi_error    <= b_fire && (m_axi_bresp != 2'b00);
-      if (b_fire && (m_axi_bresp != 2'b00) && (axi_errors != 16'hFFFF)) begin
+      if (axi_error && (axi_errors != 16'hFFFF)) begin
         axi_errors <= axi_errors + 16'd1;
       end
     end

@@ -19,6 +19,9 @@ module column_stage #(
   input  logic [11:0]                  st_head_tile_west,
   input  logic                         frame_start_west,
   input  logic                         flush_west,
+  input  logic [15:0]                  frame_num_west,
+  input  logic                         bist_start_west,
+  input  logic                         bist_abort_west,
   input  logic                         ix_rd_west,
   input  logic [2:0]                   ix_engine_west,
   input  logic [7:0]                   ix_addr_west,
@@ -30,6 +33,9 @@ module column_stage #(
   output logic [11:0]                  st_head_tile_east,
   output logic                         frame_start_east,
   output logic                         flush_east,
+  output logic [15:0]                  frame_num_east,
+  output logic                         bist_start_east,
+  output logic                         bist_abort_east,
   output logic                         ix_rd_east,
   output logic [2:0]                   ix_engine_east,
   output logic [7:0]                   ix_addr_east,
@@ -63,9 +69,6 @@ module column_stage #(
   output logic [1:0][7:0]              dr_rows_out,
   output logic [1:0]                   sts_idle_out,
   output logic [1:0][9:0]              sts_entries_out,
-  input  logic [15:0]                  frame_num_in,
-  input  logic                         bist_start_in,
-  input  logic                         bist_abort_in,
   output logic [1:0]                   bist_busy_out,
   output logic [1:0]                   bist_done_out,
   output logic [1:0][6:0]              bist_fail_out,
@@ -75,9 +78,6 @@ module column_stage #(
   output logic [1:0]                   eng_dr_credit,
   output logic [1:0]                   eng_al_gnt,
   output logic [23:0]                  eng_al_offset,
-  output logic [15:0]                  eng_frame_num,
-  output logic                         eng_bist_start,
-  output logic                         eng_bist_abort,
   input  logic [1:0]                   eng_cmd_credit,
   input  logic [1:0]                   eng_pix_credit,
   input  logic [1:0]                   eng_al_req,
@@ -114,13 +114,20 @@ module column_stage #(
       st_head_east     <= 1'b0;
       frame_start_east <= 1'b0;
       flush_east       <= 1'b0;
+      bist_start_east  <= 1'b0;
+      bist_abort_east  <= 1'b0;
       ix_rd_east       <= 1'b0;
+      eng_ix_rd        <= '0;
     end else begin
       st_valid_east    <= st_valid_west;
       st_head_east     <= st_head_west;
       frame_start_east <= frame_start_west;
       flush_east       <= flush_west;
+      bist_start_east  <= bist_start_west;
+      bist_abort_east  <= bist_abort_west;
       ix_rd_east       <= ix_rd_west;
+      eng_ix_rd[0]     <= ix_rd_west && (int'(ix_engine_west) == NORTH);
+      eng_ix_rd[1]     <= ix_rd_west && (int'(ix_engine_west) == SOUTH);
     end
   end
 
@@ -131,10 +138,8 @@ module column_stage #(
     st_head_tile_east <= st_head_tile_west;
     ix_engine_east    <= ix_engine_west;
     ix_addr_east      <= ix_addr_west;
+    frame_num_east    <= frame_num_west;
   end
-
-  assign eng_ix_rd[0] = ix_rd_east && (int'(ix_engine_east) == NORTH);
-  assign eng_ix_rd[1] = ix_rd_east && (int'(ix_engine_east) == SOUTH);
 
   // Merge drain beats and index words into the stream from the west
   // Only the granted engine sends drain beats and only the engine being read sends an index word,
@@ -170,19 +175,19 @@ module column_stage #(
       cmd_credit_west <= '0;
       pix_credit_west <= '0;
       dr_credit_west  <= 1'b0;
+      eng_dr_credit   <= '0;
     end else begin
-      cmd_credit_west <= cmd_credit_east | own_cmd_credit;
-      pix_credit_west <= pix_credit_east | own_pix_credit;
-      dr_credit_west  <= dr_credit_east;
+      cmd_credit_west  <= cmd_credit_east | own_cmd_credit;
+      pix_credit_west  <= pix_credit_east | own_pix_credit;
+      dr_credit_west   <= dr_credit_east;
+      eng_dr_credit[0] <= dr_credit_east && (int'(dr_credit_engine_east) == NORTH);
+      eng_dr_credit[1] <= dr_credit_east && (int'(dr_credit_engine_east) == SOUTH);
     end
   end
 
   always_ff @(posedge clk) begin
     dr_credit_engine_west <= dr_credit_engine_east;
   end
-
-  assign eng_dr_credit[0] = dr_credit_west && (int'(dr_credit_engine_west) == NORTH);
-  assign eng_dr_credit[1] = dr_credit_west && (int'(dr_credit_engine_west) == SOUTH);
 
   // Register requests and status from the engines
   always_ff @(posedge clk) begin
@@ -208,22 +213,22 @@ module column_stage #(
     bist_fail_out   <= eng_bist_fail;
   end
 
-  // Register grants, frame number and BIST controls to the engines
+  // Register grants to the engines
   always_ff @(posedge clk) begin
     if (!rst_n_west) begin
-      eng_al_gnt     <= '0;
-      eng_bist_start <= 1'b0;
-      eng_bist_abort <= 1'b0;
+      eng_al_gnt <= '0;
     end else begin
-      eng_al_gnt     <= al_gnt_in;
-      eng_bist_start <= bist_start_in;
-      eng_bist_abort <= bist_abort_in;
+      eng_al_gnt <= al_gnt_in;
     end
   end
 
+  // Capture the offset only with this column's grant
+  // The enable keeps the four columns' offset registers distinct, so synthesis cannot merge them
+  // into one register that drives every engine across the die.
   always_ff @(posedge clk) begin
-    eng_al_offset <= al_offset_in;
-    eng_frame_num <= frame_num_in;
+    if (|al_gnt_in) begin
+      eng_al_offset <= al_offset_in;
+    end
   end
 
 endmodule

@@ -152,6 +152,9 @@ module encoder #(
   logic [11:0]                       st_head_tile_chain[COLUMNS+1];
   logic                              start_chain       [COLUMNS+1];
   logic                              flush_chain       [COLUMNS+1];
+  logic [15:0]                       frame_num_chain   [COLUMNS+1];
+  logic                              bist_start_chain  [COLUMNS+1];
+  logic                              bist_abort_chain  [COLUMNS+1];
   logic                              ix_rd_chain       [COLUMNS+1];
   logic [2:0]                        ix_engine_chain   [COLUMNS+1];
   logic [7:0]                        ix_addr_chain     [COLUMNS+1];
@@ -472,6 +475,9 @@ module encoder #(
   // Feed the west ends of the chains
   assign rst_chain[0]       = rst_sync_n;
   assign flush_chain[0]     = flush;
+  assign frame_num_chain[0] = frame_num;
+  assign bist_start_chain[0] = bist_start;
+  assign bist_abort_chain[0] = bist_abort_req;
   assign ix_rd_chain[0]     = merge_ix_rd;
   assign ix_engine_chain[0] = merge_ix_engine;
   assign ix_addr_chain[0]   = merge_ix_addr;
@@ -503,9 +509,6 @@ module encoder #(
     logic [1:0]       dr_credit_col;
     logic [1:0]       al_gnt_col;
     logic [23:0]      al_offset_col;
-    logic [15:0]      frame_num_col;
-    logic             bist_start_col;
-    logic             bist_abort_col;
 
     column_stage #(
       .NUM_ENGINES (NUM_ENGINES),
@@ -522,6 +525,9 @@ module encoder #(
       .st_head_tile_west     (st_head_tile_chain[c]),
       .frame_start_west      (start_chain[c]),
       .flush_west            (flush_chain[c]),
+      .frame_num_west        (frame_num_chain[c]),
+      .bist_start_west       (bist_start_chain[c]),
+      .bist_abort_west       (bist_abort_chain[c]),
       .ix_rd_west            (ix_rd_chain[c]),
       .ix_engine_west        (ix_engine_chain[c]),
       .ix_addr_west          (ix_addr_chain[c]),
@@ -533,6 +539,9 @@ module encoder #(
       .st_head_tile_east     (st_head_tile_chain[c+1]),
       .frame_start_east      (start_chain[c+1]),
       .flush_east            (flush_chain[c+1]),
+      .frame_num_east        (frame_num_chain[c+1]),
+      .bist_start_east       (bist_start_chain[c+1]),
+      .bist_abort_east       (bist_abort_chain[c+1]),
       .ix_rd_east            (ix_rd_chain[c+1]),
       .ix_engine_east        (ix_engine_chain[c+1]),
       .ix_addr_east          (ix_addr_chain[c+1]),
@@ -560,9 +569,6 @@ module encoder #(
       .dr_rows_out           (dr_rows_col),
       .sts_idle_out          (idle_col),
       .sts_entries_out       (entries_col),
-      .frame_num_in          (frame_num),
-      .bist_start_in         (bist_start),
-      .bist_abort_in         (bist_abort_req),
       .bist_busy_out         (bist_busy_col),
       .bist_done_out         (bist_done_col),
       .bist_fail_out         (bist_fail_col),
@@ -570,9 +576,6 @@ module encoder #(
       .eng_dr_credit         (dr_credit_col),
       .eng_al_gnt            (al_gnt_col),
       .eng_al_offset         (al_offset_col),
-      .eng_frame_num         (frame_num_col),
-      .eng_bist_start        (bist_start_col),
-      .eng_bist_abort        (bist_abort_col),
       .eng_cmd_credit        ({eng_cmd_credit[SOUTH], eng_cmd_credit[NORTH]}),
       .eng_pix_credit        ({eng_pix_credit[SOUTH], eng_pix_credit[NORTH]}),
       .eng_al_req            ({eng_al_req[SOUTH], eng_al_req[NORTH]}),
@@ -622,12 +625,12 @@ module encoder #(
     assign eng_al_gnt[SOUTH]     = al_gnt_col[1];
     assign eng_al_offset[NORTH]  = al_offset_col;
     assign eng_al_offset[SOUTH]  = al_offset_col;
-    assign eng_frame_num[NORTH]  = frame_num_col;
-    assign eng_frame_num[SOUTH]  = frame_num_col;
-    assign eng_bist_start[NORTH] = bist_start_col;
-    assign eng_bist_start[SOUTH] = bist_start_col;
-    assign eng_bist_abort[NORTH] = bist_abort_col;
-    assign eng_bist_abort[SOUTH] = bist_abort_col;
+    assign eng_frame_num[NORTH]  = frame_num_chain[c+1];
+    assign eng_frame_num[SOUTH]  = frame_num_chain[c+1];
+    assign eng_bist_start[NORTH] = bist_start_chain[c+1];
+    assign eng_bist_start[SOUTH] = bist_start_chain[c+1];
+    assign eng_bist_abort[NORTH] = bist_abort_chain[c+1];
+    assign eng_bist_abort[SOUTH] = bist_abort_chain[c+1];
 
     // Chain i enters the north engine of column i / CHAINS at its chain i mod CHAINS, then the
     // south engine's chain of the same index; the top segments and lockup latches are stitched

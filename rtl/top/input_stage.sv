@@ -69,6 +69,7 @@ module input_stage #(
   logic [1:0]                       holdoff;
   mode_t                            mode_q;
   mode_t                            mode_next;
+  logic [2:0]                       engine_q;
   logic                             ready_next;
 
   logic [NUM_ENGINES-1:0]           credit;
@@ -141,22 +142,28 @@ module input_stage #(
     ready_next = ready_next && cmd_valid && !accept && (holdoff <= 2'd1);
   end
 
+  // Hold the choice while cmd_ready is high
+  // The enable is cmd_ready rather than the acceptance, which keeps cmd_valid off these paths.
+  // cmd_ready is only raised from a cycle without acceptance, so the held choice is the one
+  // offered, and it stays in place for the cycle after an acceptance.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_ready  <= 1'b0;
       cmd_engine <= '0;
+      engine_q   <= '0;
       mode_q     <= MODE_DISCARD;
       holdoff    <= '0;
     end else begin
       cmd_ready <= ready_next;
       if (accept) begin
         holdoff <= 2'd2;
-      end else begin
-        if (holdoff != '0) begin
-          holdoff <= holdoff - 2'd1;
-        end
+      end else if (holdoff != '0) begin
+        holdoff <= holdoff - 2'd1;
+      end
+      if (!cmd_ready) begin
         mode_q     <= mode_next;
         cmd_engine <= (mode_next == MODE_DISCARD) ? 3'd0 : pick;
+        engine_q   <= pick;
       end
     end
   end
@@ -171,7 +178,7 @@ module input_stage #(
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      spend[e] = acc_dispatch && (int'(cmd_engine) == e);
+      spend[e] = acc_dispatch && (int'(engine_q) == e);
     end
   end
 
@@ -183,13 +190,13 @@ module input_stage #(
     end else begin
       st_head <= acc_dispatch;
       if (acc_dispatch) begin
-        last_engine <= cmd_engine;
+        last_engine <= engine_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    st_head_tag  <= cmd_engine;
+    st_head_tag  <= engine_q;
     st_head_tile <= cmd_tile_q;
   end
 
