@@ -47,14 +47,15 @@ engine-synth: settle
 engine-gp: settle
 	$(call orfs,engine,results/asap7/engine/base/3_3_place_gp.odb)
 
+# Placement ends with a setup repair on the placed database (3_6_place_repair_timing.odb)
 engine-place: settle
-	$(call orfs,engine,place)
+	$(call orfs,engine,place place_repair_timing)
 
 # Views of the partition, one corner a session so that each view keeps its own delays
 engine-views: engine-place
-	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast)
-	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow)
-	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical)
+	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast)
+	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow)
+	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=typical)
 
 # Top level, with the engine as a black box in synthesis
 build/engine_blackbox.v: rtl/engine/engine.sv scripts/engine_blackbox.py
@@ -65,11 +66,11 @@ encoder-synth: settle build/engine_blackbox.v
 	$(call orfs,encoder,results/asap7/encoder/base/1_2_yosys.v)
 
 encoder-place: settle engine-views
-	$(call orfs,encoder,place)
+	$(call orfs,encoder,place place_repair_timing)
 
 # Sign-off's early checks on both levels
 early:
-	signoff run signoff/engine.toml --early $(call results,engine)/3_3_place_gp.odb
+	signoff run signoff/engine.toml --early $(call results,engine)/3_6_place_repair_timing.odb
 	signoff run signoff/encoder.toml --early $(call results,encoder)/1_2_yosys.v
 
 # Floorplan and scan targets that sign-off does not measure
@@ -78,8 +79,8 @@ check-floorplan:
 
 # Layout pictures
 image:
-	bash scripts/layout_image.sh engine $(call results,engine)/3_place.odb runs/engine_place.png
-	bash scripts/layout_image.sh encoder $(call results,encoder)/3_place.odb runs/encoder_place.png
+	bash scripts/layout_image.sh engine $(call results,engine)/3_6_place_repair_timing.odb runs/engine_place.png
+	bash scripts/layout_image.sh encoder $(call results,encoder)/3_6_place_repair_timing.odb runs/encoder_place.png
 
 # The project's tests, as CI runs them
 test:

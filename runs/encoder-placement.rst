@@ -65,7 +65,50 @@ as the engine's do. With that, T1 reads:
 Total negative slack is -24,565 ps. The placed top has 25,849 cells (4,858 um2; SLVT 9.3%),
 7,418 flip-flops and 76 clock gates, besides its 14,874 taps and the eight engines.
 
-The fix is in the RTL: every engine port gets its column-stage register, the top's outputs come
-straight from flip-flops, and the writer's counters are pipelined. The rerun after that change is
-recorded below when it is made; until then the top misses the specification's placed-timing target
-of -50 ps.
+T2 and T3: RTL fixes, port buffers and setup repair
+---------------------------------------------------
+
+The RTL changes after T1 gave every engine port its own column-stage register (synthesis had merged
+the four columns' copies of ``al_offset``, ``ctl_frame_num`` and the BIST controls into one register,
+since all four were fed from the same source), drove ``cmd_engine``, ``m_axi_wvalid`` and
+``m_axi_wlast`` straight from flip-flops, and shortened the AXI writer's counter paths. The outputs
+still read -180 ps in T1's placement because each port buffer had been placed beside its logic,
+far from its pin, with an unbuffered wire of 430 to 550 ps to the pin::
+
+     1   87.5  155.6   97.1  199.7 ^ output464/Y (BUFx4_ASAP7_75t_L)
+              1664.2  549.9  749.5 ^ cmd_ready (out)
+
+``flow/common/port_buffers.tcl`` (after global placement, at both levels) now moves each port buffer
+to its pin (697 at the top) before detailed placement, and the placement targets end with ORFS's
+setup repair on the placed database (``place_repair_timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T1
+     - T2 (RTL, port buffers)
+     - T3 (T2 and setup repair)
+   * - Worst setup slack (ps)
+     - -385.8
+     - -271.8
+     - +1.3
+   * - Total negative slack (ps)
+     - -24,565
+     - -4,084
+     - 0
+   * - Failing endpoints
+     - 160
+     - 44
+     - 0
+   * - Placed cells (SLVT share)
+     - 25,849 (9.3%)
+     - not read
+     - 25,997 (9.0%)
+
+T2's 44 failing endpoints were all in the AXI writer and the merge unit. The worst,
+``u_axi_writer.count``, starts at the ``m_axi_wready`` input, which arrives 500 ps into the cycle and
+then passes about 700 ps of logic, so the repair of T3 closes it by sizing with only 1.3 ps to spare.
+A register slice on the W channel, so that ``m_axi_wready`` meets only a multiplexer select, is the
+RTL fix for the next pass. The floorplan and cell checks pass on T3. T2 and T3 used the engine views
+of run E5, written from its placed database before E6's setup repair.

@@ -70,4 +70,10 @@ E5's engine has 5,495 scan flip-flops in 9 chains of 610 or 611, each ending in 
 clock gates whose test pins are on ``scan_en``, 30,094 placed cells (LVT 8,134, RVT 19,655, SLVT 2,305)
 and 3,057 taps. ``scripts/check_flow.tcl`` and ``scripts/check_floorplan.tcl`` pass on it.
 
-Not yet checked: hold (no clock tree), the fast corner, and timing with extracted parasitics.
+E6: ORFS's setup repair after placement (``place_repair_timing``), on E5's database: worst setup
+slack +85.3 ps, 30,225 placed cells (SLVT 7.6%), utilization 54.6%. The engine targets of the
+Makefile now end there, and the timing views are written from this database.
+
+Not yet checked: hold (no clock tree), the fast corner, and timing with extracted parasitics. The
+port buffers hook (``flow/common/port_buffers.tcl``) came after E5 and E6, so the engine is placed
+with it only from the next run on, as in CI.

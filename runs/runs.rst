@@ -68,6 +68,16 @@ with the clock tree and routing, which no run has reached yet.
      - not run
      - utilization 54.5%, 30,094 cells, 4,364 um2 of cells
      - ``engine-placement.rst``
+   * - E6
+     - engine, E5 and setup repair
+     - placement, setup repair
+     - +85.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - utilization 54.6%, 30,225 cells
+     - ``engine-placement.rst``
    * - T0
      - top
      - synthesis (RTL not final)
@@ -81,10 +91,30 @@ with the clock tree and routing, which no run has reached yet.
    * - T1
      - top, 584 x 365 um
      - placement
-     - see record
-     - see record
+     - -385.8
+     - -24,565
      - not run
      - not run
      - not run
-     - see record
+     - 25,849 cells, 4,858 um2 of cells
+     - ``encoder-placement.rst``
+   * - T2
+     - top, RTL fixes, port buffers
+     - placement
+     - -271.8
+     - -4,084
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``encoder-placement.rst``
+   * - T3
+     - top, T2 and setup repair
+     - placement, setup repair
+     - +1.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,997 cells, 4,882 um2 of cells
      - ``encoder-placement.rst``

@@ -11,6 +11,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
 report_tns
+report_worst_slack -max
 report_wns
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1

@@ -33,7 +33,7 @@ step signoff-engine-bench signoff run signoff/engine.toml --only lock,design,ben
 step signoff-encoder-bench signoff run signoff/encoder.toml --only lock,design,bench,mutants
 
 # Engine flow through global placement and legalisation, with its own checks
-placed=build/flow/engine/results/asap7/engine/base/3_place.odb
+placed=build/flow/engine/results/asap7/engine/base/3_6_place_repair_timing.odb
 step engine-place make engine-views FLOW_CORES=8
 step engine-flow-checks bash scripts/check_flow.sh engine $placed
 step engine-floorplan env CHECK_DB=$placed CHECK_LEVEL=engine CHECK_UTIL_MIN=45 CHECK_UTIL_MAX=56 \

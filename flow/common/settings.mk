@@ -19,6 +19,9 @@ export SETUP_SLACK_MARGIN = 0
 # Scan: flip-flops swapped after the floorplan, chains stitched by the first placement
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
+# Port buffers moved to their pins after global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/port_buffers.tcl
+
 # Supply pins of cells added by repair
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
 
