@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
 # Content-based dates for the flow's inputs
 
-"""Give every input file whose content is unchanged since the last build its old date again.
-
-Make and ORFS decide by dates, and a fresh checkout dates every file now. This script keeps a
-record of each input's hash and date under build/, so a stage is rebuilt only when the content
-of one of its inputs has changed.
-"""
-
 import hashlib
 import json
 import os
@@ -24,6 +17,8 @@ def digest(path):
         return hashlib.sha256(handle.read()).hexdigest()
 
 
+# Make and ORFS decide by dates, and a fresh checkout dates every file now. An input whose content
+# matches the record under build/ gets its recorded date back, so only changed content rebuilds.
 def main():
     record = {}
     if os.path.exists(RECORD):

@@ -16,21 +16,24 @@ review of the plan is in `doc/design_review.rst`. Run records are in `runs/`.
 ## State of the design
 
 This is the trial netlist: every unit is written at full size, both levels are placed, and the
-benches pass. Nothing is routed yet, and nothing is signed off. Figures below come from commit
-`HEAD` of this README's commit and the runs named in `runs/runs.rst`.
+benches pass. Nothing is routed yet, and nothing is signed off: sign-off has judged the sources,
+the benches, the mutants and the early checks of constraints and taps, and no more. The figures
+come from the runs in `runs/runs.rst`, made on commit `c6167f7` (runs E6 and T3) and on the
+commits named in the records.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 1.0 GHz at SS, placed, WNS no worse than -50 ps: engine | +87.1 ps (ideal clocks, scan flip-flops, 5% OCV, 10% on SRAMs) | E5 |
-| 1.0 GHz at SS, placed, WNS no worse than -50 ps: top | see `runs/encoder-placement.rst` | T1 |
-| Throughput at least 8.9 pixels a cycle | 10.76 (bench workload, three frames of 48 noise tiles) | bench `test=workload` |
-| Engine utilization 53% | 54.5% after placement | E5 |
-| SLVT at most 25% of cells | 7.7% (engine) | E5 |
-| Die 1.6:1, channels at most 12 um, 40 x 40 um keep-out | 584.0 x 365.0 um (1.600), 12 um channels, keep-out at 2/3 of the width | T1 |
-| 36 chains, placement-ordered, lockup latches | 9 chains an engine of 610 or 611 flip-flops, each ending in a lockup latch; top segments not stitched yet | E5 |
-| BIST under 20,000 cycles | 5,122 cycles at the engine, 5,135 from the TAP's start to the first accepted command | engine and encoder benches |
-| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 19 of 20; encoder 28 of 30 and 18 of 20 | sign-off `mutants` |
-| About 183,000 placed cells | about 265,000 (8 engines of 30,094 placed cells and the top) | E5, T1 |
+| 1.0 GHz at SS, placed, WNS no worse than -50 ps: engine | +85.3 ps (ideal clocks, scan flip-flops, clock gates, 5% OCV, 10% on SRAMs, 30 ps uncertainty) | E6 |
+| The same for the top | +1.3 ps | T3 |
+| Throughput at least 8.9 pixels a cycle | 10.73 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
+| Engine utilization 53% | 54.6% after placement | E6 |
+| SLVT at most 25% of cells | 7.6% (engine), 9.0% (top) | E6, T3 |
+| Die 1.6:1, channels at most 12 um, 40 x 40 um keep-out free of cells and M1 to M7 | 584.0 x 365.0 um (1.600), 11.98 um channels, keep-out at 2/3 of the width; `scripts/check_floorplan.tcl` passes | T3 |
+| 36 placement-ordered chains with lockup latches | 9 chains an engine of 610 or 611 flip-flops, each ending in a lockup latch; the top's 36 segments are not stitched yet | E6 |
+| BIST under 20,000 cycles | 5,122 cycles in an engine; the first command is accepted 5,135 cycles after the TAP's start | engine and encoder benches |
+| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | sign-off `mutants` |
+| About 183,000 placed cells | 267,797 (8 engines of 30,225 and a top of 25,997) | E6, T3 |
+| Top of 15,000 cells (plan) | 25,997 placed | T3 |
 
 ## What is closed and what is open
 
@@ -46,9 +49,11 @@ Open:
   the chain hand-off; flat timing; IR drop.
 - Coverage is not yet measured by sign-off (the bench writer's own Verilator coverage run read 97.6%
   of lines and 96.5% of branches).
-- The placed cell count is about 45% above the specification's 183,000, because each engine came to
-  about 30,000 cells against the plan's 21,000; six engines would be nearer in count but fall below
-  the throughput target (`runs/engine-count.rst`).
+- The placed cell count is about 46% above the specification's 183,000, because each engine came to
+  about 30,000 cells against the plan's 21,000 and the top to 26,000 against 15,000; six engines
+  would be nearer in count but fall below the throughput target (`runs/engine-count.rst`).
+- The top meets placed timing by 1.3 ps only: `m_axi_wready` meets about 700 ps of logic in the AXI
+  writer, and a register slice on the W channel is the fix (`runs/encoder-placement.rst`).
 - The four-state reset simulation of the whole encoder and the scan shift simulation are not written
   yet.
 
@@ -68,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the reference model and the generated cases, runs sign-off's `lock`, `design`, `bench` and
 `mutants` checks at both levels, takes the engine through placement with the project's flow and
 floorplan checks, writes the engine's timing views, and runs sign-off's early checks on the placed
-engine and the synthesised top. It takes about half an hour on 15 cores.
+engine and the synthesised top. It took 15 minutes on 15 cores from an empty build folder.
 
 Other targets: `make engine-place`, `make engine-views`, `make encoder-place`, `make early`,
 `make cases` (regenerate `tests/cases` from the model) and `make image`. Make `build/` a link to a
