@@ -12,7 +12,7 @@ orfs = mkdir -p build/flow/$(1) && cd build/flow/$(1) && \
 results = build/flow/$(1)/results/asap7/$(1)/base
 
 
-.PHONY: test help cases check-cases model-check lint settle \
+.PHONY: test help cases check-cases model-check lint xcheck settle \
   engine-synth engine-place engine-gp engine-views encoder-synth encoder-place \
   early image check-floorplan test
 
@@ -35,6 +35,10 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module encoder \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tb/macros/*.v rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv
+
+# Four-state reset check of the encoder
+xcheck:
+	bash tests/xcheck/run.sh
 
 # Inputs keep their old dates while their content is unchanged
 settle:
