@@ -60,7 +60,8 @@ Sizes and margins
      - 4,096 / 2,580
    * - Encoder throughput
      - at most 12.7 pixels a cycle (eight engines), 9.5 (six)
-     - against 8.9 needed; 10.8 measured on back-to-back frames of 48 noise tiles (run records)
+     - against 8.9 needed; 10.7 measured by the encoder bench's workload (back-to-back frames of 48
+       noise tiles)
    * - Smallest coded tile
      - 18 rows
      - at least 4,136 bits: the first codewords of each subband cost 3, 2 and 2 bits
