@@ -54,8 +54,9 @@ Open:
   would be nearer in count but fall below the throughput target (`runs/engine-count.rst`).
 - The top meets placed timing by 1.3 ps only: `m_axi_wready` meets about 700 ps of logic in the AXI
   writer, and a register slice on the W channel is the fix (`runs/encoder-placement.rst`).
-- The four-state reset simulation of the whole encoder and the scan shift simulation are not written
-  yet.
+- The four-state reset simulation (`make xcheck`) is written but fails: Icarus 13 cannot compile
+  `coder.sv`, `coding_path.sv` and `crc32.sv`. On a copy with those lines rewritten it finds
+  `m_axi_wlast` unknown after reset. The scan shift simulation is not written yet.
 
 ## Tools
 
