@@ -72,7 +72,15 @@ and 3,057 taps. ``scripts/check_flow.tcl`` and ``scripts/check_floorplan.tcl`` p
 
 E6: ORFS's setup repair after placement (``place_repair_timing``), on E5's database: worst setup
 slack +85.3 ps, 30,225 placed cells (SLVT 7.6%), utilization 54.6%. The engine targets of the
-Makefile now end there, and the timing views are written from this database.
+Makefile now end there, and the timing views are written from this database. The repair also
+inserts hold buffers, and a CI run from an empty build folder failed on them in
+``scripts/check_flow.tcl``::
+
+    hold4796/VDD is not on a POWER net
+    FAIL  every supply pin is connected (156 loose)
+
+E6's own database had 262 such pins. The repair stage now ends with ``global_connect``, after which
+the check passes (checked on E6's database with ``global_connect`` applied).
 
 Not yet checked: hold (no clock tree), the fast corner, and timing with extracted parasitics. The
 port buffers hook (``flow/common/port_buffers.tcl``) came after E5 and E6, so the engine is placed

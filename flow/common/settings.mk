@@ -24,6 +24,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/port_buffers.tcl
 
 # Supply pins of cells added by repair
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
 
 # Pins and reports
 export IO_PLACER_H = M4
