@@ -385,7 +385,8 @@ requests.
 
 AXI writer. Each tile record is written with INCR bursts of at most 16 beats that never cross a 4 KiB
 boundary, from ``FRAME_BASE + 32 x offset``. The writer keeps a 12-beat W buffer and drain grants
-pass on after the granted tile's last beat arrives. Write responses are counted; a response other
+pass on after the granted tile's last beat arrives. A two-beat register slice after the W buffer
+drives the W channel, so that ``m_axi_wready`` meets only the slice's registers. Write responses are counted; a response other
 than OKAY sets ``STATUS.AXI_ERROR`` and increments ``AXI_ERRORS``, and the frame goes on.
 
 Frame control

@@ -46,7 +46,7 @@ module axi_writer #(
   input  logic [1:0]                  m_axi_bresp
 );
 
-  // Eleven buffer slots and the W data register make the 12-beat W buffer
+  // Eleven buffer slots and the stage register make the 12-beat W buffer
   localparam int SLOTS      = 11;
   localparam int ENTRIES    = SLOTS + 1;
   localparam int BURSTS     = 4;
@@ -83,17 +83,22 @@ module axi_writer #(
   logic [4*SLOTS-1:0]     slot_write;
   logic [SLOTS-1:0][3:0]  slot_clk;
   logic [3:0][63:0]       lane_in;
-  logic                   out_valid;
-  logic                   out_load;
-  logic                   load_idle;
-  logic                   load_pop;
+  logic [255:0]           stage_data;
+  logic                   stage_valid;
+  logic                   stage_load;
+  logic                   stage_clk;
   logic [3:0]             count_hold;
   logic [3:0]             count_take;
-  logic                   w_end;
-  logic                   w_start_idle;
-  logic                   w_start_pop;
-  logic                   out_clk;
   logic                   pop;
+
+  logic                   slice_take;
+  logic                   wdata_load;
+  logic                   wdata_clk;
+  logic                   skid_valid;
+  logic                   skid_load;
+  logic                   skid_clk;
+  logic [255:0]           skid_data;
+  logic                   skid_last;
 
   logic                   plan_valid;
   logic [23:0]            plan_offset;
@@ -113,6 +118,8 @@ module axi_writer #(
   logic                   w_active;
   logic [3:0]             w_left;
   logic                   w_start;
+  logic [3:0]             beat_rest;
+  logic                   beat_last;
 
   // Pick the next drain request round robin
   always_comb begin
@@ -197,7 +204,7 @@ module axi_writer #(
     dr_credit_engine <= grant_engine;
   end
 
-  // Count entries taken by credits in flight, buffered beats and the W data register
+  // Count entries taken by credits in flight, buffered beats and the stage register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
@@ -239,44 +246,39 @@ module axi_writer #(
     end
   end
 
-  // Move the oldest beat to the W data register
-  // m_axi_wready arrives late, so every term below is prepared from flip-flops and the ready
-  // only selects between them.
-  assign pop       = m_axi_wvalid && m_axi_wready;
-  assign load_idle = (count != '0) && !out_valid;
-  assign load_pop  = (count != '0) && m_axi_wvalid;
-  assign out_load  = load_idle || (load_pop && m_axi_wready);
+  // Move the oldest beat to the stage register
+  assign stage_load = (count != '0) && (!stage_valid || pop);
 
   assign count_hold = count + {3'd0, commit};
   assign count_take = count + {3'd0, commit} - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail      <= SLOTS'(1);
-      head      <= SLOTS'(1);
-      count     <= '0;
-      out_valid <= 1'b0;
+      tail        <= SLOTS'(1);
+      head        <= SLOTS'(1);
+      count       <= '0;
+      stage_valid <= 1'b0;
     end else begin
       if (commit) begin
         tail <= {tail[SLOTS-2:0], tail[SLOTS-1]};
       end
-      if (out_load) begin
+      if (stage_load) begin
         head <= {head[SLOTS-2:0], head[SLOTS-1]};
       end
-      count <= out_load ? count_take : count_hold;
-      if (out_load) begin
-        out_valid <= 1'b1;
+      count <= stage_load ? count_take : count_hold;
+      if (stage_load) begin
+        stage_valid <= 1'b1;
       end else if (pop) begin
-        out_valid <= 1'b0;
+        stage_valid <= 1'b0;
       end
     end
   end
 
-  clock_gate u_out_gate (
+  clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (stage_load),
     .test_enable (scan_en),
-    .gated_clk   (out_clk)
+    .gated_clk   (stage_clk)
   );
 
   // Select the head slot with a one-hot pointer
@@ -287,8 +289,8 @@ module axi_writer #(
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    m_axi_wdata <= head_data;
+  always_ff @(posedge stage_clk) begin
+    stage_data <= head_data;
   end
 
   // Plan bursts of at most 16 beats inside 512-byte blocks, so no burst crosses 4 KiB
@@ -350,11 +352,12 @@ module axi_writer #(
     end
   end
 
-  // Prepare the burst start for both values of m_axi_wready
-  assign w_end        = m_axi_wvalid && m_axi_wlast;
-  assign w_start_idle = (burst_count != '0) && !w_active;
-  assign w_start_pop  = (burst_count != '0) && (!w_active || w_end);
-  assign w_start      = m_axi_wready ? w_start_pop : w_start_idle;
+  // Pass the stage beat to the W slice once its AW is accepted
+  // The pop uses only the slice's registered room, so m_axi_wready never reaches the buffer.
+  assign pop       = stage_valid && !skid_valid && (w_active || (burst_count != '0));
+  assign w_start   = pop && !w_active;
+  assign beat_rest = w_active ? w_left : burst_len[burst_head];
+  assign beat_last = beat_rest == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -363,7 +366,6 @@ module axi_writer #(
       burst_count <= '0;
       w_active    <= 1'b0;
       w_left      <= '0;
-      m_axi_wlast <= 1'b1;
     end else begin
       if (aw_fire) begin
         burst_tail <= burst_tail + 2'd1;
@@ -372,29 +374,61 @@ module axi_writer #(
         burst_head <= burst_head + 2'd1;
       end
       burst_count <= burst_count + {2'd0, aw_fire} - {2'd0, w_start};
-      if (w_start) begin
-        w_active    <= 1'b1;
-        w_left      <= burst_len[burst_head];
-        m_axi_wlast <= burst_len[burst_head] == '0;
-      end else if (pop && m_axi_wlast) begin
-        w_active <= 1'b0;
-      end else if (pop) begin
-        w_left      <= w_left - 4'd1;
-        m_axi_wlast <= w_left == 4'd1;
+      if (pop) begin
+        w_active <= !beat_last;
+        w_left   <= beat_rest - 4'd1;
       end
     end
   end
 
-  // Register the W valid from the next values of out_valid and w_active
+  // Slice the W channel with an output and a skid register
+  // m_axi_wready arrives late, so it only enables these registers.
+  assign slice_take = !m_axi_wvalid || m_axi_wready;
+  assign wdata_load = slice_take && (skid_valid || pop);
+  assign skid_load  = pop && !slice_take;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_wvalid <= 1'b0;
-    end else if (m_axi_wready) begin
-      m_axi_wvalid <= (load_idle || load_pop || (out_valid && !m_axi_wvalid))
-                      && (w_start_pop || (w_active && !w_end));
+      skid_valid   <= 1'b0;
+    end else if (slice_take) begin
+      m_axi_wvalid <= skid_valid || pop;
+      skid_valid   <= 1'b0;
     end else begin
-      m_axi_wvalid <= (load_idle || out_valid) && (w_start_idle || w_active);
+      skid_valid   <= skid_valid || pop;
     end
+  end
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (wdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    m_axi_wdata <= skid_valid ? skid_data : stage_data;
+  end
+
+  // Reset WLAST, unlike the data, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wlast <= 1'b0;
+    end else if (wdata_load) begin
+      m_axi_wlast <= skid_valid ? skid_last : beat_last;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= stage_data;
+    skid_last <= beat_last;
   end
 
   // Count responses and errors
@@ -416,8 +450,8 @@ module axi_writer #(
     end
   end
 
-  assign drained = (grant == GRANT_IDLE) && !plan_valid && (count == '0) && !out_valid
-                   && !m_axi_awvalid && (burst_count == '0) && !w_active;
+  assign drained = (grant == GRANT_IDLE) && !plan_valid && (count == '0) && !stage_valid
+                   && !m_axi_awvalid && (burst_count == '0) && !w_active && !m_axi_wvalid;
   assign quiet   = drained && (outstanding == '0);
 
 endmodule
