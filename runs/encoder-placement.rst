@@ -109,6 +109,34 @@ setup repair on the placed database (``place_repair_timing``).
 T2's 44 failing endpoints were all in the AXI writer and the merge unit. The worst,
 ``u_axi_writer.count``, starts at the ``m_axi_wready`` input, which arrives 500 ps into the cycle and
 then passes about 700 ps of logic, so the repair of T3 closes it by sizing with only 1.3 ps to spare.
-A register slice on the W channel, so that ``m_axi_wready`` meets only a multiplexer select, is the
-RTL fix for the next pass. The floorplan and cell checks pass on T3. T2 and T3 used the engine views
-of run E5, written from its placed database before E6's setup repair.
+The floorplan and cell checks pass on T3. T2 and T3 used the engine views of run E5, written from
+its placed database before E6's setup repair.
+
+T4: register slice on the W channel
+-----------------------------------
+
+A two-beat register slice now drives the W channel, so that ``m_axi_wready`` meets only the slice's
+registers, and ``m_axi_wlast`` has a reset. With E6's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T2 / T3
+     - T4 before / after setup repair
+   * - Worst setup slack (ps)
+     - -271.8 / +1.3
+     - -206.1 / +0.3
+   * - Total negative slack (ps)
+     - -4,084 / 0
+     - -1,373 / 0
+   * - Placed cells after repair (SLVT share)
+     - 25,997 (9.0%)
+     - 27,438 (8.6%)
+
+The writer's ``m_axi_wready`` path is gone from the list. Before repair the worst paths of T4 now end
+in the column stages' valid bits of the drain and index buses (``ix_valid_east`` -206.1 ps,
+``dr_valid_east`` -194.8 ps), which cross a column to the next one, and in the allocator's grant
+(-105.0 ps). The repair closes them by sizing, but only to zero: it has no setup margin
+(``SETUP_SLACK_MARGIN = 0``), so +0.3 ps says only that every endpoint is met. The slice adds 514
+flip-flops. The floorplan and cell checks pass on T4.

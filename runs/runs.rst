@@ -118,3 +118,13 @@ with the clock tree and routing, which no run has reached yet.
      - not run
      - 25,997 cells, 4,882 um2 of cells
      - ``encoder-placement.rst``
+   * - T4
+     - top, W-channel slice
+     - placement, setup repair
+     - -206.1 before repair, +0.3 after
+     - -1,373 before repair, 0 after
+     - not run
+     - not run
+     - not run
+     - 27,438 cells, 5,203 um2 of cells
+     - ``encoder-placement.rst``

@@ -18,22 +18,22 @@ review of the plan is in `doc/design_review.rst`. Run records are in `runs/`.
 This is the trial netlist: every unit is written at full size, both levels are placed, and the
 benches pass. Nothing is routed yet, and nothing is signed off: sign-off has judged the sources,
 the benches, the mutants and the early checks of constraints and taps, and no more. The figures
-come from the runs in `runs/runs.rst`, made on commit `c6167f7` (runs E6 and T3) and on the
-commits named in the records.
+come from the runs in `runs/runs.rst`: E6 on commit `c6167f7` and T4 on the W-channel slice commit
+that follows it.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 1.0 GHz at SS, placed, WNS no worse than -50 ps: engine | +85.3 ps (ideal clocks, scan flip-flops, clock gates, 5% OCV, 10% on SRAMs, 30 ps uncertainty) | E6 |
-| The same for the top | +1.3 ps | T3 |
-| Throughput at least 8.9 pixels a cycle | 10.73 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
+| The same for the top | +0.3 ps after the setup repair (-206.1 ps before it) | T4 |
+| Throughput at least 8.9 pixels a cycle | 10.74 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
 | Engine utilization 53% | 54.6% after placement | E6 |
-| SLVT at most 25% of cells | 7.6% (engine), 9.0% (top) | E6, T3 |
-| Die 1.6:1, channels at most 12 um, 40 x 40 um keep-out free of cells and M1 to M7 | 584.0 x 365.0 um (1.600), 11.98 um channels, keep-out at 2/3 of the width; `scripts/check_floorplan.tcl` passes | T3 |
+| SLVT at most 25% of cells | 7.6% (engine), 8.6% (top) | E6, T4 |
+| Die 1.6:1, channels at most 12 um, 40 x 40 um keep-out free of cells and M1 to M7 | 584.0 x 365.0 um (1.600), 11.98 um channels, keep-out at 2/3 of the width; `scripts/check_floorplan.tcl` passes | T4 |
 | 36 placement-ordered chains with lockup latches | 9 chains an engine of 610 or 611 flip-flops, each ending in a lockup latch; the top's 36 segments are not stitched yet | E6 |
 | BIST under 20,000 cycles | 5,122 cycles in an engine; the first command is accepted 5,135 cycles after the TAP's start | engine and encoder benches |
 | Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | sign-off `mutants` |
-| About 183,000 placed cells | 267,797 (8 engines of 30,225 and a top of 25,997) | E6, T3 |
-| Top of 15,000 cells (plan) | 25,997 placed | T3 |
+| About 183,000 placed cells | 269,238 (8 engines of 30,225 and a top of 27,438) | E6, T4 |
+| Top of 15,000 cells (plan) | 27,438 placed | T4 |
 
 ## What is closed and what is open
 
@@ -50,10 +50,10 @@ Open:
 - Coverage is not yet measured by sign-off (the bench writer's own Verilator coverage run read 97.6%
   of lines and 96.5% of branches).
 - The placed cell count is about 46% above the specification's 183,000, because each engine came to
-  about 30,000 cells against the plan's 21,000 and the top to 26,000 against 15,000; six engines
+  about 30,000 cells against the plan's 21,000 and the top to 27,000 against 15,000; six engines
   would be nearer in count but fall below the throughput target (`runs/engine-count.rst`).
-- The top meets placed timing by 1.3 ps only: `m_axi_wready` meets about 700 ps of logic in the AXI
-  writer, and a register slice on the W channel is the fix (`runs/encoder-placement.rst`).
+- The top meets placed timing only through the setup repair, which stops at zero slack: before it
+  the column stages' drain and index valid bits miss by up to 206 ps (`runs/encoder-placement.rst`).
 - The four-state reset simulation (`make xcheck`) is written but fails: Icarus 13 cannot compile
   `coder.sv`, `coding_path.sv` and `crc32.sv`. On a copy with those lines rewritten it finds
   `m_axi_wlast` unknown after reset. The scan shift simulation is not written yet.
