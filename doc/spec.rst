@@ -80,6 +80,9 @@ Sizes and margins
    * - Index entries an engine
      - 512 a frame
      - 256 words of two entries
+   * - Merge of a full frame
+     - about 28,000 cycles, 2.8% of a frame's time at 8.9 pixels a cycle
+     - about 13 cycles a tile, from the merge unit's own test
 
 Frame layout in memory
 ----------------------
