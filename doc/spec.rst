@@ -82,7 +82,8 @@ Sizes and margins
      - 256 words of two entries
    * - Merge of a full frame
      - about 28,000 cycles, 2.8% of a frame's time at 8.9 pixels a cycle
-     - about 13 cycles a tile, from the merge unit's own test
+     - about 13 cycles a tile, measured in a unit test of the merge unit that is not kept in the
+       repository
 
 Frame layout in memory
 ----------------------
