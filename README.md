@@ -31,7 +31,7 @@ that follows it.
 | Die 1.6:1, channels at most 12 um, 40 x 40 um keep-out free of cells and M1 to M7 | 584.0 x 365.0 um (1.600), 11.98 um channels, keep-out at 2/3 of the width; `scripts/check_floorplan.tcl` passes | T4 |
 | 36 placement-ordered chains with lockup latches | 9 chains an engine of 610 or 611 flip-flops, each ending in a lockup latch; the top's 36 segments are not stitched yet | E6 |
 | BIST under 20,000 cycles | 5,122 cycles in an engine; the first command is accepted 5,135 cycles after the TAP's start | engine and encoder benches |
-| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | sign-off `mutants` |
+| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | sign-off `mutants`, CI run of `make test` |
 | About 183,000 placed cells | 269,238 (8 engines of 30,225 and a top of 27,438) | E6, T4 |
 | Top of 15,000 cells (plan) | 27,438 placed | T4 |
 
@@ -74,7 +74,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the reference model and the generated cases, runs sign-off's `lock`, `design`, `bench` and
 `mutants` checks at both levels, takes the engine through placement with the project's flow and
 floorplan checks, writes the engine's timing views, and runs sign-off's early checks on the placed
-engine and the synthesised top. It took 15 minutes on 15 cores from an empty build folder.
+engine and the synthesised top. It took 15.5 minutes on 15 cores from an empty build folder (10 passed,
+0 failed).
 
 Other targets: `make engine-place`, `make engine-views`, `make encoder-place`, `make early`,
 `make cases` (regenerate `tests/cases` from the model) and `make image`. Make `build/` a link to a
