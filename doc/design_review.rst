@@ -51,7 +51,8 @@ so.
        asynchronously by ``trst_n``. The BIST start in the ``clk`` domain is qualified by ``trst_n``
        synchronised into ``clk``.
      - ``bist`` (``trst_n`` during a run) and ``sweep`` (``trst_n`` at each cycle after an MBIST_CTRL
-       update); the four-state reset simulation of the whole encoder is not written yet
+       update); the four-state reset simulation of the encoder (``make xcheck``), with ``trst_n`` low
+       and ``tck`` stopped
    * - R5
      - Engine status seen at the west end is about 13 cycles old, so with one engine free and
        commands back to back it is given two commands and loses one.

@@ -28,6 +28,9 @@ mkdir -p build
 step model-selftest python3 model/rwe_decoder.py --selftest
 step cases-current python3 model/gen_cases.py --check
 
+# Four-state reset simulation of the encoder
+step xcheck make xcheck
+
 # Sign-off of the sources, the benches and their mutants
 step signoff-engine-bench signoff run signoff/engine.toml --only lock,design,bench,mutants
 step signoff-encoder-bench signoff run signoff/encoder.toml --only lock,design,bench,mutants

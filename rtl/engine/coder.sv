@@ -40,29 +40,34 @@ module coder (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
+      logic [9:0] band_lane;
+      logic [15:0] value_lane;
+      logic [9:0] below_lane;
+      band_lane = in_band[l];
+      value_lane = in_value[l];
       // Select the lane's context
       total_sel[l] = '0;
       count_sel[l] = '0;
       for (int b = 0; b < 10; b++) begin
-        total_sel[l] = total_sel[l] | (total_q[b] & {22{in_band[l][b]}});
-        count_sel[l] = count_sel[l] | (count_q[b] & {6{in_band[l][b]}});
+        total_sel[l] = total_sel[l] | (total_q[b] & {22{band_lane[b]}});
+        count_sel[l] = count_sel[l] | (count_q[b] & {6{band_lane[b]}});
       end
 
       // Fold the sign into the low bit
-      folded[l] = {in_value[l][14:0], 1'b0} ^ {16{in_value[l][15]}};
+      folded[l] = {value_lane[14:0], 1'b0} ^ {16{value_lane[15]}};
 
       // Accumulate and halve at 64 uses
       total_sum[l] = total_sel[l] + {6'd0, folded[l]};
       if (count_sel[l] == 6'd63) begin
-        total_new[l] = {1'b0, total_sum[l][21:1]};
+        total_new[l] = total_sum[l] >> 1;
         count_new[l] = 6'd32;
       end else begin
         total_new[l] = total_sum[l];
         count_new[l] = count_sel[l] + 6'd1;
       end
 
-      level1[l] = |in_band[l][2:0];
-      level2[l] = |in_band[l][5:3];
+      level1[l] = |band_lane[2:0];
+      level2[l] = |band_lane[5:3];
 
       // Flag each k with N x 2^k < A, a thermometer in k
       for (int k = 0; k < 10; k++) begin
@@ -72,22 +77,23 @@ module coder (
         high_zero = (total_sel[l] >> (k + 6)) == 22'd0;
         middle    = 6'(total_sel[l] >> k);
         low_set   = (total_sel[l] & ((22'd1 << k) - 22'd1)) != 22'd0;
-        below[l][k] = !(high_zero && ({count_sel[l], 1'b0} >= {middle, low_set}));
+        below_lane[k] = !(high_zero && ({count_sel[l], 1'b0} >= {middle, low_set}));
       end
 
       // Cap k at W - 6
       if (level1[l]) begin
-        below[l][9:8] = 2'b00;
+        below_lane[9:8] = 2'b00;
       end
       if (level2[l]) begin
-        below[l][9] = 1'b0;
+        below_lane[9] = 1'b0;
       end
+      below[l] = below_lane;
 
       // Count the thermometer
       rice[l] = '0;
       for (int k = 0; k < 10; k++) begin
         logic edge_here;
-        edge_here = below[l][k] && (k == 9 || !below[l][k + 1]);
+        edge_here = below_lane[k] && (k == 9 || !below_lane[k + 1]);
         if (edge_here) begin
           rice[l] = rice[l] | 4'(k + 1);
         end
@@ -163,10 +169,12 @@ module coder (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      quotient[l]      = s1_folded[l] >> s1_rice[l];
+      logic [15:0] quotient_lane;
+      quotient_lane = s1_folded[l] >> s1_rice[l];
+      quotient[l]      = quotient_lane;
       escape_length[l] = s1_level1[l] ? 5'd18 : (s1_level2[l] ? 5'd17 : 5'd16);
-      escape[l]        = (quotient[l][15:5] != 11'd0) || (quotient[l][4:0] >= escape_length[l]);
-      prefix[l]        = quotient[l][4:0];
+      escape[l]        = (quotient_lane[15:5] != 11'd0) || (quotient_lane[4:0] >= escape_length[l]);
+      prefix[l]        = quotient_lane[4:0];
       reach[l]         = escape[l] ? 5'd31 : prefix[l] + {1'b0, s1_rice[l]};
 
       // Form len - W beside the quotient, the offset k + 1 - W first
@@ -233,18 +241,22 @@ module coder (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
+      logic [15:0] folded_lane;
+      logic [15:0] value_lane2;
       width[l]  = s2_level1[l] ? 5'd14 : (s2_level2[l] ? 5'd15 : 5'd16);
       length[l] = {1'b0, s2_reach[l]} + 6'd1;
 
       // Unfold v, at the top for the fixed code and at the bottom for the escape
-      value[l] = {s2_folded[l][0], s2_folded[l][15:1] ^ {15{s2_folded[l][0]}}};
+      folded_lane = s2_folded[l];
+      value_lane2 = {folded_lane[0], folded_lane[15:1] ^ {15{folded_lane[0]}}};
+      value[l] = value_lane2;
       if (s2_level1[l]) begin
-        fixed_code[l] = {value[l][13:0], 18'd0};
-        value_low[l]  = {2'd0, value[l][13:0]};
+        fixed_code[l] = {value_lane2[13:0], 18'd0};
+        value_low[l]  = {2'd0, value_lane2[13:0]};
         ones[l]       = s2_escape[l] ? 5'd18 : s2_prefix[l];
       end else if (s2_level2[l]) begin
-        fixed_code[l] = {value[l][14:0], 17'd0};
-        value_low[l]  = {1'd0, value[l][14:0]};
+        fixed_code[l] = {value_lane2[14:0], 17'd0};
+        value_low[l]  = {1'd0, value_lane2[14:0]};
         ones[l]       = s2_escape[l] ? 5'd17 : s2_prefix[l];
       end else begin
         fixed_code[l] = {value[l], 16'd0};

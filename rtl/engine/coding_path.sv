@@ -30,10 +30,12 @@ module coding_path (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      band_decoded[l] = '0;
+      logic [9:0] decoded_lane;
+      decoded_lane = '0;
       for (int b = 0; b < 10; b++) begin
-        band_decoded[l][b] = coef_valid[l] && (coef_band[l] == 4'(b));
+        decoded_lane[b] = coef_valid[l] && (coef_band[l] == 4'(b));
       end
+      band_decoded[l] = decoded_lane;
     end
   end
 

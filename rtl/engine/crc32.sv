@@ -31,7 +31,9 @@ module crc32 (
     return term;
   endfunction
 
-  localparam taps_t TAPS = build_taps();
+  taps_t TAPS;
+
+  assign TAPS = build_taps();
 
   logic [31:0]  state_q;
   logic [31:0]  state_next;

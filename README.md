@@ -54,9 +54,8 @@ Open:
   would be nearer in count but fall below the throughput target (`runs/engine-count.rst`).
 - The top meets placed timing only through the setup repair, which stops at zero slack: before it
   the column stages' drain and index valid bits miss by up to 206 ps (`runs/encoder-placement.rst`).
-- The four-state reset simulation (`make xcheck`) is written but fails: Icarus 13 cannot compile
-  `coder.sv`, `coding_path.sv` and `crc32.sv`. On a copy with those lines rewritten it finds
-  `m_axi_wlast` unknown after reset. The scan shift simulation is not written yet.
+- The four-state reset simulation (`make xcheck`, Icarus) passes in its three phases, including
+  `trst_n` held low with `tck` stopped, and runs in CI. The scan shift simulation is not written yet.
 
 ## Tools
 
@@ -71,7 +70,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It checks the reference model and the generated cases, runs sign-off's `lock`, `design`, `bench` and
+It checks the reference model and the generated cases, runs the four-state reset simulation, runs
+sign-off's `lock`, `design`, `bench` and
 `mutants` checks at both levels, takes the engine through placement with the project's flow and
 floorplan checks, writes the engine's timing views, and runs sign-off's early checks on the placed
 engine and the synthesised top. It took 15.5 minutes on 15 cores from an empty build folder (10 passed,
