@@ -19,7 +19,8 @@ This is the trial netlist: every unit is written at full size, both levels are p
 benches pass. Nothing is routed yet, and nothing is signed off: sign-off has judged the sources,
 the benches, the mutants and the early checks of constraints and taps, and no more. The figures
 come from the runs in `runs/runs.rst`: E6 on commit `c6167f7` and T4 on the W-channel slice commit
-that follows it.
+that follows it. The later rewrite of the coding path for Icarus is proved equivalent by Yosys and
+was not placed again.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
