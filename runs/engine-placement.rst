@@ -85,3 +85,12 @@ the check passes (checked on E6's database with ``global_connect`` applied).
 Not yet checked: hold (no clock tree), the fast corner, and timing with extracted parasitics. The
 port buffers hook (``flow/common/port_buffers.tcl``) came after E5 and E6, so the engine is placed
 with it only from the next run on, as in CI.
+
+E7: the current commit from an empty build folder
+-------------------------------------------------
+
+CI's run of ``make test`` on commit ``47e819c`` (the coding path rewritten for Icarus, proved
+equivalent; port buffers at their pins; ``global_connect`` after the repair) rebuilt the engine from
+nothing. Its placed database reads +65.6 ps before the setup repair and +66.4 ps after it, 19 ps
+less than E6 with the same constraints; the difference was not analysed. ``scripts/check_flow.tcl``
+and ``scripts/check_floorplan.tcl`` pass on it.

@@ -78,6 +78,16 @@ with the clock tree and routing, which no run has reached yet.
      - not run
      - utilization 54.6%, 30,225 cells
      - ``engine-placement.rst``
+   * - E7
+     - engine, CI run of commit 47e819c from an empty build folder
+     - placement, setup repair
+     - +66.4 (+65.6 before repair)
+     - 0
+     - not run
+     - not run
+     - not run
+     - see ``engine-placement.rst``
+     - ``engine-placement.rst``
    * - T0
      - top
      - synthesis (RTL not final)

@@ -24,7 +24,7 @@ was not placed again.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 1.0 GHz at SS, placed, WNS no worse than -50 ps: engine | +85.3 ps (ideal clocks, scan flip-flops, clock gates, 5% OCV, 10% on SRAMs, 30 ps uncertainty) | E6 |
+| 1.0 GHz at SS, placed, WNS no worse than -50 ps: engine | +85.3 ps (ideal clocks, scan flip-flops, clock gates, 5% OCV, 10% on SRAMs, 30 ps uncertainty); +66.4 ps in CI's rebuild of commit `47e819c` | E6, E7 |
 | The same for the top | +0.3 ps after the setup repair (-206.1 ps before it) | T4 |
 | Throughput at least 8.9 pixels a cycle | 10.74 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
 | Engine utilization 53% | 54.6% after placement | E6 |
@@ -75,7 +75,7 @@ It checks the reference model and the generated cases, runs the four-state reset
 sign-off's `lock`, `design`, `bench` and
 `mutants` checks at both levels, takes the engine through placement with the project's flow and
 floorplan checks, writes the engine's timing views, and runs sign-off's early checks on the placed
-engine and the synthesised top. It took 15.5 minutes on 15 cores from an empty build folder (10 passed,
+engine and the synthesised top. It took 16 minutes on 15 cores from an empty build folder (11 passed,
 0 failed).
 
 Other targets: `make engine-place`, `make engine-views`, `make encoder-place`, `make early`,
