@@ -42,21 +42,21 @@ Closed in this pass: the specification, interface and review table; the referenc
 exact decoder and generated test cases; the full RTL of both levels at eight engines; the benches of
 both levels (sign-off's `bench` and `mutants` pass); constraints for the four modes at both levels;
 the ORFS flow with the project's own synthesis script, scan insertion, floorplans, power grids and
-checks, through placement at both levels.
+checks, through placement at both levels; the four-state reset simulation (`make xcheck`, Icarus),
+which passes in its three phases, including `trst_n` held low with `tck` stopped.
 
 Open:
 
 - Clock trees, routing, GDS and the full sign-off run at both levels; the top's scan segments and
   the chain hand-off; flat timing; IR drop.
-- Coverage is not yet measured by sign-off (the bench writer's own Verilator coverage run read 97.6%
-  of lines and 96.5% of branches).
+- Coverage is not yet measured by sign-off (a Verilator coverage build of the encoder bench, outside
+  sign-off and not kept in the repository, read 97.6% of lines and 96.5% of branches).
 - The placed cell count is about 46% above the specification's 183,000, because each engine came to
   about 30,000 cells against the plan's 21,000 and the top to 27,000 against 15,000; six engines
   would be nearer in count but fall below the throughput target (`runs/engine-count.rst`).
 - The top meets placed timing only through the setup repair, which stops at zero slack: before it
   the column stages' drain and index valid bits miss by up to 206 ps (`runs/encoder-placement.rst`).
-- The four-state reset simulation (`make xcheck`, Icarus) passes in its three phases, including
-  `trst_n` held low with `tck` stopped, and runs in CI. The scan shift simulation is not written yet.
+- The scan shift simulation is not written yet.
 
 ## Tools
 
