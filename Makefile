@@ -13,7 +13,7 @@ results = build/flow/$(1)/results/asap7/$(1)/base
 
 
 .PHONY: test help cases check-cases model-check lint xcheck settle \
-  engine-synth engine-place engine-gp engine-views encoder-synth encoder-place \
+  engine-synth engine-place engine-gp engine-cts engine-grt engine-gds engine-views engine-views-placed encoder-cts encoder-gds bumps encoder-synth encoder-place \
   early image check-floorplan test
 
 help:
@@ -55,11 +55,27 @@ engine-gp: settle
 engine-place: settle
 	$(call orfs,engine,place place_repair_timing)
 
-# Views of the partition, one corner a session so that each view keeps its own delays
-engine-views: engine-place
+# Clock tree, routing and GDS
+engine-cts: settle
+	$(call orfs,engine,cts)
+
+engine-grt: settle
+	$(call orfs,engine,grt)
+
+engine-gds: settle
+	$(call orfs,engine,finish)
+
+# Views of the partition, one corner a session so that each view keeps its own delays. The placed
+# views let the top start early; the final ones come from the routed partition and its SPEF.
+engine-views-placed: engine-place
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=typical)
+
+engine-views: engine-gds
+	$(call orfs,engine,do-generate_abstract CORNERS=fast)
+	$(call orfs,engine,do-generate_abstract CORNERS=slow)
+	$(call orfs,engine,do-generate_abstract CORNERS=typical)
 
 # Top level, with the engine as a black box in synthesis
 build/engine_blackbox.v: rtl/engine/engine.sv scripts/engine_blackbox.py
@@ -69,8 +85,21 @@ build/engine_blackbox.v: rtl/engine/engine.sv scripts/engine_blackbox.py
 encoder-synth: settle build/engine_blackbox.v
 	$(call orfs,encoder,results/asap7/encoder/base/1_2_yosys.v)
 
-encoder-place: settle engine-views
+encoder-place: settle engine-views-placed
 	$(call orfs,encoder,place place_repair_timing)
+
+# The top's clock tree and routing read the routed engine's views
+encoder-cts: settle engine-views
+	$(call orfs,encoder,cts)
+
+encoder-gds: settle engine-views
+	$(call orfs,encoder,finish)
+
+# Supply bumps as source points for the static IR analysis (generated, committed)
+bumps: encoder-synth
+	$(call orfs,encoder,results/asap7/encoder/base/2_floorplan.odb)
+	BUMP_DB=$(call results,encoder)/2_floorplan.odb BUMP_OUT=signoff/encoder.bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
 
 # Sign-off's early checks on both levels
 early:
@@ -81,6 +110,14 @@ early:
 check-floorplan:
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Flat timing and the IR report, from the sign-off runs of both levels
+.PHONY: flat-timing ir-report
+flat-timing:
+	bash scripts/flat_timing.sh
+
+ir-report:
+	$(PYTHON) scripts/ir_report.py
+
 # Layout pictures
 image:
 	bash scripts/layout_image.sh engine $(call results,engine)/3_6_place_repair_timing.odb runs/engine_place.png
@@ -89,3 +126,15 @@ image:
 # The project's tests, as CI runs them
 test:
 	bash scripts/test.sh
+
+# Scan chain hand-off file and shift simulation, on the final netlists of both levels
+.PHONY: scan-handoff scan-sim
+scan-handoff:
+	mkdir -p build/handoff
+	$(PYTHON) scripts/scan_handoff.py --engine $(call results,engine)/scan_chains.txt \
+	  --top $(call results,encoder)/scan_chains.txt \
+	  --engine-netlist $(call results,engine)/6_final.v --top-netlist $(call results,encoder)/6_final.v \
+	  --output build/handoff/encoder_scan_chains.txt
+
+scan-sim: scan-handoff
+	bash tests/scan/run.sh

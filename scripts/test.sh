@@ -37,7 +37,7 @@ step signoff-encoder-bench signoff run signoff/encoder.toml --only lock,design,b
 
 # Engine flow through global placement and legalisation, with its own checks
 placed=build/flow/engine/results/asap7/engine/base/3_6_place_repair_timing.odb
-step engine-place make engine-views FLOW_CORES=8
+step engine-place make engine-views-placed FLOW_CORES=8
 step engine-flow-checks bash scripts/check_flow.sh engine $placed
 step engine-floorplan env CHECK_DB=$placed CHECK_LEVEL=engine CHECK_UTIL_MIN=45 CHECK_UTIL_MAX=56 \
   openroad -no_init -exit scripts/check_floorplan.tcl

@@ -30,3 +30,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_con
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: macro clock pins join the register tree after it is built, and the constraints are read
+# again with the tree built before timing repair (port budgets follow the tree)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -47,3 +47,7 @@ export PLACE_DENSITY = 0.55
 # Timing-driven global placement stops in its rebuffering on an input buffer (RSZ-2008), so the
 # top is placed by wire length and repaired afterwards
 export GPL_TIMING_DRIVEN = 0
+
+# Routing and GDS: the engines' layout is merged into the top's
+export ADDITIONAL_GDS = $(ENGINE_RESULTS)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/encoder/final_rc.tcl

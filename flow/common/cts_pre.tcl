@@ -1,0 +1,35 @@
+# Before the clock tree: clock wires on M5 and macro clock pins off the tree
+
+# The platform estimates clock wires at 51 ohm/um; the tree is routed on M5 and M6 (19 and 12 ohm/um).
+set_wire_rc -clock -layer M5
+
+# The tree builder puts macros on a tree of their own, which clocks them well before the registers
+# that they talk to. Their clock pins leave the clock net here and join the register tree after it
+# is built (cts_post.tcl). The list goes to a file, so that the hand-over can be read and checked.
+# Only the SRAMs are moved: a hardened partition keeps its pin on the tree, which balances the
+# partition's own insertion delay from its timing view.
+set ::rwe_macro_clock_pins {}
+set block [ord::get_db_block]
+set list [open $::env(RESULTS_DIR)/macro_clock_pins.txt w]
+puts $list "# instance pin clock-net: macro clock pins taken off the tree before it is built"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    # Only pins on the clock port's own net: a hardened block on a gated clock keeps its gate
+    if {[$block findBTerm [$net getName]] eq "NULL"} {
+      continue
+    }
+    lappend ::rwe_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    puts $list "[$inst getName] [[$iterm getMTerm] getName] [$net getName]"
+    $iterm disconnect
+  }
+}
+close $list
+puts "cts_pre: [llength $::rwe_macro_clock_pins] macro clock pins off the tree"
