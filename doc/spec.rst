@@ -497,11 +497,14 @@ Test
 ----
 
 Scan. The encoder has 36 chains. Each engine has 72 / ``NUM_ENGINES`` chains (9 for eight engines),
-balanced within one flip-flop and ordered by placement, each ending in a lockup latch. The top's
-flip-flops form 36 equal segments. Chain ``i`` runs from ``scan_in[i]`` through a top segment near its
-column, a lockup latch, chain ``i mod 9`` of the north engine of column ``i / 9``, and the same chain of
-the south engine, to ``scan_out[i]``. A lockup latch also separates ``apb_clk`` and ``clk`` flip-flops.
-The TAP and the reset synchronisers are not on chains. In scan mode each collar bypasses its SRAM so
+balanced within one flip-flop and ordered by placement, each ending in a lockup latch. With ``C``
+chains an engine (``C`` = 72 / ``NUM_ENGINES``), chain ``i`` runs from ``scan_in[i]`` through a segment
+of the top's flip-flops, a lockup latch, chain ``i mod C`` of the north engine of column ``i / C``, and
+the same chain of the south engine, to ``scan_out[i]``. The top's flip-flops form 36 segments of equal
+length, cut by position from west to east, so a segment lies near its column only as far as the top's
+flip-flops are spread like the columns. Within a segment the ``apb_clk`` flip-flops come first, then a
+lockup latch and the ``clk`` flip-flops. The TAP (the ``tck`` flip-flops) and the reset synchronisers
+are not on chains. The chain definitions for pattern generation are written by ``make scan-handoff``. In scan mode each collar bypasses its SRAM so
 that no unknown value reaches a flip-flop, and clock gates are enabled by ``scan_en``.
 
 Memory BIST. The TAP instruction MBIST_CTRL starts BIST in every engine, and only while the encoder

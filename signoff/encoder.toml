@@ -1,5 +1,12 @@
-include = "signoff/encoder.limits.toml"
+include = ["signoff/encoder.limits.toml", "signoff/encoder.bumps.toml"]
 design = "design.json"
+
+# The power workload: full-rate coding of noise frames; all-SRAM BIST is the other (-D workload=...)
+[vars]
+workload = "test=workload,seed=1"
+
+[power]
+workload = "$workload"
 
 [files]
 synth = "build/flow/encoder/results/asap7/encoder/base/1_2_yosys.v"

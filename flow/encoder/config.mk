@@ -51,3 +51,7 @@ export GPL_TIMING_DRIVEN = 0
 # Routing and GDS: the engines' layout is merged into the top's
 export ADDITIONAL_GDS = $(ENGINE_RESULTS)/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/encoder/final_rc.tcl
+
+# Scan: the top's flip-flops are cut into 36 segments by the first placement and joined to the
+# engine chains
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/encoder/scan_stitch.tcl
