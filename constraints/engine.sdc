@@ -29,11 +29,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Test mode
-# scan_mode and scan_en are static in each mode. The flow holds scan_mode at 0 and leaves scan_en free,
-# so that the shift paths between flip-flops are timed and get hold repair.
-if {$sdc_mode eq "flow"} {
-  set_case_analysis 0 [get_ports scan_mode]
-} elseif {$sdc_mode in {func bist}} {
+# scan_mode and scan_en are static in each mode. The flow leaves both free, so that the shift and
+# capture paths get hold repair and the nets that scan_mode drives get buffered; a net held constant
+# by case analysis is left alone by the repair.
+if {$sdc_mode in {func bist}} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
@@ -75,9 +74,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 
-# The sign-off modes hold scan_en constant and time the scan ports in shift at 10 ns. The flow, which
-# runs at 1 ns with scan_en free, leaves the scan enable and the scan ports to those modes.
+# The sign-off modes hold scan_mode and scan_en constant and time the scan ports in shift at 10 ns.
+# The flow runs at 1 ns, so it leaves the setup of these paths to those modes and repairs their hold.
 if {$sdc_mode eq "flow"} {
-  set_false_path -from [get_ports {scan_en scan_in*}]
-  set_false_path -to [get_ports scan_out*]
+  set_false_path -setup -from [get_ports {scan_mode scan_en scan_in*}]
+  set_false_path -setup -to [get_ports scan_out*]
 }

@@ -4,23 +4,30 @@ set block [ord::get_db_block]
 
 # Each macro clock pin joins the leaf net of its clock whose driver is nearest to the pin, so that the
 # macro is clocked with the registers around it. The tree builder splits a clock net into a tree for
-# registers (<net>_regs) and one for clock gates and macros, and names the leaf nets of each
-# clknet_*_leaf_<net>. The register tree's leaves are taken, else the clock's own leaves.
+# registers (<net>_regs) and one for clock gates and macros. A leaf is a net of the register tree that
+# drives no further tree buffer; the top nets of the H-tree, which span a region, are not taken.
 proc rwe_pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc rwe_leaf_drivers {block clock_net} {
-  foreach pattern [list "clknet_*_leaf_${clock_net}_regs" "clknet_*_leaf_$clock_net"] {
+  foreach pattern [list "clknet_*_${clock_net}_regs" "clknet_*_$clock_net"] {
     set leaves {}
     foreach net [$block getNets] {
       if {![string match $pattern [$net getName]]} {
         continue
       }
+      set driver ""
+      set feeds_tree 0
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-          lappend leaves [list $net {*}[rwe_pin_centre $iterm]]
+          set driver $iterm
+        } elseif {[string match clkbuf* [[$iterm getInst] getName]]} {
+          set feeds_tree 1
         }
+      }
+      if {$driver ne "" && !$feeds_tree} {
+        lappend leaves [list $net {*}[rwe_pin_centre $driver]]
       }
     }
     if {[llength $leaves] > 0} {
@@ -61,10 +68,10 @@ puts "cts_post: [llength $::rwe_macro_clock_pins] macro clock pins on the regist
 source $::env(PROJECT_DIR)/flow/common/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set latest [rwe_balance_leaves BUFx4_ASAP7_75t_L 40 10]
+set latest [rwe_balance_leaves BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 40 10]
 foreach pass {2 3} {
   estimate_parasitics -placement
-  set latest [rwe_balance_leaves BUFx4_ASAP7_75t_L 32 10 $latest]
+  set latest [rwe_balance_leaves BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 32 10 $latest]
 }
 detailed_placement
 global_connect
