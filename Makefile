@@ -12,7 +12,7 @@ orfs = mkdir -p build/flow/$(1) && cd build/flow/$(1) && \
 results = build/flow/$(1)/results/asap7/$(1)/base
 
 
-.PHONY: test help cases check-cases model-check lint xcheck settle \
+.PHONY: signoff handoff orfs-encoder-view test help cases check-cases model-check lint xcheck settle \
   engine-synth engine-place engine-gp engine-cts engine-grt engine-gds engine-views engine-views-placed encoder-cts encoder-gds bumps encoder-synth encoder-place \
   early image check-floorplan test
 
@@ -100,6 +100,17 @@ bumps: encoder-synth
 	$(call orfs,encoder,results/asap7/encoder/base/2_floorplan.odb)
 	BUMP_DB=$(call results,encoder)/2_floorplan.odb BUMP_OUT=signoff/encoder.bumps.toml \
 	  openroad -no_init -exit scripts/bump_sources.tcl
+
+# Both levels to GDS, sign-off and the project's own checks; fails where any step fails
+signoff:
+	bash scripts/signoff.sh
+
+# Hand-off views of both levels (after make signoff)
+handoff:
+	bash scripts/handoff.sh
+
+orfs-encoder-view:
+	$(call orfs,encoder,do-generate_abstract CORNERS=$(CORNER_VIEW))
 
 # Sign-off's early checks on both levels
 early:

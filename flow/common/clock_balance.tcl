@@ -10,8 +10,44 @@ proc rwe_pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A hardened block counts at its clock pin's arrival plus its own insertion delay, the largest
+# max_clock_tree_path of its slow view (RWE_BLOCK_VIEWS), so that its registers meet the top's.
+set ::rwe_block_insertion [dict create]
+if {[info exists ::env(RWE_BLOCK_VIEWS)]} {
+  foreach view $::env(RWE_BLOCK_VIEWS) {
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    if {![regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text -> cell]} {
+      error "clock_balance: no cell in $view"
+    }
+    set insertion 0.0
+    foreach {match value} [regexp -all -inline {max_clock_tree_path;\s*cell_(?:rise|fall)\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text] {
+      set insertion [expr {max($insertion, $value)}]
+    }
+    if {$insertion <= 0.0} {
+      error "clock_balance: no max_clock_tree_path in $view"
+    }
+    dict set ::rwe_block_insertion $cell $insertion
+    puts [format "clock_balance: %s inserts %.1f ps behind its clock pin" $cell $insertion]
+  }
+}
+
 proc rwe_leaf_latencies {} {
   set groups [dict create]
+  dict for {cell insertion} $::rwe_block_insertion {
+    foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
+      set pin [get_pins -quiet "[get_full_name $inst]/clk"]
+      if {$pin eq ""} {
+        error "clock_balance: no clock pin on [get_full_name $inst]"
+      }
+      set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+      set name [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $groups $name] || $arrival > [dict get $groups $name]} {
+        dict set groups $name $arrival
+      }
+    }
+  }
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {

@@ -55,3 +55,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/encoder/final_rc.tcl
 # Scan: the top's flip-flops are cut into 36 segments by the first placement and joined to the
 # engine chains
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/encoder/scan_stitch.tcl
+
+# Clock tree: the leaf balancing counts each engine at its clock pin plus the insertion delay of its
+# slow view
+export RWE_BLOCK_VIEWS = $(ENGINE_RESULTS)/engine_slow.lib
