@@ -4,7 +4,8 @@
 # left about 113 ps between register groups at the slow corner, and the engine's port registers
 # 118 ps from their mean. Each leaf net's registers are brought up to the latest leaf's latency by
 # buffers in front of the leaf's driver. Latencies are read at the slow corner, where the spread is
-# widest.
+# widest. Only the registers on the rising edge of the core clock (RWE_BALANCE_CLOCK) are balanced:
+# the other clocks are slow, and an edge or a clock of its own would mix arrivals of different origins.
 proc rwe_pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -35,6 +36,7 @@ if {[info exists ::env(RWE_BLOCK_VIEWS)]} {
 
 proc rwe_leaf_latencies {} {
   set groups [dict create]
+  set clock [expr {[info exists ::env(RWE_BALANCE_CLOCK)] ? $::env(RWE_BALANCE_CLOCK) : "clk"}]
   dict for {cell insertion} $::rwe_block_insertion {
     foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
       set pin [get_pins -quiet "[get_full_name $inst]/clk"]
@@ -48,7 +50,7 @@ proc rwe_leaf_latencies {} {
       }
     }
   }
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       continue

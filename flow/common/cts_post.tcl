@@ -63,6 +63,12 @@ foreach entry $::rwe_macro_clock_pins {
 close $report
 puts "cts_post: [llength $::rwe_macro_clock_pins] macro clock pins on the register tree"
 
+# Give the partitions their trunk
+if {[llength $::rwe_block_clock_pins] > 0} {
+  source $::env(PROJECT_DIR)/flow/common/clock_trunk.tcl
+  rwe_build_trunk $::rwe_block_clock_pins
+}
+
 # Balance the leaves to the latest one in three passes. The first assumes a slow buffer so that no
 # leaf overshoots; the later ones close what is left with the measured delays.
 source $::env(PROJECT_DIR)/flow/common/clock_balance.tcl

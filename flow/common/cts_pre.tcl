@@ -6,17 +6,18 @@ set_wire_rc -clock -layer M5
 # The tree builder puts macros on a tree of their own, which clocks them well before the registers
 # that they talk to. Their clock pins leave the clock net here and join the register tree after it
 # is built (cts_post.tcl). The list goes to a file, so that the hand-over can be read and checked.
-# Only the SRAMs are moved: a hardened partition keeps its pin on the tree, which balances the
-# partition's own insertion delay from its timing view.
+# Hardened partitions leave the tree too: they get a trunk of their own (clock_trunk.tcl).
 set ::rwe_macro_clock_pins {}
+set ::rwe_block_clock_pins {}
 set block [ord::get_db_block]
 set list [open $::env(RESULTS_DIR)/macro_clock_pins.txt w]
 puts $list "# instance pin clock-net: macro clock pins taken off the tree before it is built"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+  if {![$master isBlock]} {
     continue
   }
+  set partition [expr {![string match fake* [$master getName]]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
@@ -26,10 +27,14 @@ foreach inst [$block getInsts] {
     if {[$block findBTerm [$net getName]] eq "NULL"} {
       continue
     }
-    lappend ::rwe_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    if {$partition} {
+      lappend ::rwe_block_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    } else {
+      lappend ::rwe_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    }
     puts $list "[$inst getName] [[$iterm getMTerm] getName] [$net getName]"
     $iterm disconnect
   }
 }
 close $list
-puts "cts_pre: [llength $::rwe_macro_clock_pins] macro clock pins off the tree"
+puts "cts_pre: [llength $::rwe_macro_clock_pins] SRAM and [llength $::rwe_block_clock_pins] partition clock pins off the tree"

@@ -59,3 +59,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/encoder/scan_stitch.t
 # Clock tree: the leaf balancing counts each engine at its clock pin plus the insertion delay of its
 # slow view
 export RWE_BLOCK_VIEWS = $(ENGINE_RESULTS)/engine_slow.lib
+
+# Repair buffers on long nets can land over an engine or the keep-out, up to half an engine away from
+# the nearest row
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}

@@ -1,0 +1,128 @@
+# Clock trunk of the hardened partitions
+
+# The partitions' clock pins face the spine. The trunk climbs from the clock port to a line just above
+# the south row's pins, runs to the middle of the columns and splits there into a binary tree along that line, with a repeater every
+# 100 um, so that every column sees the same length. At each column it drives one buffer beside each
+# of the column's partition pins. The leaf balancing then brings the
+# top's registers to the partitions' registers, whose insertion delay comes from their views.
+proc rwe_trunk_buffer {block master name x y input} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Run along the trunk's line from x to target with a repeater every step; returns the net there
+proc rwe_trunk_run {block repeater step trunk_y net x target} {
+  while {abs($target - $x) > $step} {
+    set x [expr {$target < $x ? $x - $step : $x + $step}]
+    incr ::rwe_trunk_count
+    set net [rwe_trunk_buffer $block $repeater "clktrunk_$::rwe_trunk_count" $x $trunk_y $net]
+  }
+  incr ::rwe_trunk_count
+  return [rwe_trunk_buffer $block $repeater "clktrunk_$::rwe_trunk_count" $target $trunk_y $net]
+}
+
+# Feed the columns from net at x: one column gets its taps, more are split into two halves
+proc rwe_trunk_branch {block repeater tap step middle_y trunk_y net x columns} {
+  if {[llength $columns] == 1} {
+    lassign [lindex $columns 0] column_x members
+    set net [rwe_trunk_run $block $repeater $step $trunk_y $net $x $column_x]
+    foreach member $members {
+      lassign $member iterm pin_x pin_y
+      set tap_y [expr {$pin_y < $middle_y ? $pin_y + 3 * $::rwe_dbu : $pin_y - 3 * $::rwe_dbu}]
+      set output [rwe_trunk_buffer $block $tap "clktap_$::rwe_tap_count" $pin_x $tap_y $net]
+      $iterm connect $output
+      incr ::rwe_tap_count
+    }
+    return
+  }
+  set half [expr {[llength $columns] / 2}]
+  foreach part [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] {
+    set middle_x 0.0
+    foreach column $part {
+      set middle_x [expr {$middle_x + [lindex $column 0] / double([llength $part])}]
+    }
+    set branch [rwe_trunk_run $block $repeater $step $trunk_y $net $x $middle_x]
+    rwe_trunk_branch $block $repeater $tap $step $middle_y $trunk_y $branch $middle_x $part
+  }
+}
+
+proc rwe_build_trunk {pins} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ::rwe_dbu $dbu
+  set repeater [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set tap [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set step [expr {100 * $dbu}]
+  set die [$block getDieArea]
+  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+  # Collect the partition pins by column, and the trunk's line above the south pins
+  set columns [dict create]
+  set south_y [$die yMin]
+  set clock_net ""
+  foreach entry $pins {
+    lassign $entry inst_name pin_name clock_net
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [rwe_pin_centre $iterm] x y
+    dict lappend columns [expr {int(round($x / (20.0 * $dbu)))}] [list $iterm $x $y]
+    if {$y < $middle_y} {
+      set south_y [expr {max($south_y, $y)}]
+    }
+  }
+  set trunk_y [expr {$south_y + 8 * $dbu}]
+
+  # Climb from the clock port
+  set port [$block findBTerm $clock_net]
+  set source [$block findNet $clock_net]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMax] + 2 * $dbu}]
+  set count 0
+  set net [rwe_trunk_buffer $block $repeater "clktrunk_$count" $port_x $y $source]
+  while {$trunk_y - $y > $step} {
+    set y [expr {$y + $step}]
+    incr count
+    set net [rwe_trunk_buffer $block $repeater "clktrunk_$count" $port_x $y $net]
+  }
+  incr count
+  set spine [rwe_trunk_buffer $block $repeater "clktrunk_$count" $port_x $trunk_y $net]
+
+  # Split into halves, each half's branch runs to the middle of its columns, so every column sees
+  # the same length of trunk; a tap buffer stands beside each partition pin
+  set list {}
+  dict for {key members} $columns {
+    set column_x 0.0
+    foreach member $members {
+      set column_x [expr {$column_x + [lindex $member 1] / double([llength $members])}]
+    }
+    lappend list [list $column_x $members]
+  }
+  set ::rwe_trunk_count $count
+  set ::rwe_tap_count 0
+  set centre 0.0
+  foreach column $list {
+    set centre [expr {$centre + [lindex $column 0] / double([llength $list])}]
+  }
+  set spine [rwe_trunk_run $block $repeater $step $trunk_y $spine $port_x $centre]
+
+  # Hang the top's own tree on the trunk's centre, so that its registers share the climb with the
+  # partitions and lose less to the early and late derates
+  set moved 0
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clktrunk_0"} {
+      $iterm disconnect
+      $iterm connect $spine
+      incr moved
+    }
+  }
+  rwe_trunk_branch $block $repeater $tap $step $middle_y $trunk_y $spine $centre [lsort -real -index 0 $list]
+  set count $::rwe_trunk_count
+  set taps $::rwe_tap_count
+  puts "clock_trunk: [expr {$count + 1}] repeaters and $taps taps for [llength $pins] partition clock pins, $moved tree roots moved to its centre"
+}
