@@ -41,6 +41,8 @@ module encoder_tb;
   localparam int BIST_LATENCY = 64;
   localparam int BIST_LIMIT = 20000;
   localparam int SWEEP_CYCLES = 32;
+  localparam int TIMEOUT_FIRST = 12;
+  localparam int TIMEOUT_STEPS = 16;
 
   // Clocks and resets
   logic   clk = 1'b0;
@@ -756,12 +758,36 @@ module encoder_tb;
         fail($sformatf("engine %0d wrote %0d of 2 tiles", e, u_checker.last_engine_records[e]));
       end
     end
+
+    // Queue a checkerboard, a flat and a noise tile on every engine behind a slow W channel, so that an
+    // engine reads the header of its flat tile while it codes the noise tile
+    $display("lengths: checkerboard, flat and noise tiles on every engine behind a slow W channel");
+    configure(random_base(), 8, 3, 8'hFF);
+    settle();
+    u_axi.w_ready_pct = 25;
+    for (int t = 0; t < 24; t++) begin
+      int image;
+      case (t / 8)
+        0:       image = need_image("checker");
+        1:       image = need_image("flat");
+        default: image = noise_images[t % noise_images.size()];
+      endcase
+      u_reader.push_command(t, t == 0, t == 23, image);
+    end
+    wait_frames(4);
+    u_axi.w_ready_pct = 55;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (u_checker.last_engine_records[e] != 3) begin
+        fail($sformatf("engine %0d wrote %0d of 3 tiles", e, u_checker.last_engine_records[e]));
+      end
+    end
   endtask
 
   // Lost cmd_last, duplicate, missing and stray beats, each followed by a good frame
   task automatic test_recovery();
     int images [$];
     int done;
+    int engine;
     watchdog_ns = 80000.0 * clk_period;
 
     images = '{noise_images[0], need_image("natural"), need_image("gradient")};
@@ -835,12 +861,50 @@ module encoder_tb;
     end
     check_last_frame_registers();
     wait_credits_home();
+
+    // Close a frame of one tile on its tile count
+    $display("recovery: one-tile frame without cmd_last");
+    configure(random_base(), 1, 1, 8'hFF);
+    settle();
+    queue_frame(1, images, 1'b0);
+    wait_frames(++done);
+    if (u_checker.last_records != 1 || u_checker.last_missing != 0 || u_checker.last_reason != 1) begin
+      fail($sformatf("one-tile frame has %0d records, %0d missing and reason %0d, expected 1, 0 and 1",
+                     u_checker.last_records, u_checker.last_missing, u_checker.last_reason));
+    end
+
+    // Send tile 1 twice to the only enabled engine and tile 4 never
+    $display("recovery: tile sent twice to one engine");
+    engine = random_range(ENGINES - 1);
+    configure(random_base(), 5, 1, 8'(1 << engine));
+    settle();
+    for (int t = 0; t < 5; t++) begin
+      u_reader.push_command((t < 2) ? t : t - 1, t == 0, 1'b0, images[t % images.size()]);
+    end
+    wait_frames(++done);
+    if (u_checker.last_records != 5 || u_checker.last_missing != 1 || u_checker.last_duplicate != 0) begin
+      fail($sformatf("frame with tile 1 twice in engine %0d has %0d records, %0d missing and %0d duplicate, expected 5, 1 and 0",
+                     engine, u_checker.last_records, u_checker.last_missing, u_checker.last_duplicate));
+    end
+    check_last_frame_registers();
+    configure(random_base(), 4, 2, 8'hFF);
+    settle();
+    queue_frame(8, images, 1'b1);
+    wait_frames(++done);
+    check_last_frame_registers();
   endtask
 
   // APB abort with part-coded tiles and the inactivity limit, each followed by a good frame
   task automatic test_abort();
     int images [$];
-    watchdog_ns = 60000.0 * clk_period;
+    int done;
+    int engine;
+    int written;
+    int latency;
+    int limit;
+    bit seen_missing;
+    bit seen_written;
+    watchdog_ns = 200000.0 * clk_period;
 
     images = noise_images;
     bring_up();
@@ -916,6 +980,132 @@ module encoder_tb;
     cycles(1500);
     u_reader.pixels_on = 1'b1;
     wait_frames(4);
+    wait_credits_home();
+
+    // Abort a frame that still dispatches, while granted tiles drain into a slow W channel
+    $display("abort: active frame with tiles draining");
+    configure(random_base(), 4, 4, 8'hFF);
+    settle();
+    u_axi.w_ready_pct = 10;
+    for (int t = 0; t < 10; t++) begin
+      u_reader.push_command(t, t == 0, 1'b0, images[t % images.size()]);
+    end
+    wait_accepted(u_reader.accepted + 10);
+    wait_sent(20000);
+    cycles(2000);
+    u_checker.expect_current(3, 1'b0);
+    write_register(REG_CTRL, CTRL_ENABLE | CTRL_ABORT);
+    wait_frames(5, 40000);
+    u_axi.w_ready_pct = 100;
+    if (u_checker.last_records == 0) begin
+      fail("frame aborted while tiles drain has no record, expected the granted tiles written");
+    end
+    u_reader.drop_pending();
+    wait_credits_home();
+    check_last_frame_registers();
+
+    // Time out a frame that still dispatches
+    $display("abort: pixel inactivity before the last command");
+    write_register(REG_INACTIVITY, 32'd300);
+    configure(random_base(), 4, 2, 8'hFF);
+    settle();
+    u_checker.expect_next(4, 1'b0);
+    for (int t = 0; t < 5; t++) begin
+      u_reader.push_command(t, t == 0, 1'b0, images[t % images.size()], 100);
+    end
+    wait_frames(6, 20000);
+    if (u_checker.last_records != 0 || u_checker.last_missing != 8) begin
+      fail($sformatf("frame timed out after 5 of 8 commands has %0d records and %0d missing, expected 0 and 8",
+                     u_checker.last_records, u_checker.last_missing));
+    end
+    u_reader.drop_pending();
+    wait_credits_home();
+    check_last_frame_registers();
+
+    // Code a good frame after the time-out
+    write_register(REG_INACTIVITY, 32'd0);
+    settle();
+    queue_frame(8, images, 1'b1);
+    wait_frames(7);
+    wait_credits_home();
+
+    // Time the first write of a tile whose frame then times out, with one engine enabled
+    $display("abort: time-out swept across the allocation of a tile");
+    done = 7;
+    engine = random_range(ENGINES - 1);
+    configure(random_base(), 2, 1, 8'(1 << engine));
+    write_register(REG_INACTIVITY, 32'd6000);
+    settle();
+    timeout_frame(images[0], done, written, latency);
+    if (written != 1) begin
+      fail($sformatf("tile timed out 6000 cycles after its last beat: %0d records, expected 1", written));
+    end
+    $display("abort: first write %0d cycles after the last beat", latency);
+
+    // Bring the time-out forward one cycle a frame, from after the grant to before the request
+    seen_missing = 1'b0;
+    seen_written = 1'b0;
+    for (int step = 0; step < TIMEOUT_STEPS; step++) begin
+      int unused;
+      limit = latency - TIMEOUT_FIRST - step;
+      write_register(REG_INACTIVITY, 32'(limit));
+      settle();
+      timeout_frame(images[0], done, written, unused);
+      $display("abort: time-out %0d cycles after the last beat, %0d records", limit, written);
+      if (written == 1) begin
+        seen_written = 1'b1;
+        if (seen_missing) begin
+          fail($sformatf("tile written with a time-out at %0d cycles, but not with a later one", limit));
+        end
+      end else begin
+        seen_missing = 1'b1;
+      end
+    end
+    if (!seen_written || !seen_missing) begin
+      fail($sformatf("time-outs from %0d to %0d cycles did not straddle the allocation (written %b, missing %b)",
+                     latency - TIMEOUT_FIRST, latency - TIMEOUT_FIRST - TIMEOUT_STEPS + 1, seen_written,
+                     seen_missing));
+    end
+
+    // Code a good frame on every engine after the sweep
+    write_register(REG_INACTIVITY, 32'd0);
+    configure(random_base(), 4, 2, 8'hFF);
+    settle();
+    queue_frame(8, images, 1'b1);
+    wait_frames(++done);
+    wait_credits_home();
+  endtask
+
+  // Send a full tile and one beat of the next, let the frame time out, and return the records and the
+  // cycles from the last beat to the first write of the frame
+  task automatic timeout_frame(input int image, inout int done, output int written, output int latency);
+    longint sent;
+    longint bursts;
+    longint last_beat;
+    written = 0;
+    latency = -1;
+    u_checker.expect_next(4, 1'b0);
+    sent = u_reader.beats_sent;
+    bursts = u_axi.bursts;
+    u_reader.push_command(0, 1'b1, 1'b0, image);
+    u_reader.push_command(1, 1'b0, 1'b0, image, 1);
+    while (u_reader.beats_sent < sent + TILE_BEATS + 1) begin
+      @(posedge clk);
+    end
+    last_beat = cycle;
+    while (u_checker.frames_done < done + 1) begin
+      @(posedge clk);
+      if (latency < 0 && u_axi.bursts != bursts) begin
+        latency = int'(cycle - last_beat);
+      end
+      if (cycle - last_beat > 20000) begin
+        fail("frame not closed 20000 cycles after its last beat");
+        finish_run();
+      end
+    end
+    done++;
+    written = u_checker.last_records;
+    u_reader.drop_pending();
     wait_credits_home();
   endtask
 
@@ -1068,6 +1258,36 @@ module encoder_tb;
       if (data_out[0] !== 1'b0 || data_out[39:1] !== pattern[38:0]) begin
         fail($sformatf("instruction %b: bypass shifted %h from %h", code, data_out[39:0], pattern[39:0]));
       end
+    end
+
+    // Stay in Pause-IR and Pause-DR before, inside and after the shifted bits
+    $display("registers: TAP scans through Pause");
+    u_tap.shift_paused(1'b1, 4, 0, 3, 128'(IR_BYPASS), data_out);
+    if (data_out[1:0] !== 2'b01) begin
+      fail($sformatf("instruction register paused before shifting captured %b", data_out[3:0]));
+    end
+    pattern = {random32(), random32(), random32(), random32()};
+    u_tap.shift_paused(1'b0, 40, 17, 5, pattern, data_out);
+    if (data_out[0] !== 1'b0 || data_out[39:1] !== pattern[38:0]) begin
+      fail($sformatf("bypass paused after 17 bits shifted %h from %h", data_out[39:0], pattern[39:0]));
+    end
+    u_tap.shift_paused(1'b1, 4, 2, 4, 128'(IR_IDCODE), data_out);
+    if (data_out[1:0] !== 2'b01) begin
+      fail($sformatf("instruction register paused after two bits captured %b", data_out[3:0]));
+    end
+    u_tap.shift_paused(1'b0, 32, 0, 2, '0, data_out);
+    if (data_out[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE paused before shifting reads %h", data_out[31:0]));
+    end
+    u_tap.shift_paused(1'b0, 32, 13, 6, '0, data_out);
+    if (data_out[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE paused after 13 bits reads %h", data_out[31:0]));
+    end
+    u_tap.shift_paused(1'b1, 4, 4, 1, 128'(IR_BYPASS), data_out);
+    pattern = {random32(), random32(), random32(), random32()};
+    u_tap.shift_paused(1'b0, 24, 24, 3, pattern, data_out);
+    if (data_out[0] !== 1'b0 || data_out[23:1] !== pattern[22:0]) begin
+      fail($sformatf("bypass paused after the last bit shifted %h from %h", data_out[23:0], pattern[23:0]));
     end
     u_tap.reset_by_tms();
     read_idcode("after the bypass tests");

@@ -167,6 +167,14 @@ module engine_tb;
   bit       index_seen [256];
   int       index_pipe [3];
 
+  // Index reads while tiles are logged
+  bit       index_poll = 1'b0;
+  int       poll_pipe [3];
+  int       entries_history [4];
+  int       poll_settled = 0;
+  int       polled_reads = 0;
+  int       polled_entries = 0;
+
   // Clock
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -420,6 +428,7 @@ module engine_tb;
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         index_pipe[i] = -1;
+        poll_pipe[i] = -1;
       end
     end else begin
       if (index_pipe[2] >= 0) begin
@@ -428,6 +437,9 @@ module engine_tb;
         end else begin
           index_words[index_pipe[2]] = ix_data;
           index_seen[index_pipe[2]] = 1'b1;
+          if (poll_pipe[2] >= 0) begin
+            check_polled_word(index_pipe[2], poll_pipe[2], ix_data);
+          end
         end
       end else if (ix_valid) begin
         fail("ix_valid without a read three cycles before");
@@ -435,6 +447,30 @@ module engine_tb;
       index_pipe[2] = index_pipe[1];
       index_pipe[1] = index_pipe[0];
       index_pipe[0] = ix_rd ? int'(ix_addr) : -1;
+      poll_pipe[2] = poll_pipe[1];
+      poll_pipe[1] = poll_pipe[0];
+      poll_pipe[0] = (ix_rd && index_poll) ? poll_settled : -1;
+    end
+  end
+
+  // Keep sts_entries of the last four cycles; an entry counted four cycles ago is in the SRAM
+  always @(posedge clk) begin
+    for (int i = 3; i > 0; i--) begin
+      entries_history[i] = entries_history[i - 1];
+    end
+    entries_history[0] = rst_n ? int'(sts_entries) : 0;
+  end
+
+  // Read settled index words at random while the engine logs new entries
+  always @(negedge clk) begin
+    if (index_poll) begin
+      poll_settled = entries_history[3];
+      if (poll_settled > 0 && random_range(99) < 50) begin
+        ix_rd = 1'b1;
+        ix_addr = 8'(random_range((poll_settled - 1) / 2));
+      end else begin
+        ix_rd = 1'b0;
+      end
     end
   end
 
@@ -525,6 +561,20 @@ module engine_tb;
     end
   endtask
 
+  // Wait until the engine requests a drain and every tile sent so far is granted
+  task automatic wait_drain_request(input int limit);
+    int waited;
+    waited = 0;
+    while (!dr_req || commands.size() > 0 || jobs.size() > 0 || coding.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no drain request within %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic wait_idle(input int limit = 200);
     int waited;
     waited = 0;
@@ -537,6 +587,30 @@ module engine_tb;
       end
     end
   endtask
+
+  function automatic logic [63:0] expected_entry(input int e);
+    logic [63:0] expected;
+    expected = '0;
+    expected[11:0] = 12'(logged[e].tile);
+    expected[35:12] = 24'(logged[e].offset);
+    expected[43:36] = 8'(logged[e].rows);
+    expected[44] = 1'b1;
+    return expected;
+  endfunction
+
+  // Compare the settled entries of a word read during logging
+  function automatic void check_polled_word(input int word, input int settled, input logic [127:0] data);
+    polled_reads++;
+    for (int e = 2 * word; e < 2 * word + 2; e++) begin
+      if (e < settled && e < logged.size()) begin
+        polled_entries++;
+        if (data[64 * (e % 2) +: 64] !== expected_entry(e)) begin
+          fail($sformatf("index entry %0d read during logging is %h, expected %h", e, data[64 * (e % 2) +: 64],
+                         expected_entry(e)));
+        end
+      end
+    end
+  endfunction
 
   // Read the index words of the logged entries and compare them
   task automatic check_index();
@@ -570,11 +644,7 @@ module engine_tb;
         continue;
       end
       entry = index_words[e / 2][64 * (e % 2) +: 64];
-      expected = '0;
-      expected[11:0] = 12'(logged[e].tile);
-      expected[35:12] = 24'(logged[e].offset);
-      expected[43:36] = 8'(logged[e].rows);
-      expected[44] = 1'b1;
+      expected = expected_entry(e);
       if (entry !== expected) begin
         fail($sformatf("index entry %0d is %h, expected %h", e, entry, expected));
       end
@@ -614,6 +684,34 @@ module engine_tb;
       fail("stray beat was not credited");
     end
 
+    // Hold scan mode while a coded record waits for its drain, and read the index meanwhile. The collars
+    // bypass the SRAMs, so the record and the entries must survive.
+    $display("[%0.1f ns] engine: scan mode with a record waiting", $realtime);
+    drain_credit_pct = 0;
+    push_command(tile++, order[order.size() - 1]);
+    wait_drain_request(20000);
+    cycles(20);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    for (int i = 0; i < 64; i++) begin
+      ix_rd = random_range(1);
+      ix_addr = 8'(random_range(logged.size() / 2));
+      @(negedge clk);
+      if (!dr_req || al_req || dr_valid) begin
+        fail($sformatf("in scan mode dr_req %b al_req %b dr_valid %b, expected the request held", dr_req, al_req,
+                       dr_valid));
+        break;
+      end
+    end
+    ix_rd = 1'b0;
+    scan_mode = 1'b0;
+    cycles(4);
+
+    // Drain the record and compare it with the model
+    drain_credit_pct = 30;
+    wait_drained(10000);
+    wait_idle();
+
     // Flush a part-sent tile
     $display("[%0.1f ns] engine: flush", $realtime);
     push_command(tile++, order[0], 90);
@@ -633,14 +731,23 @@ module engine_tb;
                      command_credits));
     end
 
-    // Code the second half with a fast drain
+    // Code the second half with a fast drain, reading the index while entries are logged
     drain_credit_pct = 100;
     for (int i = order.size() / 2; i < order.size(); i++) begin
       push_command(tile++, order[i]);
     end
+    index_poll = 1'b1;
     wait_drained(40000 + 4000 * order.size());
+    index_poll = 1'b0;
+    @(negedge clk);
+    ix_rd = 1'b0;
     wait_idle();
-    $display("[%0.1f ns] engine: %0d tiles drained", $realtime, tiles_drained);
+    cycles(4);
+    $display("[%0.1f ns] engine: %0d tiles drained, %0d index reads during logging, %0d entries compared", $realtime,
+             tiles_drained, polled_reads, polled_entries);
+    if (polled_entries == 0) begin
+      fail("no settled index entry was read during logging");
+    end
     check_index();
   endtask
 

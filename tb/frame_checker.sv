@@ -230,6 +230,8 @@ module frame_checker
     int missing;
     int duplicate;
     int copies;
+    logic [ENGINES-1:0] engines;
+    bit several;
     int best;
     int errors_before;
 
@@ -328,15 +330,20 @@ module frame_checker
     for (int t = 0; t < count; t++) begin
       entry = memory[1 + t / 4][64 * (t % 4) +: 64];
       copies = 0;
+      engines = '0;
       best = -1;
       foreach (found[i]) begin
         if (found[i].tile == t) begin
           copies++;
+          engines[found[i].engine] = 1'b1;
           if (best < 0 || found[i].engine < found[best].engine) begin
             best = i;
           end
         end
       end
+
+      // The duplicate flag means more than one engine, so a tile coded twice by one engine has no flag
+      several = $countones(engines) > 1;
       if (entry[63:37] != '0) begin
         fail($sformatf("frame %0d: table entry %0d has bits 63:37 set: %h", number, t, entry));
       end
@@ -346,13 +353,13 @@ module frame_checker
           fail($sformatf("frame %0d: table entry %0d is %h, expected missing", number, t, entry));
         end
       end else begin
-        if (copies > 1) begin
+        if (several) begin
           duplicate++;
         end
-        if (entry[35] || entry[36] != (copies > 1) || int'(entry[23:0]) != found[best].offset ||
+        if (entry[35] || entry[36] != several || int'(entry[23:0]) != found[best].offset ||
             int'(entry[31:24]) != found[best].rows || int'(entry[34:32]) != found[best].engine) begin
           fail($sformatf("frame %0d: table entry %0d is %h, expected offset %0d rows %0d engine %0d duplicate %0d",
-                         number, t, entry, found[best].offset, found[best].rows, found[best].engine, copies > 1));
+                         number, t, entry, found[best].offset, found[best].rows, found[best].engine, several));
         end
       end
     end

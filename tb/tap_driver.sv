@@ -131,6 +131,71 @@ module tap_driver
     step(1'b0);
   endtask
 
+  // Shift a register with a stay in Pause after the first split bits. With split 0 the controller goes
+  // from Capture straight to Exit1.
+  task automatic shift_paused(input bit instruction, input int length, input int split, input int pause,
+                              input logic [127:0] data_in, output logic [127:0] data_out);
+    data_out = '0;
+
+    // Walk to Run-Test/Idle first, through Test-Logic-Reset if needed
+    @(negedge tck);
+    while (!cancel && state != RUN_TEST_IDLE) begin
+      tms = (state == TEST_LOGIC_RESET) ? 1'b0 : 1'b1;
+      @(posedge tck);
+      @(negedge tck);
+    end
+    tms = 1'b0;
+    @(posedge tck);
+
+    // Go to Capture
+    step(1'b1);
+    if (instruction) begin
+      step(1'b1);
+    end
+    step(1'b0);
+
+    // Shift the bits before the pause, or leave Capture at once
+    if (split == 0) begin
+      step(1'b1);
+    end else begin
+      step(1'b0);
+      for (int i = 0; i < split; i++) begin
+        if (cancel) begin
+          return;
+        end
+        @(negedge tck);
+        tdi = data_in[i];
+        tms = (i == split - 1);
+        @(posedge tck);
+        data_out[i] = tdo;
+      end
+    end
+
+    // Stay in Pause
+    step(1'b0);
+    repeat (pause) begin
+      step(1'b0);
+    end
+    step(1'b1);
+
+    // Shift the rest from Exit2, or go to Update
+    if (split < length) begin
+      step(1'b0);
+      for (int i = split; i < length; i++) begin
+        if (cancel) begin
+          return;
+        end
+        @(negedge tck);
+        tdi = data_in[i];
+        tms = (i == length - 1);
+        @(posedge tck);
+        data_out[i] = tdo;
+      end
+    end
+    step(1'b1);
+    step(1'b0);
+  endtask
+
   // Load an instruction and return the captured value
   task automatic load_instruction(input logic [3:0] code, output logic [3:0] captured);
     logic [127:0] data_out;
