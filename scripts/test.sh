@@ -32,8 +32,8 @@ step cases-current python3 model/gen_cases.py --check
 step xcheck make xcheck
 
 # Sign-off of the sources, the benches and their mutants
-step signoff-engine-bench signoff run signoff/engine.toml --only lock,design,bench,mutants
-step signoff-encoder-bench signoff run signoff/encoder.toml --only lock,design,bench,mutants
+step signoff-engine-bench signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants
+step signoff-encoder-bench signoff run signoff/encoder.toml --only lock,design,bench,coverage,mutants
 
 # Engine flow through global placement and legalisation, with its own checks
 placed=build/flow/engine/results/asap7/engine/base/3_6_place_repair_timing.odb
