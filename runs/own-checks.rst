@@ -1,8 +1,108 @@
-Own checks seen failing
-=======================
+Own checks
+==========
 
-Each check that the project writes was run once on an input that it must reject. What was run and
-what it printed:
+The project's own checks cover the targets of the specification that the sign-off command does not
+measure. You run ``bash scripts/check_targets.sh`` after the sign-off command and after
+``make scan-handoff``. It checks the final layout of both levels (``6_final.odb`` with
+``6_final.spef``), the engine's chain list and the scan hand-off file, and exits non-zero if any
+check fails or cannot read its input. Each check prints its targets as ``PASS`` or ``FAIL`` with the
+figure, and a target that does not apply prints ``N/A`` with its reason. The logs go to
+``build/checks/logs/``. ``ENGINE_RESULTS``, ``ENCODER_RESULTS``, ``SCAN_HANDOFF`` and ``CHECK_OUT``
+point the script at other inputs and another output folder, and the ``CHECK_*`` variables that each
+script reads tighten a bound when you test a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Targets
+     - Bound used
+   * - ``check_floorplan.tcl``
+     - engine utilization, macro orientations, pin sides, the ``clk`` pin in the centre channel,
+       die ratio, channels, keep-out free of cells and of M1 to M7 wires, vias and straps, highest
+       routing layer
+     - 51% to 55% for the engine; 12 um channels; M6 for the engine, M7 for the top
+   * - ``check_cells.tcl``
+     - SLVT share of the cells, area of the hold buffers
+     - SLVT at most 25% of the cells; hold buffers under 10% of the cell area
+   * - ``check_chains.tcl``
+     - chain count, balance, chains joined in the layout as listed
+     - 9 engine chains within one flip-flop, each ending in a lockup latch; 36 chains at the top,
+       the longest within 2% of the shortest
+   * - ``check_bist.py``
+     - cycles of each BIST run in the benches' logs
+     - at most 20,000 cycles
+   * - ``check_clocks.tcl``
+     - insertion delay and skew of the registers on port paths; the top's column registers
+       against each engine's registers; clock-path slew
+     - 8 ps between the top's column registers and the engine's port registers; the constraints'
+       ``set_max_transition -clock_path``, if set
+
+Bounds
+------
+
+Engine utilization. The specification (Floorplan and clocking, area estimate) sizes the engine
+core at 53% from 4,682 um2 of macros and 4,000 to 4,500 um2 of cells over a core of 16,763 um2.
+That range of cell area gives 51.8% to 54.8%, so the check accepts 51% to 55%. Utilization counts
+macros, cells and tap cells. Fill and decap cells (class CORE SPACER) are left out, so that the
+routed layout reads the same as the placed one.
+
+Hold buffers. The hold repair of OpenROAD 26Q2 names each buffer that it inserts ``hold<N>``
+(the flow's log counts them in ``RSZ-0032``), as seen on the engine's placed and clock-tree
+databases, where every such cell is an ``HB*`` delay cell except a few that repair later resized.
+The share is their area over the area of every standard cell except taps, fill and decap. If no
+cell is named ``hold<N>`` while ``HB*`` or ``DLY*`` cells are present, the check fails, because the
+naming has then changed and a zero would be wrong.
+
+Skew and insertion at port registers. The check loads one mode's constraints and one corner (slow,
+then fast) at a time, with the SPEF and the clocks propagated, and reads the insertion delay of
+each register as the arrival of the clock source's rising edge at its clock pin, midway between
+early and late, with the derates removed. It prints the minimum, maximum, mean and skew of the
+registers on paths from or to the level's ports, and of all registers. The engine's port budgets
+count from the mean clock arrival of the engine's registers and assume that the top's column
+registers are clocked at that same time. Both halves of a crossing carry a setup uncertainty of 3%
+of the period and a hold uncertainty of 8 ps, and both use a minimum port delay of 0, while the
+real path needs each uncertainty once. An offset between the top's column registers and the
+engine's registers is therefore covered while it stays within 30 ps for setup and 8 ps for hold.
+The check uses 8 ps in every mode, because the hold uncertainty is 8 ps in every mode. For each
+engine instance at the top, the offset is the mean insertion of the top's registers on paths to or
+from that engine's pins, less the sum of the arrival at the engine's ``clk`` pin and the mean
+insertion of the engine's own port registers, which the engine's run of the check writes for the
+same mode and corner. The spread of the port registers about their level's mean is printed without
+a bound of its own, because each level's timing sees it, and the sign-off clocks check bounds it.
+
+Clock-path slew. No mode's constraints set ``set_max_transition -clock_path``, so the check prints
+``N/A`` with the worst slew it read on the clock network, and uses no limit of its own in place of
+one. The clock-pin slew at the typical corner and the Liberty slew limits belong to sign-off's
+clocks and electrical checks, which this check does not repeat. If you add a clock-path limit to a
+mode's constraints, the check reads it back from the constraints as loaded and holds every pin of
+that clock's network (buffers, gates, macro and register clock pins) to it at the slow and fast
+corner.
+
+BIST cycles. The engine bench prints ``BIST busy for N cycles`` for each run and the encoder bench
+prints ``BIST idle N cycles after the start request``; neither prints a ``FIGURE`` line for it. The
+check reads every ``run.test=bist*`` log that sign-off's bench check left under
+``build/signoff/engine/bench`` and ``build/signoff/encoder/bench``, and fails on a log without the
+figure, a level without any figure, or a run over 20,000 cycles. The specification's 5,122 cycles
+are held by the engine bench itself.
+
+Chains. The engine's chain list (``scan_chains.txt`` of the engine) must give 9 chains within one
+flip-flop. The check follows each of them through the engine's layout, from ``scan_in`` through
+buffers and the input gate to the first flip-flop, from each flip-flop's ``SI`` back to the one
+before it, and from ``scan_out`` back through its gate to a latch fed by the last flip-flop. At the
+top it reads the scan hand-off file (``build/handoff/encoder_scan_chains.txt``, which
+``scripts/scan_handoff.py`` writes): 36 chains, and the longest, engine chains included, within 2%
+of the shortest, counted from the listed flip-flops. The hand-off generator already refuses a list
+without a lockup latch at each change of clock or clock tree. This check adds what it cannot see,
+that the top's layout joins every listed top stage to the one before it, enters each engine at the
+listed ``scan_in`` pin, and drives ``scan_out`` from the last engine, and that every listed lockup
+latch of the top is a latch. The stages inside an engine are those of the engine's own check.
+
+Seen failing
+------------
+
+Each check that the project writes was run once on an input that it must reject. Scratch inputs
+for the checks below are made under ``build/checks/bad/``.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +121,56 @@ what it printed:
      - Engine placed in the plan's 130 x 120 um outline (run E2); top placed with per-engine rounding
        (run T1)
      - ``FAIL  engine utilization 58.0% within 50 to 56%``; ``FAIL  channel 12.02 um, at most 12``
-   * - ``scripts/check_cells.tcl``
-     - Run E5's engine with every RVT cell swapped to its SLVT twin in a scratch database
-     - ``FAIL  SLVT 73.0% of the cells, at most 25%``, exit 1
+   * - ``scripts/check_floorplan.tcl``, keep-out and pins
+     - A copy of the top's placed database with a VDD strap on M4 across the keep-out and the
+       ``cmd_valid`` pin moved to the north edge; a second copy with an M3 wire of ``scan_en``
+       through the keep-out
+     - ``FAIL  no M1 to M7 supply strap or via in the keep-out (1 found)``, ``FAIL  pin cmd_valid is
+       on the top edge, expected left``; ``FAIL  no M1 to M7 signal wire or via in the keep-out (1
+       found)``. The first try crashed on the routed wire, because the wire walk called a method
+       that ``dbWire`` does not have; the walk now uses ``dbWirePathItr``
+   * - ``scripts/check_floorplan.tcl``, layers and ``clk`` pin
+     - A copy of the engine's clock-tree database with an M7 wire; the top's placed database of
+       run T4
+     - ``FAIL  highest signal layer M7, at most M6``; ``FAIL  clk pin at x 58.38 in the centre
+       channel, 286.01 to 297.98``, a real miss of that placement
+   * - ``scripts/check_cells.tcl``, SLVT
+     - Run E5's engine with every RVT cell swapped to its SLVT twin in a scratch database; the
+       engine's clock-tree database with ``CHECK_SLVT_MAX=5``
+     - ``FAIL  SLVT 73.0% of the cells, at most 25%``, exit 1; ``FAIL  SLVT 5.3% of the cells, at
+       most 5%``
+   * - ``scripts/check_cells.tcl``, hold buffers
+     - The engine's clock-tree database (``4_cts.odb``) with ``CHECK_HOLD_MAX=5``; a copy of it with
+       every ``hold<N>`` cell renamed
+     - ``FAIL  hold buffers 9.19% of the cell area, under 5%``; ``FAIL  hold buffers: none named
+       hold<N>, but 4539 delay cells, so the naming is not known``
+   * - ``scripts/check_chains.tcl``
+     - The hand-off file of a stitching trial with the lockup latch before the engines of chain 0
+       taken out, on that trial's clock-tree database; the same file without its last chain; with a
+       stray line; the full file with ``CHECK_BALANCE_MAX=0.1``; the engine's chain list with the
+       last two flip-flops of chain 0 swapped, on the engine's clock-tree database;
+       ``CHECK_ENGINE_CHAINS=10``
+     - ``chain 0: g_engine[0].u_engine is fed by scan_lockup_0, the list has ...`` and ``FAIL  8055
+       joins of the top's stages and engine pins, 1 not as the hand-off lists them``; ``FAIL  35
+       chains in ...``; ``FAIL  ...: line not understood:   stray line``; ``FAIL  chains of 1439 to
+       1442 flip-flops, longest 0.21% over the shortest, at most 0.1%``; ``FAIL  5504 joins in the
+       layout, 2 not as the chain list gives them`` and ``FAIL  chain 0: lockup latch scan_lockup_0
+       is not fed by the last flip-flop ...``; ``FAIL  9 engine chains, expected 10``
+   * - ``scripts/check_bist.py``
+     - A bench log that reports 25,124 cycles; an empty log folder; a log without the figure
+     - ``FAIL  engine: longest BIST run 25124 cycles of 1 runs, at most 20000``; ``FAIL  engine: no
+       BIST cycle count found``; ``FAIL  engine: no BIST cycle count in ...``
+   * - ``scripts/check_clocks.tcl``, slew
+     - The engine's func constraints with ``set_max_transition -clock_path 40`` added, on the
+       engine's routed layout at the slow corner
+     - ``FAIL  clock-path slew on clk at most 275.6 (clkbuf_leaf_67_clk_regs/A), limit 40.0000`` and
+       ``FAIL  580 clock-network pins over their clock-path slew limit``
+   * - ``scripts/check_clocks.tcl``, offset
+     - A top-level clock-tree snapshot of a stitching trial, whose clock reaches the engines'
+       ``clk`` pins unbalanced; an engine figure file with an unreadable mean
+     - ``FAIL  g_engine\[0\].u_engine: 567 column registers, ... offset +4466.8, at most 8.0`` and
+       the same on every engine, in every mode and at both corners; ``FAIL  unreadable line in
+       ...``, ``FAIL  0 engines checked``
    * - ``model/gen_cases.py --check`` (CI)
      - A copy of the cases with one hex digit of record 3 changed
      - ``FAIL records.hex differ``
@@ -38,3 +185,96 @@ what it printed:
 
 The benches' own checks were seen failing on copies of the RTL with planted faults, and the
 sign-off tool's mutant check draws 50 more at each level (see the README).
+
+What was run and what was not
+-----------------------------
+
+The checks were developed and seen failing on the engine's clock-tree database (``4_cts.odb``) and
+its tree snapshot, on the top's placed database of run T4, and on the top's clock-tree snapshot of a
+scan-stitching trial, each with parasitics estimated from placement instead of an extracted SPEF.
+
+``scripts/check_targets.sh`` was then run on the engine's first routed layout (``6_final.odb`` with
+its ``6_final.spef``). The top was not routed yet, and no scan hand-off file had been written from
+final netlists, so every top-level check failed on its missing input, as it must. The engine bench's
+BIST logs were not in ``build/signoff/engine/bench`` either, so the BIST check failed on the engine
+too. Run on the logs of ``signoff run NAME.toml --only bench`` for both levels (each written to a folder
+of its own with ``--out``), it read 5,122 cycles in each of the engine's 8 BIST runs, and at most
+6,740 cycles from the start request to idle in the encoder's 4, three of them with an SRAM fault. What
+the engine's checks read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Engine, routed
+     - Result
+   * - Utilization, 51% to 55%
+     - 58.8% (9,857 of 16,763 um2)
+     - ``FAIL``
+   * - SLVT share, at most 25%
+     - 5.2%
+     - ``PASS``
+   * - Hold buffers, under 10% of cell area
+     - 9.84% (5,060 buffers, 500.5 um2)
+     - ``PASS``
+   * - Chains
+     - 9 chains of 610 and 611 flip-flops, 5,504 joins as listed, 9 lockup latches
+     - ``PASS``
+   * - Port registers, slow corner (func, capture, bist; shift has 692 with the same spread)
+     - 690, insertion 502.3 to 609.9 ps, mean 546.9 ps, skew 107.6 ps; all registers mean 491.5 ps
+     - figures for the top's check
+   * - Port registers, fast corner
+     - 690, insertion 290.1 to 369.4 ps, mean 325.9 ps, skew 79.3 ps; all registers mean 281.3 ps
+     - figures for the top's check
+   * - Clock-path slew
+     - no limit in the constraints; worst 275.6 ps (slow), 225.6 ps (fast)
+     - ``N/A``
+
+Utilization was 55.8% with the clock tree alone, 58.6% after the hold repair that follows it, and
+58.8% after routing, so the engine misses the specification's 53% by more than the tolerance.
+The hold buffers stand 0.16 points under their limit.
+
+The offset of each engine against the top's column registers has not been measured on a routed top.
+On the top's clock tree as first built (``4_1_cts_tree.odb``, before hold repair, with placement
+parasitics) and the routed engine's figures and timing views, the func mode gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Column registers, mean
+     - Engine ``clk`` pins
+     - Offset
+     - Within 8 ps
+   * - slow
+     - 1,320.9 to 1,336.0 ps
+     - 771.5 to 857.2 ps, plus 546.9 ps in the engine
+     - -79.5 to +5.0 ps
+     - ``g_engine[6]`` only
+   * - fast
+     - 861.8 to 881.9 ps
+     - 534.5 to 627.8 ps, plus 325.9 ps in the engine
+     - -87.7 to +2.7 ps
+     - ``g_engine[6]`` only
+
+The engines' port registers are clocked up to 88 ps after the column registers that meet them, so
+the top's tree misses the bound on seven of the eight engines.
+
+On the top's database after the clock tree and its hold repair (``4_cts.odb``), the cell check read
+8,535 hold buffers of 870.8 um2, 13.12% of the top's cell area (``FAIL``, over 10%), and the
+floorplan check found the ``clk`` pin at x = 58.38 um on the south edge, outside the centre channel
+from 286.01 to 297.98 um (``FAIL``). Every other floorplan target of the top passed there.
+
+Known limits of the checks:
+
+- The chain check follows the scan path back through buffers, delay cells and two-input AND gates
+  only (on input ``A``, where stitching puts the chain). A chain that repair routes through another
+  cell fails the check rather than passing it.
+- Whether a lockup latch is clocked by the right clock is taken from the chain lists; the check
+  looks at the latch's cell and its place in the chain, not at its clock net.
+- Hold buffers are found by name. A hold buffer that a later repair renamed, or a delay added by
+  another step, is not counted.
+- In the shift mode, the clock gates' Liberty model enables only the falling arc from ``CLK`` to
+  ``GCLK`` when ``SE`` is held at 1, so OpenSTA sees no rising clock edge at the registers behind a
+  gate (4,162 of the engine's 5,504). The check leaves them out of the all-register figures with a
+  ``NOTE``. No port register is among them.

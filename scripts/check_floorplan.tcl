@@ -1,9 +1,18 @@
 # Floorplan targets of the specification
 
-# Reads CHECK_DB for the level CHECK_LEVEL (engine or encoder) and fails on the first broken target.
-# Each target is printed with its figure as it is checked.
 read_db $::env(CHECK_DB)
 set level $::env(CHECK_LEVEL)
+
+# Engine utilization window in percent around the specification's 53%; CHECK_UTIL_MIN and
+# CHECK_UTIL_MAX replace it
+set util_min 51
+if {[info exists ::env(CHECK_UTIL_MIN)]} {
+  set util_min $::env(CHECK_UTIL_MIN)
+}
+set util_max 55
+if {[info exists ::env(CHECK_UTIL_MAX)]} {
+  set util_max $::env(CHECK_UTIL_MAX)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [expr {double([$tech getDbUnitsPerMicron])}]
@@ -51,10 +60,53 @@ proc check_pin_sides {rules} {
         break
       }
     }
+    incr ::pins_checked
     if {$edge ne $wanted} {
       verdict 0 "pin $name is on the $edge edge, expected $wanted"
+      incr ::pins_wrong
     }
   }
+  verdict [expr {$::pins_checked > 0 && $::pins_wrong == 0}] "$::pins_checked signal pins, $::pins_wrong on the wrong edge"
+}
+set pins_checked 0
+set pins_wrong 0
+
+# Routing level of a wire, or of the lower metal of a via
+proc shape_level {shape} {
+  if {![$shape isVia]} {
+    return [[$shape getTechLayer] getRoutingLevel]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    # A wire's shape names its block via by getVia, a strap's box by getBlockVia
+    if {[catch {$shape getVia} via]} {
+      set via [$shape getBlockVia]
+    }
+  }
+  if {$via eq "NULL"} {
+    error "via at [$shape xMin] [$shape yMin] has no definition"
+  }
+  return [[$via getBottomLayer] getRoutingLevel]
+}
+
+# Routing level and box of every wire and via of a net's routing
+proc wire_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lappend boxes [list [shape_level $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc overlaps {box area} {
+  return [expr {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]}]
 }
 
 # Highest layer of any pin, wire or via of a signal net
@@ -75,22 +127,25 @@ proc highest_signal_layer {} {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia]} {
-        set highest [expr {max($highest, [[$shape getTechLayer] getRoutingLevel])}]
-      }
+    foreach box [wire_boxes $wire] {
+      set highest [expr {max($highest, [lindex $box 0])}]
     }
   }
   return $highest
 }
 
 # Utilization: cells and macros over the core, as the specification counts it
+# Fill and decap cells (class CORE SPACER) are left out, so that a routed and filled layout reads
+# the same as a placed one.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
@@ -101,8 +156,8 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "utilization %.1f%% (%.0f of %.0f um2)" $utilization $cell_area $core_area]
 
 if {$level eq "engine"} {
-  verdict [expr {$utilization >= $::env(CHECK_UTIL_MIN) && $utilization <= $::env(CHECK_UTIL_MAX)}] \
-    [format "engine utilization %.1f%% within %s to %s%%" $utilization $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
+  verdict [expr {$utilization >= $util_min && $utilization <= $util_max}] \
+    [format "engine utilization %.1f%% within %s to %s%%" $utilization $util_min $util_max]
 
   # Macro orientations: each pin edge faces its logic channel
   set expected {fakeram_256x128 {MY} fakeram_256x64 {MY R0 MY R0} fakeregfile_64x64 {MY R0}}
@@ -184,26 +239,56 @@ if {$level eq "engine"} {
     }
     set layers [lsort $layers]
     verdict [expr {$layers eq [lsort {M1 M2 M3 M4 M5 M6 M7}]}] "keep-out obstructs $layers"
-    set crossing 0
+    # Signal wires and vias, then supply straps and their vias; a via counts by its lower layer
+    set wires 0
+    set straps 0
+    set vias 0
     foreach net [$block getNets] {
       set wire [$net getWire]
-      if {$wire eq "NULL"} {
-        continue
-      }
-      foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-          continue
+      if {$wire ne "NULL"} {
+        foreach box [wire_boxes $wire] {
+          lassign $box level x_min y_min x_max y_max
+          if {$level <= 7 && $x_max > [$keepout xMin] && $x_min < [$keepout xMax] && $y_max > [$keepout yMin] && $y_min < [$keepout yMax]} {
+            incr wires
+          }
         }
-        if {[[$shape getTechLayer] getRoutingLevel] <= 7 && [$shape xMax] > [$keepout xMin] && [$shape xMin] < [$keepout xMax] && [$shape yMax] > [$keepout yMin] && [$shape yMin] < [$keepout yMax]} {
-          incr crossing
+      }
+      foreach special [$net getSWires] {
+        foreach box [$special getWires] {
+          if {[shape_level $box] <= 7 && [overlaps $box $keepout]} {
+            incr straps
+          }
         }
       }
     }
-    verdict [expr {$crossing == 0}] "no M1 to M7 wire in the keep-out ($crossing found)"
+    verdict [expr {$wires == 0}] "no M1 to M7 signal wire or via in the keep-out ($wires found)"
+    verdict [expr {$straps == 0}] "no M1 to M7 supply strap or via in the keep-out ($straps found)"
   }
 
-  # Pins by interface
+  # Pins by interface, and clk in the south channel nearest the die centre
   check_pin_sides {cmd_* left pix_* left m_axi_* right * bottom}
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set west [$die xMin]
+  set east [$die xMax]
+  foreach entry $south {
+    lassign $entry x_min x_max
+    if {$x_max <= $centre} {
+      set west [expr {max($west, $x_max)}]
+    } elseif {$x_min >= $centre} {
+      set east [expr {min($east, $x_min)}]
+    } else {
+      set west $east
+    }
+  }
+  set clock_pin [$block findBTerm clk]
+  if {$clock_pin eq "NULL" || [llength [$clock_pin getBPins]] == 0} {
+    verdict 0 "clk pin is not placed"
+  } else {
+    set box [[lindex [$clock_pin getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    verdict [expr {$x >= $west && $x <= $east && $west < $east}] [format "clk pin at x %.2f in the centre channel, %.2f to %.2f" \
+      [um $x] [um $west] [um $east]]
+  }
   set layer_limit 7
 }
 

@@ -63,3 +63,4 @@ export RWE_BLOCK_VIEWS = $(ENGINE_RESULTS)/engine_slow.lib
 # Repair buffers on long nets can land over an engine or the keep-out, up to half an engine away from
 # the nearest row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/encoder/grt_pre.tcl
