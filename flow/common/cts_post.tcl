@@ -11,10 +11,12 @@ proc rwe_pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc rwe_leaf_drivers {block clock_net} {
-  foreach pattern [list "clknet_*_${clock_net}_regs" "clknet_*_$clock_net"] {
+  # The prefix holds only level numbers and 'leaf', so that a gated clock whose name ends in the
+  # clock's own name (gated_clk_regs) is never taken for it
+  foreach suffix [list "${clock_net}_regs" $clock_net] {
     set leaves {}
     foreach net [$block getNets] {
-      if {![string match $pattern [$net getName]]} {
+      if {![regexp "^clknet_(?:\\d+_)*_?(?:leaf_(?:\\d+_)?)?[string map {. \\.} $suffix]\$" [$net getName]]} {
         continue
       }
       set driver ""
@@ -57,7 +59,16 @@ foreach entry $::rwe_macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  # Drive the pin through a buffer of its own beside it, so that its wire does not slow the leaf
+  set buffer_name "clkmacro_[string map {. _ / _} $inst_name]_$pin_name"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
+  set pin_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $pin_net
+  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+  $buffer setPlacementStatus PLACED
+  $iterm connect $pin_net
   puts $report "$inst_name $pin_name [$best getName] [format %.1f [expr {$best_distance / 1000.0}]]"
 }
 close $report
