@@ -26,8 +26,8 @@ With the kit's delay cells (``HB*xp67``) freed for the repair after the tree and
 The repair during global routing then met both setup (+0.4 ps) and hold (+15.0 ps, the margin)
 with global-route parasitics. This is the tree that the routed engine carries.
 
-Leaf balancing, tried and not adopted
--------------------------------------
+Leaf balancing, first try
+-------------------------
 
 A script that put buffers in front of each early leaf cut the spread of leaf latencies at the slow
 corner from 113 ps to 26 ps (2,523 buffers, scratch session on the placed database). The first
@@ -36,5 +36,50 @@ net, and had to chain those registers separately. Hold at the slow corner improv
 -128 ps and -59.8 ns of total slack to -80 ps and -44.3 ns: 1,693 scan inputs, 705 data inputs and
 313 SRAM pins still failed. The worst paths launch and capture through branches that part at the
 clock port, so the 5% early and late derates act on about 550 ps of uncommon path, about 55 ps,
-whatever the leaves' spread. The script was not adopted. A tree whose gated and free branches share
-their delay (one chain at the root) would remove that cost, and is open.
+whatever the leaves' spread. Run E10 was therefore routed without it.
+
+Run E10 (routed, first sign-off)
+--------------------------------
+
+Sign-off of E10 failed in six checks. The causes, and the fixes that went into E12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - E10
+     - Cause
+     - Fix
+   * - electrical
+     - 2,873 pins over the 320 ps slew limit, worst 11.6 ns
+     - The inverted ``scan_mode`` drove 785 loads from an ``INVx1``. The flow's constraints held
+       ``scan_mode`` at 0, and repair leaves a constant net alone.
+     - The flow leaves ``scan_mode`` free and falsifies only the setup of the scan ports.
+   * - slack
+     - setup -165 ps (SRAM read into the transform), shift hold -143 ps at ``scan_in``
+     - The slow ``scan_mode`` net above, an SRAM clocked from the H-tree's last level (120 fF,
+       264 ps of slew), and ``scan_in`` paths that the flow never repaired.
+     - As above; SRAM pins join true leaves; hold of the scan ports is repaired.
+   * - clocks
+     - port registers 118 ps from their mean (limit 50)
+     - The gated and free branches differ by about 113 ps.
+     - Leaf balancing, adopted.
+   * - ir
+     - 1.39% (limit 0.6%) in the channel between the row buffers
+     - Rails in the 10 um channel reached only one pair of M5 straps.
+     - M5 straps at 2.7 um pitch.
+   * - structure
+     - lockup latches not listed
+     - The latches are intended.
+     - ``[[allow]]`` entries.
+
+Run E12 and E13
+---------------
+
+E12 (all of the above) met setup and hold within 13 ps and passed the clocks check except for
+clock-pin slew at typical (80 ps at 16 pins, limit 60), but two SRAMs were clocked from leaves of
+the engine's gated clock: the name pattern for the ``clk_regs`` leaves also matched
+``gated_clk_regs``. The equivalence check flagged the two clock pins, and the power workload
+failed on the final netlist. E13 matches leaf names exactly and drives each SRAM clock pin through
+a buffer of its own, whose wire no longer slows the leaf. Sign-off figures of E13 are in
+``runs/signoff.rst``.
