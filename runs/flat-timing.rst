@@ -1,0 +1,247 @@
+Flat timing
+===========
+
+Sign-off times each level on its own. The engine is timed with its ports budgeted to half a cycle,
+and the top is timed with the engine as a Liberty view, so neither run sees a path inside an engine
+together with the top's clock tree, nor the real wires and drivers on the engine's pins. The flat
+run closes that gap. It links the final netlists of both levels into one design, reads the
+extracted parasitics of every level, and times all four modes at the slow and fast corners.
+
+Running it
+----------
+
+You run it after the sign-off runs of both levels have finished::
+
+    make flat-timing
+
+The script ``scripts/flat_timing.sh`` starts one OpenSTA (``sta``) session for each mode and corner,
+one at a time, because with several corners loaded in one session the delays of the corners mix.
+With the routed engines (320,000 cells in all) a session takes about 6 minutes and 5 GB, so the
+eight sessions take about 50 minutes. Each session reads the following inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Where it comes from
+   * - Liberty of the corner
+     - The kit's NLDM files that the flow lists for the corner at either level (``WC_NLDM_LIB_FILES``
+       for slow, ``BC_NLDM_LIB_FILES`` for fast) and the SRAM views of the engine (``ADDITIONAL_LIBS``).
+       The engine's own timing views are never read.
+   * - Netlists
+     - ``layout/final.v`` of the engine's and the top's sign-off runs, linked as ``encoder``
+   * - Parasitics
+     - ``parasitics/SS.spef`` or ``FF.spef`` of the top's run, then the engine's file once for each
+       engine instance with ``read_spef -path`` (``g_engine[0].u_engine`` to ``g_engine[7].u_engine``,
+       found in the linked netlist)
+   * - Constraints
+     - ``constraints/encoder_MODE.sdc`` with propagated clocks, on-chip variation, and recovery,
+       removal and clock-gating checks on
+
+Each session writes ``build/flat_timing/MODE_CORNER.txt``. It holds the worst setup and hold slack,
+the number of violating endpoints, and the five worst paths of each check with their location
+(inside one engine, inside the top, or across the boundary). It also gives the worst slack of each
+location among the 1,000 worst endpoints of each path group, the worst setup and hold slack between
+cells of each engine, and the worst setup and hold path of each path group in full. ``build/flat_timing/summary.txt``
+gathers the sessions in one table and sets them beside the ``setup_slack`` and ``hold_slack``
+figures of each level's own sign-off run. Note that a level alone also counts its port paths
+against their budgets, which the flat engine figure leaves to the boundary column.
+
+These variables change what is read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``FLAT_ENGINE_OUT``, ``FLAT_TOP_OUT``
+     - ``build/signoff/engine``, ``build/signoff/encoder``
+     - Sign-off folders of the two levels
+   * - ``FLAT_ENGINE_NETLIST``, ``FLAT_TOP_NETLIST``
+     - ``layout/final.v`` in those folders
+     - Other netlists
+   * - ``FLAT_TOP_SPEF``, ``FLAT_ENGINE_SPEF``
+     - ``parasitics/CORNER.spef`` in those folders
+     - One SPEF file for both corners, for tests
+   * - ``FLAT_MODES``, ``FLAT_CORNERS``
+     - ``func shift capture bist``, ``slow fast``
+     - Fewer sessions
+   * - ``FLAT_OUT``
+     - ``build/flat_timing``
+     - Report folder
+   * - ``FLAT_MAX_UNANNOTATED``
+     - 0
+     - Drivers with a load but without parasitics, and SPEF names that match nothing, allowed in each
+       session
+   * - ``FLAT_STRICT``
+     - 0
+     - With 1, negative slack fails the run
+   * - ``FLAT_NO_SPEF``
+     - 0
+     - With 1, no parasitics are read. This is for testing the script on placed databases only,
+       and the run then exits with 2.
+
+When the run fails
+------------------
+
+Negative slack is a figure to record, and it fails the run only with ``FLAT_STRICT=1``. The run
+exits with 1 in these cases:
+
+- a tool, netlist, Liberty, SPEF or constraint file is missing, or the flow lists no Liberty;
+- a netlist cell has no Liberty, so the reader made it a black box;
+- a SPEF name matches no net or pin of the linked design (OpenSTA only warns and skips it);
+- a driver that has a load is left without parasitics, or with only part of its net annotated
+  (``report_parasitic_annotation``). Drivers without any load have no wire to extract and are
+  listed but not counted. These are the tie cells whose nets lost their loads to scan stitching
+  and the clock tree's dummy loads, whose outputs are open (9 and 527 in each routed engine);
+- the session stops on an error, finds no timed path, or writes no readable result line.
+
+Notes on the setup
+------------------
+
+A scratch session with the same settings on the engine alone gave the engine's sign-off figure
+exactly (setup -164.8 ps in func at SS). You should know these points of the setup:
+
+- The kit's sequential Liberty gives the ICG clock gate a falling-only arc whose condition disables
+  the default arc when ``ENA`` or ``SE`` is held at 1 (scan shift). The script times with a copy of
+  those files in ``build/flat_timing/liberty`` in which that condition is removed, so that the
+  registers behind held-open gates stay timed.
+- The SDC sets its port budgets at the mean clock arrival of the registers. In the flat design that
+  mean includes the engines' registers, whereas the top alone counts only its own.
+- Parasitics are read before the constraints, so that the clock arrivals that the SDC asks for
+  include wires. All files are read again after the constraints, so that no net keeps a reduced
+  model from before the loads and drivers were set. Reading the top's file alone the second time
+  is not enough, because the nets that cross into an engine then keep only their top part (5,124
+  partly annotated drivers in a trial).
+- Coupling capacitance is read as capacitance to ground, and no crosstalk delay is computed.
+
+Checking the script
+-------------------
+
+Before the routed databases existed, the script was run on the placed databases of both levels
+(``3_6_place_repair_timing``, netlists written by OpenROAD without physical cells). These runs test
+the mechanics only. The placed databases have no clock tree, so the propagated clocks have no
+buffers and the slack is meaningless.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - No parasitics (``FLAT_NO_SPEF=1``), func at slow
+     - The session finished in 94 s with every one of 273,643 drivers unannotated. Exit 2, with the
+       warning that no parasitics were read.
+   * - Placement-estimated SPEF of each level (``estimate_parasitics -placement``), all eight
+       sessions
+     - Exit 0 in 30 minutes. Every net annotated across the boundary, none partly; 72 drivers
+       without a load listed and set aside.
+   * - A top netlist that does not exist
+     - ``flat_timing: FAIL: missing netlist build/flat/does_not_exist.v``, exit 1
+   * - The two SPEF files swapped, so that the engine's is read at the top and the top's under each
+       engine path
+     - ``273535 drivers lack parasitics, above the limit of 0``, with 2.8 million SPEF names that
+       match nothing; exit 1
+   * - The routed engine's sign-off netlist and SPEF, the placed top with estimated SPEF, and only
+       the top's file read again after the constraints
+     - ``5124 partially unannotated drivers``, exit 1
+
+Trial run before the top was routed
+-----------------------------------
+
+The top's final files were not ready, so the script was run on the engine's first routed
+sign-off run (its ``layout/final.v`` and SPEF) and on the top's clock-tree database (``4_cts``) of
+a top run that was later restarted from placement, with parasitics estimated from placement. The
+top's figures are therefore only a trial: its wires are estimates from placement, and it has not
+been routed. The engine figures are extracted. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS, violating endpoints
+     - Worst setup path
+     - Hold WNS, violating endpoints
+     - Worst hold path
+     - Inside an engine, setup and hold
+     - Engine alone, setup and hold
+   * - func, slow
+     - -494.3, 1,466
+     - crossing top to g_engine[4].u_engine
+     - -227.3, 1,168
+     - inside the top
+     - -79.8, 12.8
+     - -164.8, 9.5
+   * - func, fast
+     - -133.2, 50
+     - crossing top to g_engine[4].u_engine
+     - -288.8, 3,127
+     - crossing g_engine[7].u_engine to top
+     - 258.3, -15.4
+     - 237.1, -17.1
+   * - shift, slow
+     - 28.6, 0
+     - inside the top
+     - -1215.6, 1,275
+     - inside the top
+     - 4361.2, 7.4
+     - 354.6, -142.7
+   * - shift, fast
+     - 209.2, 0
+     - inside the top
+     - -958.6, 3,506
+     - inside the top
+     - 4562.7, -21.8
+     - 507.7, -108.8
+   * - capture, slow
+     - 28.6, 0
+     - inside the top
+     - -227.3, 1,168
+     - inside the top
+     - 4361.2, 7.4
+     - 4285.9, 7.4
+   * - capture, fast
+     - 209.2, 0
+     - inside the top
+     - -288.8, 3,399
+     - crossing g_engine[7].u_engine to top
+     - 4562.7, -21.8
+     - 4524.8, -21.8
+   * - bist, slow
+     - -494.3, 1,466
+     - crossing top to g_engine[4].u_engine
+     - -227.3, 1,168
+     - inside the top
+     - -79.8, 12.8
+     - -164.8, 9.5
+   * - bist, fast
+     - -133.2, 50
+     - crossing top to g_engine[4].u_engine
+     - -288.8, 3,127
+     - crossing g_engine[7].u_engine to top
+     - 258.3, -15.4
+     - 237.1, -17.1
+
+The worst setup paths at 1 GHz run from the column stages' east registers into the engines'
+input registers (``frame_start_q``, ``st_head_tag_q``, ``flush_q``), across the boundary. The
+worst hold paths are the top's input ports, the drain data from the engines into the column stages
+at the fast corner, and in shift the ``apb_clk`` to ``clk`` paths of the APB registers, which the
+shift mode times as synchronous. All of them involve the top's unrouted wires, so the trial says only
+where to look in the real run.
+
+Inside the engines, hold reads within 4 ps of the engine alone in func and bist, and equal to it in
+capture. Shift alone is worse because the engine alone also times its scan ports against their
+budgets. Setup inside the engines reads 85 ps better flat than alone in func at SS. The report of
+that path in both sessions shows why: the engine's worst path runs from an SRAM's read data
+through ``_41164_`` (a NOR2 whose other input is the ``scan_mode`` port) and takes 899 ps of data
+delay alone but 818 ps flat. The slew at the NOR2's output is 1,120 ps alone and 784 ps flat, with
+the same load and the same slew on the data input, so the difference comes from ``scan_mode``,
+which the engine alone gets through its port budget and the flat design from the top's own net.
+The clock arrivals at the two ends differ by 90 ps more flat, because the top's clock trunk is
+derated, and clock reconvergence pessimism removal credits 95 ps of it back.
+
+Results
+-------
+
+No flat run on the final files of both levels has been made yet: the top had not been routed and
+signed off when this record was written. The table above is the trial run only.
