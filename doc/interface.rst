@@ -381,6 +381,9 @@ Where requests meet
    * - Tile buffer bank
      - Packer or header write and drain read in one cycle
      - The write wins; the read waits a cycle and keeps its credit
+   * - Index SRAM
+     - Index read (``ix_rd``) and a log write in one cycle
+     - The read wins; the log write waits a cycle
    * - Merge
      - Equal tile numbers in two indexes
      - The entry of the lower engine number is kept and marked duplicate

@@ -417,7 +417,8 @@ While no frame is open, a command without ``cmd_first`` is accepted and discarde
 The merge unit then reads the eight indexes in tile order, writes the tile table and the frame header,
 waits for every write response, and raises ``IRQ_STATUS.FRAME_DONE``. Only then is the next
 ``cmd_first`` accepted. A tile that no engine logged is marked missing; one logged by two engines is
-kept once and marked duplicate.
+kept once, from the lower engine, and marked duplicate. A tile logged twice by one engine keeps its
+first entry and is not marked.
 
 A lost command or a stray beat therefore costs at most one frame, and never stalls the encoder.
 

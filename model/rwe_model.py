@@ -729,8 +729,9 @@ def table_beats(entries):
 def assemble_frame(frame_number, tiles_across, tiles_down, placed, dropped=0, reason=1):
     """Build the memory image of a frame as {beat: value}.
 
-    placed: (tile_number, engine, pixels) in completion order. A tile that appears twice is kept
-    from the lower engine and marked duplicate, as the merge does.
+    placed: (tile_number, engine, pixels) in completion order. A tile logged by two engines is kept
+    from the lower engine and marked duplicate, as the merge does; one logged twice by the same
+    engine keeps its first entry and is not marked.
     """
     tiles = tiles_across * tiles_down
     offset = table_start(tiles)
@@ -750,7 +751,7 @@ def assemble_frame(frame_number, tiles_across, tiles_down, placed, dropped=0, re
             missing += 1
             continue
         engine, start, rows = min(logged[tile_number])
-        extra = int(len(logged[tile_number]) > 1)
+        extra = int(len({entry[0] for entry in logged[tile_number]}) > 1)
         duplicate += extra
         entries.append(table_entry(start, rows, engine, duplicate=extra))
     for index, beat in enumerate(table_beats(entries)):
