@@ -138,3 +138,63 @@ with the clock tree and routing, which no run has reached yet.
      - not run
      - 27,438 cells, 5,203 um2 of cells
      - ``encoder-placement.rst``
+   * - E8
+     - engine, first clock tree
+     - clock tree (stopped in hold repair)
+     - n/a
+     - n/a
+     - -53 ps after 6,923 buffers, RSZ-0060
+     - not run
+     - not run
+     - not read
+     - ``engine-clock-tree.rst``
+   * - E9, E10
+     - engine, kit hold buffers allowed
+     - GDS, sign-off
+     - -164.8 (sign-off, func SS)
+     - -4,263 (49 endpoints)
+     - -143 ps (shift, SS)
+     - 0
+     - 0
+     - IR 1.39%; 2,873 slew violations
+     - ``engine-clock-tree.rst``
+   * - E12
+     - engine, scan_mode free in the flow, leaf balancing, M5 at 2.7 um
+     - GDS, sign-off
+     - -12.6 (sign-off)
+     - -12.6 (1 endpoint)
+     - -0.8 ps (FF)
+     - 0
+     - 0
+     - two SRAMs on the gated clock (equivalence, power workload failed)
+     - ``engine-clock-tree.rst``
+   * - E13
+     - engine, exact leaf names, SRAM clock buffers
+     - GDS, sign-off
+     - -4.3 (sign-off)
+     - -4.3 (1 endpoint)
+     - +4.3 ps
+     - 0
+     - 0
+     - 38,209 cells, 5,301 um2 of cells; IR 0.49%
+     - ``signoff.rst``
+   * - T5
+     - top, tree builder only
+     - clock tree
+     - -177 (flow, placement parasitics)
+     - n/a
+     - repaired with 8,535 buffers
+     - not run
+     - not run
+     - latency 1,305 ps at SS
+     - ``encoder-clock-tree.rst``
+   * - T6
+     - top, trunk along the spine, E12 views
+     - GDS, sign-off (see ``signoff.rst``)
+     - -175 after the tree (flow)
+     - n/a
+     - repaired with 6,202 buffers after the tree; no repair at global route
+     - 0
+     - see ``signoff.rst``
+     - latency 1,197 ps at SS
+     - ``encoder-clock-tree.rst``

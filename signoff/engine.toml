@@ -1,6 +1,13 @@
 include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
+# The power workload: coding of the test images; all-SRAM BIST is the other (-D workload=...)
+[vars]
+workload = "test=images,seed=1"
+
+[power]
+workload = "$workload"
+
 [files]
 synth = "build/flow/engine/results/asap7/engine/base/1_2_yosys.v"
 odb = "build/flow/engine/results/asap7/engine/base/6_final.odb"
