@@ -69,3 +69,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/encoder/grt_pre.tcl
 # iteration, -151 ps at the column stages' drain registers), so the top is routed with the repair
 # after the clock tree only and the rest is left to sign-off's figures
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The engines' SRAMs have no layout of their own in the kit
+export GDS_ALLOW_EMPTY = fake.*
