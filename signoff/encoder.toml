@@ -57,3 +57,42 @@ reason = "the scan chains are stitched in the layout; the RTL drives scan_out lo
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of scan segments and chains, transparent while their clock is low"
+
+# Constant AXI fields: every burst starts on a 32-byte beat and is at most 16 beats long
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "the writer issues only 32-byte aligned bursts of at most 16 beats, so the low five address bits and the top four length bits are always zero"
+
+# Clock-domain crossings of the top (apb_clk, tck and clk are asynchronous)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.abort_ack", "u_apb_regs.abort_request", "u_apb_regs.config_ack", "u_apb_regs.config_loaded", "u_apb_regs.config_request", "u_apb_regs.status_ack", "u_apb_regs.status_request", "u_tap_ctrl.control_toggle", "u_tap_ctrl.status_ack", "u_tap_ctrl.status_request"]
+reason = "request and acknowledge toggles between apb_clk, tck and clk, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta", "u_rst_sync.rst_out_n"]
+reason = "the core reset is asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_regs.u_apb_reset_sync.meta", "u_apb_regs.u_apb_reset_sync.rst_out_n"]
+reason = "the APB reset is asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_tap_ctrl.u_tck_reset_sync.rst_out_n"]
+reason = "the TAP's synchronised reset, released in the tck domain"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST resets the TAP controller asynchronously, as IEEE 1149.1 requires; tck is stopped while it is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_ctrl.status_hold", "u_tap_ctrl.control", "u_apb_regs.status_hold", "u_apb_regs.event_hold", "u_apb_regs.settings"]
+reason = "held words, taken in the other domain only after the matching request or acknowledge toggle has passed its synchroniser"
