@@ -104,7 +104,8 @@ so.
      - Static IR with each bump as one source point reads about 3%, against the top's share of 1.8%.
      - Minor
      - Each bump is several source points on the M9 straps under its pad.
-     - Not run yet (IR analysis comes with the routed top)
+     - Top sign-off run T6, with five points under each pad (``signoff/encoder.bumps.toml``): 5.5%,
+       open (``runs/signoff.rst``)
    * - C1
      - The next frame's first command closed the frame on arrival, so the last tiles still in the
        engines were marked missing. Reading "arrives" as "is accepted" fails too, since acceptance

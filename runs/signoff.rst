@@ -59,3 +59,57 @@ Earlier engine runs
 -------------------
 
 E10 and E12 are recorded in ``engine-clock-tree.rst`` with the causes found in their sign-off runs.
+
+Top, run T6
+-----------
+
+``signoff run signoff/encoder.toml -j 10 --record`` on the routed top of run T6 (synthesis to
+clock tree with engine views of E12, global and detailed routing with E13's; routed without the
+global-route repair). The engine enters as its E13 views and GDS. The checks below were read from
+the run's log as it went; the run's own verdict line is quoted at the end where it finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, design, grid, macros, coverage, parasitics, corners, lvs, power
+       (5 of 5), bench (17 of 17), exceptions, constrained, sdc, gatesim (24 of 24)
+     - pass
+   * - structure
+     - 9 constant AXI outputs (``m_axi_awaddr[4:0]``, ``m_axi_awlen[7:4]``) not listed. Listed
+       afterwards with the reason; a run of ``--only structure,crossings`` on the same layout
+       (``build/signoff/encoder_cdc``) then passed both.
+   * - crossings
+     - 288 crossings without an entry (the top had never been run through this check). Entries
+       for the request and acknowledge synchronisers, the three resets, TRST and the held words
+       were added afterwards and pass (12 of 12 items; TRST as ``other``, not verified).
+   * - slack
+     - setup -165 ps at clock-gate enables (169 endpoints) in func and bist at SS; hold -33 ps (SS),
+       -46 ps (TT), -65 ps (FF, 1,086 endpoints); shift hold -938 ps into the APB synchronisers;
+       ``scan_out`` setup -89 ps in shift
+   * - electrical
+     - slew over 320 ps at up to 702 pins, worst 925 ps on stitched scan nets; one capacitance miss
+   * - clocks
+     - port-register skew 76 ps against 50 ps at the AXI port registers; the rest passes
+   * - equiv
+     - 36 engine ``scan_in`` pins differ from the RTL (the top's scan segments)
+   * - ir
+     - 5.47% (VDD) and 5.25% (VSS) against 1.8%, worst at the engines' supply pins
+
+Causes, as far as they were read:
+
+- The top's registers sit at about 1.2 ns of clock latency at SS, to meet the engines' registers
+  (clock pin about 670 ps plus 573 ps inside). The clock-gate enables lose the depth below the gate,
+  and the 5% derates act on a long uncommon path. ``apb_clk`` has a shallow tree, so in shift, where
+  ``apb_clk`` and ``clk`` are timed as one tester clock, the ``clk`` registers capture about 0.9 ns
+  after the ``apb_clk`` registers launch. A shift constraint that lets the two clocks differ, or a
+  matching ``apb_clk`` insertion, would remove that; neither was done.
+- The global-route repair was skipped (its hold pass stalled at the engine boundary), so the nets
+  made by the scan stitching after placement were never buffered, and hold met at the clock tree's
+  placement parasitics but not at the routed ones.
+- The project's own clock check puts the top's column registers 85 to 129 ps before the engines'
+  port registers at the slow corner: the balancing used the E12 views (541 ps), and E13's
+  port registers sit at 573 ps.
+- The drop at the engines' supply pins is not analysed yet: the engine alone drops 0.49% from its
+  own pins, so about 5% comes from the M7 to M9 grid and the vias into the engines' M6 pins.

@@ -8,55 +8,116 @@ a tile table and a frame header to memory over a 256-bit AXI4 master. Eight engi
 dispatches tiles, allocates offsets, merges the engines' indexes and carries APB control, memory
 BIST and an IEEE 1149.1 TAP. The target is ASAP7 at 1.0 GHz.
 
-![Encoder floorplan](runs/encoder_place.png)
+![Routed encoder](runs/encoder_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
-review of the plan is in `doc/design_review.rst`. Run records are in `runs/`.
+review of the plan is in `doc/design_review.rst`. Run records are in `runs/`, with the sign-off runs
+in `runs/signoff.rst` and the recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-This is the trial netlist: every unit is written at full size, both levels are placed, and the
-benches pass. Nothing is routed yet, and nothing is signed off: sign-off has judged the sources,
-the benches, the mutants and the early checks of constraints and taps, and no more. The figures
-come from the runs in `runs/runs.rst`: E6 on commit `c6167f7` and T4 on the W-channel slice commit
-that follows it. The later rewrite of the coding path for Icarus is proved equivalent by Yosys and
-was not placed again.
+This is the first full pass. Both levels are routed to GDS and have been run through sign-off in
+all four modes (`func`, `shift`, `capture`, `bist`) at the slow, typical and fast corners. Neither
+level is signed off: the checks that fail are listed with their figures in `signoff/pending` and
+explained in `runs/signoff.rst`. The figures below come from engine run E13 and top run T6, with the
+flow of the commit that adds this text; `runs/signoff.rst` gives the runs and their commits.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 1.0 GHz at SS, placed, WNS no worse than -50 ps: engine | +85.3 ps (ideal clocks, scan flip-flops, clock gates, 5% OCV, 10% on SRAMs, 30 ps uncertainty); +66.4 ps in CI's rebuild of commit `47e819c` | E6, E7 |
-| The same for the top | +0.3 ps after the setup repair (-206.1 ps before it) | T4 |
+| 1.0 GHz at SS with 5% OCV, 10% on SRAMs, all modes and corners: engine | setup -4.3 ps at one endpoint (func and bist at SS), all else met; hold +4.3 ps worst | E13, sign-off |
+| The same for the top | setup -165 ps at clock-gate enables, hold -65 ps at FF (1,086 endpoints), shift hold -938 ps into the APB synchronisers | T6, sign-off |
+| Clock-pin slew at typical at most 60 ps; port registers within 50 ps of their mean | engine 58.6 ps and 78 ps of skew at the port registers, sign-off's clocks check passes | E13 |
+| Static IR: engine's share 0.6%, top's 1.8% | engine 0.49% (3.45 mV) with image coding, the heavier workload (43.4 mW against 34.0 mW for BIST); top 5.47% (VDD) and 5.25% (VSS) with the bumps as source points, against 1.8% | E13, T6 |
 | Throughput at least 8.9 pixels a cycle | 10.74 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
-| Engine utilization 53% | 54.6% after placement | E6 |
-| SLVT at most 25% of cells | 7.6% (engine), 8.6% (top) | E6, T4 |
-| Die 1.6:1, channels at most 12 um, 40 x 40 um keep-out free of cells and M1 to M7 | 584.0 x 365.0 um (1.600), 11.98 um channels, keep-out at 2/3 of the width; `scripts/check_floorplan.tcl` passes | T4 |
-| 36 placement-ordered chains with lockup latches | 9 chains an engine of 610 or 611 flip-flops, each ending in a lockup latch; the top's 36 segments are not stitched yet | E6 |
-| BIST under 20,000 cycles | 5,122 cycles in an engine; the first command is accepted 5,135 cycles after the TAP's start | engine and encoder benches |
-| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | sign-off `mutants`, CI run of `make test` |
-| About 183,000 placed cells | 269,238 (8 engines of 30,225 and a top of 27,438) | E6, T4 |
-| Top of 15,000 cells (plan) | 27,438 placed | T4 |
+| Engine utilization 53% | 60.1% by sign-off (cells, taps and macros over the core) | E13 |
+| SLVT at most 25% of cells | 5.2% (engine, own check) | E12 |
+| 36 chains within 2%, lockups at every crossing | 36 chains of 1,439 to 1,442 flip-flops (top segments of 219 or 220 and two engine chains of 610 or 611) | T6, E13 |
+| BIST under 20,000 cycles | 5,122 cycles in an engine; at most 6,740 at the top's bench | benches |
+| Coverage 90% of lines and branches | engine 99.8% and 99.7%, encoder 99.4% and 98.7% | sign-off `coverage` |
+| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | sign-off `mutants` |
+| About 183,000 placed cells | engine 38,209 placed (routed), 8 copies 305,672; top 40,183 (8,625 of them hold buffers); 345,855 in all | E13, T6 |
+
+## RTL freeze
+
+RTL freeze is declared here, on the RTL of commit `47e819c`: `rtl/` has not changed since, and the
+runs of this pass call for no RTL change: every open item below is a matter of
+the flow, the clock trees or the floorplan. A later change to `rtl/` needs a reason from a report, a
+review or a failing test, named in its commit message. Sign-off's coverage check runs in CI from
+this commit on.
 
 ## What is closed and what is open
 
-Closed in this pass: the specification, interface and review table; the reference model with an
-exact decoder and generated test cases; the full RTL of both levels at eight engines; the benches of
-both levels (sign-off's `bench` and `mutants` pass); constraints for the four modes at both levels;
-the ORFS flow with the project's own synthesis script, scan insertion, floorplans, power grids and
-checks, through placement at both levels; the four-state reset simulation (`make xcheck`, Icarus),
-which passes in its three phases, including `trst_n` held low with `tck` stopped.
+Closed in this pass, besides what the trial netlist closed (specification, interface, review
+table, reference model and cases, full RTL at eight engines, benches, constraints for four modes,
+floorplans and grids):
+
+- Clock trees by the project's own scripts. In the engine, the SRAM clock pins join the register
+  tree after it is built, each through a buffer of its own, and the leaves of the core clock are
+  balanced to the latest one (`flow/common/cts_pre.tcl`, `cts_post.tcl`, `clock_balance.tcl`). At
+  the top, the engines' clock pins get a trunk along the spine (`flow/common/clock_trunk.tcl`), the
+  tree builder's tree hangs on the trunk's centre, and the balancing counts each engine at its pin
+  plus the insertion delay of its slow view. The constraints are read again once the tree is built,
+  so port budgets follow it.
+- Routing with no overflow and no router violations, and GDS, at both levels.
+- Engine views (LEF, and Liberty for each corner, each written in a session of its own from the
+  flow's constraints, which set no driving cell).
+- The top's 36 scan segments with lockup latches, joined to the engine chains, and the chain
+  hand-off file (`make scan-handoff`); the scan shift simulation on the final netlists
+  (`make scan-sim`, Icarus, about 10 minutes).
+- Sign-off in every mode at SS, TT and FF with 5% OCV and 10% on the SRAMs, at both levels.
+- Flat timing across both levels (`make flat-timing`, an sta session per mode and corner).
+- Power and static IR with the bumps at 50 um pitch as five source points under each pad
+  (`signoff/encoder.bumps.toml`, generated by `make bumps`), and the IR hand-off report
+  (`make ir-report`).
+- The project's own targets (`scripts/check_targets.sh`: utilization, channels, keep-out, pin
+  sides, SLVT share, hold-buffer share, chains, BIST cycles, port-register clock offsets, clock-path
+  slew), each seen to fail once on a bad input (`runs/own-checks.rst`).
+- `make signoff` (both levels to GDS, sign-off, then the own checks; fails where one fails) and
+  `make handoff` (GDS, LEF, Liberty, netlist, SPEF and the constraints of each mode).
+- Coverage: 99.8% of lines and 99.7% of branches in the engine, 99.4% and 98.7% in the encoder
+  (sign-off's coverage check, `runs/coverage.rst`), and in CI.
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off run at both levels; the top's scan segments and
-  the chain hand-off; flat timing; IR drop.
-- Coverage is not yet measured by sign-off (a Verilator coverage build of the encoder bench, outside
-  sign-off and not kept in the repository, read 97.6% of lines and 96.5% of branches).
-- The placed cell count is about 46% above the specification's 183,000, because each engine came to
-  about 30,000 cells against the plan's 21,000 and the top to 27,000 against 15,000; six engines
-  would be nearer in count but fall below the throughput target (`runs/engine-count.rst`).
-- The top meets placed timing only through the setup repair, which stops at zero slack: before it
-  the column stages' drain and index valid bits miss by up to 206 ps (`runs/encoder-placement.rst`).
-- The scan shift simulation is not written yet.
+- Engine (run E13): setup misses by 4.3 ps at one SRAM write-data pin, and 44 pins of the
+  buffered `scan_mode` net exceed the 320 ps slew limit by up to 38 ps. The ECO that should close
+  both was tried once and stopped: the detailed router treated the reloaded database as unrouted.
+  The ECO stage is open.
+- Top (run T6), listed in `signoff/pending`: setup at clock-gate enables (-165 ps), hold at SS and
+  FF (-33 and -65 ps) and in shift (-938 ps into the APB synchronisers), slew on the stitched scan
+  nets (up to 925 ps), AXI port-register skew (76 ps against 50), the top's IR drop (5.5% against
+  1.8%), the equivalence of the engines' `scan_in` pins with the RTL, and the levels check, which
+  waits for a passing engine. Causes are in `runs/signoff.rst`. The project's own checks also fail
+  on the top's hold-buffer share (13.3% of the cell area against 10%), on the column registers'
+  offset from the engines' port registers (85 to 129 ps against 8), and on the clock pin's place.
+- The structure and crossings checks failed in run T6 for want of entries; the entries were added
+  after it, and a run of those two checks alone on the same layout passed. The full run has not
+  been repeated with them.
+- The clock latency is high: about 568 ps in the engine at SS (two levels of clock gating, with the
+  tree builder's delay chains on the free branch) and about 1.2 ns at the top, which must meet the
+  engines' registers. Early and late derates act on that length, which costs hold buffers at both
+  levels and setup at the top's clock-gate enables (`runs/engine-clock-tree.rst`,
+  `runs/encoder-clock-tree.rst`).
+- The top's clock port sits at x = 58 um, not in the centre channel of the south row as the pin
+  constraints intend; the trunk therefore starts with a 234 um run (own floorplan check fails).
+- The top was routed without the repair at global routing, whose hold pass stalled at the engine
+  boundary; its synthesis to clock tree ran with the views of engine run E12 and its routing and
+  sign-off with those of E13 (same LEF, clock insertion 541 against 565 ps).
+- Engine utilization is 60.1% (sign-off's and the own check's figure), against the
+  specification's 53%: the tree balancing and hold repair added about 8,000 cells to the 30,225
+  placed. The encoder holds 345,855 placed cells against the planned 183,000.
+- Surviving mutants not yet answered by a better test: two in the engine (a tile-buffer enable stuck
+  at 1, an inverted clock-gate clock in the ingress), four at the top (the engines' BIST start gate,
+  the flush settle timing, a collar's SRAM enable in scan mode, the TAP status hold).
+- The grant-within-8-cycles rule is not checked at the top's ports; the six-engine top outline is in
+  the scripts but was not placed; the top's scan segments hold equal counts, so some lie away from
+  their column (column 1's at x 340 to 510 um for engines at 151 to 286 um).
+- The top-level close because every engine's index is full is not reached by the bench (about
+  1.3 million cycles).
+- `make signoff` has not been run end to end from a clean checkout; the runs above were made stage
+  by stage with the same flow files. The top's views for `make handoff` have not been written yet.
+- The ECO stage on the routed databases (tried once on the engine, stopped) is open, and so is a
+  clock tree with a shorter latency at both levels.
 
 ## Tools
 
@@ -72,12 +133,17 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It checks the reference model and the generated cases, runs the four-state reset simulation, runs
-sign-off's `lock`, `design`, `bench` and
-`mutants` checks at both levels, takes the engine through placement with the project's flow and
-floorplan checks, writes the engine's timing views, and runs sign-off's early checks on the placed
-engine and the synthesised top. It took 16 minutes on 15 cores from an empty build folder (11 passed,
-0 failed).
+sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, takes the
+engine through placement with the project's flow and floorplan checks, writes the engine's placed
+timing views, and runs sign-off's early checks on the placed engine and the synthesised top. A dry
+run from an empty build folder with 4 flow threads took 19 minutes (11 passed, 0 failed).
 
-Other targets: `make engine-place`, `make engine-views`, `make encoder-place`, `make early`,
+The full build and sign-off is `make signoff`: both levels to GDS (about 50 minutes for the engine
+and 2 hours for the top on 8 threads), sign-off of each, the scan hand-off and shift simulation,
+flat timing, the IR report and the project's own target checks. It fails where any step fails, and
+with the open items above it fails today. `make handoff` then collects the views.
+
+Other targets: `make engine-place`, `make engine-gds`, `make engine-views`, `make encoder-gds`,
+`make scan-handoff`, `make scan-sim`, `make flat-timing`, `make ir-report`, `make bumps`, `make early`,
 `make cases` (regenerate `tests/cases` from the model) and `make image`. Make `build/` a link to a
 folder outside the checkout before a long run.
