@@ -245,3 +245,83 @@ Results
 
 No flat run on the final files of both levels has been made yet: the top had not been routed and
 signed off when this record was written. The table above is the trial run only.
+
+Run on the final layouts (engine E13, top T6)
+---------------------------------------------
+
+``make flat-timing`` in two halves (``FLAT_MODES="func shift"`` and ``"capture bist"``, run side by
+side), on sign-off's final netlists and SPEFs of both levels, every net annotated. Worst slack in ps
+over the whole encoder, and where the worst path lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Setup misses
+     - Worst setup
+     - Hold
+     - Hold misses
+     - Worst hold
+   * - func, SS
+     - -177.4
+     - 379
+     - inside the top
+     - -33.3
+     - 111
+     - inside the top
+   * - func, FF
+     - +135.4
+     - 0
+     - inside the top
+     - -64.7
+     - 1,127
+     - inside the top
+   * - shift, SS
+     - -44.5
+     - 2
+     - engine 6 to the top
+     - -937.9
+     - 188
+     - inside the top
+   * - shift, FF
+     - +220.5
+     - 0
+     - engine 6 to the top
+     - -703.5
+     - 1,211
+     - inside the top
+   * - capture, SS
+     - +62.0 (top), +4,510 (engine)
+     - 0
+     -
+     - -33.3
+     - not read
+     - inside the top
+   * - capture, FF
+     - +227.7
+     - 0
+     -
+     - -64.7
+     - not read
+     - inside the top
+   * - bist, SS
+     - -177.4
+     - not read
+     - inside the top
+     - -33.3
+     - not read
+     - inside the top
+   * - bist, FF
+     - +135.4
+     - 0
+     -
+     - -64.7
+     - not read
+     - inside the top
+
+Inside the engines, flat timing reads setup -1.0 ps (SS) against -4.3 ps alone, and hold +24.4 ps
+(SS) and +6.0 ps (FF) against +21.1 and +4.3 ps alone. Paths across the boundary miss only in shift
+(-44.5 ps, a scan chain leaving engine 6). Every other miss lies inside the top and matches the top's
+own sign-off run. The full tables are in ``build/flat_timing_a/summary.txt`` and
+``build/flat_timing_b/summary.txt`` of that run; they are not committed.
