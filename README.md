@@ -19,8 +19,9 @@ in `runs/signoff.rst` and the recorded figures in `runs/signoff.csv`.
 This is the first full pass. Both levels are routed to GDS and have been run through sign-off in
 all four modes (`func`, `shift`, `capture`, `bist`) at the slow, typical and fast corners. Neither
 level is signed off: the checks that fail are listed with their figures in `signoff/pending` and
-explained in `runs/signoff.rst`. The figures below come from engine run E13 and top run T6, with the
-flow of the commit that adds this text; `runs/signoff.rst` gives the runs and their commits.
+explained in `runs/signoff.rst`. The figures below come from engine run E13 and top run T6, made
+with the flow files of commit `aad1c6c` (the top's crossing and constant-output entries came in
+`7f1a9fc`, after the top's run).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
