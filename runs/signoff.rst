@@ -96,7 +96,7 @@ the run's log as it went; the run's own verdict line is quoted at the end where 
      - 36 engine ``scan_in`` pins differ from the RTL (the top's scan segments)
    * - ir
      - 5.47% (VDD) and 5.25% (VSS) against 1.8%, worst at the engines' supply pins
-   * - routing
+   * - routing, mutants
      - pass
    * - rtl
      - the same 36 ``scan_in`` pins; 5 of 8,104 registers undecided beside that difference
