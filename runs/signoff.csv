@@ -1,4 +1,21 @@
 name,figure,value
+encoder,bench_cycles,54944
+encoder,bench_pixels_per_cycle,10.74
+encoder,bench_workload_end_ns,55268.5
+encoder,bench_workload_start_ns,324.5
+encoder,cell_area_um2,6626.74
+encoder,core_area_um2,211181
+encoder,die_area_um2,213194
+encoder,excepted_endpoints,1946
+encoder,exceptions,10
+encoder,hold_slack_ns,-0.937858
+encoder,max_delays_ns,1
+encoder,period_ns,1
+encoder,power_mw,371.741
+encoder,setup_slack_ns,-0.164672
+encoder,synth_cells,23040
+encoder,timed_endpoints,74332
+encoder,wire_length_um,863413
 engine,cell_area_um2,5301.3
 engine,core_area_um2,16763.4
 engine,die_area_um2,17313.8

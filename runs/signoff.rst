@@ -96,11 +96,18 @@ the run's log as it went; the run's own verdict line is quoted at the end where 
      - 36 engine ``scan_in`` pins differ from the RTL (the top's scan segments)
    * - ir
      - 5.47% (VDD) and 5.25% (VSS) against 1.8%, worst at the engines' supply pins
-   * - routing, mutants
+   * - routing, mutants, drc (437 of 2,183 windows), goals (10.74 pixels a cycle against 8.9)
      - pass
+   * - levels
+     - the engine's run E13 says FAIL
    * - rtl
      - the same 36 ``scan_in`` pins; 5 of 8,104 registers undecided beside that difference
        (frame control's close reason and state, ``cmd_ready``)
+
+The run's verdict: ``SIGNOFF FAIL encoder (not signed off): 20 passed; failed: equiv, rtl, structure,
+crossings, ir, slack, clocks, electrical, levels``. Power on the coding workload was 371.7 mW, with
+the engines counted at their own run's power. ``runs/ir-report.txt`` restates the drops of both
+levels for integration.
 
 Causes, as far as they were read:
 
