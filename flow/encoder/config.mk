@@ -29,10 +29,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_fast.lib
 
 # Floorplan: a 1.6:1 die, two rows of engines around a spine of about 100 um
+# Eight engines: 603.936 x 377.46 um (227,961 um2 against the goal of 228,500), four engines of
+# 140.022 um and three 11.988 um channels across with 3.9 um margins, 1,398 rows high, a spine of
+# 103 um between the rows
 export NUM_ENGINES ?= 8
 ifeq ($(NUM_ENGINES),8)
-  export DIE_AREA = 0 0 584.028 365.04
-  export CORE_AREA = 1.026 1.08 583.002 363.96
+  export DIE_AREA = 0 0 603.936 377.46
+  export CORE_AREA = 1.026 1.08 602.91 376.38
 else
   export DIE_AREA = 0 0 518.022 323.73
   export CORE_AREA = 1.026 1.08 516.996 322.65
