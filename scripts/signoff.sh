@@ -19,23 +19,49 @@ step() {
   fi
 }
 
+# Steps that run beside others write their output to build/signoff-steps/NAME.log and their exit
+# status to NAME.rc, and are collected by finish
+steps=build/signoff-steps
+rm -rf "$steps"
+mkdir -p "$steps"
+background() {
+  local name=$1
+  shift
+  ( step "$name" "$@" > "$steps/$name.log" 2>&1; grep -q "=== $name: passed" "$steps/$name.log"
+    echo $? > "$steps/$name.rc" ) &
+}
+finish() {
+  wait
+  local name
+  for name in "$@"; do
+    cat "$steps/$name.log"
+    if [ "$(cat "$steps/$name.rc" 2>/dev/null)" != "0" ]; then
+      failed+=("$name")
+    fi
+  done
+}
+
 # Build the engine to GDS, repair its last misses by the ECO stage and write its views from that
-# layout, then the top to GDS and its ECO
+# layout. The engine's sign-off then runs beside the top's flow, which reads only those views and
+# the engine's layout. Thread counts are fixed (the flow's FLOW_CORES, sign-off's -j), so that a
+# run repeats exactly.
 step engine-gds make engine-gds
 step engine-eco make engine-eco
 step engine-views make engine-views
+background signoff-engine signoff run -j 4 signoff/engine.toml
 step encoder-gds make encoder-gds
 step encoder-eco make encoder-eco
+finish signoff-engine
 
-# Run sign-off on each level, the partition first
-step signoff-engine signoff run signoff/engine.toml
-step signoff-encoder signoff run signoff/encoder.toml
+# Sign-off of the top, alone: with its design rule check it takes most of the machine's memory
+step signoff-encoder signoff run -j 8 signoff/encoder.toml
 
-# Run the project's own checks on the final layouts
+# The project's own checks on the final layouts; the two simulations and flat timing side by side
 step scan-handoff make scan-handoff
-step scan-sim make scan-sim
-step bist-sim make bist-sim
-step flat-timing make flat-timing
+background scan-sim make scan-sim
+background bist-sim make bist-sim
+background flat-timing make flat-timing
+finish scan-sim bist-sim flat-timing
 step ir-report make ir-report
 step targets bash scripts/check_targets.sh
 step handoff make handoff
