@@ -30,8 +30,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_RESULTS)/engine_fast.lib
 
 # Floorplan: a 1.6:1 die, two rows of engines around a spine of about 100 um
 # Eight engines: 603.936 x 377.46 um (227,961 um2 against the goal of 228,500), four engines of
-# 140.022 um and three 11.988 um channels across with 3.9 um margins, 1,398 rows high, a spine of
-# 103 um between the rows
+# 140.076 um and three 11.988 um channels across with margins of about 3.8 um, 1,398 rows high, a
+# spine of 103 um between the rows
 export NUM_ENGINES ?= 8
 ifeq ($(NUM_ENGINES),8)
   export DIE_AREA = 0 0 603.936 377.46

@@ -35,11 +35,17 @@ set engine_height [expr {[$master getHeight] / double($dbu)}]
 # edges. Positions are counted in whole sites so that every channel has the same width.
 # North engines keep their pins (bottom edge) towards the spine; south engines are mirrored about
 # the x axis so that theirs face it too.
+# place_macro moves a macro up to the 48 nm grid of its pin tracks, so the column step is kept to a
+# multiple of 8 sites (432 nm): every column then moves alike and the engines stay equally spaced,
+# which the M7 grid over their supply pins needs.
 set engine_sites [expr {round($engine_width / $site_width)}]
 set channel_sites [expr {int(floor(12.0 / $site_width))}]
+while {($engine_sites + $channel_sites) % 8 != 0} {
+  incr channel_sites -1
+}
 set die_sites [expr {round($die_width / $site_width)}]
 set row_sites [expr {$columns * $engine_sites + ($columns - 1) * $channel_sites}]
-set margin_sites [expr {($die_sites - $row_sites) / 2}]
+set margin_sites [expr {8 * round(($die_sites - $row_sites) / 16.0)}]
 set margin_y [expr {round($margin_sites * $site_width / $row_height) * $row_height}]
 foreach entry $engines {
   lassign $entry number name

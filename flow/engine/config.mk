@@ -26,13 +26,13 @@ export GDS_ALLOW_EMPTY = fake.*
 include $(PROJECT_DIR)/flow/common/settings.mk
 
 # Floorplan: the partition's outline follows the engine count, pins on the spine-facing (bottom) edge.
-# 140.022 x 133.11 um (2,593 sites by 493 rows, 18,638 um2 against the goal of 18,700): run E14's
+# 140.076 x 133.11 um (2,594 sites by 493 rows, 18,646 um2 against the goal of 18,700): run E14's
 # 4,960 um2 of cells with tree and hold buffers, taps and macros filled 58.0% of the old 135 x 128.25
 # um core and come to about 53.6% of this one, the specification's 53% engine utilization.
 export NUM_ENGINES ?= 8
 ifeq ($(NUM_ENGINES),8)
-  export DIE_AREA = 0 0 140.022 133.11
-  export CORE_AREA = 1.026 1.08 138.996 132.03
+  export DIE_AREA = 0 0 140.076 133.11
+  export CORE_AREA = 1.026 1.08 139.05 132.03
 else
   export DIE_AREA = 0 0 162.0 108.0
   export CORE_AREA = 1.026 1.08 160.974 106.92
