@@ -118,14 +118,14 @@ build/engine_blackbox.v: rtl/engine/engine.sv scripts/engine_blackbox.py
 encoder-synth: settle build/engine_blackbox.v
 	$(call orfs,encoder,results/asap7/encoder/base/1_2_yosys.v)
 
-encoder-place: settle engine-views-placed
+encoder-place: settle engine-views-placed build/engine_blackbox.v
 	$(call orfs,encoder,place place_repair_timing)
 
 # The top's clock tree and routing read the routed engine's views
-encoder-cts: settle engine-views
+encoder-cts: settle engine-views build/engine_blackbox.v
 	$(call orfs,encoder,cts)
 
-encoder-gds: settle engine-views
+encoder-gds: settle engine-views build/engine_blackbox.v
 	$(call orfs,encoder,finish)
 
 # Supply bumps as source points for the static IR analysis (generated, committed)
