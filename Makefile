@@ -79,36 +79,34 @@ engine-views: engine-gds
 	$(call orfs,engine,do-generate_abstract CORNERS=typical)
 
 # ECO on the routed layout: the variant "eco" starts from the base variant's routed database, and the
-# flow's own final report and GDS stages finish it. Sign-off's slow-corner parasitics are read where a
-# sign-off run has left them, else the flow's own.
+# flow's own final report and GDS stages finish it. It reads the flow's parasitics of that database
+# unless ECO_SPEF names others (sign-off's of the same layout). scripts/eco_stage.sh keeps the result
+# while its inputs are unchanged, and promotes it to the level's final layout, which sign-off, the
+# views and the top read.
 ECO_VARIANT ?= eco
-ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3
-eco_spef = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/SS.spef) \
-  $(CURDIR)/$(call results,$(1))/6_final.spef)
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
 define eco
 	rm -f $(call eco_results,$(1))/5_route.odb $(call eco_results,$(1))/6_*
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(call eco_spef,$(1)) $(ECO_ARGS))
+	  ECO_SPEF=$(ECO_SPEF) $(ECO_ARGS))
 	$(call orfs,$(1),do-finish do-gds $(ECO_ARGS))
 endef
 
-# The ECO's layout then becomes the level's final one, which sign-off, the views and the top read
-define eco_promote
-	for file in 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
-	  cp $(call eco_results,$(1))/$$file $(call results,$(1))/$$file; done
-endef
-
-.PHONY: engine-eco encoder-eco
+.PHONY: engine-eco encoder-eco engine-eco-run encoder-eco-run
 engine-eco:
-	$(call eco,engine)
-	$(call eco_promote,engine)
+	bash scripts/eco_stage.sh engine
 
 encoder-eco:
+	bash scripts/eco_stage.sh encoder
+
+engine-eco-run:
+	$(call eco,engine)
+
+encoder-eco-run:
 	$(call eco,encoder)
-	$(call eco_promote,encoder)
 
 # Top level, with the engine as a black box in synthesis
 build/engine_blackbox.v: rtl/engine/engine.sv scripts/engine_blackbox.py

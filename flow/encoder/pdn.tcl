@@ -7,15 +7,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Engine pin centres, equally spaced along the rows
+# An engine's VDD and VSS straps can end a few tracks apart, so each engine counts once, at the mean
+# of its two pin centres.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set centres {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "engine"} {
+    set sum 0
     foreach pin {VDD VSS} {
       set box [[$inst findITerm $pin] getBBox]
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum [expr {[$box xMin] + [$box xMax]}]
     }
+    lappend centres [expr {$sum / 4}]
   }
 }
 set centres [lsort -integer -unique $centres]
