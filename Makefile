@@ -67,16 +67,27 @@ engine-gds: settle
 	$(call orfs,engine,finish)
 
 # Views of the partition, one corner a session so that each view keeps its own delays. The placed
-# views let the top start early; the final ones come from the routed partition and its SPEF.
+# views let the top start early; the final ones come from the routed partition and its SPEF. The
+# flow's abstract step writes the LEF, and views.tcl then writes each corner's Liberty again with
+# setup and hold arcs that follow the slew at the pin, and the kit's slew limit on every input.
+engine_view = $(call orfs,engine,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+  CORNERS=$(1) VIEW_CORNER=$(1) $(2))
+
 engine-views-placed: engine-place
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=typical)
+	$(call engine_view,fast,ABSTRACT_SOURCE=3_6_place_repair_timing)
+	$(call engine_view,slow,ABSTRACT_SOURCE=3_6_place_repair_timing)
+	$(call engine_view,typical,ABSTRACT_SOURCE=3_6_place_repair_timing)
 
 engine-views: engine-gds
 	$(call orfs,engine,do-generate_abstract CORNERS=fast)
 	$(call orfs,engine,do-generate_abstract CORNERS=slow)
 	$(call orfs,engine,do-generate_abstract CORNERS=typical)
+	$(call engine_view,fast)
+	$(call engine_view,slow)
+	$(call engine_view,typical)
 
 # ECO on the routed layout: the variant "eco" starts from the base variant's routed database, and the
 # flow's own final report and GDS stages finish it. Sign-off's slow-corner parasitics are read where a
