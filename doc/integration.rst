@@ -19,6 +19,13 @@ layout is merged into the top's), abstract LEF, Liberty at the slow, typical and
 netlist, SPEF and the constraints of each mode as sign-off read them. The chain definitions for
 pattern generation are written by ``make scan-handoff`` (see Test).
 
+In the engine's Liberty every setup and hold arc is a table over the slew at its pin (5 to 640 ps),
+and every input carries the kit's 320 ps slew limit, so your repair must keep the nets into an
+engine within it. The arcs are written without the 5% OCV derate of the engine's own paths and
+with an ideal clock edge at ``clk``. A path into an engine therefore reads better with the views
+than in flat timing (by 22.6 to 29.2 ps on the worst paths into run E14's engines in top run T9),
+and flat timing is the check of those paths.
+
 Ports and timing budgets
 ------------------------
 

@@ -269,7 +269,8 @@ engine 0's ``rst_q_n`` and -29.8 ps from column 0's ``frame_num_east[6]`` into e
 paths as met. The engine pins are reached at 277 to 327 ps at SS after routing (own checks), so the
 engines of columns 0 and 1 are clocked earliest, and those are where the misses lie. Hold across the
 boundary has no miss; the top's -15.7 ps (SS flat, m_axi_wready) is the top's own input-port path.
-These boundary misses are open.
+These boundary misses are open. The record Flat timing against the top's views traces them to the
+engine's views, which time every engine input at a zero slew and carry no slew limit.
 
 Earlier run on the final layouts of E13 and T6
 ----------------------------------------------

@@ -259,3 +259,23 @@ router's count.
      - 0 (router); sign-off DRC see ``signoff.rst``
      - 471 cells added or resized, 903 nets rerouted
      - ``eco.rst``, ``signoff.rst``
+   * - T9 tree again
+     - top, T9's placement through the flow's ``cts`` step with E14's views
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 1,294 balancing buffers, as in T9; engine pins 346.0 to 347.4 ps (SS, no derates)
+     - Flat timing against the top's views
+   * - T9 trunk trial
+     - top, as T9 tree again with the trunk's line 5 um beside the keep-out
+     - clock tree, global routing in a scratch session
+     - not read
+     - not read
+     - not read
+     - 0
+     - n/a
+     - engine pins 356.1 to 452.7 ps after global routing (362.6 to 409.9 ps without the change); dropped
+     - Flat timing against the top's views
