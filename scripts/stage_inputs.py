@@ -34,10 +34,10 @@ def digest(paths):
     return sha.hexdigest()
 
 
-# The top is placed against the engine's outline and pins, and its tree, balancing and repairs
-# follow the engine's timing views
+# The top is placed against the engine's outline and pins, and its placement repair (the slew limit
+# at the engine pins), tree, balancing and later repairs follow the engine's timing views
 VIEWS = {"encoder": {1: ["build/flow/engine/results/asap7/engine/base/engine.lef"],
-                     4: ["build/flow/engine/results/asap7/engine/base/engine_*.lib"]}}
+                     3: ["build/flow/engine/results/asap7/engine/base/engine_*.lib"]}}
 
 
 def stage_digests(level):
