@@ -149,8 +149,12 @@ These points are open:
 - The derates are still missing from the views. A view writer that keeps them, or a correction per
   pin from the derated and underated margins of the same session, would close the last 20 to 30
   ps. Until then flat timing stays the check of the boundary.
-- Only func was read with the new views. The placed views (``engine-views-placed``) were not
-  regenerated.
+- Only func at SS and FF and shift at SS were read with the new views. The placed views
+  (``engine-views-placed``) were not regenerated.
+- In shift at SS, ``scan_out[3]`` from engine 4's lockup latch reads -16.3 ps with either view and
+  -40.5 ps flat. That path leaves the engine through a clock-to-output arc, which the new views
+  keep as it was, and ends at a port whose budget flat timing counts from a different mean clock
+  arrival (see the Flat timing record, Notes on the setup). It was not split.
 
 Column registers against the engines
 ------------------------------------
