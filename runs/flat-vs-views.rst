@@ -264,3 +264,35 @@ Proposed fix
   and without a one-sided tolerance.
 
 None of these was tried beyond the trial above.
+
+The clock check's reference
+---------------------------
+
+``scripts/check_clocks.tcl`` now holds back the constraints' driving cell on the engine's clock
+port and writes the port registers' mean insertion from the pin at clock-pin slews of 0, 25, 50 and
+100 ps. The top's session interpolates that table at the slew it reads at each engine's ``clk``
+pin. Run again on E14 and T9 (func, SS), the engine's table gives 249.8, 256.5, 262.0 and 269.6 ps,
+and the top reads:
+
+.. list-table:: Clock check on T9, func, SS (ps)
+   :header-rows: 1
+
+   * - Engines
+     - Offset before
+     - Offset after
+   * - 0 and 4
+     - -33.6, -33.7
+     - -2.6, -2.7
+   * - 1 and 5
+     - -32.6, -31.9
+     - -1.6, -0.9
+   * - 2 and 6
+     - -58.1, -58.9
+     - -27.2, -28.1
+   * - 3 and 7
+     - -31.6, -31.3
+     - -0.5, -0.3
+
+Column 2 still fails, for the trunk's detour described above. Given the old engine figures (one
+line a clock, without the slew column), the top's session fails with "unreadable line" and "fewer
+than two clk figures".

@@ -40,6 +40,36 @@ read_spef $::env(CHECK_SPEF)
 # Read the mode's constraints with the tree built, then time the tree without derates, so that
 # insertion delays are the tree's own at this corner
 set ::clock_tree_built 1
+# At the engine, hold back the constraints' driving cell on the clock port: the top drives that pin
+# from a tap of its own, and the port registers' insertion is counted from the pin over a table of
+# pin slews, which the top's session reads at its own slew. The drive is set again afterwards.
+set ::held_clock_drives {}
+if {$level eq "engine"} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set kept {}
+    set held {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] in $clock_ports} {
+        lappend held $port
+      } else {
+        lappend kept $port
+      }
+    }
+    if {[llength $kept] > 0} {
+      sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+    }
+    if {[llength $held] > 0} {
+      lappend ::held_clock_drives [concat [lrange $args 0 end-1] [list $held]]
+    }
+  }
+}
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
@@ -171,6 +201,26 @@ foreach port [all_inputs] {
   }
 }
 set port_registers [lsort -unique [concat [registers_from $inputs] [registers_to [all_outputs]]]]
+
+# Engine: the port registers' mean insertion from the clock pin at each pin slew, then the
+# constraints' own drive again
+set slew_table {}
+if {$level eq "engine"} {
+  foreach slew {0 25 50 100} {
+    set_input_transition $slew [get_ports $clock_ports]
+    lassign [insertion_by_clock $port_registers] by_clock
+    dict for {clock values} $by_clock {
+      lassign [stats $values] low high mean skew
+      puts [format "port registers on %s at a clock-pin slew of %d: mean %.1f" $clock $slew $mean]
+      lappend slew_table [format "%s %d %.2f %.2f %.2f %.2f %d" $clock [llength $values] $low $high $mean $skew $slew]
+    }
+  }
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
+  foreach drive $::held_clock_drives {
+    set_driving_cell {*}$drive
+  }
+}
 lassign [insertion_by_clock $port_registers] port_by_clock port_unclocked
 verdict [expr {[llength $port_registers] > 0 && $port_unclocked == 0}] \
   "[llength $port_registers] registers on port paths, $port_unclocked without a single clock or with one clock edge only"
@@ -185,8 +235,8 @@ dict for {clock values} $port_by_clock {
 # The engine's figures of this mode and corner go to the top's check, through CHECK_FIGURES
 if {$level eq "engine"} {
   set handle [open $::env(CHECK_FIGURES) w]
-  puts $handle "# clock port-registers min max mean skew, engine $mode $corner"
-  foreach line $figures {
+  puts $handle "# clock port-registers min max mean skew clock-pin-slew, engine $mode $corner, insertion from the clock pin"
+  foreach line $slew_table {
     puts $handle $line
   }
   close $handle
@@ -195,24 +245,26 @@ if {$level eq "engine"} {
 # The top: each engine's column registers against the engine's port registers, whose figures
 # CHECK_ENGINE_FIGURES holds
 if {$level eq "encoder"} {
-  set engine_mean ""
+  set engine_table {}
   set handle [open $::env(CHECK_ENGINE_FIGURES)]
   foreach line [split [read $handle] "\n"] {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
       continue
     }
-    if {[llength $line] != 6 || ![string is double -strict [lindex $line 4]]} {
+    if {[llength $line] != 7 || ![string is double -strict [lindex $line 4]] || ![string is double -strict [lindex $line 6]]} {
       verdict 0 "unreadable line in $::env(CHECK_ENGINE_FIGURES): $line"
       continue
     }
     if {[lindex $line 0] eq "clk"} {
-      set engine_mean [lindex $line 4]
+      lappend engine_table [list [lindex $line 6] [lindex $line 4]]
     }
   }
   close $handle
-  if {$engine_mean eq ""} {
-    verdict 0 "no clk figures in $::env(CHECK_ENGINE_FIGURES)"
+  set engine_table [lsort -real -index 0 $engine_table]
+  if {[llength $engine_table] < 2} {
+    verdict 0 "fewer than two clk figures in $::env(CHECK_ENGINE_FIGURES)"
   }
+  set engine_mean [expr {[llength $engine_table] < 2 ? "" : 0}]
   set engines 0
   dict for {name entry} $macros {
     lassign $entry master inst
@@ -241,11 +293,24 @@ if {$level eq "encoder"} {
       continue
     }
     lassign [stats [dict get $column_by_clock clk]] low high mean skew
+    set pin_slew [get_property [get_pins $clock_pin_name] slew_max_rise]
+    set engine_mean ""
+    foreach low_entry [lrange $engine_table 0 end-1] high_entry [lrange $engine_table 1 end] {
+      lassign $low_entry low_slew low_mean
+      lassign $high_entry high_slew high_mean
+      if {$pin_slew >= $low_slew && $pin_slew <= $high_slew} {
+        set engine_mean [expr {$low_mean + ($pin_slew - $low_slew) * ($high_mean - $low_mean) / ($high_slew - $low_slew)}]
+      }
+    }
+    if {$engine_mean eq ""} {
+      verdict 0 [format "%s: clk pin slew %.1f outside the engine's table" $inst $pin_slew]
+      continue
+    }
     set meets [expr {$pin_arrival + $engine_mean}]
     set offset [expr {$mean - $meets}]
     verdict [expr {abs($offset) <= $offset_max && $column_unclocked == 0}] [format \
-      "%s: %d column registers, insertion %.1f to %.1f, mean %.1f; clk pin %.1f + engine port registers %.1f = %.1f; offset %+.1f, at most %s" \
-      $inst [llength [dict get $column_by_clock clk]] $low $high $mean $pin_arrival $engine_mean $meets $offset $offset_max]
+      "%s: %d column registers, insertion %.1f to %.1f, mean %.1f; clk pin %.1f (slew %.1f) + engine port registers %.1f = %.1f; offset %+.1f, at most %s" \
+      $inst [llength [dict get $column_by_clock clk]] $low $high $mean $pin_arrival $pin_slew $engine_mean $meets $offset $offset_max]
   }
   verdict [expr {$engines > 0}] "$engines engines checked"
 }
