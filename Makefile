@@ -78,17 +78,27 @@ engine-views: engine-gds
 	$(call orfs,engine,do-generate_abstract CORNERS=slow)
 	$(call orfs,engine,do-generate_abstract CORNERS=typical)
 
-# ECO on the routed layout: the variant "eco" starts from the base variant's routed database, and the
-# flow's own final report and GDS stages finish it. Sign-off's slow-corner parasitics are read where a
-# sign-off run has left them, else the flow's own.
+# ECO on the routed layout: the variant "eco" starts from the base variant's final database, and the
+# flow's own final report and GDS stages finish it. The slow-corner parasitics come from the flow's
+# own final extraction (ECO_SPEF_SOURCE=flow) or from a sign-off run (signoff), which is taken only
+# when that run judged exactly this database. The stage also checks the SPEF's nets against it.
 ECO_VARIANT ?= eco
+ECO_SPEF_SOURCE ?= flow
+ECO_PASSES ?= 2
+ECO_ROUTE_THREADS ?= 4
 ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3
-eco_spef = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/SS.spef) \
-  $(CURDIR)/$(call results,$(1))/6_final.spef)
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_CLOCK_REACH=60 ECO_PORT_SKEW=35 \
+  ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L "ECO_PORT_SKIP=scan_* *rst_n" ECO_PASSES=$(ECO_PASSES) \
+  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
+eco_spef_signoff = $(CURDIR)/build/signoff/$(1)/parasitics/SS.spef
+eco_spef_flow = $(CURDIR)/$(call results,$(1))/6_final.spef
+eco_spef = $(or $(eco_spef_$(ECO_SPEF_SOURCE)),$(error ECO_SPEF_SOURCE must be flow or signoff))
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
 define eco
+	test -f $(call eco_spef,$(1))
+	$(if $(filter signoff,$(ECO_SPEF_SOURCE)),cmp -s build/signoff/$(1)/layout/final.odb $(call results,$(1))/6_final.odb || \
+	  { echo "eco: the sign-off run in build/signoff/$(1) judged another layout than $(call results,$(1))/6_final.odb"; exit 1; })
 	rm -f $(call eco_results,$(1))/5_route.odb $(call eco_results,$(1))/6_*
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(call eco_spef,$(1)) $(ECO_ARGS))

@@ -1,20 +1,39 @@
 # Routed-database ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/common/eco_clock.tcl
+source $::env(PROJECT_DIR)/flow/common/eco_spef.tcl
 set_thread_count [expr {min($::env(NUM_CORES), 4)}]
-set source_dir ../$::env(ECO_SOURCE_VARIANT)
-load_design $source_dir/5_route.odb $source_dir/5_route.sdc
-source_env_var_if_exists FASTROUTE_TCL
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
-# Read the routed parasitics for every corner
-# Never extract in this session before detailed routing: extract_parasitics re-encodes every wire
-# and drops the router's patch shapes (59,455 on the engine), after which the router finds
-# violations all over the block and repairs it whole.
+# Load the judged layout without its written constraints
+# The written SDC ties each port budget to the register that was nearest the mean clock arrival
+# when the tree was built (sign-off picks it again on the final layout: T9's first ECO read hold
+# +2.3 ps where sign-off read -10.7 ps). The project's SDC is read once the parasitics are in.
+set source_db [file join $::env(RESULTS_DIR) .. $::env(ECO_SOURCE_VARIANT) 6_final.odb]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $source_db
+source $::env(PLATFORM_DIR)/setRC.tcl
+source_env_var_if_exists FASTROUTE_TCL
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Check that the parasitics belong to this layout
+eco_check_spef $block $::env(ECO_SPEF)
+
+# Estimate the nets that the repairs change
+# Without an estimate the resizer times every net it has touched with no wire at all, so the first
+# round sized its long-net buffers against pin loads alone. The placement estimate comes first and
+# the routed parasitics then replace it on every net that stays as routed.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# Read the project's constraints on the built tree
+set ::clock_tree_built 1
+source $::env(RWE_SDC)
+set_propagated_clock [all_clocks]
 
 proc ps { seconds } {
   format %.1f [sta::time_sta_ui $seconds]
@@ -31,154 +50,331 @@ proc report_eco { stage } {
 }
 
 report_eco before
+set clock [expr {[info exists ::env(RWE_BALANCE_CLOCK)] ? $::env(RWE_BALANCE_CLOCK) : "clk"}]
+set micron [$block getDbUnitsPerMicron]
+set reach [expr {$::env(ECO_CLOCK_REACH) * $micron}]
+set tolerance $::env(ECO_PORT_SKEW)
+set clock_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+set ::eco_clock_count 0
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+set spef $::env(ECO_SPEF)
 
-# Take out the fillers
-remove_fillers
-set block [ord::get_db_block]
+for {set pass 1} {1} {incr pass} {
+  puts "eco: pass $pass"
 
-# Note the cells as they stand
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-}
+  # Take out the fillers
+  remove_fillers
 
-# Repair while the global router records the touched nets
-log_cmd global_route -start_incremental
-
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Trunk nets routed at double width break M4.W.3 (no vertical M4 wire an even multiple of the
-# minimum width). They get a rule of double spacing alone, and a reconnected driver marks them for
-# the global router, which takes out their wires. This comes after the repairs, which would
-# otherwise time the clock through unrouted trunk nets.
-set widened {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "rwe_trunk"} {
-    continue
-  }
-  foreach name {M2 M3 M4 M5 M6 M7} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
-      lappend widened $net
-      break
+  # Note the cells as they stand
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
   }
-}
-if {[llength $widened] > 0} {
-  create_ndr -name rwe_trunk_spacing -spacing {M2:M7 *2}
-  foreach net $widened {
-    assign_ndr -ndr rwe_trunk_spacing -net [$net getName]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        $iterm disconnect
-        [$inst findITerm $pin] connect $net
+
+  # Repair while the global router records the touched nets
+  log_cmd global_route -start_incremental
+
+  # Move far registers to a nearer leaf of their own tree
+  # The tree builder's clustering can put a stray register into a cluster far away (T9: a register
+  # of column 3 on a leaf 126 um off, 188 ps of clock slew at TT). A register whose leaf driver is
+  # out of reach joins the nearest leaf of the same source, or gets a buffer of its own beside it.
+  set ::eco_clock_nets {}
+  set registers [eco_clock_registers $clock]
+  set leaves [eco_clock_leaves $registers]
+  set moved 0
+  set buffered 0
+  dict for {name entry} $registers {
+    lassign $entry iterm net arrival x y
+    if {![dict exists $leaves [$net getName]]} {
+      continue
+    }
+    lassign [dict get $leaves [$net getName]] leaf lx ly
+    if {abs($lx - $x) + abs($ly - $y) <= $reach} {
+      continue
+    }
+    set target [eco_nearest_leaf $leaves $entry $reach -1e30 1e30]
+    if {$target ne ""} {
+      eco_move_pin $iterm $target
+      incr moved
+    } else {
+      eco_clock_buffer $block $clock_master [list $iterm]
+      incr buffered
+    }
+  }
+  puts "eco: $moved far registers moved to a nearer leaf, $buffered buffered"
+  eco_refresh $spef $::eco_clock_nets
+
+  # Balance the port registers
+  # Registers on port paths must stay close to their mean arrival. An outlier joins a nearby leaf
+  # of its own source near the mean. Early outliers left over get a delay buffer a leaf, and the
+  # group is measured again.
+  set port_names [eco_port_registers $::env(ECO_PORT_SKIP)]
+  for {set round 1} {$round <= 3} {incr round} {
+    set registers [eco_clock_registers $clock]
+    set leaves [eco_clock_leaves $registers]
+    set group {}
+    foreach name $port_names {
+      if {[dict exists $registers $name]} {
+        lappend group $name
+      }
+    }
+    set mean [eco_mean [lmap name $group {lindex [dict get $registers $name] 2}]]
+    set early [dict create]
+    set moved 0
+    set late 0
+    foreach name $group {
+      set entry [dict get $registers $name]
+      lassign $entry iterm net arrival
+      set offset [expr {$arrival - $mean}]
+      if {abs($offset) <= $tolerance || ![dict exists $leaves [$net getName]]} {
+        continue
+      }
+      set target [eco_nearest_leaf $leaves $entry $reach [expr {$mean - $tolerance / 2.0}] \
+        [expr {$mean + $tolerance / 2.0}]]
+      if {$target ne ""} {
+        eco_move_pin $iterm $target
+        incr moved
+      } elseif {$offset < 0} {
+        dict lappend early [$net getName] $iterm
+      } else {
+        incr late
+      }
+    }
+    set buffered 0
+    dict for {key iterms} $early {
+      eco_clock_buffer $block $clock_master $iterms
+      incr buffered [llength $iterms]
+    }
+    puts [format "eco: %d port registers of %s, mean %.1f ps; round %d moved %d, delayed %d behind %d buffers, %d late left" \
+      [llength $group] $clock $mean $round $moved $buffered [dict size $early] $late]
+    if {$moved + $buffered == 0} {
+      break
+    }
+    eco_refresh $spef $::eco_clock_nets
+  }
+
+  report_eco "pass $pass clock"
+
+  # Size up the drivers of pins over the slew limit
+  # repair_design judges a net by its own placement estimate, which read T9's long nets into the
+  # engines (56 fF of routed wire, 331 ps at the driver) as within the limit. Their drivers step up
+  # to the next stronger cell of their family, timed on the routed parasitics, until the pin keeps
+  # the slew margin. Flip-flops, clock gates and latches keep their cells.
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set slow_pins [dict create]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name limit]} {
+      error "eco: unread slew report line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      error "eco: no pin $name from the slew report"
+    }
+    dict set slow_pins $name [list $pin $limit]
+  }
+  set sized 0
+  for {set step 1} {$step <= 4} {incr step} {
+    set swapped {}
+    dict for {name entry} $slow_pins {
+      lassign $entry pin limit
+      if {[get_property $pin slew_max] <= $limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      set driver [eco_driver $net]
+      if {$driver eq "" || [$driver getInst] in $swapped} {
+        continue
+      }
+      set master [[$driver getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DLL)} [$master getName]]} {
+        continue
+      }
+      set stronger [eco_stronger $master]
+      if {$stronger ne ""} {
+        [$driver getInst] swapMaster $stronger
+        lappend swapped [$driver getInst]
+      }
+    }
+    puts "eco: slew step $step, [llength $swapped] drivers one size up"
+    if {[llength $swapped] == 0} {
+      break
+    }
+    incr sized [llength $swapped]
+    eco_refresh $spef $::eco_clock_nets
+  }
+  report_eco "pass $pass sized"
+
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  report_eco "pass $pass repaired"
+
+  # Trunk nets routed at double width break M4.W.3 (no vertical M4 wire an even multiple of the
+  # minimum width). They get a rule of double spacing alone, and a reconnected driver marks them for
+  # the global router, which takes out their wires. This comes after the repairs, which would
+  # otherwise time the clock through unrouted trunk nets.
+  set widened {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "rwe_trunk"} {
+      continue
+    }
+    foreach name {M2 M3 M4 M5 M6 M7} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+        lappend widened $net
+        break
       }
     }
   }
-}
-puts "eco: [llength $widened] trunk nets from double width to double spacing"
-
-# Legalise new and resized cells only
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
+  if {[llength $widened] > 0} {
+    create_ndr -name rwe_trunk_spacing -spacing {M2:M7 *2}
+    foreach net $widened {
+      assign_ndr -ndr rwe_trunk_spacing -net [$net getName]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          $iterm disconnect
+          [$inst findITerm $pin] connect $net
+        }
+      }
+    }
   }
-  set name [$inst getName]
-  if {[dict exists $placed $name]
-      && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    incr changed
-  }
-}
-puts "eco: $changed new or resized cells, [llength $locked] locked"
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  puts "eco: [llength $widened] trunk nets from double width to double spacing"
 
-# Route the touched nets globally; their detailed wires are removed
-# Overflow is allowed, or the router would tear up every net through a crowded cell.
-log_cmd global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
+  # Legalise new and resized cells only
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $placed $name]
+        && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      incr changed
+    }
   }
-}
-puts "eco: [llength $unrouted] nets to route: [lrange $unrouted 0 49]"
+  puts "eco: $changed new or resized cells, [llength $locked] locked"
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# Route them in detail
-# The router keeps every net that still has wires as it is, and routes the rest.
-# A pin that legalisation has crowded can lose its access point (DRT-1231) on a net that was not
-# touched. Its net's wires are then taken out too, and the router runs again.
-set_thread_count [expr {min($::env(NUM_CORES), 8)}]
-set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]} {
+  # Route the touched nets globally; their detailed wires are removed
+  # Overflow is allowed, or the router would tear up every net through a crowded cell.
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "eco: [llength $unrouted] nets to route: [lrange $unrouted 0 49]"
+
+  # Route them in detail
+  # The router keeps every net that still has wires as it is, and routes the rest.
+  # A pin that legalisation has crowded can lose its access point (DRT-1231) on a net that was not
+  # touched. Its net's wires are then taken out too, and the router runs again.
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$pass.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_eco_$pass.log -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set handle [open $log_file]
+    set text [read $handle]
+    close $handle
+    set cleared 0
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {$cleared == 0} {
+      error "eco: DRT-1231 with no pin left to clear"
+    }
+    puts "eco: attempt $attempt stopped on pins without access; wires of $cleared more nets taken out"
+  }
+  set violations [detailed_route_num_drvs]
+  puts "eco: $violations routing violations"
+  if {$violations > 0} {
+    error "ECO routing left $violations violations"
+  }
+  if {![design_is_routed]} {
+    error "ECO routing left unrouted nets"
+  }
+  set_thread_count [expr {min($::env(NUM_CORES), 4)}]
+
+  # Fill and connect the supplies
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+  # Extract the routed result in a session of its own
+  # Extraction in this session would re-encode every wire and drop the router's patch shapes
+  # before a further pass could route.
+  set spef $::env(RESULTS_DIR)/5_4_eco_$pass.spef
+  set ::env(ECO_EXTRACT_DB) $::env(RESULTS_DIR)/5_route.odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads 4 -exit $::env(PROJECT_DIR)/flow/common/eco_extract.tcl \
+    >@ stdout 2>@ stderr
+  eco_check_spef $block $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_eco "pass $pass extracted"
+
+  # Another pass while the extraction still shows misses
+  set far 0
+  set registers [eco_clock_registers $clock]
+  set leaves [eco_clock_leaves $registers]
+  dict for {name entry} $registers {
+    lassign $entry iterm net arrival x y
+    if {[dict exists $leaves [$net getName]]} {
+      lassign [dict get $leaves [$net getName]] leaf lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $reach} {
+        incr far
+      }
+    }
+  }
+  set misses [expr {([sta::worst_slack_cmd max] < 0) + ([sta::worst_slack_cmd min] < 0) \
+    + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $far}]
+  puts "eco: pass $pass leaves $misses kinds of miss or violating pins, $far far registers"
+  if {$misses == 0} {
     break
   }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
+  if {$pass >= $::env(ECO_PASSES)} {
+    puts "eco: stopped after $pass passes with misses left"
+    break
   }
-  set handle [open $log_file]
-  set text [read $handle]
-  close $handle
-  set cleared 0
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  if {$cleared == 0} {
-    error "eco: DRT-1231 with no pin left to clear"
-  }
-  puts "eco: attempt $attempt stopped on pins without access; wires of $cleared more nets taken out"
 }
-set violations [detailed_route_num_drvs]
-puts "eco: $violations routing violations"
-if {$violations > 0} {
-  error "ECO routing left $violations violations"
-}
-if {![design_is_routed]} {
-  error "ECO routing left unrouted nets"
-}
-set_thread_count [expr {min($::env(NUM_CORES), 4)}]
-
-# Fill and connect the supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# Extract the result for a first look
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
-report_eco after
+file copy -force $spef $::env(RESULTS_DIR)/5_4_eco.spef
