@@ -3,17 +3,17 @@ ECO on the routed engine (run E13)
 
 The last misses of a routed level are closed by an ECO stage on its routed database. ``make
 engine-eco`` (``make encoder-eco`` at the top) runs ``flow/common/eco.tcl`` as the flow variant
-``eco``, starting from the base variant's ``5_route.odb``, and then the flow's own final report and
-GDS stages (``do-finish do-gds``). The ECO'd layout is therefore ``results/asap7/<level>/eco/6_final.odb``
+``eco``, starting from the base variant's final database (``6_final.odb``), and then the flow's own
+final report and GDS stages (``do-finish do-gds``). The ECO'd layout is therefore ``results/asap7/<level>/eco/6_final.odb``
 and ``6_final.gds``, and sign-off judges it with ``-D layout=eco``. The plain flow and a plain
 sign-off run still use ``base``.
 
-The stage reads the routed parasitics for both corners (sign-off's ``parasitics/SS.spef`` where a
-sign-off run has left it, else the flow's ``6_final.spef``), takes out the fillers, and starts the
-global router's incremental mode. It then runs ``repair_design``, ``repair_timing -setup`` and
+The stage reads the routed parasitics for both corners (the flow's ``6_final.spef``, or sign-off's
+``parasitics/SS.spef`` with ``ECO_SPEF_SOURCE=signoff``; the second round below adds the checks),
+takes out the fillers, and starts the global router's incremental mode. It then runs ``repair_design``, ``repair_timing -setup`` and
 ``repair_timing -hold``, locks every cell that kept its master and place, legalises the rest, and
 ends the incremental global route, which removes the detailed wires of every net whose pins moved
-or changed. The detailed router (pinned to at most 8 threads) routes those nets, and the stage
+or changed. The detailed router (pinned to ``ECO_ROUTE_THREADS``) routes those nets, and the stage
 places the fillers again, connects the supplies and writes ``5_route.odb``.
 
 Why the earlier attempt rerouted the whole block
@@ -186,3 +186,182 @@ T9's routed files removed by the stage-restart script after the trunk script cha
 on a script error in the trunk step. The fourth moved the trunk nets to the new rule before the
 repairs: with their wires gone the clock reached the engines without wire delay, hold repair saw
 448 endpoints and added 1,281 buffers, so the trunk step now comes after the repairs.
+
+Second round on T9
+------------------
+
+T9 after its first ECO was SIGNOFF OPEN on six items. Each was traced on a copy of T9's final
+database with sign-off's SS parasitics, in an OpenSTA session read like sign-off's (the same
+Liberty copies and the func SDC). That session reproduced sign-off's figures exactly (setup
+-5.0 ps, the same 11 slew pins).
+
+Causes
+~~~~~~
+
+- **Setup at the clock-gate clone enable and the slew pins.** Every repair of the first round logged
+  ``[WARNING EST-0027] no estimated parasitics. Using wire load models.`` A net that the resizer
+  touches loses its SPEF network, and with no estimate behind it the tool fell back to wire load
+  models, which left the wire out.
+  ``repair_timing`` ended at +9.2 ps by its own count, and the stage's own extraction afterwards
+  read -5.0 ps at ``_34612__clone2/ENA``. The first round saw the miss only after routing and had
+  no pass left to repair it.
+- **scan_out[3] in shift.** The path runs through ``wire7986`` (a BUFx2 of the first round, 33.8 fF,
+  170 ps) into ``wire1230``, whose input is the worst slew pin (393 ps). It is the same net as the
+  slew item.
+- **The other slew pins.** Eight INVx3 drivers (``_20412_``, ``_20550_`` ...) feed two engines each
+  across a channel, 56 fF of routed wire and 331 ps at the driver. ``repair_design`` judges such a
+  net by its own placement estimate and left all eight as they were, also in a stopped start of
+  this round (below).
+- **Hold at m_axi_wvalid.** The stage read the SDC that the flow wrote at the tree stage. Each port
+  budget there names the register that was nearest the mean clock arrival then
+  (``g_column[3].u_column_stage.bist_fail_out[8]``), while sign-off picks it again on the final
+  layout (``g_column[2].u_column_stage.dr_data_east[63]``). The first round therefore read
+  +2.3 ps where sign-off read -10.7 ps. The capture register itself is also 40 ps later than
+  the mean of the port registers.
+- **Clock-pin slew on clknet_leaf_115_clk_spine.** The tree builder's sink clustering put
+  ``g_column[3].u_column_stage.eng_al_gnt[0]`` (x = 492.6 um) into one cluster with three
+  ``frame_num_east`` registers of column 2 (x = 340 um) and placed the leaf buffer between them
+  (x = 368.6 um). The register stands where global placement put it, 126 um from its driver. The
+  first round does not touch clock nets.
+- **Port-register skew.** The 564 port registers of ``clk`` spread from 542 to 639 ps (late arrivals
+  at SS). The input stage's registers at the die's left edge (x = 12 um) sit on leaves about 48 ps
+  before the group's mean, and some AXI writer registers about 48 ps after it.
+
+Fix
+~~~
+
+The stage (``flow/common/eco.tcl`` with ``eco_clock.tcl``, ``eco_spef.tcl`` and
+``eco_extract.tcl``) now works as follows.
+
+1. It starts from the source variant's ``6_final.odb``, the database that sign-off judges. The
+   base variant's ``5_route.odb`` is older than that once a round has been promoted.
+2. It checks that the SPEF describes this database: the design name, and every routed signal
+   net against every ``*D_NET``, else it stops. The parasitics come from the flow's own final
+   extraction unless ``ECO_SPEF_SOURCE=signoff`` is given. Sign-off's ``SS.spef`` is then taken
+   only if sign-off's ``layout/final.odb`` is the same file as the source database (``cmp``).
+3. It estimates every net by placement, reads the SPEF over the estimate, and reads the project's
+   SDC on the built tree, so that the nets the repairs touch keep a wire estimate and the port
+   budgets follow this layout.
+4. A register more than ``ECO_CLOCK_REACH`` (60 um) from its leaf driver joins the nearest leaf of
+   the same source within reach (the first pin up the buffer chain that is not a buffer, so that
+   no register changes its clock gate), or gets a buffer beside it.
+5. Port registers (those that a data input reaches or that reach an output, scan and reset ports
+   left out) further than ``ECO_PORT_SKEW`` (35 ps of late arrival) from their mean join a leaf of
+   their source near the mean within reach. Early ones with no such leaf get a ``BUFx4`` in front,
+   one a leaf, and the group is measured again (three rounds at most).
+6. Drivers of pins over the slew limit on the routed parasitics step up one drive strength at a
+   time until the pin keeps the slew margin (four steps at most). Then ``repair_design``,
+   ``repair_timing -setup`` and ``-hold`` run as before.
+7. After routing, a session of its own extracts the result (extraction in the stage's session
+   would drop the router's patch shapes) and the stage reads it back. While setup, hold, slew,
+   capacitance or a far register still misses, the whole pass runs again on that extraction, at
+   most ``ECO_PASSES`` (2) times.
+
+The router is pinned to ``ECO_ROUTE_THREADS`` (4).
+
+Result on T9
+~~~~~~~~~~~~
+
+``make encoder-eco FLOW_CORES=4`` on a copy of T9 after its first ECO, with the flow's own final
+SPEF (the same size as sign-off's ``SS.spef`` of that layout). The stage's lines:
+
+.. code-block:: text
+
+   eco: .../base/6_final.spef has 38260 nets, the layout 38260 routed nets; 0 without parasitics, 0 unknown
+   eco before: setup -5.0 ps, hold -11.4 ps, setup TNS -5.0 ps, slew violations 11, capacitance violations 0
+   eco: 3 far registers moved to a nearer leaf, 0 buffered
+   eco: 564 port registers of clk, mean 591.3 ps; round 1 moved 14, delayed 154 behind 39 buffers, 0 late left
+   eco: 564 port registers of clk, mean 598.9 ps; round 2 moved 41, delayed 0 behind 0 buffers, 0 late left
+   eco: 564 port registers of clk, mean 601.8 ps; round 3 moved 2, delayed 1 behind 1 buffers, 0 late left
+   eco pass 1 clock: setup -5.0 ps, hold -28.1 ps, setup TNS -5.0 ps, slew violations 11, capacitance violations 0
+   eco: slew step 1, 11 drivers one size up          (then 2, 2 and 2)
+   eco pass 1 sized: setup -5.0 ps, hold -28.1 ps, setup TNS -5.0 ps, slew violations 0, capacitance violations 0
+   [INFO RSZ-0038] Inserted 12 buffers in 58 nets.
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   eco pass 1 repaired: setup 22.0 ps, hold 3.1 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: 224 new or resized cells, 34858 locked
+   eco: 462 nets to route: ...
+   [INFO DRT-0199]   Number of violations = 1046.   (then 96, 93, 4, 4, 0)
+   eco: 0 routing violations
+   eco: ./results/asap7/encoder/eco/5_4_eco_1.spef has 38472 nets, the layout 38472 routed nets; 0 without parasitics, 0 unknown
+   eco pass 1 extracted: setup 23.2 ps, hold 2.8 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: pass 1 leaves 0 kinds of miss or violating pins, 0 far registers
+
+The first pass left nothing in the stage's view, so no second pass ran. ``signoff run
+signoff/encoder.toml --only timing,electrical,clocks -j 4`` before (``build/so_eco2_before``, on the
+copy of T9) and after (``build/so_eco2``, on the promoted layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T9 after its first ECO
+     - After this round
+   * - Worst setup, func and bist at SS
+     - -5.0 ps (``_34612__clone2/ENA``)
+     - +23.2 ps (``u_axi_writer.grant_engine[0]``)
+   * - Worst scan output in shift at SS
+     - -16.3 ps (``scan_out[3]``)
+     - -3.0 ps (``scan_out[1]``)
+   * - Worst hold
+     - -10.7 ps (FF), -5.3 ps (TT), ``m_axi_wready`` to ``m_axi_wvalid``
+     - +2.8 ps (FF), +6.6 ps (TT)
+   * - Pins over the 320 ps slew limit (SS, TT, FF)
+     - 11, 2, 1 (worst 393 ps at ``wire1230/A``)
+     - 0, 0, 0 (worst 318.5 ps at ``_20556_/Y``)
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 188.3 ps, 3 pins over
+     - 42.6 ps, none over
+   * - Port registers of ``clk`` from their mean at SS (limit 50 ps)
+     - 57.3 ps, 57 of 564 over
+     - 32.9 ps, none over
+   * - Router violations
+     - 0
+     - 0
+
+The run's last lines:
+
+.. code-block:: text
+
+   OPEN  slack        71 of 72 items passed, 252 s
+           fail output_setup/shift/SS: -0.002957 ns (at least 0), g_engine[4].u_engine/scan_out[1] to scan_out[1]; 1 of 383 endpoints miss
+   FAIL  electrical   25 of 26 items passed, 251 s
+           fail pending/*: nothing fails under the pending row encoder:electrical:*: remove the row
+   FAIL  clocks       44 of 45 items passed, 603 s
+           fail pending/*: nothing fails under the pending row encoder:clocks:*: remove the row
+   figures: period_ns=1 setup_slack_ns=-0.002957 hold_slack_ns=0.002797 timed_endpoints=76016 ...
+
+Electrical and clocks fail only because their pending rows now have nothing under them.
+
+Run time with the machine shared: 77 minutes for ``make encoder-eco``, of which 63 were
+``detailed_route`` on 4 threads (4 for pin access, 26 and 25 for its first two passes, 8 for the
+rest; 25.8 GB peak against 18.9 GB on 8 threads in the first round), 7 for the rest of the stage
+(loading, the clock and slew steps, the repairs and the extraction) and 7 for the final report and
+GDS. Sign-off's three groups took 10 minutes.
+
+What failed or was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``scan_out[1]`` misses by 3.0 ps in shift. The router moved the trunk net ``clktrunk_4_net``
+  from M4 to M2 (12.9 fF before, 16.5 fF after), which makes engine 4's clock 35 ps later, so
+  its scan output leaves later. The trunk net was not one of the stage's edits; whether the global
+  router or the detailed router took its wires out was not traced. The stage times the flow's
+  SDC, which leaves scan-output setup to the shift mode, so it cannot see this path.
+- The second pass did not run, so the repeat on the stage's own extraction is untried. The
+  DRT-1231 retry is still untried too.
+- Two starts of this round were stopped and are not part of the result. The first stopped with
+  ``[ERROR EST-0104] inconsistent parasitics state`` in ``repair_design`` after the clock step,
+  because re-estimating single nets leaves the resizer's list of edited nets pending. The stage now
+  estimates every net and reads the SPEF back. The second was stopped in the router once its log
+  showed that ``repair_design`` had left 8 pins over the limit (``eco pass 1 repaired: ... slew
+  violations 8``, ``_20412_/Y`` at 331.3 ps and the other INVx3 drivers), and the slew step was added.
+- Only the timing, electrical and clocks groups of sign-off were run. DRC, LVS, equivalence,
+  power, IR drop and the rest were not run on the result, and ``signoff/pending`` was not changed.
+- The stage was run on T9 only, not on the engine or on a top with the new outline.
+- The port-register group of the stage is found by ``get_fanout`` and ``get_fanin`` on the flow's
+  SDC without the scan and reset ports. It has sign-off's count (564) on T9, but the two lists
+  were not compared name by name. Its tolerance is on late arrivals, where sign-off takes the
+  midpoint of early and late.
+- The worst slew at SS is 318.5 ps, inside the limit but not the 10% margin. The slew step only
+  takes pins that are over the limit.
