@@ -259,6 +259,11 @@ The stage (``flow/common/eco.tcl`` with ``eco_clock.tcl``, ``eco_spef.tcl`` and
 
 The router is pinned to ``ECO_ROUTE_THREADS`` (4).
 
+Both parasitics checks were seen to fail on a wrong input. T9's ``5_route.odb`` from before its
+first ECO against the ECO'd ``6_final.spef`` stopped with ``38260 nets, the layout 37863 routed
+nets; 0 without parasitics, 397 unknown`` (``net7981`` ...), and the ``cmp`` step stopped when
+sign-off's layout was that older database.
+
 Result on T9
 ~~~~~~~~~~~~
 
