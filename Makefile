@@ -89,20 +89,27 @@ engine-views: engine-gds
 	$(call engine_view,slow)
 	$(call engine_view,typical)
 
-# ECO on the routed layout: the variant "eco" starts from the base variant's routed database, and the
-# flow's own final report and GDS stages finish it. It reads the flow's parasitics of that database
-# unless ECO_SPEF names others (sign-off's of the same layout). scripts/eco_stage.sh keeps the result
-# while its inputs are unchanged, and promotes it to the level's final layout, which sign-off, the
-# views and the top read.
+# ECO on the routed layout: the variant "eco" starts from the flow's own final database and its
+# parasitics (ECO_FROM=flow, kept as 6_flow.* before the first promotion), or, for a further round,
+# from the level's final layout with the parasitics of a sign-off run that judged exactly that
+# layout (ECO_FROM=final). The flow's final report and GDS stages finish it. scripts/eco_stage.sh
+# keeps the result while its inputs are unchanged, and promotes it to the level's final layout,
+# which sign-off, the views and the top read.
 ECO_VARIANT ?= eco
+ECO_FROM ?= flow
+ECO_PASSES ?= 2
+ECO_ROUTE_THREADS ?= 8
 export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_CLOCK_REACH=60 ECO_PORT_SKEW=35 \
+  ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L "ECO_PORT_SKIP=scan_* *rst_n" ECO_PASSES=$(ECO_PASSES) \
+  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
+export ECO_VARIANT ECO_FROM
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
 define eco
 	rm -f $(call eco_results,$(1))/5_route.odb $(call eco_results,$(1))/6_*
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(ECO_SPEF) $(ECO_ARGS))
+	  ECO_SOURCE_DB=$(ECO_SOURCE_DB) ECO_SPEF=$(ECO_SPEF) $(ECO_ARGS))
 	$(call orfs,$(1),do-finish do-gds $(ECO_ARGS))
 endef
 
