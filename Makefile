@@ -152,7 +152,7 @@ bumps: encoder-synth
 
 # Both levels to GDS, sign-off and the project's own checks; fails where any step fails
 signoff:
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh $(if $(FROM),--from $(FROM))
 
 # Hand-off views of both levels (after make signoff)
 handoff:

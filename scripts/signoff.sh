@@ -6,9 +6,24 @@ cd "$(dirname "$0")/.."
 started=$(date +%s)
 failed=()
 
+# --from STEP resumes a run at STEP: the steps before it are skipped and said so
+from=""
+if [ "${1:-}" = "--from" ]; then
+  from=$2
+fi
+skipping=0
+skipped=()
+[ -n "$from" ] && skipping=1
+
 step() {
   local name=$1
   shift
+  if [ $skipping -eq 1 ] && [ "$name" != "$from" ]; then
+    echo "=== $name: skipped (resuming at $from)"
+    skipped+=("$name")
+    return
+  fi
+  skipping=0
   echo "=== $name: $*"
   local begin=$(date +%s)
   if "$@"; then
@@ -27,6 +42,14 @@ mkdir -p "$steps"
 background() {
   local name=$1
   shift
+  if [ $skipping -eq 1 ] && [ "$name" != "$from" ]; then
+    echo "=== $name: skipped (resuming at $from)"
+    skipped+=("$name")
+    echo 0 > "$steps/$name.rc"
+    : > "$steps/$name.log"
+    return
+  fi
+  skipping=0
   ( step "$name" "$@" > "$steps/$name.log" 2>&1; grep -q "=== $name: passed" "$steps/$name.log"
     echo $? > "$steps/$name.rc" ) &
 }
@@ -48,13 +71,14 @@ finish() {
 step engine-gds make engine-gds
 step engine-eco make engine-eco
 step engine-views make engine-views
-background signoff-engine signoff run -j 4 signoff/engine.toml
+background signoff-engine signoff run -j 4 --record signoff/engine.toml
 step encoder-gds make encoder-gds
 step encoder-eco make encoder-eco
 finish signoff-engine
 
-# Sign-off of the top, alone: with its design rule check it takes most of the machine's memory
-step signoff-encoder signoff run -j 8 signoff/encoder.toml
+# Sign-off of the top, alone: with its design rule check it takes most of the machine's memory.
+# Both sign-off runs renew runs/signoff.csv, whose figures the documents cite.
+step signoff-encoder signoff run -j 8 --record signoff/encoder.toml
 
 # The project's own checks on the final layouts; the two simulations and flat timing side by side
 step scan-handoff make scan-handoff
@@ -66,5 +90,10 @@ step ir-report make ir-report
 step targets bash scripts/check_targets.sh
 step handoff make handoff
 
+if [ $skipping -eq 1 ]; then
+  echo "signoff.sh: no step named $from"
+  failed+=("--from $from")
+fi
+[ ${#skipped[@]} -gt 0 ] && echo "signoff.sh: skipped ${skipped[*]}"
 echo "signoff.sh: ${#failed[@]} failed (${failed[*]:-none}) in $(( $(date +%s) - started )) s"
 [ "${#failed[@]}" -eq 0 ]
