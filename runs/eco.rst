@@ -1,15 +1,14 @@
-ECO on the routed engine (run E13)
-==================================
+ECO on the routed database
+==========================
 
 The last misses of a routed level are closed by an ECO stage on its routed database. ``make
-engine-eco`` (``make encoder-eco`` at the top) runs ``flow/common/eco.tcl`` as the flow variant
-``eco``, starting from the base variant's final database (``6_final.odb``), and then the flow's own
-final report and GDS stages (``do-finish do-gds``). The ECO'd layout is therefore ``results/asap7/<level>/eco/6_final.odb``
-and ``6_final.gds``, and sign-off judges it with ``-D layout=eco``. The plain flow and a plain
-sign-off run still use ``base``.
+engine-eco`` (``make encoder-eco`` at the top) runs ``scripts/eco_stage.sh``, which runs
+``flow/common/eco.tcl`` as the flow variant ``eco`` on a final database of the base variant and then
+the flow's own final report and GDS stages (``do-finish do-gds``), and copies the result over the
+base variant's ``6_final`` files, which sign-off, the views and the top read.
 
-The stage reads the routed parasitics for both corners (the flow's ``6_final.spef``, or sign-off's
-``parasitics/SS.spef`` with ``ECO_SPEF_SOURCE=signoff``; the second round below adds the checks),
+The stage reads the routed parasitics for both corners (the flow's own, or sign-off's
+``parasitics/SS.spef`` of the same layout for a further round, see the second round below),
 takes out the fillers, and starts the global router's incremental mode. It then runs ``repair_design``, ``repair_timing -setup`` and
 ``repair_timing -hold``, locks every cell that kept its master and place, legalises the rest, and
 ends the incremental global route, which removes the detailed wires of every net whose pins moved
@@ -233,12 +232,15 @@ Fix
 The stage (``flow/common/eco.tcl`` with ``eco_clock.tcl``, ``eco_spef.tcl`` and
 ``eco_extract.tcl``) now works as follows.
 
-1. It starts from the source variant's ``6_final.odb``, the database that sign-off judges. The
-   base variant's ``5_route.odb`` is older than that once a round has been promoted.
+1. It starts from a final database, the kind that sign-off judges. ``scripts/eco_stage.sh``
+   keeps the flow's own ``6_final.odb`` and ``6_final.spef`` as ``6_flow.odb`` and ``6_flow.spef``
+   before the first promotion, and ``make signoff`` starts the ECO from them (``ECO_FROM=flow``),
+   so that a rerun repeats the same round. A further round starts from the promoted final layout
+   (``ECO_FROM=final``) with sign-off's ``SS.spef``, which is taken only if sign-off's
+   ``layout/final.odb`` is the same file as that layout (``cmp``). The stage is kept while the
+   digest of its scripts, settings, database and parasitics is unchanged.
 2. It checks that the SPEF describes this database: the design name, and every routed signal
-   net against every ``*D_NET``, else it stops. The parasitics come from the flow's own final
-   extraction unless ``ECO_SPEF_SOURCE=signoff`` is given. Sign-off's ``SS.spef`` is then taken
-   only if sign-off's ``layout/final.odb`` is the same file as the source database (``cmp``).
+   net against every ``*D_NET``, else it stops.
 3. It estimates every net by placement, reads the SPEF over the estimate, and reads the project's
    SDC on the built tree, so that the nets the repairs touch keep a wire estimate and the port
    budgets follow this layout.
@@ -257,7 +259,7 @@ The stage (``flow/common/eco.tcl`` with ``eco_clock.tcl``, ``eco_spef.tcl`` and
    capacitance or a far register still misses, the whole pass runs again on that extraction, at
    most ``ECO_PASSES`` (2) times.
 
-The router is pinned to ``ECO_ROUTE_THREADS`` (4).
+The router is pinned to ``ECO_ROUTE_THREADS``: 4 in this round on T9, 8 in ``make signoff``.
 
 Both parasitics checks were seen to fail on a wrong input. T9's ``5_route.odb`` from before its
 first ECO against the ECO'd ``6_final.spef`` stopped with ``38260 nets, the layout 37863 routed
