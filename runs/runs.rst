@@ -199,6 +199,26 @@ router's count.
      - 0
      - 4,960 um2 of cells, 1,575 hold buffers; 55% utilization; insertion 282 ps at SS
      - ``engine-clock-tree.rst``, ``signoff.rst``
+   * - E15
+     - engine, 140.076 x 133.11 um, ``make signoff`` from an empty build folder
+     - GDS, ECO, sign-off
+     - +13.6 (sign-off)
+     - 0
+     - -3.6 ps (FF, 1 endpoint)
+     - 0
+     - 0
+     - 34,513 cells, 4,963 um2; utilization 53.9%; latency 280 ps
+     - ``signoff.rst``
+   * - E15b
+     - engine, E15 with a second ECO round on sign-off's parasitics
+     - GDS, sign-off
+     - +13.6 (sign-off)
+     - 0
+     - +4.0 ps (FF)
+     - n/a
+     - 0
+     - one hold buffer; ``SIGNOFF PASS``; not taken (views differ from T10's)
+     - ``signoff.rst``, ``eco.rst``
    * - T5
      - top, tree builder only
      - clock tree

@@ -76,18 +76,17 @@ step encoder-gds make encoder-gds
 step encoder-eco make encoder-eco
 finish signoff-engine
 
-# Sign-off of the top, alone: with its design rule check it takes most of the machine's memory.
+# Sign-off of the top beside the project's checks that read only the final layouts and netlists.
+# Flat timing, the IR report and the hand-off read the top's sign-off run, so they come after it.
 # Both sign-off runs renew runs/signoff.csv, whose figures the documents cite.
-step signoff-encoder signoff run -j 8 --record signoff/encoder.toml
-
-# The project's own checks on the final layouts; the two simulations and flat timing side by side
+background signoff-encoder signoff run -j 8 --record signoff/encoder.toml
 step scan-handoff make scan-handoff
-background scan-sim make scan-sim
+background scan-sim bash tests/scan/run.sh
 background bist-sim make bist-sim
-background flat-timing make flat-timing
-finish scan-sim bist-sim flat-timing
+background targets bash scripts/check_targets.sh
+finish signoff-encoder scan-sim bist-sim targets
+step flat-timing make flat-timing
 step ir-report make ir-report
-step targets bash scripts/check_targets.sh
 step handoff make handoff
 
 if [ $skipping -eq 1 ]; then
