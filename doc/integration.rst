@@ -9,10 +9,14 @@ holds the AXI4 writer, the APB registers, the memory BIST control and an IEEE 11
 reader feeds the block from the west, coded frames leave through the east edge, and control, test
 and the core clock enter from the south. The function of every port and register is given in the
 interface description, and the formats and rules in the specification. Figures that depend on a
-layout stand in tables whose caption names the run that made them. At present these are engine
-run E14 with its ECO, which passed sign-off, and top run T9, signed off before and after its ECO;
-timing, power and IR tables give T9 before the ECO, whose figures the ECO changed only slightly
-(IR and power alike; the last timing misses are under Known limits).
+layout stand in tables whose caption names the run that made them. The floorplan, the pins, the
+power grid, the bumps and the engine's clock insertion come from engine run E15 after its ECO and
+top run T10 as routed by the flow. T10's ECO leaves the floorplan, pins, grid and engines as they
+are. The top's clock insertion and the timing, power, IR, scan and BIST tables still give engine
+run E14 with its ECO and top run T9, which were built on the previous outline (135 x 128.25 um
+engines in a 584.028 x 365.04 um die), from the sign-off runs of T9 before and after its ECO. The IR
+and power tables give T9 before the ECO, whose figures the ECO changed only slightly, and the last
+timing misses are under Known limits.
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``: GDS (the engines'
 layout is merged into the top's), abstract LEF, Liberty at the slow, typical and fast corners, the
@@ -107,7 +111,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The core clock
 engines' registers through a trunk in the top and then each engine's own tree, and the top's
 registers are balanced to the engines' registers.
 
-.. list-table:: Clocks and mean insertion delays, engine in run E14 and top's registers
+.. list-table:: Clocks and mean insertion delays, engine in run E15 and top's registers
    before the top's ECO (run T9)
    :header-rows: 1
 
@@ -125,7 +129,7 @@ registers are balanced to the engines' registers.
      -
      -
      -
-     - 0.281, 0.205, 0.162 ns (E14)
+     - 0.280, 0.204, 0.162 ns (E15)
    * - ``apb_clk``
      - 5.0 ns
      - 10 ns
@@ -201,15 +205,16 @@ constraints of each mode hold them by case analysis.
 Floorplan
 ---------
 
-The die is 584.028 x 365.04 um (1.6:1). The engines, 135 x 128.25 um each, stand in two rows of four
-with channels of 11.976 um. The north row is placed as drawn (R0) and the south row is mirrored
-about the x axis (MX), so that every engine's signal and clock pins lie on its spine-facing edge.
+The die is 603.936 x 377.46 um (1.6:1). The engines, 140.076 x 133.11 um each, stand in two rows
+of four with channels of 11.988 um. The north row is placed as drawn (R0) and the south row is
+mirrored about the x axis (MX), so that every engine's signal and clock pins lie on its spine-facing
+edge.
 Engine ``e`` sits in column ``e mod 4`` counted from the west, in the north row for ``e`` below 4
 and in the south row otherwise, so column ``c`` holds engines ``c`` and ``c + 4``. The spine between
-the rows is 100.44 um high and holds the top's own cells, which are placed by wire length. The AXI
+the rows is 103.68 um high and holds the top's own cells, which are placed by wire length. The AXI
 writer takes the east end of the spine, next to the AXI pins.
 
-.. list-table:: Engine placement and clock pins, runs T9 and E14 (um, die origin at the
+.. list-table:: Engine placement and clock pins, runs T10 and E15 (um, die origin at the
    south-west corner)
    :header-rows: 1
 
@@ -220,23 +225,23 @@ writer takes the east end of the spine, next to the AXI pins.
      - ``clk`` pin
    * - 0 to 3
      - north, R0
-     - 232.740 to 360.990
-     - 4.032, 151.008, 297.984, 444.960 (each 135 wide)
-     - x + 66.144, y 232.740
+     - 240.570 to 373.680
+     - 3.888, 155.952, 308.016, 460.080 (each 140.076 wide)
+     - x + 68.640, y 240.570
    * - 4 to 7
      - south, MX
-     - 4.050 to 132.300
+     - 3.780 to 136.890
      - as the north row
-     - x + 66.144, y 132.216
+     - x + 68.640, y 136.806
    * - spine
      -
-     - 132.300 to 232.740
+     - 136.890 to 240.570
      - whole width
      -
    * - keep-out
      -
-     - 162.520 to 202.520
-     - 369.352 to 409.352
+     - 168.730 to 208.730
+     - 382.624 to 422.624
      -
 
 The keep-out is left for the die's thermal monitor, 40 x 40 um on the spine at two thirds of the die
@@ -248,44 +253,44 @@ pin constraints place the clock and the TAP in the centre channel of the south r
 5 and 6, and the scan ports in the east channel, between engines 6 and 7. The APB pins and ``rst_n``
 may go anywhere on the south edge.
 
-.. list-table:: Pin positions, run T9 (um)
+.. list-table:: Pin positions, run T10 (um)
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Position in T9
+     - Position in T10
      - Place set by the pin constraints
    * - ``cmd_*``, ``pix_*``
      - west
-     - y 137.6 to 227.4
-     - on the spine, y 137.5 to 227.5
+     - y 143.8 to 233.7
+     - on the spine, y 143.7 to 233.7
    * - ``m_axi_*``
      - east
-     - y 137.6 to 217.6
-     - on the spine, y 137.5 to 227.5
+     - y 143.8 to 226.2
+     - on the spine, y 143.7 to 233.7
    * - ``apb_*``, ``rst_n``
      - south
-     - x 445.5 to 473.7, ``rst_n`` at 367.4
+     - x 461.6 to 487.3, ``rst_n`` at 441.2
      - anywhere on the south edge
    * - ``clk``
      - south
-     - x 287.1
-     - centre channel, x 287.0 to 297.0
+     - x 297.0
+     - centre channel, x 297.0 to 307.0
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - south
-     - x 296.6 to 296.9
-     - centre channel, x 287.0 to 297.0
+     - x 306.5 to 306.9
+     - centre channel, x 297.0 to 307.0
    * - ``scan_*``
      - south
-     - x 434.0 to 443.9
-     - east channel, x 434.0 to 444.0
+     - x 449.1 to 459.0
+     - east channel, x 449.0 to 459.0
 
 From the clock port the top's clock trunk climbs through the centre channel to the middle of the
 spine, runs along it to the middle of the columns and splits into a balanced tree with a buffer
 beside each engine's ``clk`` pin, so the north and the south engine of a column are reached over
 equal wire. The top's own registers hang on a tree from a buffer at the trunk's centre and are
 balanced to the engines' registers. The APB pins and ``rst_n`` are placed by the pin placer, so a
-later top run can move them along the south edge. In T9 the APB pins stand under engine 7 and
+later top run can move them along the south edge. In T10 the APB pins stand under engine 7 and
 ``rst_n`` under engine 6.
 
 Power grid
@@ -296,7 +301,7 @@ and M6 straps outside the engines, and M7, M8 and M9 straps over the whole die. 
 the engines' M6 pins where they cross them. Every strap below is a VDD and VSS pair at the spacing
 given, and the pitch is the repeat of one net's strap.
 
-.. list-table:: Power grid, runs E14 and T9 (um)
+.. list-table:: Power grid, runs E15 and T10 (um)
    :header-rows: 1
 
    * - Level
@@ -304,48 +309,56 @@ given, and the pitch is the repeat of one net's strap.
      - Width
      - Spacing
      - Pitch
+     - Offset
      - Where
    * - engine
      - M1, M2
      - 0.018
      -
      - 0.54
+     -
      - rails along the rows
    * - engine
      - M5
      - 0.12
      - 0.072
      - 2.7
+     - 0.3
      - over the engine, joined to the SRAMs' M4 rails
    * - engine
      - M6
      - 0.288
      - 0.096
      - 5.4
+     - 0.513
      - over the engine, supply pins
    * - top
      - M1, M2
      - 0.018
      -
      - 0.54
+     -
      - rails outside the engines
    * - top
      - M5
      - 0.12
      - 0.072
      - 5.4
+     - 0.3
      - outside the engines
    * - top
      - M6
      - 0.288
      - 0.096
      - 5.4
+     - 0.513
      - outside the engines
    * - top
      - M7
      - 0.544
      - 0.096
-     - 10.498
+     - 10.861
+     - 7.423
      - whole die except the keep-out, a VDD and a VSS strap straddling the centre of each engine's
        M6 pins, via to those pins
    * - top
@@ -353,23 +366,31 @@ given, and the pitch is the repeat of one net's strap.
      - 2.0
      - 1.125
      - 6.25
+     - 2.0
      - whole die
    * - top
      - M9
      - 2.0
      - 1.125
      - 6.25
+     - 2.0
      - whole die, under the bumps
 
-The M7 pitch is the one nearest 10.8 um that divides the spacing of the engine columns (146.976 um
-into 14). The block is fed by bumps at 50 um pitch on the M9 straps, 84 in all. Bump ``(i, j)``
-stands at x = 4.589 + 50 i and y = 32.52 + 50 j (i from 0 to 11, j from 0 to 6), and carries VDD
-where ``i + j`` is even and VSS otherwise, 42 of each. Each bump column is centred between a VDD and
+The offset runs from the core's edge (x 1.026 for the vertical M5, M7 and M9 straps, y 1.080 for
+the horizontal M6 and M8 straps) to the centre of the first strap. The M7 pitch is the spacing of
+the engine columns (152.064 um) divided by 14, the whole number that brings it nearest to 10.8 um,
+and cut to the 1 nm grid. The M7 offset puts the first pair over the pins of the west column, so
+the pair over the east column sits 30 nm west of its pins' centre line.
+
+The block is fed by bumps at 50 um pitch on the M9 straps, 96 in all. Bump ``(i, j)`` stands at
+x = 4.589 + 50 i and y = 13.73 + 50 j (i from 0 to 11, j from 0 to 7), and carries VDD where
+``i + j`` is even and VSS otherwise, 48 of each. Each bump column is centred between a VDD and
 a VSS M9 strap, and each 16 um pad connects to the two or three straps of its own net that lie under
 it. ``make bumps`` derives these positions from the top's floorplan with
 ``scripts/bump_sources.tcl`` and writes them, as source points for the IR analysis, into
-``signoff/encoder.bumps.toml`` (generated, committed). The IR results below hold for exactly this
-bump pattern. A different bump map needs a new IR run.
+``signoff/encoder.bumps.toml`` (generated, committed), 700 points on each net for T10. The top's IR
+results below come from T9's pattern of 84 bumps (seven rows, y = 32.52 + 50 j) on the previous
+die and do not hold for this one. A different bump map needs a new IR run.
 
 Test
 ----
@@ -623,11 +644,10 @@ workloads, full-rate coding of noise frames and BIST on every SRAM. The drops of
 so the limit is shared as 0.6% for an engine and 1.8% for the top at the workload's own power (0.75%
 and 2.25% at 1.25 times). The engine is analysed from its own M6 supply pins as ideal sources. The
 top is analysed with each bump as ideal source points on every M9 strap of its net under the pad,
-five on each strap and 4 um apart (610 points on VDD and 615 on VSS), with each engine drawing the
-power of its own run. Both analyses are static, with activity from a simulation without cell
-delays, at 0.7 V. The SRAM power comes from the kit's
-typical-only SRAM models and is more than half of an engine's power (25.2 of 41.4 mW in E14), so
-every figure in this section is an estimate.
+five on each strap and 4 um apart (610 points on VDD and 615 on VSS in T9), with each engine
+drawing the power of its own run. Both analyses are static, with activity from a simulation without
+cell delays, at 0.7 V. The SRAM power comes from the kit's typical-only SRAM models and is more than
+half of an engine's power (25.2 of 41.4 mW in E14), so every figure in this section is an estimate.
 
 .. list-table:: Static IR drop at each workload's own power (estimates), engine runs E14 and
    E13 and top before the top's ECO (run T9)
@@ -699,7 +719,7 @@ on that model of the engine's abstract. How the drop of T9 divides between the M
 vias onto the engines' pins has not been analysed.
 
 .. list-table:: Worst points of the static IR analysis, engine run E14 and top before the top's
-   ECO (run T9)
+   ECO (run T9, on the previous die)
    :header-rows: 1
 
    * - Level
@@ -726,7 +746,9 @@ vias onto the engines' pins has not been analysed.
 Known limits
 ------------
 
-The engine is signed off in run E14 with its ECO. The top is not signed off: the sign-off run of
+The engine is signed off in run E14 with its ECO. Engine run E15, on the present outline, misses
+hold by 3.6 ps at FF at one SRAM write-data pin (``u_memories.u_tb0.u_macro/wd_in[47]``) in its own
+sign-off. The top is not signed off: the sign-off run of
 T9 after its ECO gives ``SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks,
 electrical``, with DRC, LVS, IR, equivalence and levels passing.
 
