@@ -569,11 +569,18 @@ that their nets need not cross an engine.
    * - Engine macros
      - 4 x 702 + 1,405 + 2 x 234 = 4,682 um2
    * - Engine cells
-     - about 4,000 um2 at synthesis, 4,500 after scan and repair (first synthesis, in the run records)
+     - about 4,000 um2 at synthesis, 4,500 after scan and repair (first synthesis, in the run
+       records), and 4,960 um2 with the clock tree, clones, hold buffers and taps in the final
+       layout of engine run E14
    * - Engine core at 53% utilization
-     - about 16,800 um2: an outline of 135 x 128.25 um
+     - about 18,200 um2, which is (4,682 + 4,960) / 0.53. The outline is 140.076 x 133.11 um
+       (2,594 sites by 493 rows, 18,646 um2, under the 18,700 um2 goal), with a core of
+       138.024 x 130.95 um (18,074 um2) inside margins of 1.026 and 1.08 um
    * - Die
-     - 584 x 365 um (1.6:1), with a spine of about 100 um and channels of 12 um
+     - 603.936 x 377.46 um (1.6:1, 227,961 um2, under the 228,500 um2 goal). Across are four
+       engines of 140.076 um, three channels of 11.988 um (222 sites) and margins of 3.888 and
+       3.78 um. The height is the width over 1.6, which leaves a spine of 103.68 um between the
+       two rows of 133.11 um and margins of 3.78 um
 
 Inside an engine the tile buffer and index SRAMs stand along the spine-facing half, pins facing the
 logic, with ingress and drain control beside the pins. The row buffers and the transform lie in the
