@@ -279,6 +279,16 @@ router's count.
      - 0 (router); sign-off DRC see ``signoff.rst``
      - 471 cells added or resized, 903 nets rerouted
      - ``eco.rst``, ``signoff.rst``
+   * - T9 ECO 2
+     - top, a copy of T9 after its ECO, with the second ECO round (clock-net and slew steps)
+     - routed, sign-off's timing, electrical and clocks groups
+     - +23.2 (sign-off)
+     - 0
+     - +2.8 ps (FF)
+     - n/a
+     - 0 (router)
+     - ``scan_out[1]`` -3.0 ps in shift; slew, clock-pin slew and port skew met; 224 cells, 462 nets
+     - ``eco.rst``
    * - T9 tree again
      - top, T9's placement through the flow's ``cts`` step with E14's views
      - clock tree

@@ -322,10 +322,43 @@ for {set pass 1} {1} {incr pass} {
     }
     puts "eco: attempt $attempt stopped on pins without access; wires of $cleared more nets taken out"
   }
+  # Reroute the signal nets that the router's report names, twice at most
+  # T10's first ECO stopped at 214 violations over 60 iterations, shorts and spacing beside the
+  # keep-out's south edge between rerouted nets and the supply straps. Wires that the router
+  # cannot mend are taken out and the nets routed afresh.
+  for {set retry 1} {[detailed_route_num_drvs] > 0 && $retry <= 2} {incr retry} {
+    set report $::env(REPORTS_DIR)/5_4_eco_drc_$pass.rpt
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      if {[string map {"\\" ""} $name] ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+    set cleared 0
+    foreach name $names {
+      set net [$block findNet [string map {"\\" ""} $name]]
+      if {$net eq "NULL"} {
+        set net [$block findNet $name]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: retry $retry, [detailed_route_num_drvs] violations, wires of $cleared of [llength $names] named nets taken out"
+    if {$cleared == 0} {
+      break
+    }
+    log_cmd detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco_$pass.log -verbose 1
+  }
   set violations [detailed_route_num_drvs]
   puts "eco: $violations routing violations"
   if {$violations > 0} {
-    error "ECO routing left $violations violations"
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+    error "ECO routing left $violations violations (database in 5_4_eco_failed.odb)"
   }
   if {![design_is_routed]} {
     error "ECO routing left unrouted nets"
