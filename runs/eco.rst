@@ -372,3 +372,42 @@ What failed or was not run
   midpoint of early and late.
 - The worst slew at SS is 318.5 ps, inside the limit but not the 10% margin. The slew step only
   takes pins that are over the limit.
+
+First round on T10 (stopped in routing)
+---------------------------------------
+
+Top run T10 (the new outline, the engine views by input slew) ran the integrated stage in
+``make signoff`` (``ECO_FROM=flow``, 8 router threads). The stage read the flow's parasitics of T10
+(39,171 nets, all matched) and found more to repair than on T9, mostly because the views now carry
+the 320 ps slew limit at every engine pin:
+
+.. code-block:: text
+
+   eco before: setup -56.5 ps, hold -19.4 ps, setup TNS -543.6 ps, slew violations 186, capacitance violations 0
+   eco: 3 far registers moved to a nearer leaf, 0 buffered
+   eco: 564 port registers of clk, mean 598.8 ps; round 1 moved 0, delayed 40 behind 9 buffers, 0 late left
+   eco: 564 port registers of clk, mean 601.1 ps; round 2 moved 12, delayed 2 behind 1 buffers, 0 late left
+   eco: 564 port registers of clk, mean 602.4 ps; round 3 moved 6, delayed 0 behind 0 buffers, 0 late left
+   eco: slew step 1, 90 drivers one size up
+   eco pass 1 repaired: setup 16.7 ps, hold 3.2 ps, setup TNS 0.0 ps, slew violations 11, capacitance violations 0
+   eco: 371 new or resized cells, 35703 locked
+   eco: attempt 1 stopped on pins without access; wires of 1 more nets taken out
+   eco: 214 routing violations
+   Error: eco.tcl, 379 ECO routing left 214 violations
+
+The repairs met timing on the stage's estimates, but routing did not close. The first router
+attempt stopped in its third iteration on a pin without an access point
+(``u_axi_writer.g_slot[10].g_lane[0].data[33]$_DFF_P_/D``). The second attempt started from the
+first one's partial wires and stayed at 214 violations from its fourth to its 64th iteration
+(77 metal spacing, 55 end-of-line keep-out, 54 shorts, 18 cut spacing, 10 end-of-line spacing).
+68 of them touch the supply nets, and most lie in a strip under the keep-out's south edge (x 380 to
+460 um, y 160 to 180 um), where the rerouted nets pass between the keep-out and the south engines.
+The stage stopped without a layout, after 68 minutes, and ``make signoff`` went on with T10 as
+routed by the flow.
+
+The stage now takes out the wires of the signal nets that the router's report names and routes
+them again, twice at most, and writes the database before it stops on violations that remain. On
+T10's report the lookup finds 141 of the 175 named nets in the flow's database (the other 34 are
+the stage's own new nets). The retry has not run on a real layout yet, and no second ECO of T10 was
+started in this session, since it and a sign-off of its result could not end before the session's
+hand-off.

@@ -5,6 +5,60 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+Engine, run E15 (clean build)
+-----------------------------
+
+Run E15 is the engine of the first ``make signoff`` from an empty build folder, with the outline of
+140.076 x 133.11 um (18,646 um2). The checkout was a fresh clone, and ``build/`` a link to an empty
+folder. The run was stopped and started again twice in the same folder, and each restart kept only
+stages whose inputs were unchanged by content:
+
+- At commit ``5ba8459`` the engine went from synthesis to GDS (2,107 s) and through its ECO stage
+  (895 s), and the top stopped in its floorplan (the grid's check of the engine pin centres).
+- At commit ``3440e4a``, which fixed that check and made the ECO stage rerunnable, the engine's
+  final stage was rerun from its routed database (119 s) and its ECO stage ran again (861 s, the same
+  ``eco.tcl``).
+- At commit ``7224a57``, which added the engine views by input slew, the engine's stages were kept
+  (9 s and 1 s), its views were written (177 s) and the top started.
+
+The engine's sign-off in the run itself ran without ``--record`` and failed the record check
+against E14's figures. It was run again on the same layout with ``--record`` (``signoff run -j 4
+--record signoff/engine.toml``), beside the top's routing:
+
+.. code-block:: text
+
+   OPEN  slack        68 of 72 items passed, 644 s
+         fail hold/func/FF: -0.003607 ns (at least 0), u_coding_path.u_packer.tile_bits[15]$_DFFE_PP_/QN
+         to u_memories.u_tb0.u_macro/wd_in[47]; 1 of 12144 endpoints miss, by 0.003607 ns in all
+   PASS  drc          3 of 3 items passed, 1169 s
+   SIGNOFF OPEN engine (not signed off): 27 passed; open: slack; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The figures: utilisation 53.9% (4,963 um2 of cells and 4,682 um2 of macros in a 18,074 um2 core),
+34,513 cells, setup +13.6 ps at SS, hold -3.6 ps at FF (the same pin in every mode), clock arrival
+280 ps at SS, IR 0.51%, power 41.5 mW. The hold miss is on ``macro_wdata[47]``, one of the 11 nets
+that the first ECO round rerouted; that round read +2.7 ps of hold before its repairs and did not
+time its own routing.
+
+Engine, run E15b (second ECO round, not taken)
+----------------------------------------------
+
+On a copy of E15's folder, ``ECO_FROM=final make engine-eco`` ran the ECO stage of commit
+``b7823ba`` on E15's final layout with the parasitics of E15's sign-off run. It found no far
+register and no port register to move, added one hold buffer, routed 2 nets without a violation,
+and its own extraction read setup +13.6 ps and hold +4.0 ps. Sign-off on the result (in a worktree,
+where the lock check has no locked copy to compare and is not applicable):
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 609 s
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its views differ from E15's: every setup and hold arc by up to 0.15 ps, and the area. The top T10
+had been placed against E15's views, and the stage rule reruns the top from placement when the
+engine's views change, so E15b was not taken into this build. The next full run takes the
+integrated ECO stage from the start.
+
 Top, run T9 after its ECO
 -------------------------
 
