@@ -76,15 +76,16 @@ step encoder-gds make encoder-gds
 step encoder-eco make encoder-eco
 finish signoff-engine
 
-# Sign-off of the top beside the project's checks that read only the final layouts and netlists.
-# Flat timing, the IR report and the hand-off read the top's sign-off run, so they come after it.
+# Sign-off of the top beside the simulations, which read only the final netlists. The own checks
+# (the BIST cycle counts of sign-off's bench logs), flat timing, the IR report and the hand-off read
+# the top's sign-off run, so they come after it.
 # Both sign-off runs renew runs/signoff.csv, whose figures the documents cite.
 background signoff-encoder signoff run -j 8 --record signoff/encoder.toml
 step scan-handoff make scan-handoff
 background scan-sim bash tests/scan/run.sh
 background bist-sim make bist-sim
-background targets bash scripts/check_targets.sh
-finish signoff-encoder scan-sim bist-sim targets
+finish signoff-encoder scan-sim bist-sim
+step targets bash scripts/check_targets.sh
 step flat-timing make flat-timing
 step ir-report make ir-report
 step handoff make handoff
