@@ -408,6 +408,8 @@ routed by the flow.
 The stage now takes out the wires of the signal nets that the router's report names and routes
 them again, twice at most, and writes the database before it stops on violations that remain. On
 T10's report the lookup finds 141 of the 175 named nets in the flow's database (the other 34 are
-the stage's own new nets). The retry has not run on a real layout yet, and no second ECO of T10 was
-started in this session, since it and a sign-off of its result could not end before the session's
-hand-off.
+the stage's own new nets). The retry has not run on a real layout yet. A second start of T10's ECO
+with it (a copy of the build folder, commit ``3f59ab3``) repeated the first start exactly (371 cells,
+755 nets, the same pin without access in the router's first attempt) and was stopped 44 minutes in,
+at the start of the router's second attempt and before the retry step, to leave the machine to the
+top's sign-off, since it and a sign-off of its result could not end before the session's hand-off.

@@ -68,7 +68,9 @@ The check uses 8 ps in every mode, because the hold uncertainty is 8 ps in every
 engine instance at the top, the offset is the mean insertion of the top's registers on paths to or
 from that engine's pins, less the sum of the arrival at the engine's ``clk`` pin and the mean
 insertion of the engine's own port registers, which the engine's run of the check writes for the
-same mode and corner. The spread of the port registers about their level's mean is printed without
+same mode and corner. The engine's run holds back the constraints' driving cell on ``clk`` (the top
+drives that pin from a tap of its own) and writes the mean from the pin at pin slews of 0, 25, 50 and
+100 ps; the top's run interpolates it at the slew that it reads at each engine's ``clk`` pin. The spread of the port registers about their level's mean is printed without
 a bound of its own, because each level's timing sees it, and the sign-off clocks check bounds it.
 
 Clock-path slew. No mode's constraints set ``set_max_transition -clock_path``, so the check prints

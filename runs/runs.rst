@@ -309,3 +309,23 @@ router's count.
      - n/a
      - engine pins 356.1 to 452.7 ps after global routing (362.6 to 409.9 ps without the change); dropped
      - Flat timing against the top's views
+   * - T10
+     - top, 603.936 x 377.46 um, engine views by input slew, ``make signoff`` from an empty build folder
+     - GDS, sign-off
+     - -56.5 (sign-off)
+     - -543.6
+     - -17.0 ps (FF, 18 endpoints)
+     - 0
+     - 0 (router)
+     - 186 slew pins; column 2's engines 28 ps late (own check)
+     - ``signoff.rst``
+   * - T10 ECO
+     - top, T10 with the integrated ECO stage
+     - ECO routing (stopped)
+     - +16.7 (ECO estimate)
+     - 0
+     - +3.2 ps (ECO estimate)
+     - n/a
+     - 214 (router, stuck)
+     - 371 cells added or resized, 755 nets to route; stopped without a layout
+     - ``eco.rst``

@@ -5,6 +5,43 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+Top, run T10 (clean build, as routed)
+-------------------------------------
+
+Run T10 is the top of the same ``make signoff``, on E15's views. Its flow ran at commit ``7224a57``
+from the floorplan (its synthesis was kept from the first start), to GDS with no router violation
+in 4,721 s. Its ECO stage (pulled at commit ``b7823ba`` before the step started) repaired timing on
+its estimates but stopped in routing at 214 violations (``runs/eco.rst``), so the top's final layout
+is T10 as the flow routed it. The run was then stopped at its sign-off step and resumed at commit
+``38199d9`` with ``make signoff FROM=signoff-encoder``, so that sign-off renewed the recorded
+figures. The top's rows in ``signoff/pending`` had been taken out before the run (they were T9's),
+so each miss failed rather than stood open; the rows for T10 were written after it.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 25 items passed, 604 s
+         fail slew/func/SS: 186 pins over; worst _27680_/A 0.5615 ns (at most 0.32)
+   FAIL  slack        60 of 72 items passed, 608 s
+         fail setup/func/SS: -0.056523 ns (at least 0), u_merge_unit.ret_tile[0]$_DFF_P_/QN to _34611__clone1/ENA; 23 of 18629 endpoints miss
+         fail hold/func/FF: -0.016978 ns (at least 0), g_column[2].u_column_stage.st_data_east[83]$_DFF_P_/QN to g_column[2].u_column_stage.st_data_east[158]$_DFF_P_/SI; 18 of 18480 endpoints miss
+         fail output_setup/shift/SS: -0.059328 ns (at least 0), g_engine[4].u_engine/scan_out[7] to scan_out[7]; 3 of 383 endpoints miss
+   PASS  lvs          7 of 7 items passed, 790 s
+   FAIL  clocks       38 of 44 items passed, 1273 s
+         fail port_skew/func/SS/clk: 0.054866 ns (at most 0.05), u_input_stage.st_data[121]$_DFF_P_/CLK at 0.5153, mean 0.5701; 26 of 564 port registers over
+         fail slew/func/TT: 111.93 ps (at most 60), u_tap_ctrl.status_request$_SDFF_PN0_/CLK; 23 of 8106 pins over
+   PASS  ir           2 of 2 items passed, 1849 s
+   PASS  drc          3 of 3 items passed, 3634 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL encoder (not signed off): 25 passed; failed: slack, clocks, electrical; open: levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC, LVS, equivalence, rtl, crossings, structure, gate-level simulation and the goals pass, and the
+static IR is 1.18% (8.3 mV) against 1.8%. The figures: 35,793 cells, 6,423 um2, power 359.6 mW,
+coverage 99.4% of lines and 98.7% of branches, mutants 28 of 30 and 18 of 20. The slew misses
+include 9 engine pins, which the new views limit for the first time. Against T9 before its ECO
+(setup -21.2 ps, hold -22.7 ps at 83 endpoints, 226 slew pins), T10's setup is worse at the same
+clock-gate clones and its hold better; the ECO, had its routing closed, read +16.7 ps and +3.2 ps.
+
 Engine, run E15 (clean build)
 -----------------------------
 
