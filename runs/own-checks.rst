@@ -315,3 +315,50 @@ and the chain definitions traced from their netlists: ``check_targets: 15 passed
    * - Column registers at most 8 ps from the engines' port registers (every mode, SS and FF)
      - 85 to 129 ps early, fail
      - 31 to 59 ps early at SS and 22 to 47 ps at FF, fail in all eight mode and corner runs
+
+Run on E15 and T10
+------------------
+
+``CHECK_OUT=build/checks-after bash scripts/check_targets.sh`` on E15 after its ECO and T10 as
+routed, after T10's sign-off run: ``check_targets: 16 passed, 8 failed in 491 s``. The same script
+inside the resumed ``make signoff`` ran beside the top's sign-off and failed its BIST check as well,
+because sign-off had not written the encoder bench's logs yet (``encoder: no BIST cycle count
+found``); ``make signoff`` now runs the own checks after the top's sign-off. The clock check counts
+the engine's port registers from its ``clk`` pin (see Bounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - E14 and T9
+     - E15 and T10
+   * - Engine utilization (51% to 55%)
+     - 58.0%, fail
+     - 53.9%, pass
+   * - Top ``clk`` pin in the centre channel
+     - pass
+     - x = 297.04 um in 296.03 to 308.02, pass
+   * - Channels at most 12 um, keep-out free of cells, wires and straps
+     - pass
+     - 11.99 um, pass
+   * - Hold buffers under 10% of the cell area
+     - engine 3.20%, top 5.86%, pass
+     - engine 3.42%, top 5.73%, pass
+   * - SLVT at most 25% of the cells
+     - engine 5.5%, top 7.7%, pass
+     - engine 5.4%, top 7.3%, pass
+   * - Chains, lockups at every change of clock or tree, the check failing on a bypassed latch
+     - pass
+     - 36 chains of 1,439 to 1,442 flip-flops, 77 lockup crossings, pass
+   * - BIST cycle count
+     - pass
+     - engine 5,122, encoder 6,740 cycles, pass
+   * - Column registers against the engines' port registers (at most 8 ps), eight mode and corner
+       runs
+     - fail (31 to 59 ps early at SS with the old reference)
+     - fail: at SS (func) -10.5, -7.9, -27.7 and +4.7 ps for columns 0 to 3; at FF -15.5, -14.6,
+       -32.2 and -6.7 ps
+
+Column 2 (engines 2 and 6) is the one the trunk's detour around the keep-out delays; columns 0 and 4
+sit 10 to 16 ps early as well in T10, where they passed within 3 ps in T9 with the corrected
+reference.
