@@ -351,3 +351,30 @@ Inside the engines, flat timing reads setup -1.0 ps (SS) against -4.3 ps alone, 
 (-44.5 ps, a scan chain leaving engine 6). Every other miss lies inside the top and matches the top's
 own sign-off run. The full tables are in ``build/flat_timing_a/summary.txt`` and
 ``build/flat_timing_b/summary.txt`` of that run; they are not committed.
+
+E15 and T10, func
+-----------------
+
+``make flat-timing`` in the resumed ``make signoff`` of the clean build, on E15 after its ECO and T10
+as routed, with the engine views by input slew in T10's flow. Only func had finished when this was
+written; shift, capture and bist were still running.
+
+.. list-table:: Flat timing, func (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup: inside an engine, inside the top, across the boundary
+     - +13.6, -56.5, +24.9
+     - +362.1, +178.4, +376.4
+   * - Hold: inside an engine, inside the top, across the boundary
+     - +16.2, +2.3, +14.3
+     - -3.6, -17.0, -3.0
+
+Inside the engines and the top, flat timing gives the same worst paths and slacks as each level's
+own sign-off (the engine's hold miss at ``wd_in[47]`` and the top's clock-gate clones and scan-in
+pins). Setup across the boundary is met at SS, where T9 with the old views read -50.0 ps: T10's
+repair met the 320 ps limit at the engine pins that the views now carry. Hold across the boundary
+is -3.0 ps at FF; the summary does not name the path, and it was not read.
+
