@@ -35,14 +35,15 @@ record in `runs/signoff.rst` gives each commit.
   over the pin's slew, which the old views lacked; T10 is the first top judged with them.
 
 The figures below come from E15 and T10 (`runs/signoff.rst`), and from E14 and T9 where the row
-says so. Commits: E15's flow `5ba8459` (final stage and ECO `3440e4a`, views `7224a57`), T10's flow
-`7224a57`, its sign-off and own checks `a68988f` and `8604a2f`.
+says so. Commits: E15's flow `5ba8459` (final stage and ECO `3440e4a`, views `7224a57`, sign-off
+`a68988f`), T10's flow `7224a57` (its stopped ECO `b7823ba`), its sign-off, own checks and flat
+timing `38199d9`.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 1.0 GHz at SS with 5% OCV and 10% on the SRAMs, every mode and corner: engine | setup +13.6 ps; hold -3.6 ps at FF at one SRAM write-data pin (+4.0 ps after a second ECO round, E15b) | E15 after its ECO, sign-off |
 | The same for the top | setup -56.5 ps (23 endpoints, clock-gate clone enables); hold -17.0 ps at FF (18 endpoints, scan-in pins of column registers); `scan_out[7]` -59.3 ps in shift. The ECO's repairs read +16.7 ps and +3.2 ps before its routing stopped | T10 as routed, sign-off |
-| Slew at most 320 ps | engine met; top 186 pins over at SS, worst 562 ps, now including the engine pins | E15, T10 |
+| Slew at most 320 ps | engine met; top 186 pins over at SS, worst 562 ps, 9 of them at engine pins (which the old views did not limit) | E15, T10 |
 | Clock-pin slew at TT at most 60 ps; port registers within sign-off's bound of their mean | engine 49.3 ps, clocks check passes; top 112 ps at 23 pins, and input-stage port registers up to 54.9 ps from their mean against 50 (26 of 564) | E15, T10 |
 | Engine insertion delay at most 300 ps at SS | 280 ps | E15 |
 | Engine registers at most 650 ps from the top's clk port at SS | engine pins at 293 to 334 ps plus 255 ps to the port registers, 548 to 589 ps | T10 |
