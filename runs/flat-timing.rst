@@ -352,12 +352,12 @@ Inside the engines, flat timing reads setup -1.0 ps (SS) against -4.3 ps alone, 
 own sign-off run. The full tables are in ``build/flat_timing_a/summary.txt`` and
 ``build/flat_timing_b/summary.txt`` of that run; they are not committed.
 
-E15 and T10, func
------------------
+E15 and T10, func and shift
+---------------------------
 
 ``make flat-timing`` in the resumed ``make signoff`` of the clean build, on E15 after its ECO and T10
-as routed, with the engine views by input slew in T10's flow. Only func had finished when this was
-written; shift, capture and bist were still running.
+as routed, with the engine views by input slew in T10's flow. Func and shift had finished when this
+was written; capture and bist were still running.
 
 .. list-table:: Flat timing, func (ps)
    :header-rows: 1
@@ -377,4 +377,11 @@ own sign-off (the engine's hold miss at ``wd_in[47]`` and the top's clock-gate c
 pins). Setup across the boundary is met at SS, where T9 with the old views read -50.0 ps: T10's
 repair met the 320 ps limit at the engine pins that the views now carry. Hold across the boundary
 is -3.0 ps at FF; the summary does not name the path, and it was not read.
+
+In shift at SS, flat timing reads the scan outputs of engine 4's chains worse than the top's
+sign-off does: ``scan_out[7]`` at -73.4 ps (sign-off -59.3 ps), ``scan_out[2]`` -23.8 ps,
+``scan_out[1]`` -18.1 ps and ``scan_out[6]`` -5.0 ps, all from the engine's last lockup latch
+(``g_engine[4].u_engine/scan_lockup_7/Q``) to the port. Shift hold at SS is -30.7 ps from
+``scan_in[15]`` and -20.8 ps from ``scan_in[16]`` into column registers' scan inputs (sign-off
+-16.2 ps). At FF in shift, setup is met and hold is the func figure (-17.0 ps, inside the top).
 
