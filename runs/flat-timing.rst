@@ -352,12 +352,12 @@ Inside the engines, flat timing reads setup -1.0 ps (SS) against -4.3 ps alone, 
 own sign-off run. The full tables are in ``build/flat_timing_a/summary.txt`` and
 ``build/flat_timing_b/summary.txt`` of that run; they are not committed.
 
-E15 and T10, func and shift
----------------------------
+E15 and T10, func, shift and capture
+------------------------------------
 
 ``make flat-timing`` in the resumed ``make signoff`` of the clean build, on E15 after its ECO and T10
-as routed, with the engine views by input slew in T10's flow. Func and shift had finished when this
-was written; capture and bist were still running.
+as routed, with the engine views by input slew in T10's flow. Func, shift and capture had finished when
+this was written; bist was still running.
 
 .. list-table:: Flat timing, func (ps)
    :header-rows: 1
@@ -384,4 +384,7 @@ sign-off does: ``scan_out[7]`` at -73.4 ps (sign-off -59.3 ps), ``scan_out[2]`` 
 (``g_engine[4].u_engine/scan_lockup_7/Q``) to the port. Shift hold at SS is -30.7 ps from
 ``scan_in[15]`` and -20.8 ps from ``scan_in[16]`` into column registers' scan inputs (sign-off
 -16.2 ps). At FF in shift, setup is met and hold is the func figure (-17.0 ps, inside the top).
+
+In capture, setup is met at both corners (worst +168.2 ps at SS, ``tdo``), and hold is met at SS
+(+2.3 ps) and misses at FF by the func figure (-17.0 ps, 29 endpoints inside the top).
 
