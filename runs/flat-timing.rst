@@ -352,12 +352,12 @@ Inside the engines, flat timing reads setup -1.0 ps (SS) against -4.3 ps alone, 
 own sign-off run. The full tables are in ``build/flat_timing_a/summary.txt`` and
 ``build/flat_timing_b/summary.txt`` of that run; they are not committed.
 
-E15 and T10, func, shift and capture
-------------------------------------
+E15 and T10, every mode
+-----------------------
 
 ``make flat-timing`` in the resumed ``make signoff`` of the clean build, on E15 after its ECO and T10
-as routed, with the engine views by input slew in T10's flow. Func, shift and capture had finished when
-this was written; bist was still running.
+as routed, with the engine views by input slew in T10's flow. Every mode ran at SS and FF (2,469 s in
+all).
 
 .. list-table:: Flat timing, func (ps)
    :header-rows: 1
@@ -387,4 +387,8 @@ sign-off does: ``scan_out[7]`` at -73.4 ps (sign-off -59.3 ps), ``scan_out[2]`` 
 
 In capture, setup is met at both corners (worst +168.2 ps at SS, ``tdo``), and hold is met at SS
 (+2.3 ps) and misses at FF by the func figure (-17.0 ps, 29 endpoints inside the top).
+
+In bist, flat timing gives the func figures at both corners (setup -56.5 ps inside the top and
++24.9 ps across the boundary at SS, hold -17.0 ps inside the top and -3.0 ps across the boundary at
+FF).
 

@@ -96,7 +96,7 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   reached about 25 ps late by the trunk's detour around the keep-out, which the balancing does not
   see; a trunk beside the keep-out was tried and dropped (T9 trunk trial).
 - The engine views still carry no OCV derate (about 20 to 30 ps on the worst boundary paths), so
-  flat timing stays the check of the boundary. On E15 and T10 in func, flat timing reads setup across the boundary at +24.9 ps at SS (-50 ps in T9 with the old views) and hold at -3.0 ps at FF on a path not yet read; in shift it reads `scan_out[7]` at -73.4 ps (sign-off -59.3 ps); capture adds no boundary miss and bist had not finished when this was written (`runs/flat-timing.rst`).
+  flat timing stays the check of the boundary. On E15 and T10 in func, flat timing reads setup across the boundary at +24.9 ps at SS (-50 ps in T9 with the old views) and hold at -3.0 ps at FF on a path not yet read; in shift it reads `scan_out[7]` at -73.4 ps (sign-off -59.3 ps); capture and bist add no other boundary miss (`runs/flat-timing.rst`).
 - The top's own tree is nine to ten levels deep (about 260 ps from its root at SS); a shallower top
   tree was not tried. Balancing adds the engine's latest register from its slow view, not the mean
   of its port registers (review row K6).
