@@ -38,6 +38,10 @@ proc rwe_trunk_branch {block repeater tap step middle_y trunk_y net x columns} {
   if {[llength $columns] == 1} {
     lassign [lindex $columns 0] column_x members
     set net [rwe_trunk_run $block $repeater $step $trunk_y $net $x $column_x]
+    if {$trunk_y != $middle_y} {
+      incr ::rwe_trunk_count
+      set net [rwe_trunk_buffer $block $repeater "clktrunk_$::rwe_trunk_count" $column_x $middle_y $net]
+    }
     foreach member $members {
       lassign $member iterm pin_x pin_y
       set tap_y [expr {$pin_y < $middle_y ? $pin_y + 3 * $::rwe_dbu : $pin_y - 3 * $::rwe_dbu}]
@@ -86,6 +90,29 @@ proc rwe_build_trunk {pins} {
     }
   }
   set trunk_y [expr {($south_y + $north_y) / 2}]
+  set split_y $trunk_y
+
+  # Run the trunk's line north of a keep-out that lies on it: a trunk through the keep-out was
+  # routed round it and reached the column beside it 25 ps late. Each column's branch then drops to
+  # the middle line, with one more repeater, so that both engines still see equal wire.
+  set trunk_xmin [$die xMax]
+  set trunk_xmax [$die xMin]
+  dict for {key members} $columns {
+    foreach member $members {
+      set trunk_xmin [expr {min($trunk_xmin, [lindex $member 1])}]
+      set trunk_xmax [expr {max($trunk_xmax, [lindex $member 1])}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] < $split_y + 2 * $dbu && [$box yMax] > $split_y - 2 * $dbu &&
+        [$box xMin] < $trunk_xmax && [$box xMax] > $trunk_xmin} {
+      set trunk_y [expr {max($trunk_y, [$box yMax] + 4 * $dbu)}]
+    }
+  }
+  if {$trunk_y != $split_y} {
+    puts "clock_trunk: line moved from y [expr {$split_y / double($dbu)}] to [expr {$trunk_y / double($dbu)}] um, clear of the keep-out"
+  }
 
   # Climb from the clock port
   set port [$block findBTerm $clock_net]
@@ -137,7 +164,7 @@ proc rwe_build_trunk {pins} {
     $iterm connect $root
   }
   set moved [llength $sinks]
-  rwe_trunk_branch $block $repeater $tap $step $middle_y $trunk_y $spine $centre [lsort -real -index 0 $list]
+  rwe_trunk_branch $block $repeater $tap $step $split_y $trunk_y $spine $centre [lsort -real -index 0 $list]
   set count $::rwe_trunk_count
   set taps $::rwe_tap_count
 

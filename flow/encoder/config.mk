@@ -77,5 +77,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_AS
 # The engines' SRAMs have no layout of their own in the kit
 export GDS_ALLOW_EMPTY = fake.*
 
+# Slew margin of the design repairs. In T10 the repair after global routing buffered 185 pins over
+# the kit's 320 ps on its estimate, and 186 pins were still over it on the routed parasitics
+# (up to 562 ps).
+export SLEW_MARGIN = 20
+
 # Hold margin: sign-off's hold uncertainty of 8 ps is in the constraints already
 export HOLD_SLACK_MARGIN = 8
