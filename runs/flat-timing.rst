@@ -392,3 +392,175 @@ In bist, flat timing gives the func figures at both corners (setup -56.5 ps insi
 +24.9 ps across the boundary at SS, hold -17.0 ps inside the top and -3.0 ps across the boundary at
 FF).
 
+Traced misses of E15 and T10
+----------------------------
+
+The boundary hold miss and the two shift misses that flat timing of E15 and T10 reads worse than the
+top's sign-off were read path by path, with the inputs of the clean build, in the sessions below.
+The scratch scripts that extend them are not part of the repository.
+
+.. list-table:: Sessions of the trace
+   :header-rows: 1
+
+   * - Session
+     - Inputs
+     - Result
+   * - Flat, func at FF and shift at SS
+     - ``scripts/flat_timing.sh`` with ``FLAT_MODES`` and ``FLAT_CORNERS`` set to the one session,
+       and a script that sources ``scripts/flat_timing.tcl`` and reports the paths in full
+     - The recorded reports again, line for line
+   * - Flat, the same two, with derates removed
+     - As above, with the derates set to 1 on the cells and nets of the engine on the path, and
+       then everywhere
+     - Slack with and without the engine's OCV
+   * - Top alone, func at FF and shift at SS
+     - OpenSTA on T10's final netlist and SPEF, the engine's views and the libraries of T10's
+       sign-off run, the top's constraints
+     - The paths as the top's sign-off sees them
+   * - Engine alone, func at FF and shift at SS
+     - OpenSTA on E15's final netlist and SPEF, the engine's constraints, and variants with the
+       ``clk`` driver, the output load and the derates changed
+     - The engine's sign-off figures again (hold -3.6 ps in func at FF, ``scan_out[7]`` +516.2 ps in
+       shift at SS), the paths inside the engine, and the terms of its view
+
+The top-alone sessions read the Verilog netlist where sign-off reads the database, and their port
+budgets picked another reference register, 0.6 ps later than sign-off's at its late arrival and 1.2
+ps earlier at its early arrival (``scan_out[7]`` -58.7 ps against -59.3 ps, ``scan_in[15]`` -17.3 ps
+against -16.2 ps). Every other stage of these paths equals sign-off's report, and the figures below
+take the reference from sign-off.
+
+Hold across the boundary, func, FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three boundary misses run from column 2's ``st_data_east`` registers into engine 2's
+``st_data_q`` registers, bits 130, 145 and 53 (-3.0, -2.9 and -2.6 ps). The next boundary paths are
+the drain data from engine 7 into column 3 (+1.7 ps and up). The top with the views reads the same
+three paths at +10.3, +10.2 and +11.2 ps. The launch, the trunk and the tap ``clktap_4`` are common
+to both readings, and the data reaches the engine's ``st_data[130]`` pin at 346.6 ps in the top and
+346.4 ps flat. The difference lies inside the engine::
+
+   top   245.0 ^ g_engine[2].u_engine/clk (engine)
+          95.8 336.3   library hold time
+         10.3   slack (MET)
+   flat  415.9 ^ g_engine[2].u_engine/st_data_q[130]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+          4.6 415.9   library hold time
+         -3.0   slack (VIOLATED)
+
+The view's hold arc at the pin is 95.8 ps, read from its table at the data slew of 34 ps. Flat, the
+same requirement is the clock from ``clktap_4`` to the register (173.9 ps, late derate) plus the
+register's hold time (4.6 ps) less the data delay from the pin (66.6 ps through ``hold5534`` and
+``input280``, early derate), 111.9 ps from the tap's output against 97.1 ps in the top. With the
+derates removed inside engine 2 the flat slack is +8.4 ps, so the engine's own OCV, which the views
+leave out, accounts for 11.3 ps (7.8 ps on its clock and 3.5 ps on its data). The other 3.5 ps lie
+in the engine's nominal delays, since without derates the requirement reads 100.6 ps flat against
+97.1 ps in the top. The view is written with an ideal edge at ``clk`` and from the flow's own
+extraction, and this share was not split further. The tap itself is 1.7 ps faster flat, because it
+drives the engine's clock net as an RC tree rather than as the view's pin capacitance.
+
+The engine alone reads the path from ``st_data[130]`` at +13.1 ps. It counts the column register at
+the engine's mean register clock, whereas column 2 is clocked 32 ps before engine 2's port registers
+at FF (own checks). That offset comes from the trunk's detour around the keep-out, and it leaves
+these paths so little margin that the 11 ps of OCV which the views do not carry decide them.
+
+Scan output and scan input, shift, SS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both shift misses are read against port budgets, which the constraints set at the register nearest
+the mean clock arrival. Flat, that mean covers the engines' registers as well, and it is 11.3 ps
+earlier than the top's own:
+
+.. list-table:: Reference of the port budgets for clk, shift, SS (ps)
+   :header-rows: 1
+
+   * - Session
+     - Registers
+     - Mean arrival
+     - Reference register
+     - Early and late arrival at it
+   * - Top alone (sign-off)
+     - 7,697
+     - 570.1
+     - ``u_input_stage.dispatched[3]``
+     - 532.7 and 607.6
+   * - Flat
+     - 51,785
+     - 558.8
+     - ``g_engine[1].u_engine/u_ingress.g_entry[3].entry[116]``
+     - 518.2 and 599.3
+
+The hold of ``scan_in[15]`` into column 3's ``dr_rows_out[12]`` takes its input delay from the early
+arrival, so it loses 14.5 ps. Its data path (99.3 ps) and capture clock (648.2 ps required) are
+equal in both readings, so -30.7 ps flat against -16.2 ps in sign-off is the reference alone.
+
+The setup of ``scan_out[7]`` takes its output delay from the late arrival, which is 8.3 ps earlier
+flat. With the top's reference register put back on the port in the flat session, it reads -65.2 ps.
+The other 5.9 ps come from engine 4's clock-to-output path::
+
+   top   5338.5 v clktap_1/Y (BUFx8_ASAP7_75t_L)
+         5818.1 v wire4229/A (BUFx12f_ASAP7_75t_R)     view arc 467.2
+   flat  5336.3 v clktap_1/Y (BUFx8_ASAP7_75t_L)
+         5630.9 v g_engine[4].u_engine/scan_lockup_7/CLK (DLLx1_ASAP7_75t_L)
+         5811.1 v g_engine[4].u_engine/output879/Y (BUFx2_ASAP7_75t_L)
+         5823.5 v wire4229/A (BUFx12f_ASAP7_75t_R)
+
+From the tap to the top's first buffer the flat path takes 487.2 ps against 479.6 ps. The derates
+are not the cause here. The top derates the view's clock-to-output arc like any cell (444.9 ps in
+the view, 467.2 ps in the path), and removing the derates inside engine 4 moves the flat figure by
+22.7 ps, close to the top's 22.3 ps. The view's arc is a table over the output load only, taken with
+an ideal edge at ``clk``. Flat, the clock reaches ``clkbuf_0_clk`` with 37 ps of slew, and
+``output879`` drives the top's RC net of 16.5 fF, which the top reads through the view as 13.4 fF
+effective. Engine-alone sessions without derates put about 6 ps on the load (13.42 against 16.5 fF)
+and 2 ps on the clock slew (27 against 34 ps at ``clkbuf_0_clk``). These shares were estimated with
+lumped loads and were not split in the flat design. The tap is 2.2 ps faster and ``wire4229`` 0.4 ps
+slower flat.
+
+The engine alone reads ``scan_out[7]`` at +516.2 ps, against its own budget and a load of 5 fF.
+
+.. list-table:: Terms between the top's sign-off and flat timing (ps)
+   :header-rows: 1
+
+   * - Term
+     - ``st_data[130]`` hold, func, FF
+     - ``scan_in[15]`` hold, shift, SS
+     - ``scan_out[7]`` setup, shift, SS
+   * - Top with the engine's views
+     - +10.3
+     - -16.2
+     - -59.3
+   * - Port budget at the flat mean clock arrival
+     -
+     - -14.5
+     - -8.3
+   * - Tap driving the engine's clock net
+     - +1.7
+     -
+     - +2.2
+   * - Engine's nominal delays against its view
+     - -3.5
+     -
+     - -7.6
+   * - OCV inside the engine, left out of the views
+     - -11.3
+     -
+     - 0 (the top derates the arc)
+   * - Top's cells and wires next to the engine
+     - -0.2
+     - 0
+     - -0.5
+   * - Flat timing
+     - -3.0
+     - -30.7
+     - -73.4
+
+These points are open:
+
+- The difference on ``scan_in[15]`` is the port budget alone, and so are 8.3 of the 14.1 ps on
+  ``scan_out[7]``. Flat timing counts the scan ports against another reference than the top's
+  sign-off, so its port figures in shift are not comparable with sign-off's. Which reference is
+  right depends on how the tester's strobes are placed, and that was not settled here.
+- The missing OCV on the engine's hold arcs (11.3 ps here) matters only where the top's column
+  registers are clocked early against the engine's, which is column 2 in T10.
+- The split of the engine's nominal delays into clock slew, output load and extraction is an
+  estimate from lumped loads in engine-alone sessions.
+- Only the worst path of each miss was traced. The other ``scan_out`` misses (``scan_out[2]``,
+  ``[1]``, ``[6]`` and ``[5]``) and ``scan_in[16]`` were not read.
