@@ -295,7 +295,8 @@ for {set pass 1} {1} {incr pass} {
   set_thread_count $::env(ECO_ROUTE_THREADS)
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$pass.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze_eco_$pass.log -verbose 1} message]} {
+      -output_maze $::env(RESULTS_DIR)/maze_eco_$pass.log -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+      -verbose 1} message]} {
       break
     }
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
@@ -323,6 +324,8 @@ for {set pass 1} {1} {incr pass} {
     puts "eco: attempt $attempt stopped on pins without access; wires of $cleared more nets taken out"
   }
   # Reroute the signal nets that the router's report names, twice at most
+  # Each router run stops after ECO_ROUTE_ITERATIONS iterations: T10's count stood still from the
+  # fourth to the 64th.
   # T10's first ECO stopped at 214 violations over 60 iterations, shorts and spacing beside the
   # keep-out's south edge between rerouted nets and the supply straps. Wires that the router
   # cannot mend are taken out and the nets routed afresh.
@@ -352,7 +355,8 @@ for {set pass 1} {1} {incr pass} {
     if {$cleared == 0} {
       break
     }
-    log_cmd detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco_$pass.log -verbose 1
+    log_cmd detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco_$pass.log \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
   set violations [detailed_route_num_drvs]
   puts "eco: $violations routing violations"
