@@ -406,10 +406,32 @@ The stage stopped without a layout, after 68 minutes, and ``make signoff`` went 
 routed by the flow.
 
 The stage now takes out the wires of the signal nets that the router's report names and routes
-them again, twice at most, and writes the database before it stops on violations that remain. On
-T10's report the lookup finds 141 of the 175 named nets in the flow's database (the other 34 are
-the stage's own new nets). The retry has not run on a real layout yet. A second start of T10's ECO
-with it (a copy of the build folder, commit ``3f59ab3``) repeated the first start exactly (371 cells,
-755 nets, the same pin without access in the router's first attempt) and was stopped 44 minutes in,
-at the start of the router's second attempt and before the retry step, to leave the machine to the
-top's sign-off, since it and a sign-off of its result could not end before the session's hand-off.
+them again, twice at most, and writes the database before it stops on violations that remain. A
+first start of T10's ECO with it (a copy of the build folder, commit ``3f59ab3``) repeated the first
+start exactly and was stopped before the retry step.
+
+Reroute of the named nets on T10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second start on the same copy (commit ``3de1bf1``, 8 router threads) ran to the retry step. It
+repeated the first start line for line: the same 371 cells and 755 nets, the stop on the pin without
+access in the router's third iteration, and 214 violations from the fourth iteration to the 64th.
+The retry then took out the wires of every signal net that the report names, and the router came
+back to exactly 214:
+
+.. code-block:: text
+
+   eco: retry 1, 214 violations, wires of 175 of 175 named nets taken out
+   [INFO DRT-0199]   Number of violations = 1877.   (then 313, 274, 2406, 1866, 88, ... 214)
+   eco: retry 2, 214 violations, wires of 175 of 175 named nets taken out
+
+The second retry was stopped in its first iteration, because the count had come back to the same
+figure after every net was routed afresh. The violations therefore do not sit in the rerouted
+wires alone. Of the 214 (77 metal spacing, 55 end-of-line keep-out, 54 shorts, 18 cut spacing and
+10 end-of-line spacing), 68 name a supply net and 14 the keep-out's obstruction. The shorts
+include signal wires on M3 against ``VSS`` at the landing pads of the grid's M2 to M5 via stacks
+(``u_axi_writer.g_slot[5].g_lane[3].u_gate.enable`` at x = 568.4 um) and wires at the keep-out's
+corner (x = 382.5 um, y = 167.8 um on M6). The likely cause is pins of cells that the stage's
+legalisation placed next to a via stack or the keep-out, where no clean access exists; this was not
+confirmed pin by pin. Each router run now stops after 24 iterations (``ECO_ROUTE_ITERATIONS``), so
+that a stuck count reaches the retry sooner.
