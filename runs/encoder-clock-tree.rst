@@ -103,3 +103,48 @@ tree stage, after balancing:
 
 The top's own tree is still nine to ten levels deep (about 260 ps from ``clk_spine`` to its
 leaves), which sets the latency: the engines' pins were raised by balancing to meet it.
+
+Trunk north of the keep-out (T11)
+---------------------------------
+
+In T10 the trunk's line ran along the middle of the spine, which is where the keep-out lies. The
+branch from the trunk's centre to columns 2 and 3 crossed the keep-out, and the branch back west to
+column 2 crossed it again, so the router took both round it. Column 2's engines were reached about
+36 ps after columns 0 and 1, and column 3's about 20 ps after.
+
+The trunk script now looks for a placement blockage on the trunk's line within the columns' span
+and, if it finds one, runs the line 4 um north of it (y = 212.73 um in place of 188.73 um). Each
+column's branch then drops to the middle line through one more repeater, so that the north and
+the south engine of a column are still reached over equal wire (48.9 um each way from the drop).
+Every column sees 252 um of trunk. The north side was taken because the south half of the spine
+carries the congested band of the drain buses (T10's congestion map).
+
+A trial in T9 had moved the line 5 um south of the keep-out, and the router still took the east
+branches round it. T11 is the first run with the line north of it. The engine pins, read in an
+OpenSTA session on each sign-off run's layout and SS parasitics with an ideal clock at ``clk`` and
+no derates:
+
+.. list-table:: Engine ``clk`` pins at SS (ps)
+   :header-rows: 1
+
+   * - Engine
+     - T10
+     - T11 (as routed by the flow)
+   * - 0 and 4 (column 0)
+     - 286.8, 287.2
+     - 319.9, 320.2
+   * - 1 and 5 (column 1)
+     - 291.3, 291.5
+     - 320.8, 321.3
+   * - 2 and 6 (column 2)
+     - 327.2, 327.5
+     - 321.3, 322.3
+   * - 3 and 7 (column 3)
+     - 307.5, 309.2
+     - 320.6, 321.4
+
+The spread fell from 40.7 to 2.4 ps. The price is about 33 ps more latency at columns 0 and 1 (the
+repeater of the drop and the 24 um longer climb), which the leaf balancing passes on to the top's
+registers: the latest leaf rose from 665.2 to 700.9 ps and the balancing buffers from 1,737 to
+2,543. Dropping through the column's last trunk buffer, without a repeater of its own, would save
+most of that; it was not tried.

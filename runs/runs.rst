@@ -219,6 +219,16 @@ router's count.
      - 0
      - one hold buffer; ``SIGNOFF PASS``; not taken (views differ from T10's)
      - ``signoff.rst``, ``eco.rst``
+   * - E16
+     - engine, E15's routed layout with the ECO stage's repeat pass, ``make signoff`` in a clean folder
+     - GDS, ECO, sign-off
+     - +13.6 (sign-off)
+     - 0
+     - +4.0 ps (FF)
+     - n/a
+     - 0
+     - 7 cells added or resized, 13 nets rerouted; ``SIGNOFF PASS``, 28 passed; 34,514 cells
+     - ``signoff.rst``, ``eco.rst``
    * - T5
      - top, tree builder only
      - clock tree
@@ -329,3 +339,23 @@ router's count.
      - 214 (router, stuck)
      - 371 cells added or resized, 755 nets to route; stopped without a layout
      - ``eco.rst``
+   * - T10 ECO retry
+     - top, a copy of T10 with the reroute of the nets that the router names
+     - ECO routing (stopped)
+     - +16.7 (ECO estimate)
+     - 0
+     - +3.2 ps (ECO estimate)
+     - n/a
+     - 214 (router, again after every named net was routed afresh)
+     - stopped in the second reroute
+     - ``eco.rst``
+   * - T11
+     - top, E16's views, trunk north of the keep-out, repair slew margin 20%, ``make signoff``
+     - GDS, sign-off's timing, electrical and clocks groups on the flow's layout
+     - -25.4 (sign-off)
+     - -25.4
+     - -14.4 ps (FF, 22 endpoints); shift hold -22.2 ps at ``scan_in[1]``
+     - 0
+     - 0 (router)
+     - 9 slew pins (worst 389 ps); ``scan_out[2]`` -109.9 ps in shift; port skew 61 ps; engine pins 319.9 to 322.3 ps at SS
+     - ``signoff.rst``
