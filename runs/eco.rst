@@ -435,3 +435,38 @@ corner (x = 382.5 um, y = 167.8 um on M6). The likely cause is pins of cells tha
 legalisation placed next to a via stack or the keep-out, where no clean access exists; this was not
 confirmed pin by pin. Each router run now stops after 24 iterations (``ECO_ROUTE_ITERATIONS``), so
 that a stuck count reaches the retry sooner.
+
+First round on T11 (stopped in routing)
+---------------------------------------
+
+Top run T11 (E16's views, the trunk north of the keep-out, the repair slew margin of 20%) ran the
+stage in ``make signoff`` with the script of commit ``62b8cca``. It started from far fewer misses
+than T10 and met every item on its own estimates:
+
+.. code-block:: text
+
+   eco before: setup -25.4 ps, hold -21.7 ps, setup TNS -25.4 ps, slew violations 9, capacitance violations 0
+   eco: 564 port registers of clk, mean 631.8 ps; round 1 moved 9, delayed 76 behind 18 buffers, 0 late left
+   eco: slew step 1, 8 drivers one size up          (then 5, 5 and 3)
+   eco pass 1 repaired: setup 22.7 ps, hold 3.0 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: 387 new or resized cells, 38257 locked
+   [ERROR DRT-1231] Pin u_axi_writer.g_slot\[4\].g_lane\[0\].data\[4\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_frame_ctrl.quiet_cycles\[6\]$_SDFF_PP0_/D does not have access point
+   [INFO DRT-0199]   Number of violations = 1735.   (then 320, 319, 215, 213, ... 213)
+   eco: retry 1, 213 violations, wires of 99 of 99 named nets taken out
+
+The router lost pin access twice before its third attempt ran through, and that attempt stood at
+213 violations from its fifth iteration to its 24th. Of the 213, 151 are metal spacing and 49
+shorts, 179 of them on M2. They name the supply nets 136 times and clock nets often: the root nets
+of the top's tree (``clknet_0_clk_spine``, ``clknet_2_*_clk_spine``), the trunk's
+``clktrunk_3_net`` and ``clknet_0_apb_clk``. These nets carry a double-spacing rule, the clock
+step's moves and delays made the stage reroute them, and on M2 they run beside the rails. The
+violations lie all along the spine (x = 80 to 560 um), not only beside the keep-out. The first
+reroute of the 99 named signal nets was stopped in its first iteration, at 20:27, so that the top's
+sign-off could run on the flow's layout before the session's hand-off; T10's reroute had come back
+to the same count. ``make signoff`` was then resumed at the top's sign-off (``FROM=signoff-encoder``)
+with T11 as the flow routed it.
+
+Proposed next steps, not tried: give the clock nets that the stage reroutes a layer range above M2
+(M3 to M7), as the flow's own tree routing effectively did, and pad the stage's new cells by one
+site in its legalisation so that no neighbouring pin loses its access.

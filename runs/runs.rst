@@ -220,7 +220,7 @@ router's count.
      - one hold buffer; ``SIGNOFF PASS``; not taken (views differ from T10's)
      - ``signoff.rst``, ``eco.rst``
    * - E16
-     - engine, E15's routed layout with the ECO stage's repeat pass, ``make signoff`` in a clean folder
+     - engine, E15's routed layout with the current ECO stage, ``make signoff`` in a clean folder
      - GDS, ECO, sign-off
      - +13.6 (sign-off)
      - 0
