@@ -468,5 +468,5 @@ to the same count. ``make signoff`` was then resumed at the top's sign-off (``FR
 with T11 as the flow routed it.
 
 Proposed next steps, not tried: give the clock nets that the stage reroutes a layer range above M2
-(M3 to M7), as the flow's own tree routing effectively did, and pad the stage's new cells by one
+(M3 to M7), and pad the stage's new cells by one
 site in its legalisation so that no neighbouring pin loses its access.

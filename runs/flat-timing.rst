@@ -564,3 +564,56 @@ These points are open:
   estimate from lumped loads in engine-alone sessions.
 - Only the worst path of each miss was traced. The other ``scan_out`` misses (``scan_out[2]``,
   ``[1]``, ``[6]`` and ``[5]``) and ``scan_in[16]`` were not read.
+
+E16 with T11
+------------
+
+Flat timing of engine E16 with top T11 as routed by the flow. The sessions ran with
+``FLAT_OUT=build/flat_timing_t11 bash scripts/flat_timing.sh`` (commit ``6dc5739``), beside the top's
+sign-off run, once that run had written its layout and parasitics; the inputs are those that
+``make flat-timing`` reads. Worst slack by location (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup inside the top
+     - Setup across the boundary
+     - Hold inside an engine
+     - Hold inside the top
+     - Hold across the boundary
+   * - func, SS
+     - -25.4
+     - +66.2
+     - +16.2
+     - -0.7
+     - -4.9
+   * - func, FF
+     - +184.0
+     - +430.7
+     - +4.0
+     - -14.9
+     - -14.5
+   * - shift, SS
+     - +170.9
+     - -143.0
+     - +16.2
+     - -45.5
+     - -4.9
+   * - shift, FF
+     - +274.2
+     - +151.7
+     - +4.0
+     - -26.2
+     - -14.5
+
+Capture and bist add nothing to these. Against E15 with T10, setup across the boundary rose from
++24.9 to +66.2 ps at SS, and every path inside an engine meets (hold +4.0 ps at FF, as in E16's own
+sign-off). Hold across the boundary fell from -3.0 to -14.5 ps at FF. Its worst paths now run from
+engine 7 into column 3's registers (``u_index_log.entries[1]`` to ``sts_entries_out[11]``,
+``bist_fail[3]`` to ``bist_fail_out[10]``), which the balancing clocks late against the engines; the
+top's own hold miss of -14.9 ps at FF lies between columns 2 and 3 (``frame_num_east[6]``, launched
+at 336 ps and captured at 416 ps). The missing engine OCV traced on T10 applies to these paths as
+well. In shift the scan ports read worse than in the top's sign-off (``scan_out[2]`` -143.0 ps against
+-109.9 ps, ``scan_in[1]`` hold -45.5 ps against -22.2 ps), for the reason of the port budget's
+reference traced above. These paths were not traced further.

@@ -50,7 +50,7 @@ The figures below come from E16 and T11 (`runs/signoff.rst`); the engine's flow 
 | Clock tree and hold buffers within 10% of the placed cell area | HOLD_T11 | E16, T11 |
 | SLVT at most 25% of cells | SLVT_T11 | E16, T11 |
 | 36 chains within 2%, lockups at every crossing | CHAINS_T11 | T11, E16 |
-| BIST under 20,000 cycles; full BIST from the TAP on the final netlists | BIST_T11 | E16, T11 |
+| BIST under 20,000 cycles; full BIST from the TAP on the final netlists | 5,122 cycles in the engine bench; 5,125 cycles at each engine's ports in the full BIST from the TAP on the final netlists, which passes with good SRAMs and names exactly the macro of a stuck bit (`make bist-sim`) | E16, T11 |
 | Coverage 90% of lines and branches | engine 99.8% and 99.7%; encoder COV_T11 | sign-off `coverage` |
 | Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; top MUT_T11 | sign-off `mutants` |
 | Die area at most 18,700 um2 (engine) and 228,500 um2 (top) | 18,646 and 227,961 um2 | sign-off `goals` |
