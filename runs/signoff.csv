@@ -3,28 +3,28 @@ encoder,bench_cycles,54944
 encoder,bench_pixels_per_cycle,10.74
 encoder,bench_workload_end_ns,55268.5
 encoder,bench_workload_start_ns,324.5
-encoder,cell_area_um2,6423.12
+encoder,cell_area_um2,6671.06
 encoder,core_area_um2,225887
 encoder,die_area_um2,227962
 encoder,excepted_endpoints,2017
 encoder,exceptions,11
-encoder,hold_slack_ns,-0.016978
+encoder,hold_slack_ns,-0.022244
 encoder,max_delays_ns,1
 encoder,period_ns,1
-encoder,power_mw,359.612
-encoder,setup_slack_ns,-0.059328
+encoder,power_mw,362.036
+encoder,setup_slack_ns,-0.109871
 encoder,synth_cells,22958
-encoder,timed_endpoints,76048
-encoder,wire_length_um,894400
-engine,cell_area_um2,4962.54
+encoder,timed_endpoints,76068
+encoder,wire_length_um,899145
+engine,cell_area_um2,4962.75
 engine,core_area_um2,18074.2
 engine,die_area_um2,18645.5
 engine,excepted_endpoints,0
 engine,exceptions,6
-engine,hold_slack_ns,-0.003607
+engine,hold_slack_ns,0.003986
 engine,period_ns,1
-engine,power_mw,41.5092
+engine,power_mw,41.5094
 engine,setup_slack_ns,0.013589
 engine,synth_cells,30522
 engine,timed_endpoints,50284
-engine,wire_length_um,229072
+engine,wire_length_um,229074

@@ -5,6 +5,66 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+Top, run T11 (as routed by the flow)
+------------------------------------
+
+Run T11 is the top of a ``make signoff`` started at commit ``6d13e30`` in a fresh clone, whose
+``build/`` held copies of E15's engine flow stages (their inputs were unchanged by content, and the
+flow's own final extraction of that layout was rewritten and compared equal to the kept one apart
+from its date line). The top was built from synthesis on E16's views in 5,040 s with no router
+violation. Its ECO stage (script of ``62b8cca``, pulled before the step started) met every item on
+its estimates, but its routing stood at 213 violations and was stopped (``runs/eco.rst``). The run
+was then resumed at commit ``6dc5739`` with ``make signoff FROM=signoff-encoder``, so the top's
+sign-off judged T11 as the flow routed it, with the pending rows renewed for T11 beforehand:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 25 items passed, 543 s
+         fail slew/func/SS: 9 pins over; worst scan_head_10/A 0.3892 ns (at most 0.32)
+   OPEN  slack        60 of 72 items passed, 543 s
+         fail setup/func/SS: -0.025397 ns (at least 0), u_rst_sync.rst_out_n$_DFF_PN0_/QN to g_column[0].u_column_stage.ix_valid_east$_SDFF_PN0_/D; 1 of 18634 endpoints miss
+         fail hold/func/FF: -0.014366 ns, g_column[2].u_column_stage.frame_num_east[6]$_DFF_P_/QN to g_column[3].u_column_stage.frame_num_east[6]$_DFF_P_/D; 22 of 18485 endpoints miss
+         fail output_setup/shift/SS: -0.10987 ns, g_engine[4].u_engine/scan_out[2] to scan_out[2]; 7 of 383 endpoints miss
+         fail hold/shift/SS: -0.022244 ns, scan_in[1] to g_column[1].u_column_stage.frame_num_east[3]$_DFF_P_/SI; 4 of 18675 endpoints miss
+   OPEN  clocks       42 of 44 items passed, 1117 s
+         fail port_skew/func/SS/clk: 0.060988 ns (at most 0.05), u_input_stage.st_data[103]$_DFF_P_/CLK at 0.5426, mean 0.6036; 53 of 564 port registers over
+   PASS  drc          3 of 3 items passed, 3291 s
+   SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+The figures: 38,267 cells, 6,671 um2 of cells, power 362.0 mW, static IR 1.18% (8.3 mV), mean
+clock arrival 603.6 ps at SS, coverage 99.4% of lines and 98.7% of branches, mutants 28 of 30 and
+18 of 20. Against T10 as routed, setup improved from -56.5 to -25.4 ps (1 endpoint against 23), the
+slew pins fell from 186 to 9, the clock-pin slew check passes, and the port skew rose from 54.9 to
+61.0 ps. The scan outputs in shift are worse (-109.9 ps against -59.3 ps), because the engines are
+clocked about 33 ps later and engine 4's chains still end across the die from the scan ports. The
+scan shift and BIST simulations on the final netlists ran beside the sign-off and passed.
+
+Engine, run E16 (clean build)
+-----------------------------
+
+Run E16 is the engine of the same ``make signoff``: E15's routed layout with the ECO stage of
+``6d13e30`` (``ECO_FROM=flow``), which started from the flow's own final layout and parasitics:
+
+.. code-block:: text
+
+   eco before: setup 4.1 ps, hold 2.7 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco pass 1 repaired: setup 16.9 ps, hold 4.0 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: 7 new or resized cells, 34507 locked
+   eco: 0 routing violations
+   eco pass 1 extracted: setup 13.6 ps, hold 4.0 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+
+The stage took 879 s and its views 193 s. Sign-off ran with ``--record`` beside the top's flow
+(1,221 s, 4 threads):
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures: 34,514 cells, 4,963 um2 of cells, utilisation 53.9%, setup +13.6 ps at SS, hold
++4.0 ps at FF, clock arrival 280 ps at SS, IR 0.51% (3.59 mV), power 41.5 mW, mutants 28 of 30 and
+20 of 20. Its repairs reroute the same thirteen nets, by name, as E15's two rounds together (E15b).
+
 Top, run T10 (clean build, as routed)
 -------------------------------------
 

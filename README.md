@@ -29,7 +29,7 @@ steps ran at `6dc5739` (`make signoff FROM=signoff-encoder`), after the top's EC
   ECO stage keeps a wire estimate on the nets that its repairs touch, and its first pass repaired
   the SRAM write-data hold miss that E15's older stage had left; its own extraction then confirmed
   it.
-- Top T11: `SIGNOFF_VERDICT_T11`. The ECO stage repaired every timing, slew and port-skew item on its
+- Top T11: `SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical`, every open item in `signoff/pending`. DRC, LVS, IR (1.18%), equivalence, rtl, gate-level simulation, mutants and the goals pass. The ECO stage repaired every timing, slew and port-skew item on its
   own estimates (setup +22.7 ps, hold +3.0 ps, no slew pin) but its routing stopped at 213
   violations, as T10's had at 214, so the top was signed off as the flow routed it. The misses stand
   in `signoff/pending`.
@@ -44,17 +44,17 @@ The figures below come from E16 and T11 (`runs/signoff.rst`); the engine's flow 
 | Clock-pin slew at TT at most 60 ps; port registers within sign-off's bound of their mean | engine met; top clock-pin slew met, port registers up to 61.0 ps from their mean against 50 (53 of 564) | E16, T11 |
 | Engine insertion delay at most 300 ps at SS | 280 ps | E16 |
 | Engine registers at most 650 ps from the top's clk port at SS | engine pins at 319.9 to 322.3 ps (2.4 ps apart; 40.7 ps in T10) plus 280 ps, about 600 ps | T11 |
-| Static IR: engine's share 0.6%, top's 1.8% | engine 0.51% (3.59 mV); top IR_T11 | E16, T11 |
+| Static IR: engine's share 0.6%, top's 1.8% | engine 0.51% (3.59 mV); top 1.18% (8.3 mV), with the image-coding workload | E16, T11 |
 | Throughput at least 8.9 pixels a cycle | 10.74 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
 | Engine utilization 53% (own check 51% to 55%) within an outline of at most 18,700 um2 | 53.9% in 18,646 um2 | E16 |
-| Clock tree and hold buffers within 10% of the placed cell area | HOLD_T11 | E16, T11 |
-| SLVT at most 25% of cells | SLVT_T11 | E16, T11 |
-| 36 chains within 2%, lockups at every crossing | CHAINS_T11 | T11, E16 |
+| Clock tree and hold buffers within 10% of the placed cell area | hold buffers 3.4% (engine) and 6.2% (top) of the cell area (own check) | E16, T11 |
+| SLVT at most 25% of cells | 5.4% (engine), 6.9% (top), own check | E16, T11 |
+| 36 chains within 2%, lockups at every crossing | 36 chains of 1,439 to 1,442 flip-flops, 41 lockup latches at the top and 77 lockup crossings, none missing (own check); the scan shift simulation flushes all 36 chains on the final netlists (`make scan-sim`, 622 s) | T11, E16 |
 | BIST under 20,000 cycles; full BIST from the TAP on the final netlists | 5,122 cycles in the engine bench; 5,125 cycles at each engine's ports in the full BIST from the TAP on the final netlists, which passes with good SRAMs and names exactly the macro of a stuck bit (`make bist-sim`) | E16, T11 |
-| Coverage 90% of lines and branches | engine 99.8% and 99.7%; encoder COV_T11 | sign-off `coverage` |
-| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; top MUT_T11 | sign-off `mutants` |
+| Coverage 90% of lines and branches | engine 99.8% and 99.7%; encoder 99.4% and 98.7% | sign-off `coverage` |
+| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | sign-off `mutants` |
 | Die area at most 18,700 um2 (engine) and 228,500 um2 (top) | 18,646 and 227,961 um2 | sign-off `goals` |
-| About 183,000 placed cells: engines of about 21,000, a top of 15,000 | CELLS_T11 | E16, T11 |
+| About 183,000 placed cells: engines of about 21,000, a top of 15,000 | final cells with the clock trees and hold buffers: engine 34,514, top 38,267, 314,379 in all; the count before the clock tree was not read for these runs (T10: engine 30,167, top 27,760) | E16, T11 |
 
 ## What is closed and what is open
 
@@ -85,8 +85,8 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   of wire to the scan ports in the east channel, and the engines are clocked 33 ps later than in
   T10. Ending each chain in a top segment near the ports (scan stitching) would shorten the route;
   not tried.
-- Column registers against the engines' port registers (own check, at most 8 ps): COLUMN_T11.
-- Flat timing of E16 with T11: FLAT_T11.
+- Column registers against the engines' port registers (own check, at most 8 ps): T11 at SS reads -11.8, -4.5, +13.2 and +24.3 ps for columns 0 to 3 (FF -17.3, -12.7, +1.1 and +9.2 ps). The engines are now reached alike (pins within 2.4 ps), so the spread is the top's own: the column registers of column 3 sit about 36 ps after those of column 0 on the top's tree, which the leaf balancing does not equalise by column.
+- Flat timing of E16 with T11: boundary setup met in every mode (+66.2 ps at SS in func), boundary hold -14.5 ps at FF from engine 7 into column 3's late registers (-3.0 ps in T10), and the top's own misses as in its sign-off; in shift the scan ports read worse than in sign-off against the flat reference register (`scan_out[2]` -143.0 ps). The run and the causes traced on T10 are in `runs/flat-timing.rst`.
 - The engine views carry no OCV derate, so flat timing stays the check of the boundary.
 - The top's own tree is nine to ten levels deep (about 260 ps from its root at SS); a shallower top
   tree was not tried.
