@@ -362,3 +362,39 @@ the engine's port registers from its ``clk`` pin (see Bounds).
 Column 2 (engines 2 and 6) is the one the trunk's detour around the keep-out delays; columns 0 and 4
 sit 10 to 16 ps early as well in T10, where they passed within 3 ps in T9 with the corrected
 reference.
+
+E16 and T11
+-----------
+
+``make signoff`` ran the own checks after T11's sign-off (``bash scripts/check_targets.sh``, commit
+``6dc5739``, 503 s): 16 passed and 8 failed, the eight runs of the top's clock check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - E16 and T11
+   * - Engine utilization (51% to 55%)
+     - 53.9%, pass
+   * - Top ``clk`` pin in the centre channel
+     - x = 297.04 um in 296.03 to 308.02, pass
+   * - Channels at most 12 um, keep-out free of cells, wires and straps
+     - 11.99 um, pass
+   * - Hold buffers under 10% of the cell area
+     - engine 3.42%, top 6.21%, pass
+   * - SLVT at most 25% of the cells
+     - engine 5.4%, top 6.9%, pass
+   * - Chains, lockups at every change of clock or tree, the check failing on a bypassed latch
+     - 36 chains of 1,439 to 1,442 flip-flops, 77 lockup crossings, pass
+   * - BIST cycle count
+     - engine 5,122, encoder 6,740 cycles, pass
+   * - Column registers against the engines' port registers (at most 8 ps)
+     - fail: at SS (func) -11.8, -4.5, +13.2 and +24.3 ps for columns 0 to 3; at FF -17.3, -12.7,
+       +1.1 and +9.2 ps
+
+The engines' clock pins are now within 2.4 ps of each other (325.9 to 328.3 ps in this check, which
+keeps the derates' midpoint), so the offsets come from the top's column registers: their mean
+insertion rises from 569 ps at column 0 to 606 ps at column 3 at SS. The leaf balancing brings
+every leaf up to the latest one within its tolerance and step, and does not aim each column's
+registers at its engines.
+
