@@ -122,8 +122,9 @@ target checks, flat timing, the IR report and the hand-off views. It fails where
 and `make signoff FROM=step` resumes it at a step. Make `build/` a link to a folder outside the
 checkout before a long run. Each flow stage, and the ECO stage, is rerun when the content of its
 inputs changes (`scripts/stage_inputs.py`, `scripts/eco_stage.sh`), not their dates. On this
-machine the engine takes about 35 minutes to GDS and 15 for its ECO, the top about 80 to GDS, up to
-70 for its ECO and 35 for its sign-off.
+machine the engine takes about 35 minutes to GDS, 15 for its ECO and 20 for its sign-off, and the
+top about 85 to GDS and 55 for its sign-off. The top's ECO ran 68 minutes on T10 and 100 on T11
+before each was stopped in routing.
 
 Other targets: `make engine-place`, `make engine-gds`, `make engine-eco`, `make engine-views`,
 `make encoder-gds`, `make encoder-eco` (`ECO_FROM=final` for a further round on the final layout),
