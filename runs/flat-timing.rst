@@ -571,7 +571,8 @@ E16 with T11
 Flat timing of engine E16 with top T11 as routed by the flow. The sessions ran with
 ``FLAT_OUT=build/flat_timing_t11 bash scripts/flat_timing.sh`` (commit ``6dc5739``), beside the top's
 sign-off run, once that run had written its layout and parasitics; the inputs are those that
-``make flat-timing`` reads. Worst slack by location (ps):
+``make flat-timing`` reads. The resumed ``make signoff`` then ran its own flat-timing step on the same
+inputs (2,431 s), and its table of sessions equals this one line for line. Worst slack by location (ps):
 
 .. list-table::
    :header-rows: 1
