@@ -84,8 +84,8 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   rails, and the router also lost pin access twice in the crowded AXI writer (DRT-1231). Until
   it routes, the top keeps the flow's own misses above. The next steps are a layer range above M2
   for the clock nets that the stage reroutes, and placement padding for the stage's new cells.
-- `scan_out` in shift at SS: -109.9 ps. Engine 4's chain leaves column 0 and crosses about 450 um
-  of wire to the scan ports in the east channel, and the engines are clocked 33 ps later than in
+- `scan_out` in shift at SS: -109.9 ps. Engine 4's chain leaves column 0 and runs across most of the die's
+  width to the scan ports in the east channel, and the engines are clocked 33 ps later than in
   T10. Ending each chain in a top segment near the ports (scan stitching) would shorten the route;
   not tried.
 - Column registers against the engines' port registers (own check, at most 8 ps): T11 at SS reads -11.8, -4.5, +13.2 and +24.3 ps for columns 0 to 3 (FF -17.3, -12.7, +1.1 and +9.2 ps). The engines are now reached alike (pins within 2.4 ps), so the spread is the top's own: the column registers of column 3 sit about 36 ps after those of column 0 on the top's tree, which the leaf balancing does not equalise by column.
