@@ -24,9 +24,8 @@ top run T11). The run started at commit `6d13e30`; its engine sign-off read the 
 `e6b5cb4`, the top's ECO stage ran the script of `62b8cca`, and the top's sign-off and the later
 steps ran at `6dc5739` (`make signoff FROM=signoff-encoder`), after the top's ECO had been stopped.
 `runs/signoff.rst` gives each step. Of the later steps, the scan and BIST simulations, flat
-timing and the IR report passed and the own checks failed on the column offsets (below); the
-hand-off step was still writing the top's views when these records were committed, so the hand-off
-views of T11 are not part of them.
+timing, the IR report and the hand-off views passed, and the own checks failed on the column
+offsets (below): `signoff.sh: 1 failed (targets) in 6385 s` for the resumed part.
 
 - Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF). The current
   ECO stage keeps a wire estimate on the nets that its repairs touch, and its first pass repaired
