@@ -104,14 +104,20 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_CLOCK_REACH=60 ECO_PORT_SKEW=35 \
   ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L "ECO_PORT_SKIP=scan_* *rst_n" ECO_PASSES=$(ECO_PASSES) \
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
-export ECO_VARIANT ECO_FROM
+# The top's ECO also times its scan outputs as the shift mode does (shift period and scan-port
+# budget of its constraints), drops the non-default rule of nets whose wires it keeps, and pads its
+# new cells by one site (flow/common/eco.tcl says why). The engine's ECO runs without them: its E16
+# round routed cleanly.
+ENGINE_ECO_ARGS ?=
+ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1
+export ECO_VARIANT ECO_FROM ENGINE_ECO_ARGS ENCODER_ECO_ARGS
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
 define eco
 	rm -f $(call eco_results,$(1))/5_route.odb $(call eco_results,$(1))/6_*
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE_DB=$(ECO_SOURCE_DB) ECO_SPEF=$(ECO_SPEF) $(ECO_ARGS))
-	$(call orfs,$(1),do-finish do-gds $(ECO_ARGS))
+	  ECO_SOURCE_DB=$(ECO_SOURCE_DB) ECO_SPEF=$(ECO_SPEF) $(ECO_ARGS) $(2))
+	$(call orfs,$(1),do-finish do-gds $(ECO_ARGS) $(2))
 endef
 
 .PHONY: engine-eco encoder-eco engine-eco-run encoder-eco-run
@@ -122,10 +128,10 @@ encoder-eco:
 	bash scripts/eco_stage.sh encoder
 
 engine-eco-run:
-	$(call eco,engine)
+	$(call eco,engine,$(ENGINE_ECO_ARGS))
 
 encoder-eco-run:
-	$(call eco,encoder)
+	$(call eco,encoder,$(ENCODER_ECO_ARGS))
 
 # Top level, with the engine as a black box in synthesis
 build/engine_blackbox.v: rtl/engine/engine.sv scripts/engine_blackbox.py

@@ -51,7 +51,8 @@ for file in "$source_db" "$spef"; do
 done
 
 # Skip the ECO while its scripts, settings, database and parasitics are those of the kept result
-digest="$(cat flow/common/eco*.tcl "$source_db" "$spef" | sha256sum | cut -d' ' -f1) $from $ECO_ARGS"
+level_args=${level^^}_ECO_ARGS
+digest="$(cat flow/common/eco*.tcl "$source_db" "$spef" | sha256sum | cut -d' ' -f1) $from $ECO_ARGS ${!level_args:-}"
 if [ -f "$eco/6_final.odb" ] && cmp -s "$eco/6_final.odb" "$base/6_final.odb" && \
   [ -f "$eco/eco_inputs.sha" ] && [ "$digest" = "$(cat "$eco/eco_inputs.sha")" ]; then
   echo "eco_stage: $level inputs unchanged, the ECO's layout is kept"

@@ -35,6 +35,29 @@ set ::clock_tree_built 1
 source $::env(RWE_SDC)
 set_propagated_clock [all_clocks]
 
+# Time the scan outputs' setup as the shift mode does
+# The flow's constraints leave this setup to the shift mode at 10 ns (a false path at 1 ns). Every
+# scan output is launched by a lockup latch that opens on the falling edge, so at the flow's period P
+# an output delay of P/2 - 3% P - (S/2 - B - 3% S), for the shift period S and the scan-port budget
+# B, leaves each path the slack that the shift mode gives it (with the same reference register).
+# On T11 this reads scan_out[2] at -109.9 ps, scan_out[11] at +180.4 ps and scan_out[0] at
+# -14.8 ps, as its sign-off run did in shift at SS. ECO_SCAN_OUT_SHIFT gives S and B.
+if {[info exists ::env(ECO_SCAN_OUT_SHIFT)] && $::env(ECO_SCAN_OUT_SHIFT) ne ""} {
+  lassign $::env(ECO_SCAN_OUT_SHIFT) shift_period shift_budget
+  set flow_period [get_property [get_clocks clk] period]
+  set scan_out_delay [expr {$flow_period / 2.0 - 0.03 * $flow_period \
+    - ($shift_period / 2.0 - $shift_budget - 0.03 * $shift_period)}]
+  set scan_outputs [get_ports scan_out*]
+  if {[llength $scan_outputs] == 0} {
+    error "eco: no scan_out ports to time"
+  }
+  unset_path_exceptions -setup -to $scan_outputs
+  set_output_delay {*}[at_mean_arrival clk] -max $scan_out_delay $scan_outputs
+  puts [format "eco: %d scan outputs timed as in shift (period %s, budget %s): output delay %.1f at %s" \
+    [llength $scan_outputs] $shift_period $shift_budget $scan_out_delay $flow_period]
+  report_checks -path_delay max -to $scan_outputs -format end -group_path_count 10
+}
+
 proc ps { seconds } {
   format %.1f [sta::time_sta_ui $seconds]
 }
@@ -270,7 +293,25 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   puts "eco: $changed new or resized cells, [llength $locked] locked"
+  # A new cell that legalisation packs against a kept one can take the pin access of its neighbour
+  # (T11: DRT-1231 on two untouched flip-flops). ECO_CELL_PADDING sites stay free on each side of
+  # every new or resized cell while it is legalised.
+  set padding [expr {[info exists ::env(ECO_CELL_PADDING)] ? $::env(ECO_CELL_PADDING) : 0}]
+  set padded {}
+  if {$padding > 0} {
+    # The placer's own call, on database instances (the names hold escaped brackets)
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dpl::set_padding_inst $inst $padding $padding
+        lappend padded $inst
+      }
+    }
+    puts "eco: $padding sites of padding on each side of [llength $padded] cells"
+  }
   log_cmd detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -287,6 +328,30 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   puts "eco: [llength $unrouted] nets to route: [lrange $unrouted 0 49]"
+
+  # Drop the non-default rule of nets whose wires stay as routed
+  # A router run on a routed layout reads the kept wires of rule nets (the clock tree's upper levels
+  # and the trunk, double spacing) as breaking their rule where they come down to the pins beside
+  # the supply rails: on T11's own layout, untouched, its first iteration found 73 spacing
+  # violations on M1 and M2, and none once the rules were dropped. T10's and T11's ECO routing
+  # stopped at such violations. The kept wires keep the spacing that the flow gave them; nets that
+  # are routed again here keep their rule. ECO_KEPT_NDR=drop turns this on.
+  if {[info exists ::env(ECO_KEPT_NDR)] && $::env(ECO_KEPT_NDR) eq "drop"} {
+    set dropped {}
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        lappend dropped [$net getName]
+      }
+    }
+    set kept 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr kept
+      }
+    }
+    puts "eco: rule dropped on [llength $dropped] routed nets, kept on $kept nets to route: $dropped"
+  }
 
   # Route them in detail
   # The router keeps every net that still has wires as it is, and routes the rest.
