@@ -80,15 +80,18 @@ def main():
                 os.remove(os.path.join(results, name))
                 removed += 1
         print(f"stage_inputs: {level} inputs of stage {first} changed, {removed} results removed")
-        # Make decides by dates: the results kept are dated now, in their order, so that a newer
-        # input of a later stage (such as the engine's views) does not rerun them
+    else:
+        print(f"stage_inputs: {level} inputs unchanged")
+    # Make decides by dates: the results kept are dated now, in their order, so that an input
+    # written again with the same content (such as the engine's views, which every make signoff
+    # writes) does not rerun them. Without this, a run whose inputs were all unchanged rebuilt the
+    # top from synthesis, because the engine's views were newer than its results.
+    if os.path.isdir(results):
         kept = sorted((os.stat(os.path.join(results, name)).st_mtime, name) for name in os.listdir(results))
         now = time.time()
         for index, (_, name) in enumerate(kept):
             stamp = now + index * 0.01
             os.utime(os.path.join(results, name), (stamp, stamp))
-    else:
-        print(f"stage_inputs: {level} inputs unchanged")
     os.makedirs(work, exist_ok=True)
     with open(record_path, "w") as handle:
         json.dump(current, handle, indent=1, sort_keys=True)
