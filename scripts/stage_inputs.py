@@ -86,12 +86,21 @@ def main():
     # written again with the same content (such as the engine's views, which every make signoff
     # writes) does not rerun them. Without this, a run whose inputs were all unchanged rebuilt the
     # top from synthesis, because the engine's views were newer than its results.
+    # The flow's logs, reports and objects are targets and prerequisites too (the final report's log
+    # stands between the filled layout and 6_final.*), so all of them keep their order.
     if os.path.isdir(results):
-        kept = sorted((os.stat(os.path.join(results, name)).st_mtime, name) for name in os.listdir(results))
+        kept = []
+        for kind in ("results", "logs", "reports", "objects"):
+            for base, _, names in os.walk(os.path.join(work, kind, "asap7", level, "base")):
+                for name in names:
+                    path = os.path.join(base, name)
+                    kept.append((os.stat(path).st_mtime, path))
+        kept.sort()
         now = time.time()
-        for index, (_, name) in enumerate(kept):
-            stamp = now + index * 0.01
-            os.utime(os.path.join(results, name), (stamp, stamp))
+        for index, (_, path) in enumerate(kept):
+            stamp = now + index * 0.001
+            os.utime(path, (stamp, stamp))
+        print(f"stage_inputs: {level} {len(kept)} kept files dated now, in their order")
     os.makedirs(work, exist_ok=True)
     with open(record_path, "w") as handle:
         json.dump(current, handle, indent=1, sort_keys=True)
