@@ -105,11 +105,12 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
   ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L "ECO_PORT_SKIP=scan_* *rst_n" ECO_PASSES=$(ECO_PASSES) \
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 # The top's ECO also times its scan outputs as the shift mode does (shift period and scan-port
-# budget of its constraints), drops the non-default rule of nets whose wires it keeps, and pads its
-# new cells by one site (flow/common/eco.tcl says why). The engine's ECO runs without them: its E16
+# budget of its constraints), drops the non-default rule of nets whose wires it keeps, pads its
+# new cells by one site and reroutes the nets within 2 um of a violation that its router leaves
+# (flow/common/eco.tcl says why). The engine's ECO runs without them: its E16
 # round routed cleanly.
 ENGINE_ECO_ARGS ?=
-ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1
+ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2
 export ECO_VARIANT ECO_FROM ENGINE_ECO_ARGS ENCODER_ECO_ARGS
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 

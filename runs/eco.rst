@@ -467,6 +467,108 @@ sign-off could run on the flow's layout before the session's hand-off; T10's rer
 to the same count. ``make signoff`` was then resumed at the top's sign-off (``FROM=signoff-encoder``)
 with T11 as the flow routed it.
 
-Proposed next steps, not tried: give the clock nets that the stage reroutes a layer range above M2
-(M3 to M7), and pad the stage's new cells by one
-site in its legalisation so that no neighbouring pin loses its access.
+The next steps proposed then were a layer range above M2 for the clock nets that the stage
+reroutes, and one site of padding for its new cells. The second round below found that the stage
+had not rerouted those clock nets at all.
+
+Second round on T11 (stopped in routing at 30)
+----------------------------------------------
+
+Three causes found on the first round were taken into the stage at commit ``00b1532``, for the
+top only (``ENCODER_ECO_ARGS`` in the ``Makefile``). The engine's round is unchanged: ``make
+engine-eco`` at that commit repeated E16 exactly (same database, netlist, LEF and Liberty views,
+checked by digest).
+
+Rule nets beside the rails. A detailed-router run in a scratch session on T11's own routed layout
+(``5_2_route.odb`` of the flow, untouched, 8 threads) found 73 violations in its first iteration
+(10 metal spacing on M1, 63 on M2), where the flow's own router had ended at 0. The same run with
+the non-default rules taken off the 43 nets that carry one (the root levels of the clock trees, the
+trunk and its taps) found none in its first iteration. A router run on a routed layout therefore
+reads the kept wires of those nets as breaking their double spacing where they come down to their
+pins beside the rails, and cannot mend wires that it keeps. The first round's violations named
+these nets and the rails, and in the second round all 43 still had their wires when the router
+started, so the first round's reading that the clock step had made the stage reroute them was
+wrong. The stage now drops the rule from every net whose wires it keeps (``ECO_KEPT_NDR=drop``).
+Those wires keep the spacing that the flow gave them; a rule net that the stage routes again keeps
+its rule (none did here).
+
+Pin access. One site of padding on each side of every new or resized cell while it is legalised
+(``ECO_CELL_PADDING=1``). The router nevertheless lost the access of the same pin as in the first
+round (``u_axi_writer.g_slot[4].g_lane[0].data[4]$_DFF_P_/SI``) in its third iteration, and the
+stage's DRT-1231 retry routed on. The padding did not remove that cause, which is not known.
+
+Scan outputs. The flow's constraints leave the setup of ``scan_out`` to the shift mode (a false
+path at 1 ns), so no repair had seen the seven misses of engine 4's chains. Every scan output is
+launched by a lockup latch that opens on the falling edge, so at the flow's period P an output
+delay of P/2 - 3% P - (S/2 - B - 3% S), for the shift period S = 10 ns and the scan-port budget
+B = 4 ns, that is -230 ps, gives each path the slack that shift gives it, with the same reference
+register (``ECO_SCAN_OUT_SHIFT``). On T11's sign-off layout and SPEF at SS, a scratch session read
+``scan_out[2]`` -109.9 ps, ``scan_out[0]`` -14.8 ps, ``scan_out[11]`` +180.4 ps and
+``scan_out[20]`` +280.7 ps this way, the figures of T11's sign-off in shift. The stage read the same
+seven misses on the flow's parasitics (``scan_out[2]`` -110.4 ps) before it repaired them.
+
+The round ran in ``make signoff`` at commit ``a4791be`` (8 router threads):
+
+.. code-block:: text
+
+   eco: 36 scan outputs timed as in shift (period 10000, budget 4000): output delay -230.0 at 1000.000000
+   eco before: setup -110.4 ps, hold -21.7 ps, setup TNS -415.5 ps, slew violations 9, capacitance violations 0
+   eco pass 1 clock: setup -110.4 ps, hold -86.8 ps, setup TNS -415.5 ps, slew violations 9, capacitance violations 0
+   [INFO RSZ-0038] Inserted 13 buffers in 15 nets.
+   [INFO RSZ-0051] Resized 24 instances: 2 up, 0 up match, 0 down, 22 VT
+   [INFO RSZ-0032] Inserted 178 hold buffers.
+   eco pass 1 repaired: setup 14.9 ps, hold 3.0 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: 409 new or resized cells, 38235 locked
+   eco: rule dropped on 43 routed nets, kept on 0 nets to route
+   [INFO DRT-0199]   Number of violations = 1364.   (then 40)
+   [ERROR DRT-1231] Pin u_axi_writer.g_slot\[4\].g_lane\[0\].data\[4\]$_DFF_P_/SI does not have access point
+   [INFO DRT-0199]   Number of violations = 1394.   (then 71, 59, 33, 33, 30, ... 30)
+   eco: retry 1, 30 violations, wires of 51 of 51 named nets taken out
+   [INFO DRT-0199]   Number of violations = 335.    (then 32, 30, ... 30)
+   eco: retry 2, 30 violations, wires of 51 of 51 named nets taken out
+   [INFO DRT-0199]   Number of violations = 335.    (then 32, 30, ... 30)
+   Error: eco.tcl, 481 ECO routing left 30 violations (database in 5_4_eco_failed.odb)
+
+The stuck count fell from 213 to 30, and no violation names a supply net or a clock net's rule any
+more. The 30 are 25 shorts on M2, 2 on M3, 2 cut spacing on V3 and 1 cut short on V2. 21 of them
+name one of the stage's new nets, mostly the outputs of its hold buffers (``BUFx2_ASAP7_75t_R``),
+which legalisation placed in the row above or below a kept cell whose pin net crosses there
+(``hold10638`` at x = 562.6 um under ``u_axi_writer.head_data[1]``'s driver, ``hold10594`` beside
+``g_column[0].u_column_stage.st_data_east[67]``). The row padding does not separate rows. Each
+reroute of the 51 named nets, kept and new, came back to the same 30 in its third iteration: the
+wires around them, which the router keeps, leave those nets no other way. The stage stopped after
+122 minutes without a layout, and ``make signoff`` went on to sign off T11 as the flow routed it.
+
+Reroute of the nets beside the violations (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch session read the stage's failed database (``5_4_eco_failed.odb``, no fillers) and its
+router report, took out the wires of the 51 named nets and of every signal net with a pin on a cell
+within 2 um of one of the 30 violations (1,743 more, 1,794 with wires), and ran the router again
+(6 threads, at most 24 iterations). It routed to 0 violations in its fifth iteration, in 36 minutes:
+
+.. code-block:: text
+
+   rip: 1743 nets beside the markers, wires of 1794 nets taken out
+   [INFO DRT-0199]   Number of violations = 3578.   (then 233, 131, 5, 0)
+
+A second scratch session then did what the stage does next on that database (fillers, supply
+connection, extraction in a session of its own, the project's constraints with the scan outputs
+timed as in shift) and timed it at both flow corners:
+
+.. code-block:: text
+
+   trial extracted: setup -52.3 ps, hold -4.6 ps, setup TNS -101.1 ps, slew violations 1, capacitance violations 0
+   scan_out[2] -52.3 ps, scan_out[0] -39.1 ps, g_column[0].u_column_stage.ix_valid_east -5.9 ps, scan_out[1] -3.8 ps
+   hold: u_input_stage.st_data[105]/SI -4.6 ps (4 endpoints under 0)
+   max slew: output799/A 350.6 ps against 320
+
+Against T11 as routed by the flow (setup -110.4 ps on the same constraints, hold -21.7 ps, 9 slew
+pins) the first pass has taken most of the misses, but its estimates were optimistic on the long
+scan-output route (+14.9 ps estimated, -52.3 ps extracted). The stage's second pass repairs on its
+own extraction; it has not been run on this layout. The trial layout is not a product of the flow
+and was not signed off.
+
+The stage's retry now takes out the nets beside each violation as the trial did
+(``ECO_RIP_RADIUS=2``, top only). It has not yet run inside the stage.
+

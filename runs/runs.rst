@@ -359,3 +359,23 @@ router's count.
      - 0 (router)
      - 9 slew pins (worst 389 ps); ``scan_out[2]`` -109.9 ps in shift; port skew 61 ps; engine pins 319.9 to 322.3 ps at SS
      - ``signoff.rst``
+   * - T11 ECO
+     - top, T11 with the ECO stage of commit ``62b8cca``, in ``make signoff``
+     - ECO routing (stopped)
+     - +22.7 (ECO estimate)
+     - 0
+     - +3.0 ps (ECO estimate)
+     - n/a
+     - 213 (router, stuck; rule nets beside the rails)
+     - 387 cells added or resized, 653 nets to route; stopped in the first reroute
+     - ``eco.rst``
+   * - T11 ECO 2
+     - top, T11 with the stage of ``a4791be`` (scan outputs timed as in shift, rules dropped on kept nets, one site of padding), in ``make signoff``
+     - ECO routing (stopped by the stage)
+     - +14.9 (ECO estimate, scan outputs included)
+     - 0
+     - +3.0 ps (ECO estimate)
+     - n/a
+     - 30 (router, stuck; shorts at the new hold buffers)
+     - 409 cells added or resized (178 hold buffers), 686 nets to route; two reroutes of the 51 named nets came back to 30
+     - ``eco.rst``

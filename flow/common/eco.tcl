@@ -405,18 +405,55 @@ for {set pass 1} {1} {incr pass} {
         lappend names $name
       }
     }
-    set cleared 0
+    set nets [dict create]
     foreach name $names {
       set net [$block findNet [string map {"\\" ""} $name]]
       if {$net eq "NULL"} {
         set net [$block findNet $name]
       }
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    # The signal nets of every cell within ECO_RIP_RADIUS of a violation go too
+    # T11's second round stood at 30 shorts between its new hold buffers' nets and kept nets in the
+    # rows beside them, and each reroute of the 51 named nets came back to the same 30: the kept
+    # wires around them left those nets no other way.
+    set radius [expr {[info exists ::env(ECO_RIP_RADIUS)] ? $::env(ECO_RIP_RADIUS) * $micron : 0}]
+    set beside 0
+    if {$radius > 0} {
+      set boxes {}
+      foreach {match x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list [expr {$x0 * $micron - $radius}] [expr {$y0 * $micron - $radius}] \
+          [expr {$x1 * $micron + $radius}] [expr {$y1 * $micron + $radius}]]
+      }
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+          lassign $area ax0 ay0 ax1 ay1
+          if {[$box xMax] >= $ax0 && [$box xMin] <= $ax1 && [$box yMax] >= $ay0 && [$box yMin] <= $ay1} {
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
+                dict set nets [$net getName] $net
+                incr beside
+              }
+            }
+            break
+          }
+        }
+      }
+    }
+    set cleared 0
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
       }
     }
-    puts "eco: retry $retry, [detailed_route_num_drvs] violations, wires of $cleared of [llength $names] named nets taken out"
+    puts "eco: retry $retry, [detailed_route_num_drvs] violations, wires of $cleared nets taken out\
+      ([llength $names] named, $beside more beside the violations)"
     if {$cleared == 0} {
       break
     }
