@@ -529,8 +529,10 @@ The round ran in ``make signoff`` at commit ``a4791be`` (8 router threads):
    [INFO DRT-0199]   Number of violations = 335.    (then 32, 30, ... 30)
    Error: eco.tcl, 481 ECO routing left 30 violations (database in 5_4_eco_failed.odb)
 
-The stuck count fell from 213 to 30, and no violation names a supply net or a clock net's rule any
-more. The 30 are 25 shorts on M2, 2 on M3, 2 cut spacing on V3 and 1 cut short on V2. 21 of them
+The hold repair's message counts 178 hold buffers, but the round's database holds 346 new cells
+named as hold buffers (``hold10516`` to ``hold10863``) that T11's layout does not have; the message's
+count was not traced further. The stuck count fell from 213 to 30, and no violation names a supply
+net or a clock net's rule any more. The 30 are 25 shorts on M2, 2 on M3, 2 cut spacing on V3 and 1 cut short on V2. 21 of them
 name one of the stage's new nets, mostly the outputs of its hold buffers (``BUFx2_ASAP7_75t_R``),
 which legalisation placed in the row above or below a kept cell whose pin net crosses there
 (``hold10638`` at x = 562.6 um under ``u_axi_writer.head_data[1]``'s driver, ``hold10594`` beside
@@ -538,6 +540,16 @@ which legalisation placed in the row above or below a kept cell whose pin net cr
 reroute of the 51 named nets, kept and new, came back to the same 30 in its third iteration: the
 wires around them, which the router keeps, leave those nets no other way. The stage stopped after
 122 minutes without a layout, and ``make signoff`` went on to sign off T11 as the flow routed it.
+
+.. image:: encoder_eco2_violations.png
+   :alt: The top with its engines in grey, the round's new hold buffers in blue and the router's 30
+         violations as red rings: most lie at the west edge beside column 0's input stage and in the
+         AXI writer near the east edge, where the new hold buffers gather
+
+The picture was drawn by ``scripts/eco_marker_image.py`` from the round's failed database and
+T11's routed one (boxes written by ``scripts/eco_cells.tcl``) and the router's report. The new hold
+buffers gather at the west edge (column 0's input stage and column registers) and in the AXI
+writer near the east edge, and so do the violations. Why the hold repair put them there was not traced.
 
 Reroute of the nets beside the violations (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -377,5 +377,5 @@ router's count.
      - +3.0 ps (ECO estimate)
      - n/a
      - 30 (router, stuck; shorts at the new hold buffers)
-     - 409 cells added or resized (178 hold buffers), 686 nets to route; two reroutes of the 51 named nets came back to 30
+     - 409 cells added or resized (346 of them hold buffers), 686 nets to route; two reroutes of the 51 named nets came back to 30
      - ``eco.rst``

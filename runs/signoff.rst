@@ -5,6 +5,35 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+One make signoff at commit a4791be (E16 and T11 again)
+------------------------------------------------------
+
+``make signoff`` ran once from start to end at commit ``a4791be``, in the clean clone whose
+``build/`` held the previous pass's results (E16, T11). Every flow stage of both levels was kept
+because its inputs were unchanged by content. The engine's ECO stage had been run again at that
+commit with ``make engine-eco`` just before (its script had changed), and repeated E16 exactly: the
+same final database, netlist, LEF and Liberty views by digest (only the SPEF's date line differs).
+The top's final report and GDS were written again from its filled layout (``6_final.odb`` equal by
+digest). The steps:
+
+.. code-block:: text
+
+   === engine-gds: passed in 12 s
+   === engine-eco: passed in 1 s           (eco_stage: engine inputs unchanged, the ECO's layout is kept)
+   === engine-views: passed in 201 s
+   === encoder-gds: passed in 694 s
+   === encoder-eco: FAILED in 7324 s       (ECO routing left 30 violations; runs/eco.rst, second round on T11)
+   === signoff-engine: passed in 1283 s    SIGNOFF PASS engine: 28 passed
+   === signoff-encoder: passed in 3888 s   SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical
+   === scan-sim: passed in 799 s
+   === bist-sim: passed in 765 s
+   === targets: FAILED                     (column-register offsets, as below)
+
+The top's ECO failed, so its sign-off judged T11 as the flow routed it once more. Both sign-off
+runs recorded exactly the figures already in ``runs/signoff.csv`` (the file was unchanged after
+them), and every open item and figure of the two sections below stands as written there. The
+flat timing, IR report and hand-off steps of this run are in ``runs/runs.rst``.
+
 Top, run T11 (as routed by the flow)
 ------------------------------------
 

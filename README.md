@@ -18,23 +18,26 @@ recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-The engine is signed off; the top is not. Both come from one `make signoff` in a clean checkout
-whose `build/` started from the engine's earlier flow stages with identical inputs (engine run E16,
-top run T11). The run started at commit `6d13e30`; its engine sign-off read the pending file of
-`e6b5cb4`, the top's ECO stage ran the script of `62b8cca`, and the top's sign-off and the later
-steps ran at `6dc5739` (`make signoff FROM=signoff-encoder`), after the top's ECO had been stopped.
-`runs/signoff.rst` gives each step. Of the later steps, the scan and BIST simulations, flat
-timing, the IR report and the hand-off views passed, and the own checks failed on the column
-offsets (below): `signoff.sh: 1 failed (targets) in 6385 s` for the resumed part.
+The engine is signed off; the top is not. The figures below come from one `make signoff` run from
+start to end at commit `a4791be`, in a clean clone whose `build/` held the previous pass's results
+with identical inputs: engine run E16 (its ECO stage, run again at that commit, repeated E16
+exactly) and top run T11. The top's ECO stage ran its second round and stopped in routing at 30
+violations, so the top's sign-off judged T11 as the flow routed it, as in the previous pass, and
+recorded the same figures (`runs/signoff.rst`). The scan and BIST simulations passed, and the own
+checks failed on the column offsets (below). The later steps are in `runs/runs.rst`.
 
-- Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF). The current
-  ECO stage keeps a wire estimate on the nets that its repairs touch, and its first pass repaired
-  the SRAM write-data hold miss that E15's older stage had left; its own extraction then confirmed
-  it.
-- Top T11: `SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical`, every open item in `signoff/pending`. DRC, LVS, IR (1.18%), equivalence, rtl, gate-level simulation, mutants and the goals pass. The ECO stage repaired every timing, slew and port-skew item on its
-  own estimates (setup +22.7 ps, hold +3.0 ps, no slew pin) but its routing stopped at 213
-  violations, as T10's had at 214, so the top was signed off as the flow routed it. The misses stand
-  in `signoff/pending`.
+- Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF).
+- Top T11: `SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical`,
+  every open item in `signoff/pending`. DRC, LVS, IR (1.18%), equivalence, rtl, gate-level
+  simulation, mutants and the goals pass.
+- Top ECO, second round (`runs/eco.rst`): it now times the scan outputs as the shift mode does
+  and drops the non-default rule of the nets whose wires it keeps. Its repairs met every item on its
+  estimates (setup +14.9 ps with the scan outputs, hold +3.0 ps, no slew pin). Its router stopped at
+  30 violations, against 213 in the first round: shorts beside its new hold buffers. In a
+  scratch session, rerouting the nets around those 30 from the stage's failed database routed it
+  to 0. Its extraction then read setup -52.3 ps (`scan_out[2]`, -110.4 ps before the ECO), hold
+  -4.6 ps and 1 slew pin. That layout is a trial: it was not signed off. The stage's retry now does
+  the same reroute (commit `c961640`), but has not run inside the stage yet.
 
 The figures below come from E16 and T11 (`runs/signoff.rst`); the engine's flow stages are E15's.
 
@@ -62,34 +65,46 @@ The figures below come from E16 and T11 (`runs/signoff.rst`); the engine's flow 
 
 Closed in this pass:
 
-- The engine is signed off (E16) by `make signoff` itself, in one round of the current ECO stage.
-- The top's clock trunk no longer crosses the keep-out. Its line runs 4 um north of it, and each
-  column drops to the middle through a repeater of its own. The engine pins are 2.4 ps apart at SS
-  (40.7 ps in T10, column 2 late by 36 ps); the cost is about 33 ps more latency
-  (`runs/encoder-clock-tree.rst`).
-- A repair slew margin of 20% at the top: the flow's layout now has 9 pins over the limit (186 in
-  T10), and the clock-pin slew check passes without the ECO.
-- The causes of the flat misses of E15 and T10 were traced (`runs/flat-timing.rst`): the boundary
-  hold miss is mostly the engine's OCV, which the views leave out (11.3 ps), and the shift scan-port
-  differences come from the port budget's reference register.
-- The ECO stage's router runs stop after 24 iterations, and its reroute of the named nets was run:
-  on T10 it came back to exactly 214 violations (`runs/eco.rst`).
+- One `make signoff` ran from start to end at a single commit (`a4791be`); the previous pass ran in
+  three pieces. The engine is signed off in it (E16).
+- Stage restarts: a run whose inputs were all unchanged no longer rebuilds the top from synthesis
+  because the engine's views were written again with the same content. The kept results, logs and
+  reports of a level are now dated in their order at each run (`scripts/stage_inputs.py`). A dry run
+  of the top's flow had listed every stage from Yosys on before the change.
+- The cause of the top ECO's stuck routing in its first round: the router run on a routed layout
+  reads the kept wires of the 43 rule nets (clock trees' upper levels, the trunk) as breaking their
+  double spacing beside the rails. On T11's untouched layout it found 73 violations with the
+  rules and none without. The stage drops the rule on kept nets, and its stuck count fell from 213
+  to 30.
+- The scan outputs' shift setup is now seen by the top's ECO: an output delay at the flow's period
+  gives each scan output the slack that the shift mode gives it. On T11 it read the seven shift
+  misses to within 0.6 ps of sign-off.
 
 Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.rst`):
 
-- Top ECO routing: on T10 and T11 alike the stage's detailed routing stops at about 213 violations
-  that no reroute of signal nets removes. On T11 151 of them are M2 spacing, most between rerouted
-  clock nets (the tree's root nets and the trunk, which carry a double-spacing rule) and the supply
-  rails, and the router also lost pin access twice in the crowded AXI writer (DRT-1231). Until
-  it routes, the top keeps the flow's own misses above. The next steps are a layer range above M2
-  for the clock nets that the stage reroutes, and placement padding for the stage's new cells.
-- `scan_out` in shift at SS: -109.9 ps. Engine 4's chain leaves column 0 and runs across most of the die's
-  width to the scan ports in the east channel, and the engines are clocked 33 ps later than in
-  T10. Ending each chain in a top segment near the ports (scan stitching) would shorten the route;
+- Top ECO routing: the second round stopped at 30 shorts on M2 and M3 beside its new hold buffers,
+  after two reroutes of the 51 named nets came back to the same 30. The stage's retry now also
+  reroutes the nets of every cell within 2 um of a violation. That reroute routed the failed
+  database to 0 in a scratch session, but has not run inside the stage. This is the fourth ECO
+  round on the top that did not route (T10 twice, T11 twice).
+- The trial's extraction shows that one ECO pass does not close the top: setup -52.3 ps at
+  `scan_out[2]` (the stage's estimate had been +14.9 ps on that long route), -5.9 ps at a column-0
+  index valid, hold -4.6 ps, one slew pin at 351 ps. The stage's second pass, which repairs on its
+  own extraction, has not been run on a routed round.
+- T11's misses as routed (sign-off): setup -25.4 ps (1 endpoint), hold -14.4 ps at FF and -22.2 ps
+  at `scan_in[1]` in shift, `scan_out[2]` -109.9 ps in shift (engine 4's chains end across the die
+  from the scan ports in the east channel), 9 slew pins (389 ps), port skew 61.0 ps against 50.
+  Ending each chain in a top segment near the ports (scan stitching) would shorten the scan route;
   not tried.
 - Column registers against the engines' port registers (own check, at most 8 ps): T11 at SS reads -11.8, -4.5, +13.2 and +24.3 ps for columns 0 to 3 (FF -17.3, -12.7, +1.1 and +9.2 ps). The engines are now reached alike (pins within 2.4 ps), so the spread is the top's own: the column registers of column 3 sit about 36 ps after those of column 0 on the top's tree, which the leaf balancing does not equalise by column.
 - Flat timing of E16 with T11: boundary setup met in every mode (+66.2 ps at SS in func), boundary hold -14.5 ps at FF from engine 7 into column 3's late registers (-3.0 ps in T10), and the top's own misses as in its sign-off; in shift the scan ports read worse than in sign-off against the flat reference register (`scan_out[2]` -143.0 ps). The run and the causes traced on T10 are in `runs/flat-timing.rst`.
 - The engine views carry no OCV derate, so flat timing stays the check of the boundary.
+- The one site of padding for the ECO's new cells did not stop the router losing the access of the
+  same untouched pin as in the first round (`u_axi_writer...data[4]/SI`); the stage's DRT-1231
+  retry routed on. The cause is not known.
+- The flow's own constraints still leave the scan outputs' setup to the shift mode (a false path at
+  1 ns); only the ECO times it. Moving the equivalent output delay into the constraints would rerun
+  the top from synthesis, and was left for the next top run.
 - The top's own tree is nine to ten levels deep (about 260 ps from its root at SS); a shallower top
   tree was not tried.
 - The cell count is over the planned 183,000 (`runs/engine-count.rst`).
@@ -125,8 +140,9 @@ and `make signoff FROM=step` resumes it at a step. Make `build/` a link to a fol
 checkout before a long run. Each flow stage, and the ECO stage, is rerun when the content of its
 inputs changes (`scripts/stage_inputs.py`, `scripts/eco_stage.sh`), not their dates. On this
 machine the engine takes about 35 minutes to GDS, 15 for its ECO and 20 for its sign-off, and the
-top about 85 to GDS and 55 for its sign-off. The top's ECO ran 68 minutes on T10 and 100 on T11
-before each was stopped in routing.
+top about 85 to GDS and 55 to 65 for its sign-off. The top's ECO ran 68 minutes on T10 and 100 on
+T11 before each was stopped in routing, and 122 minutes in its second round on T11 before it
+stopped itself at 30 violations.
 
 Other targets: `make engine-place`, `make engine-gds`, `make engine-eco`, `make engine-views`,
 `make encoder-gds`, `make encoder-eco` (`ECO_FROM=final` for a further round on the final layout),
