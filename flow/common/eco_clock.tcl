@@ -113,7 +113,12 @@ proc eco_clock_buffer {block master iterms} {
     set x [expr {$x + $px / [llength $iterms]}]
     set y [expr {$y + $py / [llength $iterms]}]
   }
+  # A layout from an earlier round already holds clkeco_0 and on; the name must be free
   set name "clkeco_$::eco_clock_count"
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    incr ::eco_clock_count
+    set name "clkeco_$::eco_clock_count"
+  }
   incr ::eco_clock_count
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block "${name}_net"]
