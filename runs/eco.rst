@@ -584,3 +584,13 @@ and was not signed off.
 The stage's retry now takes out the nets beside each violation as the trial did
 (``ECO_RIP_RADIUS=2``, top only). It has not yet run inside the stage.
 
+
+A further round on the trial layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was started once more, in a scratch work folder, on the trial's layout and extraction
+(one pass, the top's settings). Its clock step stopped at its second balancing round with ``invalid
+command name "NULL"``: it named its first new clock buffer ``clkeco_0``, which the trial layout
+already held from the round before, so the buffer was not created. The step now takes the first
+free name (commit ``dfb9faf``; on the trial layout that is ``clkeco_18``). Any round on a layout
+from an earlier round of the current stage (``ECO_FROM=final``) would have stopped the same way.
