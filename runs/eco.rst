@@ -594,3 +594,27 @@ command name "NULL"``: it named its first new clock buffer ``clkeco_0``, which t
 already held from the round before, so the buffer was not created. The step now takes the first
 free name (commit ``dfb9faf``; on the trial layout that is ``clkeco_18``). Any round on a layout
 from an earlier round of the current stage (``ECO_FROM=final``) would have stopped the same way.
+
+With that fault mended, the same further round ran through (stage script of ``dfb9faf``, one pass,
+8 router threads, 40 minutes in all):
+
+.. code-block:: text
+
+   eco before: setup -52.3 ps, hold -4.6 ps, setup TNS -101.1 ps, slew violations 1, capacitance violations 0
+   eco: 564 port registers of clk, mean 648.2 ps; round 1 moved 15, delayed 0 behind 0 buffers, 0 late left
+   eco: 564 port registers of clk, mean 650.2 ps; round 2 moved 0, delayed 2 behind 2 buffers, 0 late left
+   eco pass 1 clock: setup -52.3 ps, hold -49.0 ps, setup TNS -101.1 ps, slew violations 1, capacitance violations 0
+   eco pass 1 repaired: setup 10.6 ps, hold 3.0 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: 74 new or resized cells, 38633 locked
+   [INFO DRT-0199]   Number of violations = 280.   (then 6, 4, 0)
+   eco pass 1 extracted: setup -24.2 ps, hold -2.8 ps, setup TNS -24.2 ps, slew violations 0, capacitance violations 0
+
+On its own extraction the only setup miss left is ``scan_out[2]`` (-24.2 ps; every other scan output
+meets, the next at +3.8 ps), and hold misses by up to 2.8 ps at three scan inputs of column 0's
+input stage (``u_input_stage.st_data[29]/SI``). Over the two rounds the scan output's estimate was
+optimistic each time (+14.9 ps and +10.6 ps estimated, -52.3 ps and -24.2 ps extracted): the
+repairs buffer a route of about 600 um from engine 4 to the east channel on placement estimates.
+The clock step's port-register balancing moved registers again in this round and made hold worse
+before the hold repair (-49.0 ps), so each round adds hold buffers. These are scratch results on a
+trial layout and were not signed off; they show that the stage converges on this layout over
+rounds, and that the scan-output route is the one that the estimates do not close.
