@@ -379,3 +379,23 @@ router's count.
      - 30 (router, stuck; shorts at the new hold buffers)
      - 409 cells added or resized (346 of them hold buffers), 686 nets to route; two reroutes of the 51 named nets came back to 30
      - ``eco.rst``
+   * - T11 ECO 2 trial
+     - top, the stage's failed database of T11 ECO 2 with the nets within 2 um of its 30 violations rerouted (scratch session)
+     - detailed routing, extraction (not signed off)
+     - -52.3 (own extraction, scan outputs as in shift)
+     - -101.1
+     - -4.6 ps
+     - n/a
+     - 0 (router)
+     - 1 slew pin (351 ps)
+     - ``eco.rst``
+   * - T11 ECO 3 trial
+     - top, a further round of the stage (``dfb9faf``, one pass) on the trial layout (scratch work folder)
+     - ECO, routing, extraction (not signed off)
+     - -24.2 (own extraction; ``scan_out[2]`` alone)
+     - -24.2
+     - -2.8 ps (three scan inputs)
+     - n/a
+     - 0 (router)
+     - 74 cells added or resized, 146 nets routed; no slew pin
+     - ``eco.rst``

@@ -89,8 +89,10 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   round on the top that did not route (T10 twice, T11 twice).
 - The trial's extraction shows that one ECO pass does not close the top: setup -52.3 ps at
   `scan_out[2]` (the stage's estimate had been +14.9 ps on that long route), -5.9 ps at a column-0
-  index valid, hold -4.6 ps, one slew pin at 351 ps. The stage's second pass, which repairs on its
-  own extraction, has not been run on a routed round.
+  index valid, hold -4.6 ps, one slew pin at 351 ps. A further round of the stage on the trial
+  layout (scratch, after a fault in its clock step was mended) routed to 0 and read setup -24.2 ps
+  (`scan_out[2]` alone) and hold -2.8 ps (three scan inputs) on its own extraction. The scan-output
+  route from engine 4 to the east channel is the one that the repair's estimates do not close.
 - T11's misses as routed (sign-off): setup -25.4 ps (1 endpoint), hold -14.4 ps at FF and -22.2 ps
   at `scan_in[1]` in shift, `scan_out[2]` -109.9 ps in shift (engine 4's chains end across the die
   from the scan ports in the east channel), 9 slew pins (389 ps), port skew 61.0 ps against 50.
