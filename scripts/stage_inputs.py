@@ -94,7 +94,8 @@ def main():
             for base, _, names in os.walk(os.path.join(work, kind, "asap7", level, "base")):
                 for name in names:
                     path = os.path.join(base, name)
-                    kept.append((os.stat(path).st_mtime, path))
+                    if not os.path.islink(path):
+                        kept.append((os.stat(path).st_mtime, path))
         kept.sort()
         now = time.time()
         for index, (_, path) in enumerate(kept):
