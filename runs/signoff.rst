@@ -27,12 +27,18 @@ digest). The steps:
    === signoff-encoder: passed in 3888 s   SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical
    === scan-sim: passed in 799 s
    === bist-sim: passed in 765 s
-   === targets: FAILED                     (column-register offsets, as below)
+   === targets: FAILED in 671 s            (column-register offsets, as below)
+   === flat-timing: passed in 3174 s
+   === ir-report: passed in 83 s
+   === handoff: passed in 114 s
+   signoff.sh: 2 failed (encoder-eco targets) in 16162 s
 
 The top's ECO failed, so its sign-off judged T11 as the flow routed it once more. Both sign-off
 runs recorded exactly the figures already in ``runs/signoff.csv`` (the file was unchanged after
-them), and every open item and figure of the two sections below stands as written there. The
-flat timing, IR report and hand-off steps of this run are in ``runs/runs.rst``.
+them), and every open item and figure of the two sections below stands as written there. The flat
+timing's table of worst slack by location equals, line for line, that of E16 with T11 in
+``runs/flat-timing.rst``, and the regenerated ``runs/ir-report.txt`` equals the committed one. The
+flat timing took 3,174 s against 2,431 s before, because trial ECO rounds shared the machine.
 
 Top, run T11 (as routed by the flow)
 ------------------------------------

@@ -24,7 +24,9 @@ with identical inputs: engine run E16 (its ECO stage, run again at that commit, 
 exactly) and top run T11. The top's ECO stage ran its second round and stopped in routing at 30
 violations, so the top's sign-off judged T11 as the flow routed it, as in the previous pass, and
 recorded the same figures (`runs/signoff.rst`). The scan and BIST simulations passed, and the own
-checks failed on the column offsets (below). The later steps are in `runs/runs.rst`.
+checks failed on the column offsets (below). Flat timing, the IR report and the hand-off views
+passed and repeated the previous pass's figures: `signoff.sh: 2 failed (encoder-eco targets) in
+16162 s`.
 
 - Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF).
 - Top T11: `SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical`,
