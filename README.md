@@ -38,8 +38,12 @@ passed and repeated the previous pass's figures: `signoff.sh: 2 failed (encoder-
   30 violations, against 213 in the first round: shorts beside its new hold buffers. In a
   scratch session, rerouting the nets around those 30 from the stage's failed database routed it
   to 0. Its extraction then read setup -52.3 ps (`scan_out[2]`, -110.4 ps before the ECO), hold
-  -4.6 ps and 1 slew pin. That layout is a trial: it was not signed off. The stage's retry now does
-  the same reroute (commit `c961640`), but has not run inside the stage yet.
+  -4.6 ps and 1 slew pin. A further round of the stage on that layout (scratch, one pass) routed to
+  0 and read setup -24.2 ps (`scan_out[2]` alone) and hold -2.8 ps on its own extraction. Both are
+  trials and were not signed off. The stage's retry now does the same reroute (commit `c961640`)
+  and its clock step no longer reuses buffer names (`dfb9faf`); neither has run inside `make
+  signoff`, so a rebuild at the current commit reruns the top's ECO stage and differs from the
+  recorded run there.
 
 The figures below come from E16 and T11 (`runs/signoff.rst`); the engine's flow stages are E15's.
 
