@@ -137,8 +137,9 @@ sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both le
 encoder bench again with the grant-latency checker bound into every engine (`make bench-bound`),
 takes the engine through placement with the project's flow and floorplan checks, writes the
 engine's placed timing views, and runs sign-off's early checks on the placed engine and the
-synthesised top. A dry run of `.ci/run` from a clean clone of commit `f7ce743`, with an empty
-`HOME` and 8 flow threads, took 23 minutes (12 steps passed) while flat timing shared the machine.
+synthesised top. A dry run of `.ci/run` from a clean clone of commit `4c02b86`, with an empty
+`HOME` and 8 flow threads, passed 12 of 12 steps in 31 minutes while trial ECO rounds and flat
+timing shared the machine (`test: 12 passed, 0 failed in 1846 s`).
 
 The full build and sign-off is `make signoff`: the engine to GDS, its ECO stage and views, the top
 to GDS and its ECO stage, sign-off of each level (each renews `runs/signoff.csv`), the scan hand-off
