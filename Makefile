@@ -106,11 +106,14 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 # The top's ECO also times its scan outputs as the shift mode does (shift period and scan-port
 # budget of its constraints), drops the non-default rule of nets whose wires it keeps, pads its
-# new cells by one site and reroutes the nets within 2 um of a violation that its router leaves
-# (flow/common/eco.tcl says why). The engine's ECO runs without them: its E16
-# round routed cleanly.
+# new cells by one site, reroutes the nets within 2 um of a violation that its router leaves and
+# balances each engine's column registers to the engine's port registers within 4 ps, by the
+# engine's own clock check (flow/common/eco.tcl says why). The engine's ECO runs without them: its
+# E16 round routed cleanly.
+ENGINE_FIGURES = build/flow/encoder/engine_func_slow.txt
 ENGINE_ECO_ARGS ?=
-ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2
+ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
+  ECO_COLUMN_OFFSET=4 ECO_COLUMN_BLOCK=engine ECO_BLOCK_FIGURES=$(CURDIR)/$(ENGINE_FIGURES)
 export ECO_VARIANT ECO_FROM ENGINE_ECO_ARGS ENCODER_ECO_ARGS
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
@@ -125,8 +128,24 @@ endef
 engine-eco:
 	bash scripts/eco_stage.sh engine
 
-encoder-eco:
+encoder-eco: engine-figures
 	bash scripts/eco_stage.sh encoder
+
+# The engine's port-register insertion behind its clock pin by pin slew, from its own clock check
+# in func mode at SS on its final layout, for the top's column step
+nldm = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+engine_results = build/flow/engine/results/asap7/engine/base
+.PHONY: engine-figures
+engine-figures:
+	mkdir -p $(dir $(ENGINE_FIGURES))
+	rm -f $(ENGINE_FIGURES)
+	env CHECK_DB=$(engine_results)/6_final.odb CHECK_SPEF=$(engine_results)/6_final.spef \
+	  CHECK_LIBS="$$(ls $(nldm)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_* \
+	    $(nldm)/{fakeram_256x64,fakeram_256x128,fakeregfile_64x64}.lib | tr '\n' ' ')" \
+	  CHECK_SDC=constraints/engine_func.sdc CHECK_LEVEL=engine CHECK_MODE=func CHECK_CORNER=slow \
+	  CHECK_FIGURES=$(ENGINE_FIGURES) openroad -no_init -exit scripts/check_clocks.tcl \
+	  > $(ENGINE_FIGURES:.txt=.log) 2>&1 || { tail -n 5 $(ENGINE_FIGURES:.txt=.log); exit 1; }
+	test -s $(ENGINE_FIGURES)
 
 engine-eco-run:
 	$(call eco,engine,$(ENGINE_ECO_ARGS))

@@ -102,10 +102,20 @@ if {$sdc_mode in $scan_modes} {
 budget tck 9000 $tap_ports
 
 # The sign-off modes hold scan_mode and scan_en constant and time the scan ports in shift at 10 ns.
-# The flow runs at 1 ns, so it leaves the setup of these paths to those modes and repairs their hold.
+# The flow runs at 1 ns, so it leaves the setup of the paths from the scan inputs to those modes and
+# repairs their hold. The paths to the scan outputs cross the die from the last engine of a chain,
+# so the flow times them as the shift mode does: every scan output is launched by a lockup latch
+# that opens on the falling edge, so at the flow's period P an output delay of
+# P/2 - 3% P - (S/2 - B - 3% S), for the shift period S and the scan-port budget B, leaves each path
+# the slack that the shift mode gives it with the same reference register (-230 ps at 1 ns).
+# Left to the shift mode, scan_out[2] missed by 109.9 ps there (run T11).
 if {$sdc_mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_mode scan_en scan_in*}]
-  set_false_path -setup -to [get_ports scan_out*]
+  set shift_period 10000
+  set shift_budget 4000
+  set scan_out_delay [expr {$clk_period / 2.0 - 0.03 * $clk_period \
+    - ($shift_period / 2.0 - $shift_budget - 0.03 * $shift_period)}]
+  set_output_delay {*}[at_mean_arrival clk] -max $scan_out_delay [get_ports scan_out*]
 }
 
 # Asynchronous resets

@@ -52,7 +52,16 @@ done
 
 # Skip the ECO while its scripts, settings, database and parasitics are those of the kept result
 level_args=${level^^}_ECO_ARGS
-digest="$(cat flow/common/eco*.tcl "$source_db" "$spef" | sha256sum | cut -d' ' -f1) $from $ECO_ARGS ${!level_args:-}"
+# (the block figures that the column step reads count by their content)
+inputs=(flow/common/eco*.tcl "$source_db" "$spef")
+if [[ "${!level_args:-}" =~ ECO_BLOCK_FIGURES=([^ ]+) ]]; then
+  if [ ! -s "${BASH_REMATCH[1]}" ]; then
+    echo "eco_stage: missing ${BASH_REMATCH[1]}" >&2
+    exit 1
+  fi
+  inputs+=("${BASH_REMATCH[1]}")
+fi
+digest="$(cat "${inputs[@]}" | sha256sum | cut -d' ' -f1) $from $ECO_ARGS ${!level_args:-}"
 if [ -f "$eco/6_final.odb" ] && cmp -s "$eco/6_final.odb" "$base/6_final.odb" && \
   [ -f "$eco/eco_inputs.sha" ] && [ "$digest" = "$(cat "$eco/eco_inputs.sha")" ]; then
   echo "eco_stage: $level inputs unchanged, the ECO's layout is kept"

@@ -31,31 +31,36 @@ foreach corner $::env(CORNERS) {
 }
 
 # Read the project's constraints on the built tree
-set ::clock_tree_built 1
-source $::env(RWE_SDC)
-set_propagated_clock [all_clocks]
-
 # Time the scan outputs' setup as the shift mode does
-# The flow's constraints leave this setup to the shift mode at 10 ns (a false path at 1 ns). Every
-# scan output is launched by a lockup latch that opens on the falling edge, so at the flow's period P
-# an output delay of P/2 - 3% P - (S/2 - B - 3% S), for the shift period S and the scan-port budget
-# B, leaves each path the slack that the shift mode gives it (with the same reference register).
-# On T11 this reads scan_out[2] at -109.9 ps, scan_out[11] at +180.4 ps and scan_out[0] at
-# -14.8 ps, as its sign-off run did in shift at SS. ECO_SCAN_OUT_SHIFT gives S and B.
-if {[info exists ::env(ECO_SCAN_OUT_SHIFT)] && $::env(ECO_SCAN_OUT_SHIFT) ne ""} {
-  lassign $::env(ECO_SCAN_OUT_SHIFT) shift_period shift_budget
-  set flow_period [get_property [get_clocks clk] period]
-  set scan_out_delay [expr {$flow_period / 2.0 - 0.03 * $flow_period \
-    - ($shift_period / 2.0 - $shift_budget - 0.03 * $shift_period)}]
-  set scan_outputs [get_ports scan_out*]
-  if {[llength $scan_outputs] == 0} {
-    error "eco: no scan_out ports to time"
+# Constraints that leave this setup to the shift mode at 10 ns (a false path at 1 ns; the encoder's
+# own constraints before the scan outputs were timed in the flow) are mended here: every scan output
+# is launched by a lockup latch that opens on the falling edge, so at the flow's period P an output
+# delay of P/2 - 3% P - (S/2 - B - 3% S), for the shift period S and the scan-port budget B, leaves
+# each path the slack that the shift mode gives it (with the same reference register). On T11 this
+# reads scan_out[2] at -109.9 ps, scan_out[11] at +180.4 ps and scan_out[0] at -14.8 ps, as its
+# sign-off run did in shift at SS. ECO_SCAN_OUT_SHIFT gives S and B.
+proc eco_read_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(RWE_SDC)]
+  set_propagated_clock [all_clocks]
+  if {[info exists ::env(ECO_SCAN_OUT_SHIFT)] && $::env(ECO_SCAN_OUT_SHIFT) ne ""} {
+    lassign $::env(ECO_SCAN_OUT_SHIFT) shift_period shift_budget
+    set flow_period [get_property [get_clocks clk] period]
+    set scan_out_delay [expr {$flow_period / 2.0 - 0.03 * $flow_period \
+      - ($shift_period / 2.0 - $shift_budget - 0.03 * $shift_period)}]
+    set scan_outputs [get_ports scan_out*]
+    if {[llength $scan_outputs] == 0} {
+      error "eco: no scan_out ports to time"
+    }
+    unset_path_exceptions -setup -to $scan_outputs
+    set_output_delay {*}[at_mean_arrival clk] -max $scan_out_delay $scan_outputs
+    puts [format "eco: %d scan outputs timed as in shift (period %s, budget %s): output delay %.1f at %s" \
+      [llength $scan_outputs] $shift_period $shift_budget $scan_out_delay $flow_period]
   }
-  unset_path_exceptions -setup -to $scan_outputs
-  set_output_delay {*}[at_mean_arrival clk] -max $scan_out_delay $scan_outputs
-  puts [format "eco: %d scan outputs timed as in shift (period %s, budget %s): output delay %.1f at %s" \
-    [llength $scan_outputs] $shift_period $shift_budget $scan_out_delay $flow_period]
-  report_checks -path_delay max -to $scan_outputs -format end -group_path_count 10
+}
+eco_read_constraints
+if {[info exists ::env(ECO_SCAN_OUT_SHIFT)] && $::env(ECO_SCAN_OUT_SHIFT) ne ""} {
+  report_checks -path_delay max -to [get_ports scan_out*] -format end -group_path_count 10
 }
 
 proc ps { seconds } {
@@ -175,6 +180,120 @@ for {set pass 1} {1} {incr pass} {
     if {$moved + $buffered == 0} {
       break
     }
+    eco_refresh $spef $::eco_clock_nets
+  }
+
+  # Balance the column registers to their engine
+  # The registers that launch into a hardened block or capture from it should meet, on their mean,
+  # the block's port registers: its clock pin's arrival plus their insertion behind the pin, from
+  # the block's own clock check at the pin's slew (ECO_BLOCK_FIGURES, for the blocks of master
+  # ECO_COLUMN_BLOCK). The flow balances every leaf to the latest one at placement estimates; on
+  # T11's routed tree the columns stood -11.8 to +24.3 ps from their engines at SS. Arrivals are
+  # read at the slow corner without derates, as the own check reads them. A block whose column
+  # registers are late gets a buffer in front of its clock pin; the earliest column registers of a
+  # block whose column is early get a buffer a leaf, as many as the column's mean needs at a guessed
+  # 15 ps a buffer. ECO_COLUMN_OFFSET is the offset left alone. The step is taken once a pass: the
+  # next pass, on its own extraction, measures what the buffers did.
+  if {[info exists ::env(ECO_COLUMN_OFFSET)] && $::env(ECO_COLUMN_OFFSET) ne ""} {
+    set column_tolerance $::env(ECO_COLUMN_OFFSET)
+    set handle [open $::env(ECO_BLOCK_FIGURES)]
+    set block_table {}
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {[llength $line] != 7} {
+        error "eco: unread line in $::env(ECO_BLOCK_FIGURES): $line"
+      }
+      lappend block_table $line
+    }
+    close $handle
+    set columns [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $::env(ECO_COLUMN_BLOCK) && [$inst findITerm $clock] ne "NULL"} {
+        set sta_name [string map {"\\[" "\[" "\\]" "\]"} [$inst getName]]
+        dict set columns [$inst getName] [list $inst $sta_name [eco_column_registers $sta_name $clock]]
+      }
+    }
+    if {[dict size $columns] == 0} {
+      error "eco: ECO_COLUMN_OFFSET is set, but no $::env(ECO_COLUMN_BLOCK) has a $clock pin"
+    }
+    unset_timing_derate
+    set registers [eco_clock_registers $clock]
+    set offsets [dict create]
+    dict for {name entry} $columns {
+      lassign $entry inst sta_name members
+      set pin [get_pins "$sta_name/$clock"]
+      set pin_arrival [get_property $pin arrival_max_rise]
+      set meets [expr {$pin_arrival + [eco_block_insertion $block_table $clock [get_property $pin slew_max_rise]]}]
+      set arrivals {}
+      foreach member $members {
+        if {[dict exists $registers $member]} {
+          lappend arrivals [lindex [dict get $registers $member] 2]
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        error "eco: no column register on $clock for $name"
+      }
+      set mean [eco_mean $arrivals]
+      dict set offsets $name [expr {$mean - $meets}]
+      puts [format "eco: %s column of %d registers, mean %.1f ps, block meets %.1f ps, offset %+.1f ps" \
+        $name [llength $arrivals] $mean $meets [expr {$mean - $meets}]]
+    }
+    # A buffer's delay at a leaf, as the first step's guess
+    set step_delay 15.0
+    set late_members [dict create]
+    dict for {name offset} $offsets {
+      if {$offset > $column_tolerance} {
+        foreach member [lindex [dict get $columns $name] 2] {
+          dict set late_members $member 1
+        }
+      }
+    }
+    set pin_buffers 0
+    set delayed [dict create]
+    dict for {name offset} $offsets {
+      lassign [dict get $columns $name] inst sta_name members
+      if {$offset > $column_tolerance} {
+        eco_block_clock_buffer $block $clock_master [$inst findITerm $clock]
+        incr pin_buffers
+      } elseif {$offset < -$column_tolerance} {
+        # The earliest registers, as many as bring the mean up by the offset
+        set candidates {}
+        foreach member $members {
+          if {[dict exists $registers $member] && ![dict exists $late_members $member]} {
+            lappend candidates [list $member [lindex [dict get $registers $member] 2]]
+          }
+        }
+        set wanted [expr {int(ceil((-$offset - $column_tolerance / 2.0) / $step_delay * [llength $candidates]))}]
+        set count 0
+        foreach member $members {
+          if {[dict exists $delayed $member]} {
+            incr count
+          }
+        }
+        foreach candidate [lsort -real -index 1 $candidates] {
+          if {$count >= $wanted} {
+            break
+          }
+          if {![dict exists $delayed [lindex $candidate 0]]} {
+            dict set delayed [lindex $candidate 0] 1
+            incr count
+          }
+        }
+      }
+    }
+    set by_leaf [dict create]
+    foreach member [dict keys $delayed] {
+      lassign [dict get $registers $member] iterm net
+      dict lappend by_leaf [$net getName] $iterm
+    }
+    dict for {key iterms} $by_leaf {
+      eco_clock_buffer $block $clock_master $iterms
+    }
+    puts [format "eco: column step: %d clock pins buffered, %d column registers delayed behind %d buffers" \
+      $pin_buffers [dict size $delayed] [dict size $by_leaf]]
+    eco_read_constraints
     eco_refresh $spef $::eco_clock_nets
   }
 

@@ -176,3 +176,94 @@ proc eco_port_registers {skip} {
   }
   return [lsort -unique $names]
 }
+
+# Column registers of a hardened block (the timer's name): the registers whose paths end at its
+# inputs or start at its outputs, by database name (as the own clock check counts them)
+proc eco_column_registers {inst_name clock_pin} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    if {[get_full_name $pin] eq "$inst_name/$clock_pin"} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      lappend inputs $pin
+    } elseif {$direction eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set found {}
+  if {[llength $inputs] > 0} {
+    foreach end [find_timing_paths -to $inputs -path_delay max -group_path_count 1000000 \
+                   -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+      set cell [get_cells -quiet -of_objects [get_property $end startpoint]]
+      if {$cell ne ""} {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+          dict set found [$inst getName] 1
+        }
+      }
+    }
+  }
+  if {[llength $outputs] > 0} {
+    foreach end [find_timing_paths -through $outputs -path_delay max -group_path_count 1000000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set cell [get_cells -quiet -of_objects [get_property $end endpoint]]
+      if {$cell ne ""} {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+          dict set found [$inst getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# The block's port registers' mean insertion behind its clock pin at a pin slew, from the block's
+# own clock check (lines: clock count low high mean skew slew), by linear interpolation
+proc eco_block_insertion {table clock slew} {
+  set points {}
+  foreach line $table {
+    if {[lindex $line 0] eq $clock} {
+      lappend points [list [lindex $line 6] [lindex $line 4]]
+    }
+  }
+  set points [lsort -real -index 0 $points]
+  foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+    lassign $low low_slew low_mean
+    lassign $high high_slew high_mean
+    if {$slew >= $low_slew && $slew <= $high_slew} {
+      return [expr {$low_mean + ($slew - $low_slew) * ($high_mean - $low_mean) / ($high_slew - $low_slew)}]
+    }
+  }
+  error "eco: clock-pin slew $slew outside the block's table"
+}
+
+# A clock buffer in front of a block's clock pin, at the pin's present driver
+proc eco_block_clock_buffer {block master iterm} {
+  set upstream [$iterm getNet]
+  set driver [eco_driver $upstream]
+  if {$driver eq ""} {
+    error "eco: no driver on [$upstream getName]"
+  }
+  set name "clkeco_$::eco_clock_count"
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    incr ::eco_clock_count
+    set name "clkeco_$::eco_clock_count"
+  }
+  incr ::eco_clock_count
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $net
+  lappend ::eco_clock_nets $upstream $net
+  return $buffer
+}
