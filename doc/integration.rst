@@ -250,15 +250,17 @@ block's M8 and M9 supply straps cross it.
 
 The pins stand on the die edge, on M4 at the west and east edges and on M5 at the south edge. The
 pin constraints place the clock and the TAP in the centre channel of the south row, between engines
-5 and 6, and the scan ports in the east channel, between engines 6 and 7. The APB pins and ``rst_n``
-may go anywhere on the south edge.
+5 and 6. Each chain's ``scan_in`` and ``scan_out`` stand in the channel beside the column that the
+chain passes: chains 0 to 17 (columns 0 and 1) between engines 4 and 5, chains 18 to 35 (columns 2
+and 3) in the east channel, between engines 6 and 7, with ``scan_en`` and ``scan_mode``. The APB pins
+and ``rst_n`` may go anywhere on the south edge.
 
-.. list-table:: Pin positions, run T10 (um)
+.. list-table:: Pin positions, run T12 (um)
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Position in T10
+     - Position in T12
      - Place set by the pin constraints
    * - ``cmd_*``, ``pix_*``
      - west
@@ -280,9 +282,17 @@ may go anywhere on the south edge.
      - south
      - x 306.5 to 306.9
      - centre channel, x 297.0 to 307.0
-   * - ``scan_*``
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - south
+     - x 145.0 to 154.9
+     - channel between engines 4 and 5, x 144.9 to 154.9
+   * - ``scan_in[35:18]``, ``scan_out[35:18]``
      - south
      - x 449.1 to 459.0
+     - east channel, x 449.0 to 459.0
+   * - ``scan_en``, ``scan_mode``
+     - south
+     - x 450.0 to 450.1
      - east channel, x 449.0 to 459.0
 
 From the clock port the top's clock trunk climbs through the centre channel to the middle of the
@@ -290,8 +300,8 @@ spine, runs along it to the middle of the columns and splits into a balanced tre
 beside each engine's ``clk`` pin, so the north and the south engine of a column are reached over
 equal wire. The top's own registers hang on a tree from a buffer at the trunk's centre and are
 balanced to the engines' registers. The APB pins and ``rst_n`` are placed by the pin placer, so a
-later top run can move them along the south edge. In T10 the APB pins stand under engine 7 and
-``rst_n`` under engine 6.
+later top run can move them along the south edge. In T12, as in T10, the APB pins stand under
+engine 7 and ``rst_n`` under engine 6.
 
 Power grid
 ~~~~~~~~~~

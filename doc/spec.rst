@@ -558,8 +558,10 @@ are at most 12 um. Every engine signal pin is on the spine-facing edge. A 40 x 4
 the thermal monitor is centred on the spine at two thirds of the die width from the west edge, and
 blocks cells and M1 to M7 routing. Pixels and commands enter on the west edge at the spine, AXI4
 leaves on the east edge, and APB, TAP, scan, ``clk`` and ``rst_n`` are on the south edge, ``clk`` in the
-centre channel. The scan ports lie in the channel between the two east engines of the south row, so
-that their nets need not cross an engine.
+centre channel. Each chain's ``scan_in`` and ``scan_out`` lie in the south row's channel beside the
+column that the chain passes (columns 0 and 1: between engines 4 and 5; columns 2 and 3: between
+engines 6 and 7), so that their nets need not cross an engine and a chain's last run stays in its
+column. ``scan_en`` and ``scan_mode`` lie in the channel between engines 6 and 7.
 
 .. list-table:: Area estimate
    :header-rows: 1

@@ -618,3 +618,65 @@ The clock step's port-register balancing moved registers again in this round and
 before the hold repair (-49.0 ps), so each round adds hold buffers. These are scratch results on a
 trial layout and were not signed off; they show that the stage converges on this layout over
 rounds, and that the scan-output route is the one that the estimates do not close.
+
+
+Third round on T11 (stopped: out of memory)
+-------------------------------------------
+
+``make signoff`` was started at commit ``f08fd9d`` in the clean clone that held E16 and T11 (log
+lines below). The engine's ECO stage ran again, since its scripts had changed, and repeated E16
+exactly (the same ``6_final.odb`` and identical views); the engine's sign-off gave ``SIGNOFF PASS
+engine: 28 passed`` again. The top's round repeated the second round's repairs to the cell (409
+cells added or resized, 686 nets to route), and then the kernel's out-of-memory killer stopped its
+router in the first pass (``Error 137`` after 1,202 s of the stage). Two other runs of this pass
+were routing on the machine at the same time (the top flow T12, 14.5 GB, and the column-step trial
+below, 17 GB), beside this one's 16.6 GB, on 47 GB. The run was then stopped by hand: the top's
+sign-off would have judged T11 as the flow routed it once more, with the recorded figures. The
+reroute retry with ``ECO_RIP_RADIUS=2`` has therefore still not run inside the stage on T11. Since
+this, no more than two routers run on the machine at once.
+
+.. code-block:: text
+
+   === engine-eco: passed in 879 s      (E16 repeated: 6_final.odb 2f7d618e...)
+   === encoder-gds: passed in 282 s     (T11 kept)
+   eco pass 1 repaired: setup 14.9 ps, hold 3.0 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: 409 new or resized cells, 38235 locked
+   make[3]: *** [/opt/orfs/flow/Makefile:839: run] Error 137
+   === encoder-eco: FAILED in 1202 s
+   SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+
+Column step (trial, stopped: out of memory)
+-------------------------------------------
+
+The own clock check compares each engine's column registers with the engine's port registers, at
+most 8 ps apart on their means; T11 read -11.8 to +24.3 ps at SS. The leaf balancing of the flow
+brings every leaf up to the latest one on placement estimates and in steps of one buffer, so it
+cannot set a column's mean to its engine's on the routed tree. The ECO stage now has a column step
+(``ECO_COLUMN_OFFSET``, top only, 4 ps): it reads the engine's port-register insertion behind its
+clock pin by pin slew from the engine's own clock check (``make engine-figures``, func mode at SS),
+measures each column's mean at the slow corner without derates, as the own check does, and then
+puts a buffer in front of the clock pin of an engine whose column registers are late, and a buffer
+a leaf in front of the earliest column registers of an engine whose column is early, as many as
+the mean needs at a guessed 15 ps a buffer. The next pass measures the result on its own
+extraction.
+
+A scratch run of the stage with the step as first written (one pass, 4 router threads; the
+counting fault named below was mended before the step was committed in ``9265736``) on the T11 ECO
+3 trial layout read these offsets and placed these buffers:
+
+.. code-block:: text
+
+   eco: g_engine\[0\].u_engine column of 567 registers, mean 578.3 ps, block meets 587.4 ps, offset -9.1 ps
+   eco: g_engine\[1\].u_engine column of 567 registers, mean 587.2 ps, block meets 588.3 ps, offset -1.1 ps
+   eco: g_engine\[2\].u_engine column of 567 registers, mean 605.6 ps, block meets 589.1 ps, offset +16.5 ps
+   eco: g_engine\[3\].u_engine column of 567 registers, mean 616.8 ps, block meets 588.4 ps, offset +28.4 ps
+   eco: column step: 4 clock pins buffered, 277 column registers delayed behind 64 buffers
+   eco pass 1 repaired: setup 10.2 ps, hold 3.1 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: 113 new or resized cells, 38702 locked
+   [INFO DRT-0199]   Number of violations = 466.
+
+Engines 4 to 7 read within 0.6 ps of engines 0 to 3. The out-of-memory killer stopped its router
+in the second pass (the third round above was routing beside it), so what the buffers did was not
+measured there. In that version an early column counted the registers that other columns had
+already delayed against its own need; each column now counts only its own.
