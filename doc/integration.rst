@@ -9,9 +9,10 @@ holds the AXI4 writer, the APB registers, the memory BIST control and an IEEE 11
 reader feeds the block from the west, coded frames leave through the east edge, and control, test
 and the core clock enter from the south. The function of every port and register is given in the
 interface description, and the formats and rules in the specification. Figures that depend on a
-layout stand in tables whose caption names the run that made them. The floorplan, the pins, the
-power grid, the bumps and the engine's clock insertion come from engine run E15 after its ECO and
-top run T10 as routed by the flow. T10's ECO leaves the floorplan, pins, grid and engines as they
+layout stand in tables whose caption names the run that made them. The floorplan, the power grid,
+the bumps and the engine's clock insertion come from engine run E15 after its ECO and top run T10 as
+routed by the flow; the pins come from top run T12 (same floorplan), the first run with each
+chain's scan ports beside its column. T10's ECO leaves the floorplan, pins, grid and engines as they
 are. The top's clock insertion and the timing, power, IR, scan and BIST tables still give engine
 run E14 with its ECO and top run T9, which were built on the previous outline (135 x 128.25 um
 engines in a 584.028 x 365.04 um die), from the sign-off runs of T9 before and after its ECO. The IR

@@ -680,3 +680,58 @@ Engines 4 to 7 read within 0.6 ps of engines 0 to 3. The out-of-memory killer st
 in the second pass (the third round above was routing beside it), so what the buffers did was not
 measured there. In that version an early column counted the registers that other columns had
 already delayed against its own need; each column now counts only its own.
+
+
+First round on T12 (stopped in routing at 25)
+---------------------------------------------
+
+T12 is the top rebuilt from synthesis with each chain's scan ports in the channel beside its column
+and the scan outputs timed in the flow (commit ``9265736``; ``runs/runs.rst``). Its round ran in
+``make signoff`` at that commit (8 router threads). Against T11, the flow's own layout starts far
+closer: on the same constraints the stage read setup -22.8 ps against -110.4 ps, hold -6.8 ps
+against -21.7 ps, and every scan output met by 244.9 ps or more, where T11's ``scan_out[2]`` missed
+by 110.4 ps.
+
+.. code-block:: text
+
+   eco before: setup -22.8 ps, hold -6.8 ps, setup TNS -22.8 ps, slew violations 8, capacitance violations 0
+   eco: 564 port registers of clk, mean 627.6 ps; round 1 moved 27, delayed 0 behind 0 buffers, 0 late left
+   eco: 564 port registers of clk, mean 630.3 ps; round 2 moved 4, delayed 0 behind 0 buffers, 0 late left
+   eco: 564 port registers of clk, mean 630.7 ps; round 3 moved 5, delayed 0 behind 0 buffers, 0 late left
+   eco: g_engine\[0\].u_engine column of 567 registers, mean 581.4 ps, block meets 582.7 ps, offset -1.3 ps
+   eco: g_engine\[1\].u_engine column of 567 registers, mean 585.6 ps, block meets 584.0 ps, offset +1.6 ps
+   eco: g_engine\[2\].u_engine column of 567 registers, mean 596.5 ps, block meets 587.2 ps, offset +9.3 ps
+   eco: g_engine\[3\].u_engine column of 567 registers, mean 609.5 ps, block meets 585.5 ps, offset +24.0 ps
+   (engines 4 to 7: -1.7, +1.3, +9.0, +22.9 ps)
+   eco: column step: 4 clock pins buffered, 0 column registers delayed behind 0 buffers
+   eco pass 1 clock: setup -22.3 ps, hold -67.7 ps, setup TNS -22.3 ps, slew violations 8, capacitance violations 0
+   eco pass 1 repaired: setup 15.5 ps, hold 3.0 ps, setup TNS 0.0 ps, slew violations 0, capacitance violations 0
+   eco: 145 new or resized cells, 38180 locked
+   eco: 245 nets to route
+   eco: attempt 1 stopped on pins without access; wires of 1 more nets taken out
+   [INFO DRT-0199]   Number of violations = 1068.   (then 59, 42, 29, 29, and 25 for 14 passes)
+   eco: retry 1, 25 violations, wires of 301 nets taken out (21 named, 280 more beside the violations)
+   [INFO DRT-0199]   Number of violations = 251.    (then 25 for 15 passes)
+   eco: retry 2, 25 violations, wires of 301 nets taken out (21 named, 280 more beside the violations)
+   [INFO DRT-0199]   Number of violations = 251.    (the second pass stood at 68 at 80% of the die after 13 minutes, when the stage was stopped by hand)
+
+The column step buffered the clock pins of engines 2, 3, 6 and 7, whose column registers stood 9.0
+to 24.0 ps late; columns 0 and 1 were within 4 ps. The own clock check reads the same layout 2.9 to
+4.0 ps earlier for every column (-4.2 to +20.1 ps at SS): the step takes the late arrival at SS in
+a session with both corners loaded, the check the midpoint of early and late in a session of one
+corner. The step should read as the check does; not changed in this pass. The round's estimates met everything. Its
+router, with the reroute of the nets beside each violation running inside the stage for the first
+time, came back to the same 25 violations after its first retry. Its second retry took out the same
+301 nets; it was stopped by hand in its second router pass (68 violations at 80% of the die) so
+that the top's sign-off could run within the session. In the router's report after the
+first retry, 19 of the 25 are shorts on M2 and M3, and every short has a clock leaf net on one side
+(``clknet_leaf_2_clk_spine``, ``clkbal_297_net`` and others), all between x = 4 and 48 um, where
+column 0's input-stage registers stand; the rest are spacing and end-of-line faults between two
+signal nets there and one spacing fault between a leaf and VSS at x = 179.5 um. Taking out the nets
+within 2 um (280 of them) did not clear them. The port-register balancing moved 36 registers
+between leaves in this round, and the early port registers that it balances are the input-stage
+registers (T11's skew miss); whether the shorted leaves are among those it changed was not traced.
+In T11's second round the violations also clustered at column 0's input stage. A balancing that
+delays early registers behind a buffer of their own instead of moving them onto other leaves, or a
+reroute of whole leaf nets with the cells beside them, are the next steps; neither was tried in
+this pass.

@@ -399,3 +399,43 @@ router's count.
      - 0 (router)
      - 74 cells added or resized, 146 nets routed; no slew pin
      - ``eco.rst``
+   * - T11 ECO 3
+     - top, T11 with the stage of ``f08fd9d`` (nets within 2 um of a violation rerouted on retry), in ``make signoff``
+     - ECO routing (stopped: out of memory)
+     - +14.9 (ECO estimate, scan outputs included)
+     - 0
+     - +3.0 ps (ECO estimate)
+     - n/a
+     - n/a (router killed in its first pass)
+     - 409 cells added or resized, 686 nets to route, as in T11 ECO 2; two other routers shared the 47 GB machine
+     - ``eco.rst``
+   * - Column-step trial
+     - top, the stage with its column step on the T11 ECO 3 trial layout (scratch, one pass, 4 router threads)
+     - ECO routing (stopped: out of memory)
+     - +10.2 (ECO estimate)
+     - 0
+     - +3.1 ps (ECO estimate)
+     - n/a
+     - 466 after the router's first pass
+     - column offsets -9.1 to +28.7 ps at SS; 4 clock-pin buffers and 64 leaf buffers; 113 cells added or resized, 229 nets to route
+     - ``eco.rst``
+   * - T12
+     - top, E16's views, each chain's scan ports in the channel beside its column, scan outputs timed in the flow (commit ``9265736``); built by ``make encoder-gds`` and kept by ``make signoff`` at that commit
+     - GDS, sign-off on the flow's layout
+     - -23.0 (sign-off; 1 endpoint, ``m_axi_awready`` to ``u_axi_writer.burst_count[2]``)
+     - -23.0
+     - -6.8 ps (FF, 8 endpoints); no scan-port miss in shift
+     - 0
+     - 0 (router: 14,808, 2,770, 1,913, 80, 16, 6, 6, 0)
+     - 8 slew pins (worst 587 ps); port skew 57.6 ps; one clock pin at 124.4 ps at TT; scan outputs met by +244.9 ps at worst on the ECO's reading (T11: ``scan_out[2]`` -110.4 ps); column offsets -1.7 to +24.0 ps at SS
+     - ``signoff.rst``
+   * - T12 ECO
+     - top, T12 with the stage of ``9265736`` (column step, reroute of the nets within 2 um on retry), in ``make signoff``
+     - ECO routing (stopped by hand in the second retry)
+     - +15.5 (ECO estimate, scan outputs included)
+     - 0
+     - +3.0 ps (ECO estimate)
+     - n/a
+     - 25 (router, after its first retry; 19 shorts with clock leaf nets at column 0's input stage); the second retry stopped by hand in its second pass
+     - 145 cells added or resized, 245 nets to route, 4 engine clock-pin buffers from the column step; 301 nets rerouted in a retry
+     - ``eco.rst``

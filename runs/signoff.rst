@@ -5,6 +5,69 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+One make signoff at commit 9265736 (E16 and T12)
+------------------------------------------------
+
+``make signoff`` ran at commit ``9265736`` in a clean clone whose ``build/`` held E16's engine
+stages (copied from the previous pass's clone) and the flow stages of top run T12, which ``make
+encoder-gds`` had built from synthesis just before in the same clone, from flow inputs equal by
+content to that commit's (the pin plan and the constraints; the commit added the ECO's column step,
+which the flow does not read). The engine's ECO stage had been run again at the commit with ``make
+engine-eco`` and repeated E16 exactly (the same final database by digest). Every flow stage of both
+levels was kept. The steps:
+
+.. code-block:: text
+
+   === engine-gds: passed in 13 s
+   === engine-eco: passed in 1 s           (eco_stage: engine inputs unchanged, the ECO's layout is kept)
+   === engine-views: passed in 237 s
+   === encoder-gds: passed in 249 s
+   === encoder-eco: FAILED in 7070 s       (stopped by hand in its second routing retry at 25 violations; runs/eco.rst)
+   === signoff-engine: passed in 1498 s    SIGNOFF PASS engine: 28 passed
+   === signoff-encoder: passed in 4629 s   SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical
+   === scan-sim: passed in 1053 s
+   === bist-sim: passed in 1064 s
+   @TARGETS@
+
+The run was then stopped before flat timing, the IR report and the hand-off, so that the pass could
+land within its session; those three steps were not run for T12. An earlier start of ``make
+signoff`` at ``f08fd9d`` on E16 and T11 is in ``runs/eco.rst`` (third round on T11): its top ECO
+was killed by the machine's out-of-memory killer and the run was stopped by hand after the engine's
+sign-off (``SIGNOFF PASS engine: 28 passed`` again).
+
+Top, run T12 (as routed by the flow)
+------------------------------------
+
+T12 is the top rebuilt from synthesis on E16's views with each chain's scan ports in the channel
+beside its column and the scan outputs timed in the flow's constraints. The flow took 6,643 s
+(ORFS's stage times) with no router violation (14,808, 2,770, 1,913, 80, 16, 6, 6, 0) and no
+global-routing overflow. Its ECO stopped in routing, so the sign-off judged the flow's layout. The
+pending rows were T11's (their patterns cover T12's open groups; their text was renewed for T12
+after the run):
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 25 items passed, 1237 s
+           fail slew/func/SS: 8 pins over; worst u_input_stage.acc_last$_DFF_P_/D 0.587 ns (at most 0.32), wire4671/A 0.3695 ns (at most 0.32)
+           fail slew/func/TT: 2 pins over; worst u_input_stage.acc_last$_DFF_P_/D 0.5828 ns (at most 0.32), wire4671/A 0.3677 ns (at most 0.32)
+   OPEN  slack        66 of 72 items passed, 1239 s
+           fail setup/func/SS: -0.022967 ns (at least 0), m_axi_awready to u_axi_writer.burst_count[2]$_SDFF_PN0_/D; 1 of 18645 endpoints miss, by 0.02297 ns in all
+           fail hold/func/FF: -0.006831 ns (at least 0), g_column[2].u_column_stage.frame_num_east[15]$_DFF_P_/QN to g_column[3].u_column_stage.frame_num_east[15]$_DFF_P_/D; 8 of 18496 endpoints miss, by 0.02373 ns in all
+   OPEN  clocks       38 of 44 items passed, 1872 s
+           fail port_skew/func/SS/clk: 0.057644 ns (at most 0.05), u_input_stage.st_data[141]$_DFF_P_/CLK at 0.5395, mean 0.5971; 8 of 564 port registers over
+           fail slew/func/TT: 124.38 ps (at most 60), g_column[2].u_column_stage.frame_num_east[6]$_DFF_P_/CLK; 1 of 8106 pins over
+
+Against T11 as routed: no scan-port miss in shift (T11: ``scan_out[2]`` -109.9 ps at 7 of 383
+scan outputs, ``scan_in[1]`` hold -22.2 ps); setup -23.0 ps against -25.4 ps (1 endpoint each, now
+``m_axi_awready`` to the AXI writer's burst counter); hold -6.8 ps at 8 endpoints against -14.4 ps
+at 22 (column 2's frame-number registers into column 3's, as before); slew 8 pins against 9, but
+the worst at 587 ps (``u_input_stage.acc_last/D``) against 389 ps; port skew 57.6 ps at 8 of 564
+registers against 61.0 ps at 53. One clock pin now reads 124.4 ps of slew at TT
+(``g_column[2].u_column_stage.frame_num_east[6]/CLK``), which T11 met. The scan shift simulation
+and the full BIST from the TAP passed on T12's and E16's netlists. The run renewed the top's figures
+in ``runs/signoff.csv`` (setup -22.967 ps, hold -6.831 ps, 38,185 cells in 6,655 um2, 362.0 mW);
+the engine's are unchanged.
+
 One make signoff at commit a4791be (E16 and T11 again)
 ------------------------------------------------------
 
