@@ -398,3 +398,33 @@ insertion rises from 569 ps at column 0 to 606 ps at column 3 at SS. The leaf ba
 every leaf up to the latest one within its tolerance and step, and does not aim each column's
 registers at its engines.
 
+
+E16 and T12
+-----------
+
+``make signoff`` at commit ``9265736`` ran the own checks after T12's sign-off (``bash
+scripts/check_targets.sh``, 757 s): 16 passed and 8 failed, the eight runs of the top's clock check.
+Every other figure is as for T11 above (engine utilization 53.9%, ``clk`` at x = 297.04 um,
+channels 11.99 um, hold buffers 3.42% and 6.15%, SLVT 5.4% and 6.9%, 36 chains of 1,439 to 1,442
+flip-flops with 77 lockup crossings, BIST 5,122 cycles at the engine).
+
+.. list-table:: Column registers against the engines' port registers (at most 8 ps), T12
+   :header-rows: 1
+
+   * - Mode, corner
+     - Columns 0 to 3 (engines 0 to 3; engines 4 to 7 within 1.2 ps of them)
+   * - func, SS
+     - -4.2, -1.4, +6.1 and +20.1 ps
+   * - func, FF
+     - -11.4, -10.6, -2.7 and +6.6 ps
+   * - shift, SS
+     - -4.5, -0.5, +6.2 and +19.8 ps
+   * - shift, FF
+     - -11.6, -9.9, -2.6 and +6.6 ps
+   * - capture and bist
+     - as func
+
+Against T11 (-11.8 to +24.3 ps at SS) the spread across the columns at SS fell from 36 to 24 ps,
+and columns 0 to 2 now pass at SS. This layout is the flow's own: the ECO's column step, which
+buffered the clock pins of engines 2, 3, 6 and 7 on its reading of this layout, did not route
+(``runs/eco.rst``).

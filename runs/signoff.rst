@@ -27,7 +27,8 @@ levels was kept. The steps:
    === signoff-encoder: passed in 4629 s   SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical
    === scan-sim: passed in 1053 s
    === bist-sim: passed in 1064 s
-   @TARGETS@
+   === targets: FAILED in 757 s            (16 passed, 8 failed: the column-register offsets, every mode and corner)
+   === flat-timing: stopped by hand at its start; ir-report and handoff not run
 
 The run was then stopped before flat timing, the IR report and the hand-off, so that the pass could
 land within its session; those three steps were not run for T12. An earlier start of ``make

@@ -32,7 +32,8 @@ unchanged. The steps (`runs/signoff.rst`):
     === signoff-encoder: passed in 4629 s   SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks, electrical
     === scan-sim: passed in 1053 s
     === bist-sim: passed in 1064 s
-    @TARGETS@
+    === targets: FAILED in 757 s            (16 passed, 8 failed: the column-register offsets, every mode and corner)
+    === flat-timing: stopped by hand at its start; ir-report and handoff not run
 
 The top's ECO did not finish, so the top's sign-off judged T12 as the flow routed it. Flat timing,
 the IR report and the hand-off views were not run in this pass: the run was stopped after the own
@@ -117,7 +118,7 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
 - T12's misses as routed (sign-off): setup -23.0 ps (1 endpoint), hold -6.8 ps at FF (8 endpoints),
   8 slew pins (587 ps at `u_input_stage.acc_last/D`), one clock pin at 124.4 ps at TT, port skew
   57.6 ps against 50. The ECO's estimates met each of them.
-- Column registers against the engines' port registers (own check, at most 8 ps): T12 at SS reads -4.2, -1.4, +6.1 and +20.1 ps for columns 0 to 3 (engines 0 to 3; 4 to 7 within 1.2 ps of them), at FF -11.4, -10.6, -2.7 and +6.6 ps, against T11's -11.8 to +24.3 ps at SS. The ECO's column step read T12 2.9 to 4.0 ps later than this check (+24.0 ps for column 3): the step takes the late arrival at SS with both corners loaded, the check the midpoint of early and late in a session of one corner. In func mode only column 3 at SS and columns 0 and 1 at FF are over 8 ps. The
+- Column registers against the engines' port registers (own check, at most 8 ps): T12 at SS reads -4.2, -1.4, +6.1 and +20.1 ps for columns 0 to 3 (engines 0 to 3; 4 to 7 within 1.2 ps of them), at FF -11.4, -10.6, -2.7 and +6.6 ps, against T11's -11.8 to +24.3 ps at SS. The ECO's column step read T12 2.9 to 4.0 ps later than this check (+24.0 ps for column 3): the step takes the late arrival at SS with both corners loaded, the check the midpoint of early and late in a session of one corner. In every mode column 3 at SS (+18.7 to +20.1 ps) and columns 0 and 1 at FF (-9.9 to -12.1 ps) are over 8 ps; the other columns pass. The
   ECO's column step is this pass's attempt at it; its round did not route, so its effect is not
   measured.
 - Flat timing, the IR report and the hand-off views were not rerun for T12 (the run was stopped
