@@ -138,8 +138,17 @@ for {set pass 1} {1} {incr pass} {
   # Registers on port paths must stay close to their mean arrival. An outlier joins a nearby leaf
   # of its own source near the mean. Early outliers left over get a delay buffer a leaf, and the
   # group is measured again.
+  # ECO_PORT_BALANCE=off leaves this step out. Every register it moves or delays changes two clock
+  # leaf nets, and the global router reroutes each changed net whole: on T12 its 36 moves rerouted
+  # the leaves of column 0's input stage, and 19 of the 25 router violations that two reruns of the
+  # named nets left unchanged were shorts with those leaf nets.
   set port_names [eco_port_registers $::env(ECO_PORT_SKIP)]
-  for {set round 1} {$round <= 3} {incr round} {
+  set port_rounds 3
+  if {[info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) eq "off"} {
+    set port_rounds 0
+    puts "eco: port-register balancing left out (ECO_PORT_BALANCE=off)"
+  }
+  for {set round 1} {$round <= $port_rounds} {incr round} {
     set registers [eco_clock_registers $clock]
     set leaves [eco_clock_leaves $registers]
     set group {}
@@ -534,11 +543,14 @@ for {set pass 1} {1} {incr pass} {
         dict set nets [$net getName] $net
       }
     }
-    # The signal nets of every cell within ECO_RIP_RADIUS of a violation go too
+    # The signal and clock nets of every cell within ECO_RIP_RADIUS of a violation go too
     # T11's second round stood at 30 shorts between its new hold buffers' nets and kept nets in the
     # rows beside them, and each reroute of the 51 named nets came back to the same 30: the kept
-    # wires around them left those nets no other way.
-    set radius [expr {[info exists ::env(ECO_RIP_RADIUS)] ? $::env(ECO_RIP_RADIUS) * $micron : 0}]
+    # wires around them left those nets no other way. The router repeats itself exactly on the same
+    # input (T12: the second retry took out the same 301 nets as the first, and its first iteration
+    # ended at the same 251 violations), so each retry widens the radius, and clock leaf nets without
+    # a rule beside the violations go too (T12: 19 of the 25 left were shorts with one).
+    set radius [expr {[info exists ::env(ECO_RIP_RADIUS)] ? $retry * $::env(ECO_RIP_RADIUS) * $micron : 0}]
     set beside 0
     if {$radius > 0} {
       set boxes {}
@@ -554,7 +566,8 @@ for {set pass 1} {1} {incr pass} {
           if {[$box xMax] >= $ax0 && [$box xMin] <= $ax1 && [$box yMax] >= $ay0 && [$box yMin] <= $ay1} {
             foreach iterm [$inst getITerms] {
               set net [$iterm getNet]
-              if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
+              if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]
+                  && [$net getNonDefaultRule] eq "NULL" && ![dict exists $nets [$net getName]]} {
                 dict set nets [$net getName] $net
                 incr beside
               }
