@@ -107,9 +107,9 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 # The top's ECO also times its scan outputs as the shift mode does (shift period and scan-port
 # budget of its constraints), drops the non-default rule of nets whose wires it keeps, pads its
 # new cells by one site, reroutes the nets within 2 um (then 4 um) of a violation that its router
-# leaves, leaves the port registers' clocks as the flow built them (their balancing reroutes whole
-# clock leaf nets, which T12's round could not route) and balances each engine's column registers
-# to the engine's port registers by the engine's own clock check. The column tolerance is 12 ps:
+# leaves, balances the port registers by delaying whole leaves (moving registers between leaves
+# reroutes whole clock leaf nets, which T12's round could not route) and balances each engine's
+# column registers to the engine's port registers by the engine's own clock check. The column tolerance is 12 ps:
 # the step reads the late arrival at the slow corner, 3.2 to 3.9 ps later than the own clock
 # check's midpoint of early and late arrival (T12: +9.3 and +24.0 ps here where the own check read
 # +6.1 and +20.1 ps), so 12 ps here stands for the own check's 8 ps (flow/common/eco.tcl says
@@ -117,7 +117,7 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 ENGINE_FIGURES = build/flow/encoder/engine_func_slow.txt
 ENGINE_ECO_ARGS ?=
 ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
-  ECO_PORT_BALANCE=off ECO_COLUMN_OFFSET=12 ECO_COLUMN_BLOCK=engine \
+  ECO_PORT_BALANCE=leaf ECO_COLUMN_OFFSET=12 ECO_COLUMN_BLOCK=engine \
   ECO_BLOCK_FIGURES=$(CURDIR)/$(ENGINE_FIGURES)
 export ECO_VARIANT ECO_FROM ENGINE_ECO_ARGS ENCODER_ECO_ARGS
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)

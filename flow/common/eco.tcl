@@ -138,17 +138,74 @@ for {set pass 1} {1} {incr pass} {
   # Registers on port paths must stay close to their mean arrival. An outlier joins a nearby leaf
   # of its own source near the mean. Early outliers left over get a delay buffer a leaf, and the
   # group is measured again.
-  # ECO_PORT_BALANCE=off leaves this step out. Every register it moves or delays changes two clock
-  # leaf nets, and the global router reroutes each changed net whole: on T12 its 36 moves rerouted
-  # the leaves of column 0's input stage, and 19 of the 25 router violations that two reruns of the
-  # named nets left unchanged were shorts with those leaf nets.
+  # Every register that this moves or delays changes its clock leaf nets, and the global router
+  # reroutes each changed net whole: on T12 its 36 moves rerouted the leaves of column 0's input
+  # stage, and 19 of the 25 router violations that two reruns of the named nets left unchanged were
+  # shorts with those leaf nets. ECO_PORT_BALANCE=leaf delays whole leaves instead: a leaf that
+  # holds early port registers and no late one gets a buffer in front of its driver, which changes
+  # only the short net into the driver (a probe on T12's layout: the leaf net kept its wires, the
+  # net into the driver and the buffer's own net were the only ones rerouted). Late outliers are
+  # left. ECO_PORT_BALANCE=off leaves the step out.
   set port_names [eco_port_registers $::env(ECO_PORT_SKIP)]
-  set port_rounds 3
-  if {[info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE) eq "off"} {
-    set port_rounds 0
+  set port_mode [expr {[info exists ::env(ECO_PORT_BALANCE)] ? $::env(ECO_PORT_BALANCE) : "move"}]
+  if {$port_mode ni {move leaf off}} {
+    error "eco: ECO_PORT_BALANCE must be move, leaf or off, not $port_mode"
+  }
+  set port_rounds [expr {$port_mode eq "off" ? 0 : 3}]
+  if {$port_mode eq "off"} {
     puts "eco: port-register balancing left out (ECO_PORT_BALANCE=off)"
   }
-  for {set round 1} {$round <= $port_rounds} {incr round} {
+  for {set round 1} {$round <= $port_rounds && $port_mode eq "leaf"} {incr round} {
+    set registers [eco_clock_registers $clock]
+    set leaves [eco_clock_leaves $registers]
+    set group {}
+    foreach name $port_names {
+      if {[dict exists $registers $name]} {
+        lappend group $name
+      }
+    }
+    set mean [eco_mean [lmap name $group {lindex [dict get $registers $name] 2}]]
+    set early_leaves [dict create]
+    set late_leaves [dict create]
+    set early 0
+    set late 0
+    set lowest 0.0
+    set highest 0.0
+    foreach name $group {
+      lassign [dict get $registers $name] iterm net arrival
+      set offset [expr {$arrival - $mean}]
+      set lowest [expr {min($lowest, $offset)}]
+      set highest [expr {max($highest, $offset)}]
+      if {$offset < -$tolerance} {
+        dict set early_leaves [$net getName] $net
+        incr early
+      } elseif {$offset > $tolerance / 2.0} {
+        # A leaf that also holds a register late by more than half the tolerance stays as it is,
+        # so that a buffer's delay does not push that register out
+        dict set late_leaves [$net getName] 1
+        if {$offset > $tolerance} {
+          incr late
+        }
+      }
+    }
+    set delayed 0
+    set held 0
+    dict for {key net} $early_leaves {
+      if {[dict exists $late_leaves $key] || ![dict exists $leaves $key]} {
+        incr held
+        continue
+      }
+      eco_leaf_delay $block $clock_master $net
+      incr delayed
+    }
+    puts [format "eco: %d port registers of %s, mean %.1f ps, from %+.1f to %+.1f ps; round %d: %d early on %d leaves, %d leaves delayed, %d held by a late register or no buffer driver; %d late" \
+      [llength $group] $clock $mean $lowest $highest $round $early [dict size $early_leaves] $delayed $held $late]
+    if {$delayed == 0} {
+      break
+    }
+    eco_refresh $spef $::eco_clock_nets
+  }
+  for {set round 1} {$round <= $port_rounds && $port_mode eq "move"} {incr round} {
     set registers [eco_clock_registers $clock]
     set leaves [eco_clock_leaves $registers]
     set group {}

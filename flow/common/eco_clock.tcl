@@ -267,3 +267,37 @@ proc eco_block_clock_buffer {block master iterm} {
   lappend ::eco_clock_nets $upstream $net
   return $buffer
 }
+
+# A buffer in front of a leaf driver, beside it: the leaf's registers all come later by its delay.
+# Only the short net into the driver changes, so the leaf net keeps its wires (a register moved
+# between leaves makes the global router reroute both leaf nets whole).
+proc eco_leaf_delay {block master leaf} {
+  set driver [eco_driver $leaf]
+  if {$driver eq ""} {
+    error "eco: no driver on [$leaf getName]"
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    error "eco: leaf driver [$inst getName] has no connected input A"
+  }
+  set upstream [$input getNet]
+  set name "clkeco_$::eco_clock_count"
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    incr ::eco_clock_count
+    set name "clkeco_$::eco_clock_count"
+  }
+  incr ::eco_clock_count
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_clock_nets $upstream $net
+  return $buffer
+}
