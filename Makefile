@@ -109,11 +109,11 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 # new cells by one site, reroutes the nets within 2 um (then 4 um) of a violation that its router
 # leaves, balances the port registers by delaying whole leaves (moving registers between leaves
 # reroutes whole clock leaf nets, which T12's round could not route) and balances each engine's
-# column registers to the engine's port registers by the engine's own clock check. The column tolerance is 12 ps:
-# the step reads the late arrival at the slow corner, 3.2 to 3.9 ps later than the own clock
-# check's midpoint of early and late arrival (T12: +9.3 and +24.0 ps here where the own check read
-# +6.1 and +20.1 ps), so 12 ps here stands for the own check's 8 ps (flow/common/eco.tcl says
-# why). The engine's ECO runs without them: its E16 round routed cleanly.
+# column registers to the engine's port registers by the engine's own clock check. The column
+# tolerance is 12 ps: the step reads the late arrival at the slow corner, 3.2 to 3.9 ps later than
+# the own clock check's midpoint of early and late arrival (T12: +9.3 and +24.0 ps here where the
+# own check read +6.1 and +20.1 ps), so 12 ps here stands for the own check's 8 ps
+# (flow/common/eco.tcl says why). The engine's ECO runs without them: its E16 round routed cleanly.
 ENGINE_FIGURES = build/flow/encoder/engine_func_slow.txt
 ENGINE_ECO_ARGS ?=
 ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
