@@ -108,7 +108,8 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 # budget of its constraints), drops the non-default rule of nets whose wires it keeps, pads its
 # new cells by one site, reroutes the nets within 2 um (then 4 um) of a violation that its router
 # leaves, balances the port registers by delaying whole leaves (moving registers between leaves
-# reroutes whole clock leaf nets, which T12's round could not route) and balances each engine's
+# reroutes whole clock leaf nets, which T12's round could not route), moves only far registers
+# whose clock pin is over the sign-off's 60 ps (read at the slow corner) and balances each engine's
 # column registers to the engine's port registers by the engine's own clock check. The column
 # tolerance is 12 ps: the step reads the late arrival at the slow corner, 3.2 to 3.9 ps later than
 # the own clock check's midpoint of early and late arrival (T12: +9.3 and +24.0 ps here where the
@@ -117,7 +118,7 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 ENGINE_FIGURES = build/flow/encoder/engine_func_slow.txt
 ENGINE_ECO_ARGS ?=
 ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
-  ECO_PORT_BALANCE=leaf ECO_COLUMN_OFFSET=12 ECO_COLUMN_BLOCK=engine \
+  ECO_PORT_BALANCE=leaf ECO_CLOCK_SLEW=60 ECO_COLUMN_OFFSET=12 ECO_COLUMN_BLOCK=engine \
   ECO_BLOCK_FIGURES=$(CURDIR)/$(ENGINE_FIGURES)
 export ECO_VARIANT ECO_FROM ENGINE_ECO_ARGS ENCODER_ECO_ARGS
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)

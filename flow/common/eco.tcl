@@ -108,18 +108,27 @@ for {set pass 1} {1} {incr pass} {
   # The tree builder's clustering can put a stray register into a cluster far away (T9: a register
   # of column 3 on a leaf 126 um off, 188 ps of clock slew at TT). A register whose leaf driver is
   # out of reach joins the nearest leaf of the same source, or gets a buffer of its own beside it.
+  # With ECO_CLOCK_SLEW set, only a far register whose clock pin is also slower than that (ps, the
+  # slowest of the loaded corners) is taken. On T12 the step moved two registers, and only one of
+  # them missed the sign-off's clock-pin limit (frame_num_east[6] of column 2, 131.5 ps here,
+  # 124.4 ps at TT against 60); the other (st_data_east[97] of column 0, 55.2 ps here) joined a
+  # leaf of column 0's input stage, whose reroute left the two shorts that stopped T12's second
+  # round.
   set ::eco_clock_nets {}
   set registers [eco_clock_registers $clock]
   set leaves [eco_clock_leaves $registers]
   set moved 0
   set buffered 0
+  set slew_kept 0
   dict for {name entry} $registers {
     lassign $entry iterm net arrival x y
-    if {![dict exists $leaves [$net getName]]} {
-      continue
-    }
-    lassign [dict get $leaves [$net getName]] leaf lx ly
-    if {abs($lx - $x) + abs($ly - $y) <= $reach} {
+    if {![eco_far_register $leaves $name $entry $reach]} {
+      if {[dict exists $leaves [$net getName]]} {
+        lassign [dict get $leaves [$net getName]] leaf lx ly
+        if {abs($lx - $x) + abs($ly - $y) > $reach} {
+          incr slew_kept
+        }
+      }
       continue
     }
     set target [eco_nearest_leaf $leaves $entry $reach -1e30 1e30]
@@ -131,7 +140,7 @@ for {set pass 1} {1} {incr pass} {
       incr buffered
     }
   }
-  puts "eco: $moved far registers moved to a nearer leaf, $buffered buffered"
+  puts "eco: $moved far registers moved to a nearer leaf, $buffered buffered, $slew_kept far registers left within the clock slew"
   eco_refresh $spef $::eco_clock_nets
 
   # Balance the port registers
@@ -686,12 +695,8 @@ for {set pass 1} {1} {incr pass} {
   set registers [eco_clock_registers $clock]
   set leaves [eco_clock_leaves $registers]
   dict for {name entry} $registers {
-    lassign $entry iterm net arrival x y
-    if {[dict exists $leaves [$net getName]]} {
-      lassign [dict get $leaves [$net getName]] leaf lx ly
-      if {abs($lx - $x) + abs($ly - $y) > $reach} {
-        incr far
-      }
+    if {[eco_far_register $leaves $name $entry $reach]} {
+      incr far
     }
   }
   set misses [expr {([sta::worst_slack_cmd max] < 0) + ([sta::worst_slack_cmd min] < 0) \

@@ -301,3 +301,25 @@ proc eco_leaf_delay {block master leaf} {
   lappend ::eco_clock_nets $upstream $net
   return $buffer
 }
+
+# A register whose leaf driver is out of reach and, with ECO_CLOCK_SLEW set, whose clock pin is
+# slower than that (ps, the slowest of the loaded corners)
+proc eco_far_register {leaves name entry reach} {
+  lassign $entry iterm net arrival x y
+  if {![dict exists $leaves [$net getName]]} {
+    return 0
+  }
+  lassign [dict get $leaves [$net getName]] leaf lx ly
+  if {abs($lx - $x) + abs($ly - $y) <= $reach} {
+    return 0
+  }
+  if {![info exists ::env(ECO_CLOCK_SLEW)] || $::env(ECO_CLOCK_SLEW) eq ""} {
+    return 1
+  }
+  set sta_name [string map {"\\[" "\[" "\\]" "\]"} $name]
+  set pin [get_pins -quiet "$sta_name/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    error "eco: no timing pin for the clock pin of $name"
+  }
+  return [expr {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)}]
+}
