@@ -439,3 +439,23 @@ router's count.
      - 25 (router, after its first retry; 19 shorts with clock leaf nets at column 0's input stage); the second retry stopped by hand in its second pass
      - 145 cells added or resized, 245 nets to route, 4 engine clock-pin buffers from the column step; 301 nets rerouted in a retry
      - ``eco.rst``
+   * - Leaf-delay check
+     - top, the stage on T12 to the end of its port step, then to the end of its global routing (scratch copies of the script, 4 threads)
+     - ECO clock steps; global routing
+     - -22.8 (ECO estimate, before repair)
+     - -22.8
+     - -8.4 ps (ECO estimate)
+     - n/a
+     - not run
+     - 27 early port registers on 7 leaves, 7 leaf buffers, none early after; 133 nets to route, 22 of them clock nets
+     - ``eco.rst``
+   * - T12 ECO 2
+     - top, T12 with the stage of ``3d30f52`` (port registers balanced by whole leaves, widening retry, column tolerance 12 ps), in ``make signoff``
+     - ECO routing (stopped: 2 violations left)
+     - +15.5 (ECO estimate, scan outputs included)
+     - 0
+     - +3.0 ps (ECO estimate)
+     - n/a
+     - 2 (router: 908, 29, 12, 6, 6, 2; both retries back to 2); both shorts of the leaf that the far-register step gave ``st_data_east[97]``
+     - 66 cells added or resized, 133 nets to route, 2 engine clock-pin buffers, 7 leaf buffers; hold cost of the clock steps 1.6 ps (first round 60.9 ps)
+     - ``eco.rst``
