@@ -459,3 +459,13 @@ router's count.
      - 2 (router: 908, 29, 12, 6, 6, 2; both retries back to 2); both shorts of the leaf that the far-register step gave ``st_data_east[97]``
      - 66 cells added or resized, 133 nets to route, 2 engine clock-pin buffers, 7 leaf buffers; hold cost of the clock steps 1.6 ps (first round 60.9 ps)
      - ``eco.rst``
+   * - T12 ECO 3
+     - top, T12 with the stage of ``00b09ff`` (as ECO 2, far registers moved only over 60 ps of clock slew), in ``make signoff``
+     - ECO, routing, extraction, GDS (the top's final layout)
+     - +11.5 (ECO extraction, scan outputs included)
+     - 0
+     - +1.6 ps (ECO extraction)
+     - n/a
+     - 0 (router: 885, 27, 10, 4, 4, 0)
+     - 66 cells added or resized, 131 nets routed in one pass; 1 far register moved, 7 leaf buffers, 2 engine clock-pin buffers
+     - ``eco.rst``
