@@ -428,3 +428,35 @@ Against T11 (-11.8 to +24.3 ps at SS) the spread across the columns at SS fell f
 and columns 0 to 2 now pass at SS. This layout is the flow's own: the ECO's column step, which
 buffered the clock pins of engines 2, 3, 6 and 7 on its reading of this layout, did not route
 (``runs/eco.rst``).
+
+
+E16 and T12 after its third ECO round
+-------------------------------------
+
+``make signoff`` at commit ``00b09ff`` ran the own checks after the top's sign-off (``bash
+scripts/check_targets.sh``, 537 s) on T12 after its third ECO round: 16 passed and 8 failed, the
+eight runs of the top's clock check. The other figures: engine utilization 53.9%, ``clk`` at
+x = 297.04 um in the centre channel, channels 11.99 um, hold buffers 3.42% (engine) and 6.16%
+(top, 4,068 cells), SLVT 5.4% and 6.9%, 36 chains with their lockups, BIST as before.
+
+.. list-table:: Column registers against the engines' port registers (at most 8 ps), T12 after ECO 3
+   :header-rows: 1
+
+   * - Mode, corner
+     - Engines 0 to 7
+   * - func, SS
+     - -3.1, -1.4, +6.9, -13.1, -3.5, -1.8, +6.6 and -13.7 ps
+   * - func, FF
+     - -10.8, -10.6, -2.2, -11.1, -11.3, -10.9, -3.1 and -12.1 ps
+   * - shift, SS
+     - -3.3, -0.5, +7.0, -13.3, -3.7, -0.8, +6.7 and -13.9 ps
+   * - shift, FF
+     - -10.9, -9.9, -2.0, -11.1, -11.4, -10.2, -3.0 and -12.0 ps
+   * - capture and bist
+     - as func
+
+The ECO's column step buffered the clock pins of engines 3 and 7, whose columns stood at +20.1 and
+about +19 ps in this check on T12 as routed. The buffers moved those pins from about 322 to 355 ps
+at SS (the pins' slew from 25 to 39 ps), where about 20 ps were wanted, so both columns overshot to
+-13 ps. At FF every column but 2 and 6 reads 10 to 12 ps early; the step reads the slow corner
+alone. Columns 0, 1, 2, 4, 5 and 6 pass at SS.

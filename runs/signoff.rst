@@ -5,6 +5,52 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+One make signoff at commit 00b09ff (E16 and T12 after its third ECO round)
+--------------------------------------------------------------------------
+
+``make signoff`` ran at commit ``00b09ff`` in the clean clone of the previous pass (``build/``
+linked to a folder outside it), which held E16's engine stages and T12's flow stages. Every flow
+stage of both levels was kept by content. The engine's ECO stage ran again because its script had
+changed, and repeated E16 exactly (final database ``2f7d618e...`` by digest, as before). The top's
+ECO stage ran its third round on T12 and routed (``runs/eco.rst``); sign-off judged that layout.
+The steps:
+
+.. code-block:: text
+
+   === engine-gds: passed in 13 s
+   === engine-eco: passed in 990 s         (E16 repeated: 7 cells, 13 nets, router 0)
+   === engine-views: passed in 190 s
+   === encoder-gds: passed in 204 s        (T12's flow stages kept)
+   === encoder-eco: passed in 2887 s       (third round on T12: 66 cells, 131 nets, router 0; promoted)
+   === signoff-engine: passed in 1076 s    SIGNOFF PASS engine: 28 passed
+   === scan-handoff: passed in 2 s
+   === signoff-encoder: FAILED in 3303 s   SIGNOFF FAIL encoder (not signed off): 26 passed; failed: slack, clocks, electrical
+   === scan-sim: passed in 694 s
+   === bist-sim: passed in 701 s
+   === targets: FAILED in 537 s            (16 passed, 8 failed: the column-register offsets)
+
+The top's three failed groups failed only on their pending rows, written for T12 as the flow
+routed it; nothing that the rows covered was left:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 26 items passed, 602 s
+           fail pending/*: nothing fails under the pending row encoder:electrical:*: remove the row
+   FAIL  slack        72 of 73 items passed, 604 s
+           fail pending/*: nothing fails under the pending row encoder:slack:*: remove the row
+   FAIL  clocks       44 of 45 items passed, 1092 s
+           fail pending/*: nothing fails under the pending row encoder:clocks:*: remove the row
+
+The run's figures for the top (``runs/signoff.csv``, recorded by this run): setup +10.7 ps at SS
+(func and bist; +150.2 ps in shift and capture), hold +1.6 ps at FF (+14.2 ps at SS, +8.9 ps at
+TT), port-register skew 41.0 ps against 50 (T12 as routed: 57.6 ps), the slowest clock pin
+47.1 ps at TT against 60 (124.4 ps), no slew pin over 320 ps (8), static IR 1.18% (8.28 mV),
+362.0 mW on the coding workload, 38,246 placed cells, no DRC violation, LVS and equivalence
+passed. The rows were removed at ``00c3e9d``. The scan shift simulation flushed all 36 chains and
+the full BIST from the TAP passed on the final netlists. Flat timing, the IR report and the
+hand-off ran after the own checks in the same run; their results are in their own records once
+read.
+
 One make signoff at commit 9265736 (E16 and T12)
 ------------------------------------------------
 
