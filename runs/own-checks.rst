@@ -455,8 +455,8 @@ x = 297.04 um in the centre channel, channels 11.99 um, hold buffers 3.42% (engi
    * - capture and bist
      - as func
 
-The ECO's column step buffered the clock pins of engines 3 and 7, whose columns stood at +20.1 and
-about +19 ps in this check on T12 as routed. The buffers moved those pins from about 322 to 355 ps
+The ECO's column step buffered the clock pins of engines 3 and 7, whose columns stood at +20.1 ps and
+within 1.2 ps of that in this check on T12 as routed. The buffers moved those pins from about 322 to 355 ps
 at SS (the pins' slew from 25 to 39 ps), where about 20 ps were wanted, so both columns overshot to
 -13 ps. At FF every column but 2 and 6 reads 10 to 12 ps early; the step reads the slow corner
 alone. Columns 0, 1, 2, 4, 5 and 6 pass at SS.
