@@ -618,3 +618,57 @@ at 336 ps and captured at 416 ps). The missing engine OCV traced on T10 applies 
 well. In shift the scan ports read worse than in the top's sign-off (``scan_out[2]`` -143.0 ps against
 -109.9 ps, ``scan_in[1]`` hold -45.5 ps against -22.2 ps), for the reason of the port budget's
 reference traced above. These paths were not traced further.
+
+
+E16 with T12 after its third ECO round
+--------------------------------------
+
+Flat timing of engine E16 with top T12 after its third ECO round, the flat-timing step of ``make
+signoff`` at ``00b09ff`` (2,520 s; eight sessions, none with an unannotated driver or an unmatched
+SPEF name). Worst slack by location (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup inside the top
+     - Setup across the boundary
+     - Hold inside an engine
+     - Hold inside the top
+     - Hold across the boundary
+   * - func, SS
+     - +17.0
+     - +61.5
+     - +16.2
+     - -0.3
+     - +15.1
+   * - func, FF
+     - +174.0
+     - +425.5
+     - +4.0
+     - +1.1
+     - -5.6
+   * - shift, SS
+     - +150.2
+     - +222.5
+     - +16.2
+     - -0.3
+     - +15.0
+   * - shift, FF
+     - +269.3
+     - +413.1
+     - +4.0
+     - +1.1
+     - -5.6
+
+Capture and bist add nothing to these. Setup meets in every session (+13.6 ps at SS, inside engine
+3, as in the engine's own sign-off). Two misses are left. At FF, two hold paths from engine 2 into
+column 2's registers miss (-5.6 ps, ``u_index_log.entries[4]`` to ``sts_entries_out[4]``, and
+-2.0 ps, ``bist_fail[4]`` to ``bist_fail_out[4]``); against E16 with T11 (-14.5 ps at FF) the
+boundary improved by 8.9 ps. The engine views carry no OCV derate (traced on T10), which the flat
+session applies inside the engine. At SS one input path misses by 0.3 ps (``m_axi_wready`` to
+``u_axi_writer.m_axi_wlast``), which the top's sign-off reads at +14.2 ps or more: its input delay
+is taken from the port budget's reference register, which the flat session picks among all the
+flat registers (as traced above). In shift the scan ports now meet (setup across the boundary
++222.5 ps, hold +15.0 ps at SS; T11: ``scan_out[2]`` -143.0 ps and ``scan_in[1]`` -45.5 ps). These
+paths were not traced further.

@@ -37,8 +37,8 @@ ECO stage repeated E16 exactly and the top's ECO stage ran its third round on T1
     === bist-sim: passed in 701 s
     === targets: FAILED in 537 s            (16 passed, 8 failed: the column-register offsets)
 
-Flat timing, the IR report and the hand-off views ran after the own checks in the same run; their
-figures are not yet read into this README, whose rows for them still name E16 with T11.
+Flat timing (2,520 s), the IR report (65 s) and the hand-off views (73 s) then passed in the same
+run: `signoff.sh: 2 failed (signoff-encoder targets) in 10782 s`.
 
 - Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF).
 - Top T12 after its third ECO round: every check that sign-off makes passes except the three stale
@@ -63,7 +63,7 @@ The figures below come from E16 and from T12 after its third ECO round, both fro
 | Slew at most 320 ps | met at both levels (T12 as routed: 8 pins over, worst 587 ps) | E16, T12 after ECO 3 |
 | Clock-pin slew at TT at most 60 ps; port registers within sign-off's bound of their mean | engine met; top: slowest clock pin 47.1 ps at TT, port registers up to 41.0 ps from their mean against 50 (T12 as routed: 124.4 ps and 57.6 ps) | E16, T12 after ECO 3 |
 | Engine insertion delay at most 300 ps at SS | 280 ps | E16 |
-| Engine registers at most 650 ps from the top's clk port at SS | engine pins at 319.9 to 322.3 ps plus 280 ps, about 600 ps | T11 (not read for T12) |
+| Engine registers at most 650 ps from the top's clk port at SS | engine clock pins at 321.2 to 326.4 ps, and 354.6 and 355.7 ps for engines 3 and 7 behind the column step's buffers (own clock check), plus 280 ps: at most about 636 ps | E16, T12 after ECO 3 |
 | Static IR: engine's share 0.6%, top's 1.8% | engine 0.51% (3.59 mV); top 1.18% (8.28 mV) in sign-off's IR check, with the image-coding workload | E16, T12 after ECO 3 (sign-off) |
 | Throughput at least 8.9 pixels a cycle | 10.74 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
 | Engine utilization 53% (own check 51% to 55%) within an outline of at most 18,700 um2 | 53.9% in 18,646 um2 | E16 |
@@ -110,10 +110,11 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   added about 33 ps at those pins, overshot +20.1 ps), the other six -3.5 to +6.9 ps; at FF six
   columns read -10.6 to -12.1 ps (columns 2 and 6 pass). The step reads the slow corner alone, and
   one buffer a pin is its only size of step there.
-- Flat timing, the IR report and the hand-off views ran after the own checks in the run at
-  `00b09ff`; their figures are not yet read into the records, whose last figures are of E16 with
-  T11 (`runs/flat-timing.rst`: boundary hold -14.5 ps at FF, `scan_out[2]` -143.0 ps in shift
-  against the flat reference register).
+- Flat timing of E16 with T12 after ECO 3 (own check, `runs/flat-timing.rst`): setup met in every
+  session; hold -5.6 ps at FF on two paths from engine 2 into column 2 (E16 with T11: -14.5 ps),
+  where the engine views carry no OCV, and -0.3 ps at SS on `m_axi_wready` to
+  `u_axi_writer.m_axi_wlast`, read against the flat session's own port-budget reference (sign-off
+  reads +14.2 ps or more). The scan ports meet in shift (T11: `scan_out[2]` -143.0 ps).
 - The engine views carry no OCV derate, so flat timing stays the check of the boundary.
 - DRT-1231 (a pin without access, `u_apb_regs.status_copy[83]/SE`) stops the router's first
   attempt in every top ECO round and in a fresh router session on T12's untouched layout; the
