@@ -461,7 +461,7 @@ router's count.
      - ``eco.rst``
    * - T12 ECO 3
      - top, T12 with the stage of ``00b09ff`` (as ECO 2, far registers moved only over 60 ps of clock slew), in ``make signoff``
-     - ECO, routing, extraction, GDS (the top's final layout)
+     - ECO, routing, extraction, GDS, sign-off: ``SIGNOFF PASS encoder: 29 passed`` (sign-off run at ``00c3e9d``; setup +10.7 ps, hold +1.6 ps at FF)
      - +11.5 (ECO extraction, scan outputs included)
      - 0
      - +1.6 ps (ECO extraction)

@@ -51,6 +51,27 @@ the full BIST from the TAP passed on the final netlists. Flat timing, the IR rep
 hand-off ran after the own checks in the same run; their results are in their own records once
 read.
 
+Sign-off of the top at commit 00c3e9d (T12 after its third ECO round)
+---------------------------------------------------------------------
+
+Once the three stale rows were removed (``00c3e9d``), the top's sign-off ran again on the same
+layout, views and netlists as the run above, in the same clone, as the step of ``make signoff``
+runs it but with a folder of its own (``signoff run -j 8 --out build/signoff-rerun/encoder --record
+signoff/encoder.toml``; 3,212 s, the DRC check last). It ran beside that run's flat-timing,
+IR-report and hand-off steps, which read the first run's folder.
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  drc          3 of 3 items passed, 3212 s
+   SIGNOFF PASS encoder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It recorded the same figures as the run at ``00b09ff`` (``runs/signoff.csv`` unchanged by it). This
+is a sign-off run of the top alone, outside ``make signoff``: both levels have not yet passed in
+one ``make signoff``.
+
 One make signoff at commit 9265736 (E16 and T12)
 ------------------------------------------------
 

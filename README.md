@@ -18,10 +18,12 @@ recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-The engine is signed off. The top's layout after its third ECO round on T12 meets every check that
-its sign-off makes; its sign-off run in `make signoff` at commit `00b09ff` failed only on three
-pending rows that had nothing left under them (they were written for T12 as the flow routed it and
-were removed at `00c3e9d`). The figures below come from that run, in a clean clone whose `build/`
+Both levels are signed off on their final layouts, in two runs: the engine (E16) in `make
+signoff` at commit `00b09ff`, and the top (T12 after its third ECO round) in a sign-off run of its
+own at commit `00c3e9d` on the layout that `make signoff` at `00b09ff` built: `SIGNOFF PASS
+encoder: 29 passed`. Inside that `make signoff` the top's sign-off failed only on three pending
+rows that had nothing left under them (written for T12 as the flow routed it, removed at
+`00c3e9d`). One `make signoff` with both levels passing, and the own checks, are still open. The figures below come from that run, in a clean clone whose `build/`
 held E16's engine stages and T12's flow stages; every flow stage was kept by content, the engine's
 ECO stage repeated E16 exactly and the top's ECO stage ran its third round on T12
 (`runs/signoff.rst`, `runs/eco.rst`):
@@ -41,11 +43,10 @@ Flat timing (2,520 s), the IR report (65 s) and the hand-off views (73 s) then p
 run: `signoff.sh: 2 failed (signoff-encoder targets) in 10782 s`.
 
 - Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF).
-- Top T12 after its third ECO round: every check that sign-off makes passes except the three stale
-  pending rows: setup +10.7 ps at SS, hold +1.6 ps at FF, port skew 41.0 ps against 50, the
-  slowest clock pin 47.1 ps at TT against 60, no slew pin over 320 ps, DRC, LVS, IR (1.18%),
-  equivalence, rtl, gate-level simulation, crossings, levels and the goals. A sign-off run of the
-  top without those rows has not finished in this pass.
+- Top T12 after its third ECO round: `SIGNOFF PASS encoder: 29 passed` (sign-off run at `00c3e9d`,
+  3,212 s, `runs/signoff.rst`): setup +10.7 ps at SS, hold +1.6 ps at FF, port skew 41.0 ps
+  against 50, the slowest clock pin 47.1 ps at TT against 60, no slew pin over 320 ps, DRC, LVS,
+  IR (1.18%), equivalence, rtl, gate-level simulation, crossings, levels and the goals.
 - The top's ECO stage routed, for the first time since T9's rounds on the old outline; the seven
   rounds on T10, T11 and T12 before it did not. What held the earlier rounds was traced to the clock steps' changes to clock leaf nets in column 0's
   input stage: port registers moved between leaves, and one far register moved onto a leaf there
@@ -89,8 +90,8 @@ Closed in this pass:
   clock pin is over 60 ps at the slow corner (the one register that T12's second round moved
   without need caused its last two shorts). The third round on T12 routed in one pass (router
   885, 27, 10, 4, 4, 0; `runs/eco.rst`).
-- On that layout the top's sign-off finds no miss in slack, clocks or electrical: setup +10.7 ps,
-  hold +1.6 ps, port skew 41.0 ps, clock-pin slew 47.1 ps, no slew pin (T12 as the flow routed it:
+- The top's sign-off on that layout: `SIGNOFF PASS encoder: 29 passed` (setup +10.7 ps, hold
+  +1.6 ps, port skew 41.0 ps, clock-pin slew 47.1 ps, no slew pin; T12 as the flow routed it:
   -23.0 ps, -6.8 ps, 57.6 ps, 124.4 ps, 8 pins). Its three pending rows were removed.
 - A reroute retry in the stage now widens its radius and takes the clock leaf nets beside the
   violations; the router had repeated itself exactly on the same input (T12's first round).
@@ -102,9 +103,10 @@ Closed in this pass:
 
 Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.rst`, `runs/eco.rst`):
 
-- The top is not yet signed off: its sign-off in the run at `00b09ff` failed on the three stale
-  pending rows alone, and a sign-off run without them had not finished when this README was
-  written. One clean `make signoff` with both levels passing is still to be run.
+- One `make signoff` with both levels passing: the top passed in a sign-off run of its own at
+  `00c3e9d`, after its sign-off inside `make signoff` at `00b09ff` had failed on the three stale
+  pending rows alone. A full `make signoff` at the current commit (about 3 hours on this machine
+  with every flow stage kept) was not run in this pass.
 - Column registers against the engines' port registers (own check, at most 8 ps), T12 after ECO 3:
   at SS columns 3 and 7 read -13.1 and -13.7 ps (the column step's clock-pin buffers, which
   added about 33 ps at those pins, overshot +20.1 ps), the other six -3.5 to +6.9 ps; at FF six
