@@ -23,9 +23,10 @@ signoff` at commit `00b09ff`, and the top (T12 after its third ECO round) in a s
 own at commit `00c3e9d` on the layout that `make signoff` at `00b09ff` built: `SIGNOFF PASS
 encoder: 29 passed`. Inside that `make signoff` the top's sign-off failed only on three pending
 rows that had nothing left under them (written for T12 as the flow routed it, removed at
-`00c3e9d`). One `make signoff` with both levels passing, and the own checks, are still open. The figures below come from that run, in a clean clone whose `build/`
-held E16's engine stages and T12's flow stages; every flow stage was kept by content, the engine's
-ECO stage repeated E16 exactly and the top's ECO stage ran its third round on T12
+`00c3e9d`). Still open: one `make signoff` in which both levels pass, and the own check of the
+column-register offsets. The steps below are those of the run at `00b09ff`, in a clean clone whose
+`build/` held E16's engine stages and T12's flow stages; every flow stage was kept by content, the
+engine's ECO stage repeated E16 exactly and the top's ECO stage ran its third round on T12
 (`runs/signoff.rst`, `runs/eco.rst`):
 
     === engine-eco: passed in 990 s         (E16 repeated exactly)
@@ -48,9 +49,9 @@ run: `signoff.sh: 2 failed (signoff-encoder targets) in 10782 s`.
   against 50, the slowest clock pin 47.1 ps at TT against 60, no slew pin over 320 ps, DRC, LVS,
   IR (1.18%), equivalence, rtl, gate-level simulation, crossings, levels and the goals.
 - The top's ECO stage routed, for the first time since T9's rounds on the old outline; the seven
-  rounds on T10, T11 and T12 before it did not. What held the earlier rounds was traced to the clock steps' changes to clock leaf nets in column 0's
-  input stage: port registers moved between leaves, and one far register moved onto a leaf there
-  although its clock pin met the sign-off's limit. The stage now balances port registers by
+  rounds on T10, T11 and T12 before it did not. What held them was traced to the clock steps'
+  changes to clock leaf nets in column 0's input stage: port registers moved between leaves, and
+  one far register moved onto a leaf there although its clock pin met the sign-off's limit. The stage now balances port registers by
   whole leaves (a buffer in front of a leaf's driver, which leaves the leaf net's wires) and moves
   a far register only when its clock pin is over 60 ps (`runs/eco.rst`).
 
