@@ -98,9 +98,10 @@ Closed in this pass:
   violations; the router had repeated itself exactly on the same input (T12's first round).
 - The column step's tolerance is 12 ps, the own check's 8 ps on the step's reading, which is 3.2 to
   3.9 ps later (late arrival with both corners loaded against the check's midpoint).
-- CI: a dry run of `.ci/run` from a clean clone of commit `fcb1cb5`, with an empty `HOME`, passed
-  12 of 12 steps in 25 minutes while the top's ECO shared the machine (`test: 12 passed, 0 failed
-  in 1505 s`).
+- CI: dry runs of `.ci/run` from clean clones with an empty `HOME`: commit `fcb1cb5` passed 12 of
+  12 steps in 25 minutes while the top's ECO shared the machine (`test: 12 passed, 0 failed in
+  1505 s`), and commit `3cc3c4d` (the ECO stage and pending rows of this pass) in 21 minutes
+  (`test: 12 passed, 0 failed in 1254 s`).
 
 Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.rst`, `runs/eco.rst`):
 
@@ -146,9 +147,9 @@ sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both le
 encoder bench again with the grant-latency checker bound into every engine (`make bench-bound`),
 takes the engine through placement with the project's flow and floorplan checks, writes the
 engine's placed timing views, and runs sign-off's early checks on the placed engine and the
-synthesised top. A dry run of `.ci/run` from a clean clone of commit `fcb1cb5`, with an empty
-`HOME` and 8 flow threads, passed 12 of 12 steps in 25 minutes while the top's ECO shared the
-machine (`test: 12 passed, 0 failed in 1505 s`).
+synthesised top. A dry run of `.ci/run` from a clean clone of commit `3cc3c4d`, with an empty
+`HOME` and 8 flow threads, passed 12 of 12 steps in 21 minutes (`test: 12 passed, 0 failed in
+1254 s`).
 
 The full build and sign-off is `make signoff`: the engine to GDS, its ECO stage and views, the top
 to GDS and its ECO stage, sign-off of each level (each renews `runs/signoff.csv`), the scan hand-off
