@@ -5,6 +5,42 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+One make signoff at commit 7c45d5e (both levels signed off)
+------------------------------------------------------------
+
+``make signoff`` ran at commit ``7c45d5e`` in the same clean clone as the run at ``00b09ff`` below,
+on the stages that run had built. Between the two commits the only change among the files that
+sign-off and the stages read was the removal of the top's three stale pending rows (``00c3e9d``);
+every flow stage and both ECO stages were kept by content, so sign-off judged E16 and T12 after
+its third ECO round, the same layouts as below. The steps (``build/signoff-steps``, the run's log):
+
+.. code-block:: text
+
+   === engine-gds: passed in 8 s
+   === engine-eco: passed in 1 s           (E16 kept)
+   === engine-views: passed in 146 s
+   === encoder-gds: passed in 159 s        (T12's flow stages kept)
+   === encoder-eco: passed in 24 s         (T12 after its third ECO round kept)
+   === signoff-engine: passed in 986 s     SIGNOFF PASS engine: 28 passed
+   === scan-handoff: passed in 2 s
+   === signoff-encoder: passed in 3101 s   SIGNOFF PASS encoder: 29 passed
+   === scan-sim: passed in 525 s
+   === bist-sim: passed in 433 s
+   === targets: FAILED in 469 s            (16 passed, 8 failed: the column-register offsets)
+   === flat-timing: passed in 2347 s
+   === ir-report: passed in 66 s
+   === handoff: passed in 76 s
+   signoff.sh: 1 failed (targets) in 7200 s
+
+Both levels passed in one run: ``SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`` and ``SIGNOFF PASS encoder: 29 passed; not applicable: frozen,
+antenna, rebuilt, faults, record``. Each run recorded the figures that ``runs/signoff.csv`` already
+held (the file was unchanged after the run): engine setup +13.6 ps and hold +4.0 ps; top setup
++10.7 ps and hold +1.6 ps, 362.02 mW, die 227,962 um2. The only failed step is the own checks'
+column-register offsets, eight checks (one a mode and corner) with the same readings as the run at
+``00b09ff`` (``runs/own-checks.rst``); flat timing read the same figures as that run
+(``runs/flat-timing.rst``), and the IR report the same drops.
+
 One make signoff at commit 00b09ff (E16 and T12 after its third ECO round)
 --------------------------------------------------------------------------
 
