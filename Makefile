@@ -110,16 +110,20 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 # leaves, balances the port registers by delaying whole leaves (moving registers between leaves
 # reroutes whole clock leaf nets, which T12's round could not route), moves only far registers
 # whose clock pin is over the sign-off's 60 ps (read at the slow corner) and balances each engine's
-# column registers to the engine's port registers by the engine's own clock check. The column
-# tolerance is 12 ps: the step reads the late arrival at the slow corner, 3.2 to 3.9 ps later than
-# the own clock check's midpoint of early and late arrival (T12: +9.3 and +24.0 ps here where the
-# own check read +6.1 and +20.1 ps), so 12 ps here stands for the own check's 8 ps
-# (flow/common/eco.tcl says why). The engine's ECO runs without them: its E16 round routed cleanly.
+# column registers to the engine's port registers by the engine's own clock check at both corners,
+# reading insertions as the own clock check does. The column tolerance is 6 ps, 2 ps inside the
+# own check's 8 ps, for the nets that the step times on placement estimates. The step's leaf delays
+# are off (ECO_COLUMN_LEAVES=0): on T12 they brought every column within 6.8 ps at both corners on
+# the step's reading, but the two rounds that used them (43 and 37 leaf buffers in the column
+# channel) stopped in routing with 15 and 10 violations there (runs/eco.rst), so only the clock-pin
+# buffers, sized by trial, are used (flow/common/eco.tcl says why). The engine's ECO runs without
+# these settings: its E16 round routed cleanly.
 ENGINE_FIGURES = build/flow/encoder/engine_func_slow.txt
+ENGINE_FIGURES_FAST = build/flow/encoder/engine_func_fast.txt
 ENGINE_ECO_ARGS ?=
 ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
-  ECO_PORT_BALANCE=leaf ECO_CLOCK_SLEW=60 ECO_COLUMN_OFFSET=12 ECO_COLUMN_BLOCK=engine \
-  ECO_BLOCK_FIGURES=$(CURDIR)/$(ENGINE_FIGURES)
+  ECO_PORT_BALANCE=leaf ECO_CLOCK_SLEW=60 ECO_COLUMN_OFFSET=6 ECO_COLUMN_LEAVES=0 ECO_COLUMN_BLOCK=engine \
+  ECO_BLOCK_FIGURES=$(CURDIR)/$(ENGINE_FIGURES),$(CURDIR)/$(ENGINE_FIGURES_FAST)
 export ECO_VARIANT ECO_FROM ENGINE_ECO_ARGS ENCODER_ECO_ARGS
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
@@ -138,20 +142,21 @@ encoder-eco: engine-figures
 	bash scripts/eco_stage.sh encoder
 
 # The engine's port-register insertion behind its clock pin by pin slew, from its own clock check
-# in func mode at SS on its final layout, for the top's column step
+# in func mode at SS and at FF on its final layout, for the top's column step
 nldm = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 engine_results = build/flow/engine/results/asap7/engine/base
+engine_figures = mkdir -p $(dir $(1)) && rm -f $(1) && \
+	env CHECK_DB=$(engine_results)/6_final.odb CHECK_SPEF=$(engine_results)/6_final.spef \
+	  CHECK_LIBS="$$(ls $(nldm)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_$(2)_* \
+	    $(nldm)/{fakeram_256x64,fakeram_256x128,fakeregfile_64x64}.lib | tr '\n' ' ')" \
+	  CHECK_SDC=constraints/engine_func.sdc CHECK_LEVEL=engine CHECK_MODE=func CHECK_CORNER=$(3) \
+	  CHECK_FIGURES=$(1) openroad -no_init -exit scripts/check_clocks.tcl \
+	  > $(1:.txt=.log) 2>&1 || { tail -n 5 $(1:.txt=.log); exit 1; }; \
+	test -s $(1)
 .PHONY: engine-figures
 engine-figures:
-	mkdir -p $(dir $(ENGINE_FIGURES))
-	rm -f $(ENGINE_FIGURES)
-	env CHECK_DB=$(engine_results)/6_final.odb CHECK_SPEF=$(engine_results)/6_final.spef \
-	  CHECK_LIBS="$$(ls $(nldm)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_* \
-	    $(nldm)/{fakeram_256x64,fakeram_256x128,fakeregfile_64x64}.lib | tr '\n' ' ')" \
-	  CHECK_SDC=constraints/engine_func.sdc CHECK_LEVEL=engine CHECK_MODE=func CHECK_CORNER=slow \
-	  CHECK_FIGURES=$(ENGINE_FIGURES) openroad -no_init -exit scripts/check_clocks.tcl \
-	  > $(ENGINE_FIGURES:.txt=.log) 2>&1 || { tail -n 5 $(ENGINE_FIGURES:.txt=.log); exit 1; }
-	test -s $(ENGINE_FIGURES)
+	$(call engine_figures,$(ENGINE_FIGURES),SS,slow)
+	$(call engine_figures,$(ENGINE_FIGURES_FAST),FF,fast)
 
 engine-eco-run:
 	$(call eco,engine,$(ENGINE_ECO_ARGS))

@@ -55,11 +55,14 @@ level_args=${level^^}_ECO_ARGS
 # (the block figures that the column step reads count by their content)
 inputs=(flow/common/eco*.tcl "$source_db" "$spef")
 if [[ "${!level_args:-}" =~ ECO_BLOCK_FIGURES=([^ ]+) ]]; then
-  if [ ! -s "${BASH_REMATCH[1]}" ]; then
-    echo "eco_stage: missing ${BASH_REMATCH[1]}" >&2
-    exit 1
-  fi
-  inputs+=("${BASH_REMATCH[1]}")
+  IFS=, read -r -a figures <<< "${BASH_REMATCH[1]}"
+  for file in "${figures[@]}"; do
+    if [ ! -s "$file" ]; then
+      echo "eco_stage: missing $file" >&2
+      exit 1
+    fi
+    inputs+=("$file")
+  done
 fi
 digest="$(cat "${inputs[@]}" | sha256sum | cut -d' ' -f1) $from $ECO_ARGS ${!level_args:-}"
 if [ -f "$eco/6_final.odb" ] && cmp -s "$eco/6_final.odb" "$base/6_final.odb" && \

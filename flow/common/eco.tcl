@@ -260,114 +260,218 @@ for {set pass 1} {1} {incr pass} {
 
   # Balance the column registers to their engine
   # The registers that launch into a hardened block or capture from it should meet, on their mean,
-  # the block's port registers: its clock pin's arrival plus their insertion behind the pin, from
-  # the block's own clock check at the pin's slew (ECO_BLOCK_FIGURES, for the blocks of master
-  # ECO_COLUMN_BLOCK). The flow balances every leaf to the latest one at placement estimates; on
-  # T11's routed tree the columns stood -11.8 to +24.3 ps from their engines at SS. Arrivals are
-  # read at the slow corner without derates, as the own check reads them. A block whose column
-  # registers are late gets a buffer in front of its clock pin; the earliest column registers of a
-  # block whose column is early get a buffer a leaf, as many as the column's mean needs at a guessed
-  # 15 ps a buffer. ECO_COLUMN_OFFSET is the offset left alone. The step is taken once a pass: the
-  # next pass, on its own extraction, measures what the buffers did.
+  # the block's port registers: its clock pin's insertion plus their insertion behind the pin, from
+  # the block's own clock check at the pin's slew (ECO_BLOCK_FIGURES: one table a corner, for the
+  # blocks of master ECO_COLUMN_BLOCK). The flow balances every leaf to the latest one at placement
+  # estimates; on T11's routed tree the columns stood -11.8 to +24.3 ps from their engines at SS.
+  # Insertions are read as the own clock check reads them (midway between early and late, derates
+  # removed) at every loaded corner: the top's trunk to an engine pin is mostly wire and the
+  # engine's tree mostly cells, so the offset moves between corners (T12 after its third round:
+  # engine 0 at -3.1 ps at SS and -10.8 ps at FF). A block whose worse corner is beyond
+  # ECO_COLUMN_OFFSET is mended by trial, each edit timed at once on estimated nets and kept only
+  # if it brings the worse corner's offset down. A late column gets a buffer in front of the
+  # block's clock pin, of the strength that serves best (T12's third round, with one strength for
+  # all, overshot by about 13 ps). An early column gets delay buffers in front of leaf drivers, one
+  # leaf at a time (below). Only the short net into a leaf driver changes, as with the port
+  # registers.
   if {[info exists ::env(ECO_COLUMN_OFFSET)] && $::env(ECO_COLUMN_OFFSET) ne ""} {
     set column_tolerance $::env(ECO_COLUMN_OFFSET)
-    set handle [open $::env(ECO_BLOCK_FIGURES)]
-    set block_table {}
-    foreach line [split [read $handle] "\n"] {
-      if {[string match "#*" $line] || [string trim $line] eq ""} {
-        continue
+    set block_tables [dict create]
+    foreach file [split $::env(ECO_BLOCK_FIGURES) ","] {
+      set handle [open $file]
+      set lines {}
+      set table_corner ""
+      foreach line [split [read $handle] "\n"] {
+        if {[regexp {^#.*, [^ ]+ [^ ]+ ([^ ,]+), insertion} $line -> named]} {
+          set table_corner $named
+        }
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+          continue
+        }
+        if {[llength $line] != 7} {
+          error "eco: unread line in $file: $line"
+        }
+        lappend lines $line
       }
-      if {[llength $line] != 7} {
-        error "eco: unread line in $::env(ECO_BLOCK_FIGURES): $line"
+      close $handle
+      if {$table_corner ni $::env(CORNERS)} {
+        error "eco: $file names no loaded corner ($::env(CORNERS)) in its header"
       }
-      lappend block_table $line
+      dict set block_tables $table_corner $lines
     }
-    close $handle
+    foreach corner $::env(CORNERS) {
+      if {![dict exists $block_tables $corner]} {
+        error "eco: ECO_BLOCK_FIGURES has no table for corner $corner"
+      }
+    }
+    unset_timing_derate
+    set registers [eco_clock_registers $clock]
+    set leaves [eco_clock_leaves $registers]
     set columns [dict create]
+    set owner [dict create]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $::env(ECO_COLUMN_BLOCK) && [$inst findITerm $clock] ne "NULL"} {
         set sta_name [string map {"\\[" "\[" "\\]" "\]"} [$inst getName]]
-        dict set columns [$inst getName] [list $inst $sta_name [eco_column_registers $sta_name $clock]]
+        set pins {}
+        foreach member [eco_column_registers $sta_name $clock] {
+          if {![dict exists $registers $member]} {
+            continue
+          }
+          lappend pins [dict get $::eco_register_pins $member]
+          dict lappend owner $member [$inst getName]
+        }
+        if {[llength $pins] == 0} {
+          error "eco: no column register on $clock for [$inst getName]"
+        }
+        dict set columns [$inst getName] [list $inst $sta_name $pins]
       }
     }
     if {[dict size $columns] == 0} {
       error "eco: ECO_COLUMN_OFFSET is set, but no $::env(ECO_COLUMN_BLOCK) has a $clock pin"
     }
-    unset_timing_derate
-    set registers [eco_clock_registers $clock]
-    set offsets [dict create]
-    dict for {name entry} $columns {
-      lassign $entry inst sta_name members
-      set pin [get_pins "$sta_name/$clock"]
-      set pin_arrival [get_property $pin arrival_max_rise]
-      set meets [expr {$pin_arrival + [eco_block_insertion $block_table $clock [get_property $pin slew_max_rise]]}]
-      set arrivals {}
-      foreach member $members {
-        if {[dict exists $registers $member]} {
-          lappend arrivals [lindex [dict get $registers $member] 2]
-        }
-      }
-      if {[llength $arrivals] == 0} {
-        error "eco: no column register on $clock for $name"
-      }
-      set mean [eco_mean $arrivals]
-      dict set offsets $name [expr {$mean - $meets}]
-      puts [format "eco: %s column of %d registers, mean %.1f ps, block meets %.1f ps, offset %+.1f ps" \
-        $name [llength $arrivals] $mean $meets [expr {$mean - $meets}]]
-    }
-    # A buffer's delay at a leaf, as the first step's guess
-    set step_delay 15.0
-    set late_members [dict create]
-    dict for {name offset} $offsets {
-      if {$offset > $column_tolerance} {
-        foreach member [lindex [dict get $columns $name] 2] {
-          dict set late_members $member 1
-        }
-      }
-    }
+    set names [lsort [dict keys $columns]]
+    set offsets [eco_column_offsets $columns $block_tables $clock $names]
+    set start_offsets $offsets
     set pin_buffers 0
-    set delayed [dict create]
-    dict for {name offset} $offsets {
-      lassign [dict get $columns $name] inst sta_name members
-      if {$offset > $column_tolerance} {
-        eco_block_clock_buffer $block $clock_master [$inst findITerm $clock]
-        incr pin_buffers
-      } elseif {$offset < -$column_tolerance} {
-        # The earliest registers, as many as bring the mean up by the offset
-        set candidates {}
-        foreach member $members {
-          if {[dict exists $registers $member] && ![dict exists $late_members $member]} {
-            lappend candidates [list $member [lindex [dict get $registers $member] 2]]
-          }
+    set leaf_buffers 0
+    set masters [eco_clock_buffer_masters $clock_master]
+    # A late column: the buffer in front of the block's clock pin that serves best, or none
+    foreach name $names {
+      lassign [dict get $columns $name] inst sta_name pins
+      set current [dict get $offsets $name]
+      set score [eco_column_score $current]
+      if {$score <= $column_tolerance || [eco_column_mean $current] <= 0} {
+        continue
+      }
+      set buffer [eco_block_clock_buffer $block [lindex $masters 0] [$inst findITerm $clock]]
+      set upstream [[$buffer findITerm A] getNet]
+      set pin_net [[$buffer findITerm Y] getNet]
+      set best ""
+      set best_score $score
+      set best_offsets $current
+      foreach master $masters {
+        $buffer swapMaster $master
+        est::estimate_parasitic_net [sta::find_net [$upstream getName]]
+        est::estimate_parasitic_net [sta::find_net [$pin_net getName]]
+        set trial [dict get [eco_column_offsets $columns $block_tables $clock [list $name]] $name]
+        set pin_slew [get_property [get_pins "$sta_name/$clock"] slew_max_rise]
+        puts [format "eco: %s clock pin behind %s: %s, pin slew %.1f ps" $name [$master getName] \
+          [eco_column_text $trial] $pin_slew]
+        if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne "" && $pin_slew > $::env(ECO_CLOCK_SLEW)} {
+          continue
         }
-        set wanted [expr {int(ceil((-$offset - $column_tolerance / 2.0) / $step_delay * [llength $candidates]))}]
-        set count 0
-        foreach member $members {
-          if {[dict exists $delayed $member]} {
-            incr count
-          }
-        }
-        foreach candidate [lsort -real -index 1 $candidates] {
-          if {$count >= $wanted} {
-            break
-          }
-          if {![dict exists $delayed [lindex $candidate 0]]} {
-            dict set delayed [lindex $candidate 0] 1
-            incr count
-          }
+        if {[eco_column_score $trial] < $best_score - 0.2} {
+          set best $master
+          set best_score [eco_column_score $trial]
+          set best_offsets $trial
         }
       }
+      if {$best eq ""} {
+        eco_clock_buffer_undo $block $buffer
+        puts [format "eco: %s clock pin left: no buffer brings %s nearer" $name [eco_column_text $current]]
+      } else {
+        $buffer swapMaster $best
+        est::estimate_parasitic_net [sta::find_net [$upstream getName]]
+        est::estimate_parasitic_net [sta::find_net [$pin_net getName]]
+        incr pin_buffers
+        dict set offsets $name $best_offsets
+      }
     }
-    set by_leaf [dict create]
-    foreach member [dict keys $delayed] {
-      lassign [dict get $registers $member] iterm net
-      dict lappend by_leaf [$net getName] $iterm
+    # An early column: delay whole leaves that hold its registers, one at a time. A column stage
+    # serves two engines, and leaves hold registers of up to five (T12), so a leaf is tried when one
+    # of the blocks whose column registers it holds is early and beyond half the tolerance, and kept
+    # when the worse of those blocks' worse corners comes down (on T12's first run of this step,
+    # which tried a leaf only when every such block was early, engine 4 stopped at -7.7 ps at FF
+    # with its leaves used up). A leaf with a port-group register, or
+    # whose driver already has an ECO buffer in front, is left. Leaves with the most column
+    # registers come first; the trials stop after ECO_COLUMN_LEAVES leaves (default 300; T12's
+    # layout after its third round took 100 trials, about 1 s each, to bring its eight columns from
+    # -13.7 ps to within -7.1 and +6.3 ps at both corners, with 72 leaves kept).
+    set port_group [dict create]
+    foreach name $port_names {
+      dict set port_group $name 1
     }
-    dict for {key iterms} $by_leaf {
-      eco_clock_buffer $block $clock_master $iterms
+    set leaf_blocks [dict create]
+    set leaf_count [dict create]
+    set leaf_barred [dict create]
+    dict for {name entry} $registers {
+      set key [[lindex $entry 1] getName]
+      if {![dict exists $leaves $key]} {
+        continue
+      }
+      if {[dict exists $port_group $name]} {
+        dict set leaf_barred $key 1
+      }
+      if {[dict exists $owner $name]} {
+        foreach whose [dict get $owner $name] {
+          dict set leaf_blocks $key $whose 1
+        }
+        dict incr leaf_count $key
+      }
     }
-    puts [format "eco: column step: %d clock pins buffered, %d column registers delayed behind %d buffers" \
-      $pin_buffers [dict size $delayed] [dict size $by_leaf]]
+    set candidates {}
+    dict for {key blocks} $leaf_blocks {
+      if {[dict exists $leaf_barred $key]} {
+        continue
+      }
+      set driver [eco_driver [lindex [dict get $leaves $key] 0]]
+      set input_net [[[$driver getInst] findITerm A] getNet]
+      if {$input_net eq "NULL" || [string match clkeco_* [$input_net getName]]} {
+        continue
+      }
+      lappend candidates [list $key [dict get $leaf_count $key] [dict keys $blocks]]
+    }
+    set trial_limit [expr {[info exists ::env(ECO_COLUMN_LEAVES)] ? $::env(ECO_COLUMN_LEAVES) : 300}]
+    set trials 0
+    set undone 0
+    foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+      lassign $candidate key count blocks
+      set wanted 0
+      set before 0.0
+      foreach name $blocks {
+        set current [dict get $offsets $name]
+        if {[eco_column_score $current] > $column_tolerance / 2.0 && [eco_column_mean $current] < 0} {
+          set wanted 1
+        }
+        set before [expr {max($before, [eco_column_score $current])}]
+      }
+      if {!$wanted} {
+        continue
+      }
+      if {$trials >= $trial_limit} {
+        puts "eco: column step stopped after $trial_limit leaf trials (ECO_COLUMN_LEAVES)"
+        break
+      }
+      incr trials
+      set buffer [eco_leaf_delay $block $clock_master [lindex [dict get $leaves $key] 0]]
+      est::estimate_parasitic_net [sta::find_net [[[$buffer findITerm A] getNet] getName]]
+      est::estimate_parasitic_net [sta::find_net [[[$buffer findITerm Y] getNet] getName]]
+      set trial [eco_column_offsets $columns $block_tables $clock $blocks]
+      set after 0.0
+      set texts {}
+      foreach name $blocks {
+        set after [expr {max($after, [eco_column_score [dict get $trial $name]])}]
+        lappend texts "$name [eco_column_text [dict get $trial $name]]"
+      }
+      set kept [expr {$after < $before - 0.1}]
+      puts [format "eco: leaf %s (%d column registers) delayed: %s; %s" $key $count [join $texts "; "] \
+        [expr {$kept ? "kept" : "taken out"}]]
+      if {$kept} {
+        incr leaf_buffers
+        dict for {name value} $trial {
+          dict set offsets $name $value
+        }
+      } else {
+        eco_clock_buffer_undo $block $buffer
+        incr undone
+      }
+    }
+    foreach name $names {
+      puts [format "eco: %s column: %s, now %s" $name [eco_column_text [dict get $start_offsets $name]] \
+        [eco_column_text [dict get $offsets $name]]]
+    }
+    puts [format "eco: column step: %d clock pins buffered, %d leaves delayed (%d leaf trials taken out)" \
+      $pin_buffers $leaf_buffers $undone]
     eco_read_constraints
     eco_refresh $spef $::eco_clock_nets
   }

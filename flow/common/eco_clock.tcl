@@ -34,6 +34,9 @@ proc eco_clock_source {net} {
 }
 
 # Registers of one clock by their clock pin, and leaves (nets with registers behind a buffer)
+# (the timer's clock pin of each register is kept in ::eco_register_pins by the database's name,
+# for the steps that time registers; a lookup by the mapped name found no pin for the column
+# registers in a probe on T12's layout)
 proc eco_clock_registers {clock} {
   set registers [dict create]
   foreach pin [all_registers -clock_pins -rise_clock $clock] {
@@ -48,6 +51,7 @@ proc eco_clock_registers {clock} {
       continue
     }
     dict set registers [$inst getName] [list $iterm $net $arrival {*}[eco_pin_centre $iterm]]
+    dict set ::eco_register_pins [$inst getName] $pin
   }
   return $registers
 }
@@ -295,8 +299,12 @@ proc eco_leaf_delay {block master leaf} {
   [$buffer findITerm A] connect $upstream
   [$buffer findITerm Y] connect $net
   $input connect $net
+  # Beside the driver in its own row: placed on the driver, the legaliser may put the buffer in the
+  # next row, and the two short nets then cross each other over the driver's row (T12's first run
+  # of the two-corner column step: seven of its ten router violations lay on two such pairs in the
+  # column channel, with wires up to M5, and two widening reroutes left them unchanged)
   lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
   $buffer setPlacementStatus PLACED
   lappend ::eco_clock_nets $upstream $net
   return $buffer
@@ -316,10 +324,169 @@ proc eco_far_register {leaves name entry reach} {
   if {![info exists ::env(ECO_CLOCK_SLEW)] || $::env(ECO_CLOCK_SLEW) eq ""} {
     return 1
   }
-  set sta_name [string map {"\\[" "\[" "\\]" "\]"} $name]
-  set pin [get_pins -quiet "$sta_name/[[$iterm getMTerm] getName]"]
+  set pin [expr {[dict exists $::eco_register_pins $name] ? [dict get $::eco_register_pins $name] : ""}]
   if {$pin eq ""} {
     error "eco: no timing pin for the clock pin of $name"
   }
   return [expr {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)}]
+}
+
+# A pin's clock insertion at each loaded corner, as the own clock check reads it: midway between
+# the early and the late arrival of the clock's rising edge, derates removed by the caller. The
+# pin properties give only the extremes over all corners, so the timer's paths at the pin are read
+# by their tags (index, corner, edge and min or max, clock, clock edge). Returns a dict by corner.
+proc eco_corner_insertion {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    error "eco: no timing vertex at [get_full_name $pin]"
+  }
+  set found [dict create]
+  foreach min_max {min max} {
+    set iter [$vertex path_iterator rise $min_max]
+    while {[$iter has_next]} {
+      set path [$iter next]
+      if {![regexp {^\S+ (\S+) \^(min|max) (\S+) \^ } [$path tag] -> corner edge path_clock]} {
+        continue
+      }
+      if {$path_clock ne $clock || $edge ne $min_max} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $found $corner $min_max]} {
+        dict set found $corner $min_max $arrival
+      } elseif {$min_max eq "min"} {
+        dict set found $corner min [expr {min([dict get $found $corner min], $arrival)}]
+      } else {
+        dict set found $corner max [expr {max([dict get $found $corner max], $arrival)}]
+      }
+    }
+    $iter finish
+  }
+  set insertion [dict create]
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $found $corner min] || ![dict exists $found $corner max]} {
+      error "eco: no $clock arrival at [get_full_name $pin] in corner $corner"
+    }
+    dict set insertion $corner [expr {([dict get $found $corner min] + [dict get $found $corner max]) / 2.0}]
+  }
+  return $insertion
+}
+
+# Clock buffers of the same threshold voltage as a given one, weakest first, that the flow may use
+proc eco_clock_buffer_masters {master} {
+  if {![regexp {^BUFx\d+f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> vt]} {
+    error "eco: [$master getName] is not a BUFx*_ASAP7_75t_* buffer"
+  }
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^BUFx(\\d+)f?_${vt}\$" [$other getName] -> drive]} {
+        continue
+      }
+      if {[get_lib_cells -quiet */[$other getName]] eq ""} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$other getName]]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend masters [list $other $drive]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 $masters] {lindex $entry 0}]
+}
+
+# Take out a clock buffer that eco_block_clock_buffer or eco_leaf_delay put in: its input net
+# drives its loads again, and its nets leave the list of edited clock nets
+proc eco_clock_buffer_undo {block buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  set output_name [$output getName]
+  set kept {}
+  foreach net $::eco_clock_nets {
+    if {[$net getName] ne $output_name} {
+      lappend kept $net
+    }
+  }
+  set ::eco_clock_nets $kept
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  est::estimate_parasitic_net [sta::find_net [$input getName]]
+}
+
+# Each block's column offset at each corner: the mean insertion of its column registers less the
+# insertion at its clock pin and its own port registers' insertion behind the pin, read from the
+# block's table for that corner at the pin's slew (the slowest corner's slew is the pin's largest,
+# the fastest corner's its smallest). columns: block name -> instance, timer name, column clock
+# pins; tables: corner -> lines of the block's clock check.
+proc eco_column_offsets {columns tables clock names} {
+  # The timer's paths at a pin are read as they stand: bring the arrivals up to date first (a probe
+  # on T12's layout read the arrivals from before an edit without this)
+  sta::find_timing
+  set slow [lindex $::env(CORNERS) 0]
+  set fast [lindex $::env(CORNERS) end]
+  set result [dict create]
+  foreach name $names {
+    lassign [dict get $columns $name] inst sta_name members
+    set pin [get_pins "$sta_name/$clock"]
+    set pin_insertion [eco_corner_insertion $pin $clock]
+    set sums [dict create]
+    foreach member $members {
+      dict for {corner value} [eco_corner_insertion $member $clock] {
+        if {[dict exists $sums $corner]} {
+          dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+        } else {
+          dict set sums $corner $value
+        }
+      }
+    }
+    set offsets [dict create]
+    foreach corner $::env(CORNERS) {
+      set slew [get_property $pin [expr {$corner eq $fast ? "slew_min_rise" : "slew_max_rise"}]]
+      set meets [expr {[dict get $pin_insertion $corner] + \
+        [eco_block_insertion [dict get $tables $corner] $clock $slew]}]
+      dict set offsets $corner [expr {[dict get $sums $corner] / [llength $members] - $meets}]
+    }
+    dict set result $name $offsets
+  }
+  return $result
+}
+
+# The worse corner's offset, the mean over corners, and the offsets as text
+proc eco_column_mean {offsets} {
+  set sum 0.0
+  dict for {corner offset} $offsets {
+    set sum [expr {$sum + $offset}]
+  }
+  return [expr {$sum / [dict size $offsets]}]
+}
+proc eco_column_score {offsets} {
+  set score 0.0
+  dict for {corner offset} $offsets {
+    set score [expr {max($score, abs($offset))}]
+  }
+  return $score
+}
+proc eco_column_text {offsets} {
+  set parts {}
+  dict for {corner offset} $offsets {
+    lappend parts [format "%s %+.1f" $corner $offset]
+  }
+  return [join $parts ", "]
 }
