@@ -460,3 +460,32 @@ within 1.2 ps of that in this check on T12 as routed. The buffers moved those pi
 at SS (the pins' slew from 25 to 39 ps), where about 20 ps were wanted, so both columns overshot to
 -13 ps. At FF every column but 2 and 6 reads 10 to 12 ps early; the step reads the slow corner
 alone. Columns 0, 1, 2, 4, 5 and 6 pass at SS.
+
+.. list-table:: Column registers against the engines' port registers (at most 8 ps), T12 after ECO 6 (stage of ``f2a512a``), read by the check on its scratch clone
+   :header-rows: 1
+
+   * - Mode, corner
+     - Engines 0 to 7
+   * - func, SS
+     - -3.1, -1.4, +6.9, +2.9, -3.5, -1.8, +6.6 and +2.2 ps
+   * - func, FF
+     - -10.8, -10.6, -2.2, -2.7, -11.3, -10.9, -3.1 and -3.7 ps
+   * - shift, SS
+     - -3.3, -0.5, +7.0, +2.6, -3.7, -0.8, +6.7 and +2.0 ps
+   * - shift, FF
+     - -10.9, -9.9, -2.0, -2.7, -11.4, -10.2, -3.0 and -3.7 ps
+   * - capture and bist
+     - as func
+
+The stage's column step now reads both corners as this check does and sizes the clock-pin buffer
+of a late column by trial (``runs/eco.rst``). It took BUFx6f for engines 3 and 7, whose pins
+moved from about 322 to 342 ps at SS with their slew at 26 ps, and both columns now pass at both
+corners; the step's own reading of them (+1.8/-3.4 and +1.1/-4.4 ps at SS/FF) was within 1.1 ps
+of this check's. 48 of the 64 checks pass (8 engines in 4 modes at 2 corners), against 32 on ECO
+3. Columns 0, 1, 4 and 5 still read -9.9 to -11.4 ps at FF, while they pass at SS: their offset
+moves by 7 to 9 ps between the corners, since the top's path to an engine's pin is mostly wire
+and the engine's tree mostly cells. Delaying their column leaves brought them within 6.8 ps at
+both corners on the step's reading, but the two ECO rounds that did it stopped in routing in the
+column channel. These figures were read on the scratch clone's layout with this check's script
+run by hand for each mode and corner (the engine's figures of ``make signoff`` at ``00b09ff``, the
+same E16); ``make signoff`` at ``f2a512a`` runs the same checks in its targets step.

@@ -469,3 +469,33 @@ router's count.
      - 0 (router: 885, 27, 10, 4, 4, 0)
      - 66 cells added or resized, 131 nets routed in one pass; 1 far register moved, 7 leaf buffers, 2 engine clock-pin buffers
      - ``eco.rst``
+   * - T12 ECO 4
+     - top, T12 with a scratch version of the two-corner column step (leaf delays on, each buffer placed on its leaf driver), scratch clone
+     - ECO routing (stopped: 10 violations after two retries)
+     - +13.1 (ECO estimate, scan outputs included)
+     - 0
+     - +3.0 ps (ECO estimate)
+     - n/a
+     - 10 (router: 1014, 55, 29, 14, 10, then 10; both retries 10); 6 on the nets of two new leaf buffers in the column channel
+     - 129 cells added or resized, 289 nets to route; 2 clock-pin buffers, 37 leaf buffers; columns within 7.7 ps at SS and FF on the step's reading
+     - ``eco.rst``
+   * - T12 ECO 5
+     - top, T12 with the step of ``f2a512a`` but leaf delays on (buffer beside its driver), scratch clone
+     - ECO routing (stopped by hand in its second retry: 15 violations)
+     - +13.7 (ECO estimate, scan outputs included)
+     - 0
+     - +3.0 ps (ECO estimate)
+     - n/a
+     - 15 (router: 1036, 61, 53, 19, 15, then 15; first retry 15); 14 in the column channel
+     - 140 cells added or resized, 350 nets to route; 2 clock-pin buffers, 43 leaf buffers; columns within 6.8 ps at SS and FF on the step's reading
+     - ``eco.rst``
+   * - T12 ECO 6
+     - top, T12 with the stage of ``f2a512a`` (two-corner column step, clock-pin buffers sized by trial, leaf delays off), scratch clone
+     - ECO, routing, extraction, GDS; own clock check; ``make signoff`` at ``f2a512a`` on this layout (``signoff.rst``)
+     - +11.4 (ECO extraction, scan outputs included)
+     - 0
+     - +1.6 ps (ECO extraction)
+     - n/a
+     - 0 (router: 899, 27, 10, 4, 4, 0)
+     - 66 cells added or resized, 132 nets routed in one pass; BUFx6f at the clock pins of engines 3 and 7; own check: columns at SS -3.5 to +6.9 ps, at FF -2.2 to -3.7 ps for engines 2, 3, 6, 7 and -10.6 to -11.3 ps for 0, 1, 4, 5
+     - ``eco.rst``

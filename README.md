@@ -8,7 +8,7 @@ a tile table and a frame header to memory over a 256-bit AXI4 master. Eight engi
 dispatches tiles, allocates offsets, merges the engines' indexes and carries APB control, memory
 BIST and an IEEE 1149.1 TAP. The target is ASAP7 at 1.0 GHz.
 
-![Top T12 after its third ECO round (the final placement picture that the flow's finishing stage drew of that layout): eight engines in two rows, the spine's cells between them, the keep-out at two thirds of the width, and on the south edge the scan ports of chains 0 to 17 between engines 4 and 5, the clock and TAP in the centre channel, and the other scan ports in the east channel](runs/encoder_final.png)
+![Top T12 after its sixth ECO round, the layout that the committed ECO stage builds (the final placement picture that the flow's finishing stage drew): eight engines in two rows, the column stages in the channel between them, the keep-out at two thirds of the width, and on the south edge the scan ports of chains 0 to 17 between engines 4 and 5, the clock and TAP in the centre channel, and the other scan ports in the east channel](runs/encoder_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 integration notes for the SoC are in `doc/integration.rst`, the review of the plan is in
@@ -18,45 +18,41 @@ recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-Both levels are signed off on their final layouts, in two runs: the engine (E16) in `make
-signoff` at commit `00b09ff`, and the top (T12 after its third ECO round) in a sign-off run of its
-own at commit `00c3e9d` on the layout that `make signoff` at `00b09ff` built: `SIGNOFF PASS
-encoder: 29 passed`. Inside that `make signoff` the top's sign-off failed only on three pending
-rows that had nothing left under them (written for T12 as the flow routed it, removed at
-`00c3e9d`). Still open: one `make signoff` in which both levels pass, and the own check of the
-column-register offsets. The steps below are those of the run at `00b09ff`, in a clean clone whose
-`build/` held E16's engine stages and T12's flow stages; every flow stage was kept by content, the
-engine's ECO stage repeated E16 exactly and the top's ECO stage ran its third round on T12
-(`runs/signoff.rst`, `runs/eco.rst`):
+Both levels are signed off in one `make signoff`, at commit `7c45d5e`, on E16 and on T12 after its
+third ECO round: `SIGNOFF PASS engine: 28 passed` and `SIGNOFF PASS encoder: 29 passed`. The run
+kept every flow and ECO stage by content in a clean clone (`runs/signoff.rst`):
 
-    === engine-eco: passed in 990 s         (E16 repeated exactly)
-    === engine-views: passed in 190 s
-    === encoder-gds: passed in 204 s        (T12's flow stages kept)
-    === encoder-eco: passed in 2887 s       (third round on T12: router 0, setup +11.5 ps, hold +1.6 ps)
-    === signoff-engine: passed in 1076 s    SIGNOFF PASS engine: 28 passed
-    === signoff-encoder: FAILED in 3303 s   SIGNOFF FAIL encoder (not signed off): 26 passed; failed: slack, clocks, electrical
-                                            (each: "nothing fails under the pending row ...: remove the row")
-    === scan-sim: passed in 694 s
-    === bist-sim: passed in 701 s
-    === targets: FAILED in 537 s            (16 passed, 8 failed: the column-register offsets)
+    === engine-eco: passed in 1 s           (E16 kept)
+    === engine-views: passed in 146 s
+    === encoder-gds: passed in 159 s        (T12's flow stages kept)
+    === encoder-eco: passed in 24 s         (T12 after its third ECO round kept)
+    === signoff-engine: passed in 986 s     SIGNOFF PASS engine: 28 passed
+    === signoff-encoder: passed in 3101 s   SIGNOFF PASS encoder: 29 passed
+    === scan-sim: passed in 525 s
+    === bist-sim: passed in 433 s
+    === targets: FAILED in 469 s            (16 passed, 8 failed: the column-register offsets)
+    === flat-timing: passed in 2347 s
+    === ir-report: passed in 66 s
+    === handoff: passed in 76 s
+    signoff.sh: 1 failed (targets) in 7200 s
 
-Flat timing (2,520 s), the IR report (65 s) and the hand-off views (73 s) then passed in the same
-run: `signoff.sh: 2 failed (signoff-encoder targets) in 10782 s`.
+Since then the top's ECO stage has a column step that reads both corners (commit `f2a512a`,
+`runs/eco.rst`). At that commit the stage builds T12's sixth ECO round, which routed (router 899,
+27, 10, 4, 4, 0; setup +11.4 ps and hold +1.6 ps on its own extraction) and halves the misses of
+the own column check (48 of 64 checks pass, against 32). That layout is not yet signed off: its
+`make signoff` at `f2a512a` was started in a scratch clone and its result is not in this README.
+Until it is, the signed-off layout of the top is T12 after its third round, which the stage of
+`7c45d5e` builds.
 
 - Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF).
-- Top T12 after its third ECO round: `SIGNOFF PASS encoder: 29 passed` (sign-off run at `00c3e9d`,
-  3,212 s, `runs/signoff.rst`): setup +10.7 ps at SS, hold +1.6 ps at FF, port skew 41.0 ps
-  against 50, the slowest clock pin 47.1 ps at TT against 60, no slew pin over 320 ps, DRC, LVS,
-  IR (1.18%), equivalence, rtl, gate-level simulation, crossings, levels and the goals.
-- The top's ECO stage routed, for the first time since T9's rounds on the old outline; the seven
-  rounds on T10, T11 and T12 before it did not. What held them was traced to the clock steps'
-  changes to clock leaf nets in column 0's input stage: port registers moved between leaves, and
-  one far register moved onto a leaf there although its clock pin met the sign-off's limit. The stage now balances port registers by
-  whole leaves (a buffer in front of a leaf's driver, which leaves the leaf net's wires) and moves
-  a far register only when its clock pin is over 60 ps (`runs/eco.rst`).
+- Top T12 after its third ECO round: `SIGNOFF PASS encoder: 29 passed`: setup +10.7 ps at SS,
+  hold +1.6 ps at FF, port skew 41.0 ps against 50, the slowest clock pin 47.1 ps at TT against
+  60, no slew pin over 320 ps, DRC, LVS, IR (1.18%), equivalence, rtl, gate-level simulation,
+  crossings, levels and the goals.
 
 The figures below come from E16 and from T12 after its third ECO round, both from the run at
-`00b09ff` (`runs/signoff.rst`), unless the row names another run; the engine's flow stages are E15's.
+`00b09ff` (`runs/signoff.rst`; the run at `7c45d5e` recorded the same figures), unless the row
+names another run; the engine's flow stages are E15's.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -82,38 +78,26 @@ The figures below come from E16 and from T12 after its third ECO round, both fro
 
 Closed in this pass:
 
-- The top's ECO routing, at its cause. The rounds on T10 to T12 stopped in routing at shorts in
-  column 0's input stage; the router's report, a database written out, and probes of the global
-  router on T12's layout showed that the clock steps sent whole clock leaf nets there to the
-  router: a register moved between leaves changes both leaf nets, and the global router reroutes a
-  changed net whole. The port registers are now balanced by whole leaves (a buffer in front of the
-  leaf's driver changes only the short net into it), and a far register is moved only when its
-  clock pin is over 60 ps at the slow corner (the one register that T12's second round moved
-  without need caused its last two shorts). The third round on T12 routed in one pass (router
-  885, 27, 10, 4, 4, 0; `runs/eco.rst`).
-- The top's sign-off on that layout: `SIGNOFF PASS encoder: 29 passed` (setup +10.7 ps, hold
-  +1.6 ps, port skew 41.0 ps, clock-pin slew 47.1 ps, no slew pin; T12 as the flow routed it:
-  -23.0 ps, -6.8 ps, 57.6 ps, 124.4 ps, 8 pins). Its three pending rows were removed.
-- A reroute retry in the stage now widens its radius and takes the clock leaf nets beside the
-  violations; the router had repeated itself exactly on the same input (T12's first round).
-- The column step's tolerance is 12 ps, the own check's 8 ps on the step's reading, which is 3.2 to
-  3.9 ps later (late arrival with both corners loaded against the check's midpoint).
-- CI: dry runs of `.ci/run` from clean clones with an empty `HOME`: commit `fcb1cb5` passed 12 of
-  12 steps in 25 minutes while the top's ECO shared the machine (`test: 12 passed, 0 failed in
-  1505 s`), and commit `3cc3c4d` (the ECO stage and pending rows of this pass) in 21 minutes
-  (`test: 12 passed, 0 failed in 1254 s`).
+- One `make signoff` with both levels passing: commit `7c45d5e`, 7,200 s, every flow and ECO
+  stage kept by content (`runs/signoff.rst`).
+- The column step of the top's ECO stage reads the column registers and the engine's clock pin as
+  the own clock check does (midpoint of early and late arrival, at SS and at FF, from the timer's
+  paths at each pin) and sizes a late engine's clock-pin buffer by trial. On T12 its reading
+  matched the own check to 0.1 ps; its sixth round routed and moved engines 3 and 7 from -13.1 and
+  -13.7 ps at SS to +2.9 and +2.2 ps (FF: -2.7 and -3.7 ps) (`f2a512a`, `runs/eco.rst`).
 
 Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.rst`, `runs/eco.rst`):
 
-- One `make signoff` with both levels passing: the top passed in a sign-off run of its own at
-  `00c3e9d`, after its sign-off inside `make signoff` at `00b09ff` had failed on the three stale
-  pending rows alone. A full `make signoff` at the current commit (about 3 hours on this machine
-  with every flow stage kept) was not run in this pass.
-- Column registers against the engines' port registers (own check, at most 8 ps), T12 after ECO 3:
-  at SS columns 3 and 7 read -13.1 and -13.7 ps (the column step's clock-pin buffers, which
-  added about 33 ps at those pins, overshot +20.1 ps), the other six -3.5 to +6.9 ps; at FF six
-  columns read -10.6 to -12.1 ps (columns 2 and 6 pass). The step reads the slow corner alone, and
-  one buffer a pin is its only size of step there.
+- Sign-off of T12 after its sixth ECO round, the layout that the committed stage builds: its `make
+  signoff` at `f2a512a` was started and is not recorded here.
+- Column registers against the engines' port registers (own check, at most 8 ps), T12 after ECO 6:
+  every column passes at SS (-3.5 to +6.9 ps); at FF columns 2, 3, 6 and 7 pass (-2.2 to -3.7 ps)
+  and columns 0, 1, 4 and 5 read -9.9 to -11.4 ps. Their offset moves 7 to 9 ps between the
+  corners (the top's path to an engine pin is mostly wire, the engine's tree mostly cells). Three
+  attempts are listed in `signoff/pending`: one buffer size at SS (round 3), leaf delays sized by
+  trial at both corners (rounds 4 and 5: within 6.8 ps on the step's reading, but routing stopped
+  at 10 and 15 violations in the column channel), and clock-pin buffers sized by trial (round 6,
+  kept). The step's leaf delays stay in the script, off.
 - Flat timing of E16 with T12 after ECO 3 (own check, `runs/flat-timing.rst`): setup met in every
   session; hold -5.6 ps at FF on two paths from engine 2 into column 2 (E16 with T11: -14.5 ps),
   where the engine views carry no OCV, and -0.3 ps at SS on `m_axi_wready` to
@@ -149,7 +133,8 @@ takes the engine through placement with the project's flow and floorplan checks,
 engine's placed timing views, and runs sign-off's early checks on the placed engine and the
 synthesised top. A dry run of `.ci/run` from a clean clone of commit `3cc3c4d`, with an empty
 `HOME` and 8 flow threads, passed 12 of 12 steps in 21 minutes (`test: 12 passed, 0 failed in
-1254 s`).
+1254 s`). The commits since then change the ECO stage, its Makefile variables and the records;
+no step of `make test` runs them, and no dry run was made after them.
 
 The full build and sign-off is `make signoff`: the engine to GDS, its ECO stage and views, the top
 to GDS and its ECO stage, sign-off of each level (each renews `runs/signoff.csv`), the scan hand-off
