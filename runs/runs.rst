@@ -491,7 +491,7 @@ router's count.
      - ``eco.rst``
    * - T12 ECO 6
      - top, T12 with the stage of ``f2a512a`` (two-corner column step, clock-pin buffers sized by trial, leaf delays off), scratch clone
-     - ECO, routing, extraction, GDS; own clock check; ``make signoff`` at ``f2a512a`` on this layout (``signoff.rst``)
+     - ECO, routing, extraction, GDS, sign-off in ``make signoff`` at ``f2a512a``: ``SIGNOFF PASS encoder: 29 passed`` (setup +10.65 ps, hold +1.6 ps at FF; ``signoff.rst``)
      - +11.4 (ECO extraction, scan outputs included)
      - 0
      - +1.6 ps (ECO extraction)

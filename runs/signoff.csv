@@ -3,7 +3,7 @@ encoder,bench_cycles,54944
 encoder,bench_pixels_per_cycle,10.74
 encoder,bench_workload_end_ns,55268.5
 encoder,bench_workload_start_ns,324.5
-encoder,cell_area_um2,6663.67
+encoder,cell_area_um2,6663.76
 encoder,core_area_um2,225887
 encoder,die_area_um2,227962
 encoder,excepted_endpoints,2017
@@ -11,8 +11,8 @@ encoder,exceptions,11
 encoder,hold_slack_ns,0.001631
 encoder,max_delays_ns,1
 encoder,period_ns,1
-encoder,power_mw,362.018
-encoder,setup_slack_ns,0.010737
+encoder,power_mw,362.021
+encoder,setup_slack_ns,0.010652
 encoder,synth_cells,22958
 encoder,timed_endpoints,76112
 encoder,wire_length_um,892165

@@ -5,6 +5,41 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+One make signoff at commit f2a512a (E16 and T12 after its sixth ECO round)
+--------------------------------------------------------------------------
+
+``make signoff`` ran at commit ``f2a512a`` in a scratch clone (``build/`` linked outside it), on
+E16's engine stages and T12's flow stages copied from the clean clone of the runs below, and on
+T12's sixth ECO round, which that clone had built and promoted with the stage of this commit
+(``runs/eco.rst``). The engine's ECO stage ran again because the ECO scripts had changed, and
+repeated E16 exactly (final database ``2f7d618e...`` by digest); the engine's views were then the
+same by content, so the top's flow stages were kept, and its ECO stage read its inputs as
+unchanged and kept round 6. The steps (the run's log):
+
+.. code-block:: text
+
+   === engine-gds: passed in 8 s
+   === engine-eco: passed in 734 s         (E16 repeated exactly)
+   === engine-views: passed in 145 s
+   === encoder-gds: passed in 168 s        (T12's flow stages kept)
+   === encoder-eco: passed in 50 s         (round 6 kept: "encoder inputs unchanged, the ECO's layout is kept")
+   === signoff-engine: passed in 1013 s    SIGNOFF PASS engine: 28 passed
+   === scan-handoff: passed in 2 s
+   === signoff-encoder: passed in 3064 s   SIGNOFF PASS encoder: 29 passed
+   === scan-sim: passed in 557 s
+   === bist-sim: passed in 528 s
+   === targets: FAILED in 468 s            (20 passed, 4 failed: the column-register offsets at FF)
+
+Both levels passed: ``SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`` and ``SIGNOFF PASS encoder: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``. The top's figures (``runs/signoff.csv``, recorded by this run): setup
++10.65 ps at SS (round 3: +10.74 ps), hold +1.6 ps at FF, port-register skew 41.0 ps against 50
+(func, SS), the slowest clock pin 47.1 ps at TT against 60, static IR 1.18% (8.28 mV), 362.02 mW,
+cell area 6,663.76 um2. The own checks failed only in the four fast-corner sessions of the column
+offsets (engines 0, 1, 4 and 5, ``runs/own-checks.rst``); the readings are the same as those of
+the check run by hand on this layout. Flat timing, the IR report and the hand-off run after the
+own checks in the same run; they were still running when this record was written.
+
 One make signoff at commit 7c45d5e (both levels signed off)
 ------------------------------------------------------------
 

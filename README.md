@@ -18,68 +18,70 @@ recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-Both levels are signed off in one `make signoff`, at commit `7c45d5e`, on E16 and on T12 after its
-third ECO round: `SIGNOFF PASS engine: 28 passed` and `SIGNOFF PASS encoder: 29 passed`. The run
-kept every flow and ECO stage by content in a clean clone (`runs/signoff.rst`):
+Both levels are signed off in one `make signoff` at commit `f2a512a`, on E16 and on T12 after its
+sixth ECO round, the layout that the committed ECO stage builds: `SIGNOFF PASS engine: 28 passed`
+and `SIGNOFF PASS encoder: 29 passed` (`runs/signoff.rst`). The run was made in a scratch clone
+whose `build/` held E16's and T12's flow stages and round 6, which that clone had built with the
+stage of `f2a512a`; the engine's ECO stage ran again and repeated E16 exactly, and every other
+flow and ECO stage was kept by content:
 
-    === engine-eco: passed in 1 s           (E16 kept)
-    === engine-views: passed in 146 s
-    === encoder-gds: passed in 159 s        (T12's flow stages kept)
-    === encoder-eco: passed in 24 s         (T12 after its third ECO round kept)
-    === signoff-engine: passed in 986 s     SIGNOFF PASS engine: 28 passed
-    === signoff-encoder: passed in 3101 s   SIGNOFF PASS encoder: 29 passed
-    === scan-sim: passed in 525 s
-    === bist-sim: passed in 433 s
-    === targets: FAILED in 469 s            (16 passed, 8 failed: the column-register offsets)
-    === flat-timing: passed in 2347 s
-    === ir-report: passed in 66 s
-    === handoff: passed in 76 s
-    signoff.sh: 1 failed (targets) in 7200 s
+    === engine-eco: passed in 734 s         (E16 repeated exactly)
+    === engine-views: passed in 145 s
+    === encoder-gds: passed in 168 s        (T12's flow stages kept)
+    === encoder-eco: passed in 50 s         (round 6 kept)
+    === signoff-engine: passed in 1013 s    SIGNOFF PASS engine: 28 passed
+    === signoff-encoder: passed in 3064 s   SIGNOFF PASS encoder: 29 passed
+    === scan-sim: passed in 557 s
+    === bist-sim: passed in 528 s
+    === targets: FAILED in 468 s            (20 passed, 4 failed: the column-register offsets at FF)
 
-Since then the top's ECO stage has a column step that reads both corners (commit `f2a512a`,
-`runs/eco.rst`). At that commit the stage builds T12's sixth ECO round, which routed (router 899,
-27, 10, 4, 4, 0; setup +11.4 ps and hold +1.6 ps on its own extraction) and halves the misses of
-the own column check (48 of 64 checks pass, against 32). That layout is not yet signed off: its
-`make signoff` at `f2a512a` was started in a scratch clone and its result is not in this README.
-Until it is, the signed-off layout of the top is T12 after its third round, which the stage of
-`7c45d5e` builds.
+Flat timing, the IR report and the hand-off of that run had not finished when this README was
+written. The run before it, `make signoff` at `7c45d5e` on T12 after its third ECO round, also
+passed both levels and ran every step (7,200 s; flat timing, IR report and hand-off passed; targets
+16 passed, 8 failed).
 
 - Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF).
-- Top T12 after its third ECO round: `SIGNOFF PASS encoder: 29 passed`: setup +10.7 ps at SS,
+- Top T12 after its sixth ECO round: `SIGNOFF PASS encoder: 29 passed`: setup +10.65 ps at SS,
   hold +1.6 ps at FF, port skew 41.0 ps against 50, the slowest clock pin 47.1 ps at TT against
   60, no slew pin over 320 ps, DRC, LVS, IR (1.18%), equivalence, rtl, gate-level simulation,
   crossings, levels and the goals.
+- The column step of round 6 reads both corners as the own clock check does and sized the clock-pin
+  buffers of engines 3 and 7 by trial (BUFx6f): their columns moved from -13.1 and -13.7 ps at SS
+  to +2.9 and +2.2 ps. The own column check now passes 48 of its 64 readings (32 on round 3);
+  columns 0, 1, 4 and 5 still fail at FF.
 
-The figures below come from E16 and from T12 after its third ECO round, both from the run at
-`00b09ff` (`runs/signoff.rst`; the run at `7c45d5e` recorded the same figures), unless the row
-names another run; the engine's flow stages are E15's.
+The figures below come from E16 and from T12 after its sixth ECO round, both from `make signoff`
+at `f2a512a` (`runs/signoff.rst`), unless the row names another run; the engine's flow stages are
+E15's. Flat timing in the table is that of round 3 (`make signoff` at `00b09ff`, repeated at
+`7c45d5e`).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 1.0 GHz at SS with 5% OCV and 10% on the SRAMs, every mode and corner: engine | setup +13.6 ps, hold +4.0 ps at FF | E16, sign-off |
-| The same for the top | setup +10.7 ps at SS (func and bist; +150.2 ps in shift and capture), hold +1.6 ps at FF (+14.2 ps at SS); T12 as the flow routed it: setup -23.0 ps, hold -6.8 ps | T12 after ECO 3, sign-off |
-| Slew at most 320 ps | met at both levels (T12 as routed: 8 pins over, worst 587 ps) | E16, T12 after ECO 3 |
-| Clock-pin slew at TT at most 60 ps; port registers within sign-off's bound of their mean | engine met; top: slowest clock pin 47.1 ps at TT, port registers up to 41.0 ps from their mean against 50 (T12 as routed: 124.4 ps and 57.6 ps) | E16, T12 after ECO 3 |
+| The same for the top | setup +10.65 ps at SS (func and bist; +150.2 ps in shift and capture at round 3), hold +1.6 ps at FF (+14.2 ps at SS at round 3); T12 as the flow routed it: setup -23.0 ps, hold -6.8 ps | T12 after ECO 6, sign-off |
+| Slew at most 320 ps | met at both levels (T12 as routed: 8 pins over, worst 587 ps) | E16, T12 after ECO 6 |
+| Clock-pin slew at TT at most 60 ps; port registers within sign-off's bound of their mean | engine met; top: slowest clock pin 47.1 ps at TT, port registers up to 41.0 ps from their mean against 50 (T12 as routed: 124.4 ps and 57.6 ps) | E16, T12 after ECO 6 |
 | Engine insertion delay at most 300 ps at SS | 280 ps | E16 |
-| Engine registers at most 650 ps from the top's clk port at SS | engine clock pins at 321.2 to 326.4 ps, and 354.6 and 355.7 ps for engines 3 and 7 behind the column step's buffers (own clock check), plus 280 ps: at most about 636 ps | E16, T12 after ECO 3 |
-| Static IR: engine's share 0.6%, top's 1.8% | engine 0.51% (3.59 mV); top 1.18% (8.28 mV) in sign-off's IR check, with the image-coding workload | E16, T12 after ECO 3 (sign-off) |
+| Engine registers at most 650 ps from the top's clk port at SS | engine clock pins at 321.2 to 326.4 ps, and 341.6 and 342.6 ps for engines 3 and 7 behind the column step's buffers (own clock check), plus 280 ps: at most about 623 ps | E16, T12 after ECO 6 |
+| Static IR: engine's share 0.6%, top's 1.8% | engine 0.51% (3.59 mV); top 1.18% (8.28 mV) in sign-off's IR check, with the image-coding workload | E16, T12 after ECO 6 (sign-off) |
 | Throughput at least 8.9 pixels a cycle | 10.74 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
 | Engine utilization 53% (own check 51% to 55%) within an outline of at most 18,700 um2 | 53.9% in 18,646 um2 | E16 |
-| Clock tree and hold buffers within 10% of the placed cell area | hold buffers 3.4% (engine) and 6.16% (top, 4,068 cells) of the cell area (own check) | E16, T12 after ECO 3 |
-| SLVT at most 25% of cells | 5.4% (engine), 6.9% (top), own check | E16, T12 after ECO 3 |
-| 36 chains within 2%, lockups at every crossing | 36 chains of 1,439 to 1,442 flip-flops, 41 lockup latches at the top and 77 lockup crossings, none missing (own check); the scan shift simulation flushes all 36 chains on the final netlists (`make scan-sim`, 694 s) | T12 after ECO 3, E16 |
-| BIST under 20,000 cycles; full BIST from the TAP on the final netlists | 5,122 cycles in the engine bench; the full BIST from the TAP passes on the final netlists (`make bist-sim`, 701 s) | E16, T12 after ECO 3 |
+| Clock tree and hold buffers within 10% of the placed cell area | hold buffers 3.4% (engine) and 6.16% (top, 4,068 cells) of the cell area (own check) | E16, T12 after ECO 6 |
+| SLVT at most 25% of cells | 5.4% (engine), 6.9% (top), own check | E16, T12 after ECO 6 |
+| 36 chains within 2%, lockups at every crossing | 36 chains of 1,439 to 1,442 flip-flops, 41 lockup latches at the top and 77 lockup crossings, none missing (own check); the scan shift simulation flushes all 36 chains on the final netlists (`make scan-sim`, 557 s) | T12 after ECO 6, E16 |
+| BIST under 20,000 cycles; full BIST from the TAP on the final netlists | 5,122 cycles in the engine bench; the full BIST from the TAP passes on the final netlists (`make bist-sim`, 528 s) | E16, T12 after ECO 6 |
 | Coverage 90% of lines and branches | engine 99.8% and 99.7%, encoder 99.4% and 98.7% | sign-off `coverage`, run at `00b09ff` |
 | Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20, top 28 of 30 and 18 of 20 (93.3% and 100%, 93.3% and 90.0%), the same six survivors | sign-off `mutants`, run at `00b09ff` |
 | Die area at most 18,700 um2 (engine) and 228,500 um2 (top) | 18,646 and 227,961 um2 | sign-off `goals` |
-| About 183,000 placed cells: engines of about 21,000, a top of 15,000 | final cells with the clock trees and hold buffers: engine 34,514, top 38,246 (own check), 314,358 in all; the count before the clock tree was not read for these runs (T10: engine 30,167, top 27,760) | E16, T12 after ECO 3 |
+| About 183,000 placed cells: engines of about 21,000, a top of 15,000 | final cells with the clock trees and hold buffers: engine 34,514, top 38,246 (own check), 314,358 in all; the count before the clock tree was not read for these runs (T10: engine 30,167, top 27,760) | E16, T12 after ECO 6 |
 
 ## What is closed and what is open
 
 Closed in this pass:
 
-- One `make signoff` with both levels passing: commit `7c45d5e`, 7,200 s, every flow and ECO
-  stage kept by content (`runs/signoff.rst`).
+- One `make signoff` with both levels passing: commit `7c45d5e` (T12 after round 3, 7,200 s,
+  every step run), then commit `f2a512a` (T12 after round 6, the layout that the committed stage
+  builds) (`runs/signoff.rst`).
 - The column step of the top's ECO stage reads the column registers and the engine's clock pin as
   the own clock check does (midpoint of early and late arrival, at SS and at FF, from the timer's
   paths at each pin) and sizes a late engine's clock-pin buffer by trial. On T12 its reading
@@ -88,8 +90,8 @@ Closed in this pass:
 
 Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.rst`, `runs/eco.rst`):
 
-- Sign-off of T12 after its sixth ECO round, the layout that the committed stage builds: its `make
-  signoff` at `f2a512a` was started and is not recorded here.
+- Flat timing, the IR report and the hand-off views of `make signoff` at `f2a512a` (round 6) had not
+  finished when this was written; those of round 3 passed (`7c45d5e`).
 - Column registers against the engines' port registers (own check, at most 8 ps), T12 after ECO 6:
   every column passes at SS (-3.5 to +6.9 ps); at FF columns 2, 3, 6 and 7 pass (-2.2 to -3.7 ps)
   and columns 0, 1, 4 and 5 read -9.9 to -11.4 ps. Their offset moves 7 to 9 ps between the
