@@ -133,10 +133,9 @@ sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both le
 encoder bench again with the grant-latency checker bound into every engine (`make bench-bound`),
 takes the engine through placement with the project's flow and floorplan checks, writes the
 engine's placed timing views, and runs sign-off's early checks on the placed engine and the
-synthesised top. A dry run of `.ci/run` from a clean clone of commit `3cc3c4d`, with an empty
-`HOME` and 8 flow threads, passed 12 of 12 steps in 21 minutes (`test: 12 passed, 0 failed in
-1254 s`). The commits since then change the ECO stage, its Makefile variables and the records;
-no step of `make test` runs them, and no dry run was made after them.
+synthesised top. A dry run of `.ci/run` from a clean clone of commit `051dd1d`, with an empty
+`HOME` and 8 flow threads, passed 12 of 12 steps in 21 minutes while the flat timing of `make
+signoff` shared the machine (`test: 12 passed, 0 failed in 1289 s`).
 
 The full build and sign-off is `make signoff`: the engine to GDS, its ECO stage and views, the top
 to GDS and its ECO stage, sign-off of each level (each renews `runs/signoff.csv`), the scan hand-off
