@@ -672,3 +672,27 @@ is taken from the port budget's reference register, which the flat session picks
 flat registers (as traced above). In shift the scan ports now meet (setup across the boundary
 +222.5 ps, hold +15.0 ps at SS; T11: ``scan_out[2]`` -143.0 ps and ``scan_in[1]`` -45.5 ps). These
 paths were not traced further.
+
+
+E16 with T12 after its sixth ECO round (make signoff at f2a512a)
+-----------------------------------------------------------------
+
+``make flat-timing`` ran in ``make signoff`` at ``f2a512a`` (2,289 s). From its summary:
+
+.. code-block:: text
+
+   session          setup ps   viol worst setup path                            hold ps   viol worst hold path
+   func_slow            13.6      0 inside g_engine[2].u_engine                    -6.2      1 inside the top
+   func_fast           176.1      0 inside the top                                 -5.6      3 crossing g_engine[2].u_engine to top
+   shift_slow          150.2      0 inside the top                                 -6.2      6 inside the top
+   shift_fast          269.3      0 inside the top                                 -5.6      3 crossing g_engine[2].u_engine to top
+
+Setup is met in every session. At FF the boundary reads -5.6 ps as on round 3, now on three paths
+from engine 2 into column 2 (round 3: two). At SS the worst hold is ``m_axi_wready`` to
+``u_axi_writer.m_axi_wlast`` at -6.2 ps (round 3: -0.3 ps), then ``m_axi_wvalid`` at +2.5 ps. That
+path starts at a top input port, whose delay the flat session counts from the clock arrival of
+one register picked near the mean, here ``g_engine[4].u_engine/u_coding_path.u_coder.count_q[37]``
+at 536.7 ps; the top's sign-off reads the same path at +14.2 ps against its own reference. Whether
+the 5.9 ps against round 3 come from the reference register that the flat session picked or from
+the two clock-pin buffers of round 6 was not traced. The boundary paths at FF are the item already
+listed: the engine views carry no OCV.

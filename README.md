@@ -35,8 +35,8 @@ flow and ECO stage was kept by content:
     === bist-sim: passed in 528 s
     === targets: FAILED in 468 s            (20 passed, 4 failed: the column-register offsets at FF)
 
-Flat timing, the IR report and the hand-off of that run had not finished when this README was
-written. The run before it, `make signoff` at `7c45d5e` on T12 after its third ECO round, also
+Flat timing (2,289 s), the IR report (61 s) and the hand-off views (73 s) then passed in the same
+run: `signoff.sh: 1 failed (targets) in 7855 s`. The run before it, `make signoff` at `7c45d5e` on T12 after its third ECO round, also
 passed both levels and ran every step (7,200 s; flat timing, IR report and hand-off passed; targets
 16 passed, 8 failed).
 
@@ -52,8 +52,7 @@ passed both levels and ran every step (7,200 s; flat timing, IR report and hand-
 
 The figures below come from E16 and from T12 after its sixth ECO round, both from `make signoff`
 at `f2a512a` (`runs/signoff.rst`), unless the row names another run; the engine's flow stages are
-E15's. Flat timing in the table is that of round 3 (`make signoff` at `00b09ff`, repeated at
-`7c45d5e`).
+E15's.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -90,8 +89,6 @@ Closed in this pass:
 
 Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.rst`, `runs/eco.rst`):
 
-- Flat timing, the IR report and the hand-off views of `make signoff` at `f2a512a` (round 6) had not
-  finished when this was written; those of round 3 passed (`7c45d5e`).
 - Column registers against the engines' port registers (own check, at most 8 ps), T12 after ECO 6:
   every column passes at SS (-3.5 to +6.9 ps); at FF columns 2, 3, 6 and 7 pass (-2.2 to -3.7 ps)
   and columns 0, 1, 4 and 5 read -9.9 to -11.4 ps. Their offset moves 7 to 9 ps between the
@@ -100,11 +97,11 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   trial at both corners (rounds 4 and 5: within 6.8 ps on the step's reading, but routing stopped
   at 10 and 15 violations in the column channel), and clock-pin buffers sized by trial (round 6,
   kept). The step's leaf delays stay in the script, off.
-- Flat timing of E16 with T12 after ECO 3 (own check, `runs/flat-timing.rst`): setup met in every
-  session; hold -5.6 ps at FF on two paths from engine 2 into column 2 (E16 with T11: -14.5 ps),
-  where the engine views carry no OCV, and -0.3 ps at SS on `m_axi_wready` to
-  `u_axi_writer.m_axi_wlast`, read against the flat session's own port-budget reference (sign-off
-  reads +14.2 ps or more). The scan ports meet in shift (T11: `scan_out[2]` -143.0 ps).
+- Flat timing of E16 with T12 after ECO 6 (own check, `runs/flat-timing.rst`, `make signoff` at
+  `f2a512a`): setup met in every session; hold -5.6 ps at FF on three paths from engine 2 into
+  column 2, where the engine views carry no OCV, and -6.2 ps at SS on `m_axi_wready` to
+  `u_axi_writer.m_axi_wlast`, read against the flat session's own port-budget reference (round 3:
+  -0.3 ps; sign-off reads +14.2 ps). The scan ports meet in shift.
 - The engine views carry no OCV derate, so flat timing stays the check of the boundary.
 - DRT-1231 (a pin without access, `u_apb_regs.status_copy[83]/SE`) stops the router's first
   attempt in every top ECO round and in a fresh router session on T12's untouched layout; the
