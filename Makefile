@@ -116,13 +116,17 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 # are off (ECO_COLUMN_LEAVES=0): on T12 they brought every column within 6.8 ps at both corners on
 # the step's reading, but the two rounds that used them (43 and 37 leaf buffers in the column
 # channel) stopped in routing with 15 and 10 violations there (runs/eco.rst), so only the clock-pin
-# buffers, sized by trial, are used (flow/common/eco.tcl says why). The engine's ECO runs without
-# these settings: its E16 round routed cleanly.
+# buffers, sized by trial, are used (flow/common/eco.tcl says why), and then the buffers that
+# drive each engine's clock pin are sized by trial at both corners: the tap buffer at the pin and
+# the trunk buffer above it (ECO_COLUMN_RESIZE=2). On T12 after its sixth round, a probe of this
+# sizing read every engine within 7.0 ps at both corners (engines 0, 1, 4 and 5 from -10.6 to
+# -11.3 ps at FF; the tap buffers alone left engines 4 and 5 at 7.4 and 7.3 ps). The engine's ECO
+# runs without these settings: its E16 round routed cleanly.
 ENGINE_FIGURES = build/flow/encoder/engine_func_slow.txt
 ENGINE_FIGURES_FAST = build/flow/encoder/engine_func_fast.txt
 ENGINE_ECO_ARGS ?=
 ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
-  ECO_PORT_BALANCE=leaf ECO_CLOCK_SLEW=60 ECO_COLUMN_OFFSET=6 ECO_COLUMN_LEAVES=0 ECO_COLUMN_BLOCK=engine \
+  ECO_PORT_BALANCE=leaf ECO_CLOCK_SLEW=60 ECO_COLUMN_OFFSET=6 ECO_COLUMN_LEAVES=0 ECO_COLUMN_RESIZE=2 ECO_COLUMN_BLOCK=engine \
   ECO_BLOCK_FIGURES=$(CURDIR)/$(ENGINE_FIGURES),$(CURDIR)/$(ENGINE_FIGURES_FAST)
 export ECO_VARIANT ECO_FROM ENGINE_ECO_ARGS ENCODER_ECO_ARGS
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)

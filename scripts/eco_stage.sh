@@ -64,7 +64,10 @@ if [[ "${!level_args:-}" =~ ECO_BLOCK_FIGURES=([^ ]+) ]]; then
     inputs+=("$file")
   done
 fi
-digest="$(cat "${inputs[@]}" | sha256sum | cut -d' ' -f1) $from $ECO_ARGS ${!level_args:-}"
+# (the settings count without the checkout's own path, so that another clone keeps the result)
+settings="$ECO_ARGS ${!level_args:-}"
+settings=${settings//$PWD\//}
+digest="$(cat "${inputs[@]}" | sha256sum | cut -d' ' -f1) $from $settings"
 if [ -f "$eco/6_final.odb" ] && cmp -s "$eco/6_final.odb" "$base/6_final.odb" && \
   [ -f "$eco/eco_inputs.sha" ] && [ "$digest" = "$(cat "$eco/eco_inputs.sha")" ]; then
   echo "eco_stage: $level inputs unchanged, the ECO's layout is kept"

@@ -377,6 +377,130 @@ for {set pass 1} {1} {incr pass} {
         dict set offsets $name $best_offsets
       }
     }
+    # Any column still beyond the tolerance: the clock buffers above the block's clock pin, sized by
+    # trial. A driver that brings the pin earlier does so at SS by about twice as much as at FF, so
+    # it moves an early column's offset up at both corners, and a late one's down, without a new
+    # cell or net (T12 after its sixth round: engine 0's tap buffer from BUFx8 to BUFx12f read
+    # -3.1/-10.7 ps at SS/FF as +6.6/-6.5 ps; the strengths do not order by drive). ECO_COLUMN_RESIZE levels are sized, from the pin up (default 0,
+    # off); a buffer is sized only when every clock sink below it is a block's clock pin or a buffer
+    # of those levels, and it is kept at the strength that brings the worst of those blocks' worse
+    # corners down by more than 0.2 ps. The levels are swept twice, the pin's own driver first.
+    set resize_levels [expr {[info exists ::env(ECO_COLUMN_RESIZE)] && $::env(ECO_COLUMN_RESIZE) ne "" ? \
+      $::env(ECO_COLUMN_RESIZE) : 0}]
+    set resized_drivers 0
+    if {$resize_levels > 0} {
+      set chains [dict create]
+      set below [dict create]
+      foreach name $names {
+        lassign [dict get $columns $name] inst sta_name pins
+        set net [[$inst findITerm $clock] getNet]
+        set chain {}
+        for {set level 0} {$level < $resize_levels && $net ne "NULL"} {incr level} {
+          set driver [eco_driver $net]
+          if {$driver eq ""} {
+            break
+          }
+          set driver_inst [$driver getInst]
+          if {![regexp {^BUFx\d+f?_ASAP7_75t_[A-Z]+$} [[$driver_inst getMaster] getName]]} {
+            break
+          }
+          lappend chain $driver_inst
+          dict set below [$driver_inst getName] $name 1
+          set net [[$driver_inst findITerm A] getNet]
+        }
+        dict set chains $name $chain
+      }
+      set sized [dict create]
+      for {set sweep 1} {$sweep <= 2} {incr sweep} {
+        for {set level 0} {$level < $resize_levels} {incr level} {
+          foreach name $names {
+            set driver_inst [lindex [dict get $chains $name] $level]
+            if {$driver_inst eq "" || [dict exists $sized $sweep [$driver_inst getName]]} {
+              continue
+            }
+            dict set sized $sweep [$driver_inst getName] 1
+            # Every sink of the buffer's output must be a block's clock pin or a buffer of the chains
+            set output [[$driver_inst findITerm Y] getNet]
+            set only_blocks 1
+            foreach iterm [$output getITerms] {
+              set sink [$iterm getInst]
+              if {$sink eq $driver_inst} {
+                continue
+              }
+              if {[[$sink getMaster] getName] ne $::env(ECO_COLUMN_BLOCK) && ![dict exists $below [$sink getName]]} {
+                set only_blocks 0
+              }
+            }
+            if {!$only_blocks} {
+              continue
+            }
+            set blocks [lsort [dict keys [dict get $below [$driver_inst getName]]]]
+            set before 0.0
+            foreach other $blocks {
+              set before [expr {max($before, [eco_column_score [dict get $offsets $other]])}]
+            }
+            if {$before <= $column_tolerance} {
+              continue
+            }
+            set original [$driver_inst getMaster]
+            set best $original
+            set best_score $before
+            set best_offsets ""
+            foreach master [eco_clock_buffer_masters $original] {
+              if {[$master getName] eq [$original getName]} {
+                continue
+              }
+              $driver_inst swapMaster $master
+              # Every block is read: a buffer's input load moves its siblings' pins too (engine 4 by
+              # 0.4 ps when engine 0's tap buffer was sized on T12)
+              set trial [eco_column_offsets $columns $block_tables $clock $names]
+              set after 0.0
+              set texts {}
+              set too_slow 0
+              foreach other $blocks {
+                set after [expr {max($after, [eco_column_score [dict get $trial $other]])}]
+                lappend texts "$other [eco_column_text [dict get $trial $other]]"
+                set other_pin [get_pins "[lindex [dict get $columns $other] 1]/$clock"]
+                if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne "" && \
+                    [get_property $other_pin slew_max_rise] > $::env(ECO_CLOCK_SLEW)} {
+                  set too_slow 1
+                }
+              }
+              # A block that is not below the buffer may not be pushed beyond the tolerance
+              set harmed 0
+              foreach other $names {
+                if {$other in $blocks} {
+                  continue
+                }
+                set old_score [eco_column_score [dict get $offsets $other]]
+                if {[eco_column_score [dict get $trial $other]] > max($column_tolerance, $old_score + 0.5)} {
+                  set harmed 1
+                }
+              }
+              puts [format "eco: %s (level %d) as %s: %s%s%s" [$driver_inst getName] $level [$master getName] \
+                [join $texts "; "] [expr {$too_slow ? " (pin slew over ECO_CLOCK_SLEW)" : ""}] \
+                [expr {$harmed ? " (another column pushed beyond the tolerance)" : ""}]]
+              if {!$too_slow && !$harmed && $after < $best_score - 0.2} {
+                set best $master
+                set best_score $after
+                set best_offsets $trial
+              }
+            }
+            $driver_inst swapMaster $best
+            if {$best ne $original} {
+              incr resized_drivers
+              dict for {other value} $best_offsets {
+                dict set offsets $other $value
+              }
+              puts [format "eco: %s sized from %s to %s: worst column %.1f ps, was %.1f ps" [$driver_inst getName] \
+                [$original getName] [$best getName] $best_score $before]
+            }
+          }
+        }
+      }
+      # Read every column again on the sized tree
+      set offsets [eco_column_offsets $columns $block_tables $clock $names]
+    }
     # An early column: delay whole leaves that hold its registers, one at a time. A column stage
     # serves two engines, and leaves hold registers of up to five (T12), so a leaf is tried when one
     # of the blocks whose column registers it holds is early and beyond half the tolerance, and kept
@@ -470,8 +594,8 @@ for {set pass 1} {1} {incr pass} {
       puts [format "eco: %s column: %s, now %s" $name [eco_column_text [dict get $start_offsets $name]] \
         [eco_column_text [dict get $offsets $name]]]
     }
-    puts [format "eco: column step: %d clock pins buffered, %d leaves delayed (%d leaf trials taken out)" \
-      $pin_buffers $leaf_buffers $undone]
+    puts [format "eco: column step: %d clock pins buffered, %d clock buffers sized, %d leaves delayed (%d leaf trials taken out)" \
+      $pin_buffers $resized_drivers $leaf_buffers $undone]
     eco_read_constraints
     eco_refresh $spef $::eco_clock_nets
   }
