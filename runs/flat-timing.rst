@@ -696,3 +696,52 @@ at 536.7 ps; the top's sign-off reads the same path at +14.2 ps against its own 
 the 5.9 ps against round 3 come from the reference register that the flat session picked or from
 the two clock-pin buffers of round 6 was not traced. The boundary paths at FF are the item already
 listed: the engine views carry no OCV.
+
+
+E16 with T12 after its seventh ECO round (make signoff at 20a67d4)
+------------------------------------------------------------------
+
+``make flat-timing`` ran in ``make signoff`` at ``20a67d4`` (2,300 s). From its summary:
+
+.. code-block:: text
+
+   session          setup ps   viol worst setup path                            hold ps   viol worst hold path
+   func_slow            13.6      0 inside g_engine[1].u_engine                    -9.7      2 inside the top
+   func_fast           179.0      0 inside the top                                 -5.6      4 crossing g_engine[2].u_engine to top
+   shift_slow          150.2      0 inside the top                                 -9.7      7 inside the top
+   shift_fast          269.3      0 inside the top                                 -5.6      4 crossing g_engine[2].u_engine to top
+
+Capture and bist read as shift and func. Setup is met in every session. The boundary at FF is as
+on round 6 (-5.6 and -2.0 ps from engine 2 into column 2). Every other hold miss starts at a top
+input port and worsened by 3.5 ps against round 6: ``m_axi_wready`` to ``u_axi_writer.m_axi_wlast``
+-9.7 ps at SS (round 6: -6.2 ps) and -1.6 ps at FF (round 6: -0.2 ps), ``m_axi_wready`` to
+``m_axi_wvalid`` -1.1 ps at SS, and in shift at SS ``scan_in[4]``, ``scan_in[8]``, ``scan_in[7]``
+and ``scan_in[6]`` into the scan inputs of column registers at -8.5, -7.2, -6.3 and -6.2 ps (round
+6: -5.0, -3.7, -2.8 and -2.7 ps).
+
+Traced on the reports of this run, round 6 and round 3 (the flat sessions' path reports and the
+top's sign-off report of round 6):
+
+- Each port's input delay counts from a reference register that the constraints pick near the
+  mean clock arrival of all the registers that the session sees. The top's sign-off sees the top's
+  registers only, and picks ``u_axi_writer.g_slot[10].g_lane[1].data[10]`` at 557.1 ps (SS,
+  early). The flat session sees the engines' registers too, 44,032 against the top's 7,697, and
+  picks one of them: round 3 a column register at 542.6 ps, round 6
+  ``g_engine[4].u_engine/u_coding_path.u_coder.count_q[37]`` at 536.7 ps, round 7
+  ``g_engine[5].u_engine/u_ingress.g_entry[2].entry[163]`` at 533.2 ps.
+- The rest of the ``m_axi_wready`` path is the same in all four reports: data 122.6 ps from the
+  reference, capture at ``m_axi_wlast``'s clock pin at 652.6 ps (late), 8 ps uncertainty and 4.9 ps
+  of hold time. The difference between sign-off (+14.2 ps) and flat (-9.7 ps) is the reference
+  alone, and so are the changes from round 3 (-0.3 ps) to round 6 (-6.2 ps) to round 7 (-9.7 ps).
+- Round 7 moved the pins of engines 0, 1, 4 and 5 earlier (by about 10 ps at SS) to bring their
+  column registers within 8 ps, so the mean over all registers and the flat reference moved
+  earlier by 3.5 ps.
+- The top's own registers stand later than the engines' (own clock check at SS: top registers on
+  ``clk`` mean 597.2 ps; engine registers about 555 to 585 ps, pin plus the engine's own mean of
+  241.8 ps), and ``m_axi_wlast`` later still (its pin at 621.5 ps without the derate, against the
+  port registers' mean of 598 ps in sign-off's port-skew check at SS), so a zero-length external
+  path from a launch at the mean of the whole block misses hold there.
+
+The top's ECO repairs hold against the top's own reference, on which these paths meet by 14 ps or
+more. Balancing the top's port registers against the mean of the whole block, or repairing the
+input ports' hold against the flat reference, was not tried.

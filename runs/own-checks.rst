@@ -489,3 +489,30 @@ both corners on the step's reading, but the two ECO rounds that did it stopped i
 column channel. These figures were read on the scratch clone's layout with this check's script
 run by hand for each mode and corner (the engine's figures of ``make signoff`` at ``00b09ff``, the
 same E16); ``make signoff`` at ``f2a512a`` runs the same checks in its targets step.
+
+.. list-table:: Column registers against the engines' port registers (at most 8 ps), T12 after ECO 7 (stage of ``20a67d4``), in the targets step of ``make signoff`` at ``20a67d4``
+   :header-rows: 1
+
+   * - Mode, corner
+     - Engines 0 to 7
+   * - func, SS
+     - +7.1, +4.4, +6.9, +2.9, +6.9, +4.2, +6.6 and +2.2 ps
+   * - func, FF
+     - -5.6, -5.8, -2.2, -2.7, -5.9, -6.0, -3.1 and -3.7 ps
+   * - shift, SS
+     - +6.9, +5.3, +7.0, +2.6, +6.8, +5.2, +6.7 and +2.0 ps
+   * - shift, FF
+     - -5.7, -5.1, -2.0, -2.7, -6.0, -5.2, -3.0 and -3.7 ps
+   * - capture and bist
+     - as func
+
+The stage's column step now also sizes the tap buffer at each engine's clock pin and the trunk
+buffer above each pair of engines by trial at both corners (``runs/eco.rst``). Round 7 sized the
+taps of engines 0, 1, 4 and 5 (BUFx12f, BUFx6f, BUFx12f and BUFx6f) and the trunk buffers above
+engines 0 and 4 and engines 1 and 5 (BUFx12f), and kept round 6's pin buffers of engines 3 and 7.
+All 64 readings pass (48 on ECO 6, 32 on ECO 3), and all 24 own checks pass (``check_targets: 24
+passed, 0 failed in 463 s``). The margin is small: the worst readings are +7.1 ps (engine 0, func,
+SS) and +7.0 ps (engine 2, shift, SS) against 8 ps. The corner gap is still there, wider where a
+tap was sized (engine 0: 12.7 ps between SS and FF, 7.6 ps on ECO 6); the sizing splits it about
+the midpoint. The same check, run by hand on the promoted layout before sign-off had finished, read
+the same func and shift figures.

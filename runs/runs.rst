@@ -499,3 +499,13 @@ router's count.
      - 0 (router: 899, 27, 10, 4, 4, 0)
      - 66 cells added or resized, 132 nets routed in one pass; BUFx6f at the clock pins of engines 3 and 7; own check: columns at SS -3.5 to +6.9 ps, at FF -2.2 to -3.7 ps for engines 2, 3, 6, 7 and -10.6 to -11.3 ps for 0, 1, 4, 5
      - ``eco.rst``
+   * - T12 ECO 7
+     - top, T12 with the stage of ``20a67d4`` (as ECO 6, and the tap and trunk buffers above each engine's clock pin sized by trial at both corners), in ``make signoff`` at ``20a67d4``
+     - ECO, routing, extraction, GDS, sign-off: ``SIGNOFF PASS encoder: 29 passed`` (setup +10.65 ps, hold +1.6 ps at FF; ``signoff.rst``); own checks 24 of 24
+     - +11.4 (ECO extraction, scan outputs included)
+     - 0
+     - +1.6 ps (ECO extraction)
+     - n/a
+     - 0 (router: 900, 28, 11, 4, 4, 0, after the DRT-1231 retry)
+     - 72 cells added or resized, 140 nets routed in one pass; 4 tap and 2 trunk buffers sized, BUFx6f at the clock pins of engines 3 and 7; own check: every column within 8 ps in every mode at both corners (SS +2.0 to +7.1 ps, FF -2.0 to -6.0 ps)
+     - ``eco.rst``

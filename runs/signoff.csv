@@ -15,7 +15,7 @@ encoder,power_mw,362.021
 encoder,setup_slack_ns,0.010652
 encoder,synth_cells,22958
 encoder,timed_endpoints,76112
-encoder,wire_length_um,892165
+encoder,wire_length_um,892161
 engine,cell_area_um2,4962.75
 engine,core_area_um2,18074.2
 engine,die_area_um2,18645.5

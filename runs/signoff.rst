@@ -5,6 +5,52 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+One make signoff at commit 20a67d4 (E16 and T12 after its seventh ECO round; own checks pass)
+--------------------------------------------------------------------------------------------
+
+``make signoff`` ran at commit ``20a67d4`` in the scratch clone of the run at ``f2a512a`` below
+(``build/`` linked outside it, holding that run's stages). The engine's ECO stage ran again, because
+the ECO scripts and the stage's digest had changed, and repeated E16 exactly (final database
+``2f7d618e...`` by digest); the engine's views were the same by content, so the top's flow stages
+were kept. The top's ECO stage ran from T12's flow layout with the new column step: round 7
+(``runs/eco.rst``). The steps (the run's log):
+
+.. code-block:: text
+
+   === engine-gds: passed in 9 s
+   === engine-eco: passed in 718 s         (E16 repeated exactly)
+   === engine-views: passed in 151 s
+   === encoder-gds: passed in 163 s        (T12's flow stages kept)
+   === encoder-eco: passed in 2625 s       (round 7: 6 clock buffers sized, routed in one pass)
+   === signoff-engine: passed in 1004 s    SIGNOFF PASS engine: 28 passed
+   === scan-handoff: passed in 2 s
+   === signoff-encoder: passed in 3083 s   SIGNOFF PASS encoder: 29 passed
+   === scan-sim: passed in 577 s
+   === bist-sim: passed in 549 s
+   === targets: passed in 463 s            (check_targets: 24 passed, 0 failed)
+   === flat-timing: passed in 2300 s
+   === ir-report: passed in 65 s
+   === handoff: passed in 73 s
+   signoff.sh: 0 failed (none) in 9650 s
+
+Both levels passed and every own check passed in one run: ``SIGNOFF PASS engine: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``SIGNOFF PASS encoder: 29
+passed; not applicable: frozen, antenna, rebuilt, faults, record``. The top's figures
+(``runs/signoff.csv``, recorded by this run) are those of round 6: setup +10.65 ps at SS, hold
++1.6 ps at FF, port-register skew 41.0 ps against 50 (func, SS), the slowest clock pin 47.1 ps at
+TT against 60 (``g_column[0].u_column_stage.st_data_east[97]``), no slew pin over 320 ps (worst
+266.6 ps at TT), static IR 1.18% on VSS and 1.11% on VDD (8.28 and 7.78 mV), 362.02 mW, cell area
+6,663.8 um2, die 227,962 um2. The engine's: setup +13.6 ps, hold +4.0 ps, 41.51 mW. The column
+offsets now pass in all 64 readings (``runs/own-checks.rst``). Flat timing met setup everywhere
+and read hold -5.6 ps at FF across the boundary, as on round 6, and -9.7 ps at SS at the
+``m_axi_wready`` input against its own port reference, 3.5 ps worse than on round 6
+(``runs/flat-timing.rst``, where the cause is traced).
+
+The run was not made from an empty ``build/``: the engine's flow stages are E15's and T12's flow
+stages came from the clean clone of the runs below, kept by the content of their inputs. A run of
+every stage from an empty folder takes about five hours on this machine and was not made at this
+commit.
+
 One make signoff at commit f2a512a (E16 and T12 after its sixth ECO round)
 --------------------------------------------------------------------------
 
