@@ -13,11 +13,11 @@ layout stand in tables whose caption names the run that made them. The floorplan
 the bumps and the engine's clock insertion come from engine run E15 after its ECO and top run T10 as
 routed by the flow; the pins come from top run T12 (same floorplan), the first run with each
 chain's scan ports beside its column. T10's ECO leaves the floorplan, pins, grid and engines as they
-are. The top's clock insertion and the timing, power, IR, scan and BIST tables still give engine
-run E14 with its ECO and top run T9, which were built on the previous outline (135 x 128.25 um
-engines in a 584.028 x 365.04 um die), from the sign-off runs of T9 before and after its ECO. The IR
-and power tables give T9 before the ECO, whose figures the ECO changed only slightly, and the last
-timing misses are under Known limits.
+are. The clock table and the known limits give engine run E16 (E15 after its ECO) and top run T12
+after its seventh ECO round, from ``make signoff`` at commit ``20a67d4``, in which both levels are
+signed off. The scan, BIST, power and IR tables still give engine run E14 with its ECO and top run
+T9, which were built on the previous outline (135 x 128.25 um engines in a 584.028 x 365.04 um
+die), from the sign-off runs of T9 before and after its ECO; they were not renewed.
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``: GDS (the engines'
 layout is merged into the top's), abstract LEF, Liberty at the slow, typical and fast corners, the
@@ -109,38 +109,48 @@ Clocks and resets
 
 The three clocks are asynchronous to one another. The block has no clock mux and no divided clock.
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The core clock reaches the
-engines' registers through a trunk in the top and then each engine's own tree, and the top's
-registers are balanced to the engines' registers.
+engines' registers through a trunk in the top and then each engine's own tree. The top's column
+registers, which launch into the engines and capture from them, are balanced to the engines' port
+registers (within 8 ps in every mode at SS and FF, the project's own clock check). The top's other
+registers stand later than the engines' registers: at SS the top's registers on ``clk`` have a mean
+insertion of 0.597 ns, the engines' registers about 0.555 to 0.585 ns (clock pin at 0.313 to 0.343
+ns plus the engine's own mean of 0.242 ns).
 
-.. list-table:: Clocks and mean insertion delays, engine in run E15 and top's registers
-   before the top's ECO (run T9)
+.. list-table:: Clocks and mean insertion delays, engine run E16 and top run T12 after its seventh
+   ECO round (``make signoff`` at ``20a67d4``): the mean over the registers (own clock check, SS and
+   FF) and over the port registers (sign-off's port-skew check, SS, TT and FF), in func
    :header-rows: 1
 
    * - Clock
      - Period in func and bist
      - Period in shift and capture
      - Domain
-     - Insertion at SS, TT, FF
+     - Registers at SS, FF
+     - Port registers at SS, TT, FF
    * - ``clk``
      - 1.0 ns
      - 10 ns
      - engines, stream, allocator, merge, AXI writer, BIST
-     - 0.576, 0.442, 0.366 ns (T9)
+     - 0.597, 0.374 ns (7,697 registers of the top)
+     - 0.598, 0.456, 0.375 ns (564 registers)
    * - ``clk`` inside an engine, from its pin
      -
      -
      -
-     - 0.280, 0.204, 0.162 ns (E15)
+     - 0.242, 0.147 ns (5,504 registers)
+     - 0.286, 0.167 ns at SS and FF (690 registers, own clock check)
    * - ``apb_clk``
      - 5.0 ns
      - 10 ns
      - APB registers
-     - 0.185, 0.136, 0.109 ns (T9)
+     - 0.188, 0.111 ns
+     - 0.188, 0.139, 0.111 ns
    * - ``tck``
      - 20 ns
      - 20 ns
      - TAP
-     - 0.210, 0.160, 0.132 ns (T9)
+     - 0.205, 0.131 ns
+     - 0.205, 0.158, 0.131 ns
 
 Each reset is asserted asynchronously and released through a two-stage synchroniser of its own
 clock. Apart from the TAP and the synchronisers themselves, the flip-flops are reset synchronously,
@@ -757,42 +767,35 @@ vias onto the engines' pins has not been analysed.
 Known limits
 ------------
 
-The engine is signed off in run E14 with its ECO. Engine run E15, on the present outline, misses
-hold by 3.6 ps at FF at one SRAM write-data pin (``u_memories.u_tb0.u_macro/wd_in[47]``) in its own
-sign-off. The top is not signed off: the sign-off run of
-T9 after its ECO gives ``SIGNOFF OPEN encoder (not signed off): 26 passed; open: slack, clocks,
-electrical``, with DRC, LVS, IR, equivalence and levels passing.
+Both levels are signed off in ``make signoff`` at commit ``20a67d4``: ``SIGNOFF PASS engine: 28
+passed`` (E16: setup +13.6 ps, hold +4.0 ps) and ``SIGNOFF PASS encoder: 29 passed`` (T12 after its
+seventh ECO round: setup +10.65 ps at SS, hold +1.6 ps at FF, port-register skew 41.0 ps, the
+slowest clock pin 47.1 ps at TT, static IR 1.18%), and the project's own target checks pass (24 of
+24). That run reused earlier flow stages, kept by content; a run from an empty build folder was not
+made at that commit. The open items that bear on integration:
 
-.. list-table:: Open items of the top after its ECO (run T9)
+.. list-table:: Open items after ``make signoff`` at ``20a67d4`` (E16, T12 after ECO 7)
    :header-rows: 1
 
-   * - Level
-     - Item
+   * - Item
      - Figure
-   * - top
-     - Setup at a clock-gate enable (``u_merge_unit.ret_tile[0]`` to ``_34612__clone2/ENA``), func
-       and bist at SS
-     - -5.0 ps at 1 endpoint
-   * - top
-     - Hold at FF on an input-port path (``m_axi_wready`` to ``m_axi_wvalid``)
-     - -10.7 ps at 1 endpoint
-   * - top
-     - Output setup of ``scan_out[3]`` in shift at SS
-     - -16.3 ps
-   * - top
-     - Slew
-     - 11 pins over 320 ps at SS (worst 393 ps), 2 at TT, 1 at FF
-   * - top
-     - Port-register skew at the input stage's ``clk`` port registers, SS
-     - 57.3 ps against 50 ps at 57 of 564 registers
-   * - top
-     - Clock-pin slew at TT
-     - 188.3 ps against 60 ps at 3 of 8,107 clock pins, worst at
-       ``g_column[3].u_column_stage.eng_al_gnt[0]``, 150 um from the rest of its leaf
-   * - both
-     - The project's own checks (``scripts/check_targets.sh``)
-     - 15 passed, 9 failed: the engine's utilization (58.0% against 51% to 55%) and the top's column
-       registers 22 to 59 ps before the engines' port registers in every mode and corner
-   * - both
-     - ``make signoff`` from a clean checkout
-     - not run; the layouts were built stage by stage
+     - What it means for you
+   * - Flat timing across the engine boundary (the engines' cells and the top's in one session, with
+       the engines' own 5% OCV, which the engine's Liberty leaves out)
+     - hold -5.6 ps and -2.0 ps at FF on two paths from engine 2 into column 2's registers
+     - A hold risk inside the block at the fast corner, on paths between an engine and the top that
+       the engine's views do not show; it stays open and does not reach your paths.
+   * - Hold at input ports against the mean clock arrival of the whole block, the engines'
+       registers included (flat timing; the top's sign-off counts from the mean of the top's own
+       registers, 24 ps later, and meets)
+     - ``m_axi_wready`` to ``u_axi_writer.m_axi_wlast`` -9.7 ps at SS and -1.6 ps at FF,
+       ``m_axi_wready`` to ``m_axi_wvalid`` -1.1 ps at SS; in shift at SS ``scan_in[4]``,
+       ``scan_in[8]``, ``scan_in[7]`` and ``scan_in[6]`` -8.5 to -6.2 ps
+     - If your clock at the launching registers is balanced to the block's mean insertion with no
+       delay outside, give these inputs at least 10 ps of minimum external delay. Counted from the
+       mean of the top's own registers, as the top's sign-off counts, they meet by 14.2 ps or more.
+   * - Cell count
+     - 314,358 cells with clock trees and hold buffers (8 engines of 34,514 and a top of 38,246),
+       over the planned 183,000
+     - Die area and power pass sign-off (die 227,962 um2 against 228,500, 362.02 mW on the coding
+       workload).

@@ -122,9 +122,9 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
 - The cell count is over the planned 183,000 (`runs/engine-count.rst`).
 - Six surviving mutants (two engine, four top) stay listed with their reasons in `runs/mutants.rst`;
   no test that the specification supports kills them.
-- The integration notes (`doc/integration.rst`) still give the clock insertion, timing, power, IR,
-  scan and BIST tables of earlier runs (E14/E15 and T9/T10), each named in its caption; they were
-  not renewed for E16 and T12.
+- The integration notes (`doc/integration.rst`) now give the clock insertion and the known limits
+  of E16 and T12 after ECO 7, but still the scan, BIST, power and IR tables of earlier runs
+  (E14 and T9), each named in its caption.
 
 ## Tools
 
