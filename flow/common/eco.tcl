@@ -660,7 +660,34 @@ for {set pass 1} {1} {incr pass} {
 
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  # Hold at the input ports against the mean clock arrival of the whole block
+  # The constraints count each input's budget from a register picked near the mean arrival of the
+  # registers that the session sees; here those are the top's own, while flat timing sees the
+  # engines' registers too and picks an earlier one (T12 after its seventh round: 533.2 ps at SS
+  # against 557.1 ps, so m_axi_wready to m_axi_wlast read -9.7 ps flat and +14.2 ps in sign-off,
+  # runs/flat-timing.rst). With ECO_INPUT_HOLD_SHIFT (ps) set, the hold repair runs with the
+  # minimum input delay of the ports ECO_INPUT_HOLD_PORTS moved that much earlier, so that those
+  # inputs meet hold from the earlier reference too; the constraints are read again after it.
+  if {[info exists ::env(ECO_INPUT_HOLD_SHIFT)] && $::env(ECO_INPUT_HOLD_SHIFT) ne ""} {
+    set shifted {}
+    foreach port [get_ports $::env(ECO_INPUT_HOLD_PORTS)] {
+      if {[get_property $port direction] eq "input"} {
+        lappend shifted $port
+      }
+    }
+    if {[llength $shifted] == 0} {
+      error "eco: ECO_INPUT_HOLD_PORTS ($::env(ECO_INPUT_HOLD_PORTS)) names no input port"
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-1.0 * $::env(ECO_INPUT_HOLD_SHIFT)}] $shifted
+    puts [format "eco: %d input ports repaired for hold with their minimum input delay %.1f ps earlier" \
+      [llength $shifted] $::env(ECO_INPUT_HOLD_SHIFT)]
+    report_checks -path_delay min -from $shifted -format end -group_path_count 10
+    log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    report_checks -path_delay min -from $shifted -format end -group_path_count 10
+    eco_read_constraints
+  } else {
+    log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
   report_eco "pass $pass repaired"
 
   # Trunk nets routed at double width break M4.W.3 (no vertical M4 wire an even multiple of the
