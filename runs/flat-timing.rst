@@ -745,3 +745,16 @@ top's sign-off report of round 6):
 The top's ECO repairs hold against the top's own reference, on which these paths meet by 14 ps or
 more. Balancing the top's port registers against the mean of the whole block, or repairing the
 input ports' hold against the flat reference, was not tried.
+
+
+E16 with T12 after a scratch eighth ECO round (input ports' hold against the whole block's mean)
+------------------------------------------------------------------------------------------------
+
+Round 8 (``runs/eco.rst``) repaired the hold of the top's input ports with their minimum input
+delay 25 ps earlier, on round 7's final layout with its sign-off parasitics. Flat timing ran on its
+own sign-off extraction (``signoff run ... --only parasitics,slack,clocks,electrical`` with its own
+``--out``; ``scripts/flat_timing.sh`` with ``FLAT_TOP_OUT`` set to that folder), in func and shift
+at SS and FF: setup as on round 7; hold +13.5 ps at SS in both modes (round 7: -9.7 ps) and -2.1 ps
+at FF on two paths from engine 2 into column 2 (``bist_fail[4]`` to ``bist_fail_out[4]`` -2.1 ps,
+``u_index_log.entries[2]`` to ``sts_entries_out[2]`` -0.1 ps; round 7: -5.6 ps). Capture and bist
+were not run for this round. The round is not in ``make signoff``.

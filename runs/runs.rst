@@ -509,3 +509,13 @@ router's count.
      - 0 (router: 900, 28, 11, 4, 4, 0, after the DRT-1231 retry)
      - 72 cells added or resized, 140 nets routed in one pass; 4 tap and 2 trunk buffers sized, BUFx6f at the clock pins of engines 3 and 7; own check: every column within 8 ps in every mode at both corners (SS +2.0 to +7.1 ps, FF -2.0 to -6.0 ps)
      - ``eco.rst``
+   * - T12 ECO 8
+     - top, round 7's final layout with its sign-off parasitics (``ECO_FROM=final``), the stage of ``bc42fa1`` with the column step off and the input ports' hold repaired 25 ps early (``ECO_INPUT_HOLD_SHIFT=25``), scratch clone
+     - ECO, routing, extraction, GDS; sign-off's timing checks passed (``--only parasitics,slack,clocks,electrical``); flat timing in func and shift: hold +13.5 ps at SS, -2.1 ps at FF
+     - +10.8 (ECO extraction and sign-off)
+     - 0
+     - +3.1 ps (ECO extraction and sign-off)
+     - n/a
+     - 0 (router: 69, 5, 1, 0)
+     - 25 cells added or resized (22 hold buffers), 50 nets routed; own column check (func, shift) passes
+     - ``eco.rst``, ``flat-timing.rst``

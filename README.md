@@ -49,9 +49,12 @@ and repeated E16 exactly; the top's ECO stage ran from T12's flow layout:
   5 and the trunk buffers above two pairs of them by trial at both corners: the own column check
   passes all 64 of its readings (48 on round 6, 32 on round 3), within +7.1 ps at SS and -6.0 ps
   at FF against 8 ps.
-- Flat timing (own check, not a sign-off item) still reads hold misses: -5.6 ps at FF across the
-  boundary from engine 2, and up to -9.7 ps at SS at top input ports against the flat session's
-  own port reference (`runs/flat-timing.rst`).
+- Flat timing (own check, not a sign-off item) still reads hold misses on that layout: -5.6 ps at
+  FF across the boundary from engine 2, and up to -9.7 ps at SS at top input ports against the
+  flat session's own port reference (`runs/flat-timing.rst`). A scratch eighth ECO round on round
+  7's final layout, with the stage's new input-port hold step (`bc42fa1`, off by default), brought
+  flat timing to +13.5 ps at SS and -2.1 ps at FF; it is not in `make signoff` (`runs/eco.rst`).
+  With that step off, the stage at `bc42fa1` runs the same commands as at `20a67d4`.
 
 The figures below come from E16 and from T12 after its seventh ECO round, both from `make signoff`
 at `20a67d4` (`runs/signoff.rst`), unless the row names another run; the engine's flow stages are
@@ -111,8 +114,10 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   -1.6 ps at FF, and four `scan_in` ports into column registers -6.2 to -8.5 ps in shift at SS.
   Round 7's earlier engine pins moved that reference 3.5 ps earlier (round 6: -6.2 ps). The top's
   registers stand later than the engines' registers; balancing the top's port registers against
-  the whole block's mean, or repairing the input ports' hold against the flat reference, was not
-  tried.
+  the whole block's mean was not tried. Repairing the input ports' hold 25 ps early (the stage's
+  `ECO_INPUT_HOLD_SHIFT`, scratch round 8 on round 7's final layout and sign-off parasitics) took
+  every input-port miss away and the boundary to -2.1 ps at FF (two paths from engine 2); that
+  round has passed sign-off's timing checks but is not the layout that `make signoff` builds.
 - No `make signoff` from an empty `build/` at the final commit (about five hours on this machine).
 - DRT-1231 (a pin without access, `u_apb_regs.status_copy[83]/SE`) stops the router's first
   attempt in every top ECO round and in a fresh router session on T12's untouched layout; the
