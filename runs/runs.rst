@@ -511,7 +511,7 @@ router's count.
      - ``eco.rst``
    * - T12 ECO 8
      - top, round 7's final layout with its sign-off parasitics (``ECO_FROM=final``), the stage of ``bc42fa1`` with the column step off and the input ports' hold repaired 25 ps early (``ECO_INPUT_HOLD_SHIFT=25``), scratch clone
-     - ECO, routing, extraction, GDS; sign-off's timing checks passed (``--only parasitics,slack,clocks,electrical``); flat timing in func and shift: hold +13.5 ps at SS, -2.1 ps at FF
+     - ECO, routing, extraction, GDS, sign-off (its own ``--out``): ``SIGNOFF PASS encoder: 30 passed``; flat timing in func and shift: hold +13.5 ps at SS, -2.1 ps at FF
      - +10.8 (ECO extraction and sign-off)
      - 0
      - +3.1 ps (ECO extraction and sign-off)

@@ -53,7 +53,9 @@ and repeated E16 exactly; the top's ECO stage ran from T12's flow layout:
   FF across the boundary from engine 2, and up to -9.7 ps at SS at top input ports against the
   flat session's own port reference (`runs/flat-timing.rst`). A scratch eighth ECO round on round
   7's final layout, with the stage's new input-port hold step (`bc42fa1`, off by default), brought
-  flat timing to +13.5 ps at SS and -2.1 ps at FF; it is not in `make signoff` (`runs/eco.rst`).
+  flat timing to +13.5 ps at SS and -2.1 ps at FF, and passed a whole sign-off run of its own
+  (`SIGNOFF PASS encoder: 30 passed`, setup +10.83 ps, hold +3.09 ps); it is not in `make
+  signoff` (`runs/eco.rst`).
   With that step off, the stage at `bc42fa1` runs the same commands as at `20a67d4`.
 
 The figures below come from E16 and from T12 after its seventh ECO round, both from `make signoff`
@@ -117,7 +119,7 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   the whole block's mean was not tried. Repairing the input ports' hold 25 ps early (the stage's
   `ECO_INPUT_HOLD_SHIFT`, scratch round 8 on round 7's final layout and sign-off parasitics) took
   every input-port miss away and the boundary to -2.1 ps at FF (two paths from engine 2); that
-  round has passed sign-off's timing checks but is not the layout that `make signoff` builds.
+  round passed a whole sign-off run of its own but is not the layout that `make signoff` builds.
 - No `make signoff` from an empty `build/` at the final commit (about five hours on this machine).
 - DRT-1231 (a pin without access, `u_apb_regs.status_copy[83]/SE`) stops the router's first
   attempt in every top ECO round and in a fresh router session on T12's untouched layout; the
