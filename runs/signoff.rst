@@ -5,6 +5,18 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+Sign-off of a scratch eighth ECO round of the top (not in make signoff)
+-----------------------------------------------------------------------
+
+Round 8 (``runs/eco.rst``) repaired the input ports' hold 25 ps early on round 7's final layout,
+with the stage of ``bc42fa1`` run by hand (``ECO_FROM=final``, column step off,
+``ECO_INPUT_HOLD_SHIFT=25``). Its promoted layout was judged in the same scratch clone, on E16's
+sign-off run, by ``signoff run signoff/encoder.toml -j 8 --out build/so_eco8full`` (3,031 s):
+``SIGNOFF PASS encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, setup
++10.83 ps, hold +3.09 ps, cell area 6,665.7 um2, the other figures as round 7's; the record check
+found its figures within 2% of ``runs/signoff.csv``, which it did not renew. The own target checks
+were not run on it, apart from the column check in func and shift, run by hand (all pass).
+
 One make signoff at commit 20a67d4 (E16 and T12 after its seventh ECO round; own checks pass)
 --------------------------------------------------------------------------------------------
 
