@@ -22,7 +22,7 @@ Both levels are signed off, and every own target check passes, in one `make sign
 `20a67d4`, on E16 and on T12 after its seventh ECO round, the layout that the committed ECO stage
 builds: `SIGNOFF PASS engine: 28 passed`, `SIGNOFF PASS encoder: 29 passed` and `check_targets:
 24 passed, 0 failed` (`runs/signoff.rst`). The run was made in a scratch clone whose `build/` held
-E16's and T12's flow stages from earlier runs, kept by the content of their inputs; it was not
+the engine's (E15's) and T12's flow stages from earlier runs, kept by the content of their inputs; it was not
 made from an empty `build/` (that takes about five hours here). The engine's ECO stage ran again
 and repeated E16 exactly; the top's ECO stage ran from T12's flow layout:
 
