@@ -9,15 +9,12 @@ holds the AXI4 writer, the APB registers, the memory BIST control and an IEEE 11
 reader feeds the block from the west, coded frames leave through the east edge, and control, test
 and the core clock enter from the south. The function of every port and register is given in the
 interface description, and the formats and rules in the specification. Figures that depend on a
-layout stand in tables whose caption names the run that made them. The floorplan, the power grid,
-the bumps and the engine's clock insertion come from engine run E15 after its ECO and top run T10 as
-routed by the flow; the pins come from top run T12 (same floorplan), the first run with each
-chain's scan ports beside its column. T10's ECO leaves the floorplan, pins, grid and engines as they
-are. The clock table and the known limits give engine run E16 (E15 after its ECO) and top run T12
-after its seventh ECO round, from ``make signoff`` at commit ``20a67d4``, in which both levels are
-signed off. The scan, BIST, power and IR tables still give engine run E14 with its ECO and top run
-T9, which were built on the previous outline (135 x 128.25 um engines in a 584.028 x 365.04 um
-die), from the sign-off runs of T9 before and after its ECO; they were not renewed.
+layout stand in tables whose caption names the run that made them. They give engine run E16 (E15
+after its ECO) and top run T12 after its seventh ECO round, from ``make signoff`` at commit
+``20a67d4``, in which both levels are signed off: the floorplan, pins and power grid as read from
+those final layouts, and the clock, scan, BIST, power and IR figures from the reports of that run.
+The few figures that the run did not make (the engine's BIST power, the RTL runs of the BIST
+sequence and the comparison of the engine's views with flat timing) name their own run.
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``: GDS (the engines'
 layout is merged into the top's), abstract LEF, Liberty at the slow, typical and fast corners, the
@@ -225,8 +222,9 @@ and in the south row otherwise, so column ``c`` holds engines ``c`` and ``c + 4`
 the rows is 103.68 um high and holds the top's own cells, which are placed by wire length. The AXI
 writer takes the east end of the spine, next to the AXI pins.
 
-.. list-table:: Engine placement and clock pins, runs T10 and E15 (um, die origin at the
-   south-west corner)
+.. list-table:: Engine placement and clock pins, top run T12 after its seventh ECO round
+   (``make signoff`` at ``20a67d4``, read from its final layout; um, die origin at the south-west
+   corner)
    :header-rows: 1
 
    * - Engines
@@ -266,7 +264,8 @@ chain passes: chains 0 to 17 (columns 0 and 1) between engines 4 and 5, chains 1
 and 3) in the east channel, between engines 6 and 7, with ``scan_en`` and ``scan_mode``. The APB pins
 and ``rst_n`` may go anywhere on the south edge.
 
-.. list-table:: Pin positions, run T12 (um)
+.. list-table:: Pin positions, top run T12 after its seventh ECO round (``make signoff`` at
+   ``20a67d4``, read from its final layout; um)
    :header-rows: 1
 
    * - Ports
@@ -322,7 +321,8 @@ and M6 straps outside the engines, and M7, M8 and M9 straps over the whole die. 
 the engines' M6 pins where they cross them. Every strap below is a VDD and VSS pair at the spacing
 given, and the pitch is the repeat of one net's strap.
 
-.. list-table:: Power grid, runs E15 and T10 (um)
+.. list-table:: Power grid, engine run E16 and top run T12 after its seventh ECO round (``make
+   signoff`` at ``20a67d4``, read from their final layouts; um)
    :header-rows: 1
 
    * - Level
@@ -409,9 +409,9 @@ x = 4.589 + 50 i and y = 13.73 + 50 j (i from 0 to 11, j from 0 to 7), and carri
 a VSS M9 strap, and each 16 um pad connects to the two or three straps of its own net that lie under
 it. ``make bumps`` derives these positions from the top's floorplan with
 ``scripts/bump_sources.tcl`` and writes them, as source points for the IR analysis, into
-``signoff/encoder.bumps.toml`` (generated, committed), 700 points on each net for T10. The top's IR
-results below come from T9's pattern of 84 bumps (seven rows, y = 32.52 + 50 j) on the previous
-die and do not hold for this one. A different bump map needs a new IR run.
+``signoff/encoder.bumps.toml`` (generated, committed), 700 points on each net. The top's IR
+results below come from these bumps, as sign-off's IR check of T12 after its seventh ECO round read
+them. A different bump map needs a new IR run.
 
 Test
 ----
@@ -472,7 +472,8 @@ shift order, with engine stages named ``INSTANCE/NAME``. ``make scan-sim`` shift
 through all chains at once on the final netlists in Icarus, and refuses netlists other than the ones
 that the chain file names.
 
-.. list-table:: Chains, runs E14 and T9
+.. list-table:: Chains, engine run E16 and top run T12 after its seventh ECO round (``make
+   signoff`` at ``20a67d4``)
    :header-rows: 1
 
    * - Figure
@@ -480,10 +481,10 @@ that the chain file names.
    * - Chains
      - 36, of 1,439 to 1,442 flip-flops (0.21% apart)
    * - Scan flip-flops
-     - 7,906 in the top's segments (219 or 220 a segment), 5,495 in each engine (9 chains of 610 or
-       611)
+     - 7,906 in the top's segments (219 or 220 on each chain), 5,495 in each engine (9 chains of 610
+       or 611)
    * - Lockup latches
-     - 42 in the top, 9 in each engine
+     - 41 in the top, 9 in each engine
    * - Off the chains
      - 159 flip-flops of the top, which are 155 of the TAP (its reset synchroniser included) and 2
        in each reset synchroniser of ``clk`` and ``apb_clk``, and none in the engines
@@ -491,7 +492,7 @@ that the chain file names.
      - 1,442, which is 14.42 us at 100 MHz
    * - Shift simulation (``make scan-sim``)
      - every chain shows its pattern after exactly its length, with the polarity of the chain file
-       (3,204 shift cycles, simulated in 760 s)
+       (3,204 shift cycles, simulated in 548 s)
 
 TAP
 ~~~
@@ -558,7 +559,7 @@ So engine 0 (north-west) holds bits 6 to 0 and done bit 56, engine 3 (north-east
 done bit 59, engine 4 (south-west) bits 34 to 28 and done bit 60, and engine 7 (south-east) bits 55
 to 49 and done bit 63. The encoder bench confirms the map with a stuck-at fault in one macro of
 every engine, which sets exactly that macro's eight fail bits (three runs, one each for ``u_tb1``,
-``u_ix`` and ``u_rb0``, in the sign-off run of T9).
+``u_ix`` and ``u_rb0``, in the sign-off run of T12 after its seventh ECO round).
 
 Full BIST from the TAP
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -616,7 +617,9 @@ by the 265th edge after Update-DR. Capture-DR of the last step comes 13 edges pl
 Update-DR and must follow that edge, so the wait must be at least 253 cycles. The table uses 260 for
 margin.
 
-.. list-table:: BIST timing, derived and simulated (runs E14 and T9)
+.. list-table:: BIST timing, derived and simulated (engine run E16 and top run T12 after its
+   seventh ECO round, ``make signoff`` at ``20a67d4``; the RTL runs of the sequence were not
+   repeated in that run)
    :header-rows: 1
 
    * - Quantity
@@ -624,7 +627,7 @@ margin.
      - Simulated
    * - One engine's run, from its BIST start
      - 5,122 cycles
-     - 5,122 cycles in each of the engine bench's eight BIST runs (sign-off run of E14)
+     - 5,122 cycles in each of the engine bench's eight BIST runs (sign-off run of E16)
    * - Update-DR of MBIST_CTRL to BUSY low in the core
      - 5,136 or 5,137 core cycles
      - 5,136 or 5,137 core cycles (RTL, Icarus, 18 starting points)
@@ -636,13 +639,14 @@ margin.
      - 253 cycles read the result at the two worst starting points, 252 read BUSY in one of them
    * - Start request to the first command accepted after BIST
      -
-     - 5,138 core cycles (encoder bench, ``test=bist``, in the sign-off run of T9)
+     - 5,138 core cycles (encoder bench, ``test=bist``, in the sign-off run of T12 after ECO 7)
    * - One engine's run at its ports, ``bist_start`` to ``bist_done``
      -
-     - 5,125 cycles in every engine (``make bist-sim`` on the final netlists of T9 and E14)
+     - 5,125 cycles in every engine (``make bist-sim`` on the final netlists of T12 after ECO 7
+       and E16)
    * - Start request to MBIST_STATUS read as idle, polling with reads of 72 ``tck`` cycles
      -
-     - 7,400 core cycles, at the fifth read (``make bist-sim``, T9 and E14)
+     - 7,400 core cycles, at the fifth read (``make bist-sim``, T12 after ECO 7 and E16)
 
 The simulated figures of the sequence come from runs of the encoder RTL in Icarus with a testbench
 that is not kept in the repository. It drove the sequence above with a wait of 300 cycles from six
@@ -652,10 +656,10 @@ points.
 
 ``make bist-sim`` runs full BIST from the TAP on the final netlists of both levels in Icarus,
 without the layout's delays, so it checks function and cycle counts and not timing. On the netlists
-of T9 and E14 the run with good SRAMs passed, and the run with a stuck bit in row buffer 1 of engine
-5 (``5:rb1:37:12:1``) reported exactly that macro's fail bit (bit 41). Two of the three cycles that
-an engine's run takes at its ports over the 5,122 come from its port registers, and the third has
-not been traced.
+of T12 after its seventh ECO round and E16 the run with good SRAMs passed, and the run with a stuck
+bit in row buffer 1 of engine 5 (``5:rb1:37:12:1``) reported exactly that macro's fail bit (bit 41).
+Two of the three cycles that an engine's run takes at its ports over the 5,122 come from its port
+registers, and the third has not been traced.
 
 Static IR drop
 --------------
@@ -665,13 +669,14 @@ workloads, full-rate coding of noise frames and BIST on every SRAM. The drops of
 so the limit is shared as 0.6% for an engine and 1.8% for the top at the workload's own power (0.75%
 and 2.25% at 1.25 times). The engine is analysed from its own M6 supply pins as ideal sources. The
 top is analysed with each bump as ideal source points on every M9 strap of its net under the pad,
-five on each strap and 4 um apart (610 points on VDD and 615 on VSS in T9), with each engine
-drawing the power of its own run. Both analyses are static, with activity from a simulation without
-cell delays, at 0.7 V. The SRAM power comes from the kit's typical-only SRAM models and is more than
-half of an engine's power (25.2 of 41.4 mW in E14), so every figure in this section is an estimate.
+five on each strap and 4 um apart (700 points on each net), with each engine drawing the power of
+its own run. Both analyses are static, with activity from a simulation without cell delays, at
+0.7 V. The SRAM power comes from the kit's typical-only SRAM models and is more than half of an
+engine's power (25.2 of 41.5 mW in E16), so every figure in this section is an estimate.
 
-.. list-table:: Static IR drop at each workload's own power (estimates), engine runs E14 and
-   E13 and top before the top's ECO (run T9)
+.. list-table:: Static IR drop at each workload's own power (estimates), engine run E16 and top
+   run T12 after its seventh ECO round (``make signoff`` at ``20a67d4``), and engine run E13 for
+   BIST
    :header-rows: 1
 
    * - Level
@@ -679,12 +684,12 @@ half of an engine's power (25.2 of 41.4 mW in E14), so every figure in this sect
      - Power
      - VDD
      - VSS
-   * - engine, E14
+   * - engine, E16
      - image coding (``test=images``), the heavier
-     - 41.42 mW
-     - 0.493% (3.45 mV)
-     - 0.458% (3.21 mV)
-   * - engine, E14
+     - 41.51 mW
+     - 0.513% (3.59 mV)
+     - 0.474% (3.32 mV)
+   * - engine, E16
      - BIST on all seven SRAMs
      - not run
      -
@@ -694,75 +699,75 @@ half of an engine's power (25.2 of 41.4 mW in E14), so every figure in this sect
      - 33.99 mW
      - 0.492% (3.44 mV)
      - 0.457% (3.20 mV)
-   * - top, before the top's ECO (run T9)
+   * - top, T12 after ECO 7
      - noise-frame coding (``test=workload``)
-     - 356.8 mW
-     - 0.998% (6.99 mV)
-     - 1.162% (8.13 mV)
-   * - top, T9
+     - 362.0 mW
+     - 1.112% (7.78 mV)
+     - 1.183% (8.28 mV)
+   * - top, T12 after ECO 7
      - BIST on all 56 SRAMs
      - not run
      -
      -
 
 At the top the coding workload is taken as the heavier one without a BIST run, because the engines
-carry 93% of the top's power in coding (331.4 of 356.8 mW in T9, before the top's ECO) and an
+carry 92% of the top's power in coding (332.1 of 362.0 mW in T12 after its seventh ECO round) and an
 engine draws 22% less in BIST than in coding (E13, the last engine run with a BIST power analysis).
 
-.. list-table:: Drop at 1.25 times the heavier workload (estimates), engine run E14 and top
-   before the top's ECO (run T9)
+.. list-table:: Drop at 1.25 times the heavier workload (estimates), engine run E16 and top
+   run T12 after its seventh ECO round (``make signoff`` at ``20a67d4``)
    :header-rows: 1
 
    * - Level
      - VDD
      - VSS
      - Share of the limit
-   * - engine (E14, image coding)
-     - 0.617% (4.3 mV)
-     - 0.573% (4.0 mV)
+   * - engine (E16, image coding)
+     - 0.641% (4.5 mV)
+     - 0.592% (4.1 mV)
      - 0.75%
-   * - top (T9, noise-frame coding)
-     - 1.248% (8.7 mV)
-     - 1.453% (10.2 mV)
+   * - top (T12 after ECO 7, noise-frame coding)
+     - 1.390% (9.7 mV)
+     - 1.479% (10.4 mV)
      - 2.25%
    * - sum of the levels
-     - 1.86% (13.1 mV)
      - 2.03% (14.2 mV)
+     - 2.07% (14.5 mV)
      - 3% (21 mV)
 
 A static drop is linear in the current, so the scaled figures are the runs' drops times 1.25. The
 sum adds the worst point of each level. The two lie in different places, so the sum bounds the drop
-at any one cell from above. The engine's worst points are the supply pins of its row buffers, in the
-half away from the spine. The top's worst points are engine supply pins, in the middle of engine 0
-on VDD and of engine 5 on VSS. Note that the analysis feeds each engine's current into the middle of
-every M6 supply pin, and the M7 straps of the top straddle those points, so the top's figure rests
-on that model of the engine's abstract. How the drop of T9 divides between the M7 to M9 grid and the
-vias onto the engines' pins has not been analysed.
+at any one cell from above. The engine's worst points are the supply pins of its row buffer
+``u_rb1``, in the half away from the spine. The top's worst points are engine supply pins, in the
+middle of engine 4 on VDD and of engine 3 on VSS. Note that the analysis feeds each engine's current
+into the middle of every M6 supply pin, and the M7 straps of the top straddle those points, so the
+top's figure rests on that model of the engine's abstract. How the drop of T12 divides between the
+M7 to M9 grid and the vias onto the engines' pins has not been analysed.
 
-.. list-table:: Worst points of the static IR analysis, engine run E14 and top before the top's
-   ECO (run T9, on the previous die)
+.. list-table:: Worst points of the static IR analysis, engine run E16 and top run T12 after its
+   seventh ECO round (``make signoff`` at ``20a67d4``)
    :header-rows: 1
 
    * - Level
      - Net
      - Pin
      - Place (um)
-   * - engine, E14
+   * - engine, E16
      - VDD
      - ``u_memories.u_rb1.u_macro``
-     - x 76.7, y 109.0 in engine coordinates
-   * - engine, E14
+     - x 79.2, y 113.9 in engine coordinates
+   * - engine, E16
      - VSS
-     - ``u_memories.u_rb0.u_macro``
-     - x 58.3, y 109.0 in engine coordinates
-   * - top, T9
+     - ``u_memories.u_rb1.u_macro``
+     - x 79.2, y 113.9 in engine coordinates
+   * - top, T12 after ECO 7
      - VDD
-     - ``g_engine[0].u_engine``
-     - x 71.5, y 296.8
-   * - top, T9
+     - ``g_engine[4].u_engine``
+     - x 73.9, y 70.1
+   * - top, T12 after ECO 7
      - VSS
-     - ``g_engine[5].u_engine``
-     - x 218.5, y 68.6
+     - ``g_engine[3].u_engine``
+     - x 530.1, y 307.0
 
 Known limits
 ------------
