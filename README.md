@@ -122,16 +122,21 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   round passed a whole sign-off run of its own but is not the layout that `make signoff` builds.
 - No `make signoff` from an empty `build/` at the final commit (about five hours on this machine).
 - DRT-1231 (a pin without access, `u_apb_regs.status_copy[83]/SE`) stops the router's first
-  attempt in every top ECO round and in a fresh router session on T12's untouched layout; the
-  stage's retry routes on. The cause is not known.
+  attempt in every top ECO round that starts from T12's flow layout, and the stage's retry routes
+  on. The cause is now traced (`runs/eco.rst`, "Pin access of u_apb_regs.status_copy[83]/SE"): the
+  net's kept M2 wire has a truncated end exactly on a boundary of the router's first-iteration
+  workers, and the worker on the far side holds none of the pin's access points. Re-encoding that
+  one end let a scratch first iteration run through with 0 violations. Taking out such nets' wires
+  before the first attempt was not put into the stage.
 - The top's own tree is nine to ten levels deep (about 260 ps from its root at SS); a shallower top
   tree was not tried.
 - The cell count is over the planned 183,000 (`runs/engine-count.rst`).
 - Six surviving mutants (two engine, four top) stay listed with their reasons in `runs/mutants.rst`;
   no test that the specification supports kills them.
-- The integration notes (`doc/integration.rst`) now give the clock insertion and the known limits
-  of E16 and T12 after ECO 7, but still the scan, BIST, power and IR tables of earlier runs
-  (E14 and T9), each named in its caption.
+- The integration notes (`doc/integration.rst`) give the floorplan, pins, grid, clock, scan, BIST,
+  power and IR figures of E16 and T12 after ECO 7 (`make signoff` at `20a67d4`). The engine's BIST
+  power (E13), the RTL runs of the BIST sequence and the comparison of the engine's views with flat
+  timing (E14 and T9) still name earlier runs.
 
 ## Tools
 
