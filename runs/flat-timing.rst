@@ -758,3 +758,56 @@ at SS and FF: setup as on round 7; hold +13.5 ps at SS in both modes (round 7: -
 at FF on two paths from engine 2 into column 2 (``bist_fail[4]`` to ``bist_fail_out[4]`` -2.1 ps,
 ``u_index_log.entries[2]`` to ``sts_entries_out[2]`` -0.1 ps; round 7: -5.6 ps). Capture and bist
 were not run for this round. The round is not in ``make signoff``.
+
+E16 with T12 after its ECO round 9 (make signoff at 739a858, empty build folder)
+--------------------------------------------------------------------------------
+
+Round 9 is what the committed ECO stage builds from ``739a858``: round 7's steps and the input-port
+hold step, from T12's flow layout (``runs/eco.rst``). The flat-timing step of that ``make
+signoff`` ran every mode at SS and FF (2,296 s, no unannotated driver with a load):
+
+.. code-block:: text
+
+   session          setup ps   viol worst setup path                            hold ps   viol worst hold path
+   func_slow            13.6      0 inside g_engine[1].u_engine                    13.7      0 crossing g_engine[7].u_engine to top
+   func_fast           178.0      0 inside the top                                 -5.6      2 crossing g_engine[2].u_engine to top
+   shift_slow          150.2      0 inside the top                                 12.5      0 inside the top
+   shift_fast          269.3      0 inside the top                                 -5.6      2 crossing g_engine[2].u_engine to top
+   capture_slow        150.2      0 inside the top                                 13.7      0 crossing g_engine[7].u_engine to top
+   capture_fast        269.3      0 inside the top                                 -5.6      2 crossing g_engine[2].u_engine to top
+   bist_slow            13.6      0 inside g_engine[1].u_engine                    13.7      0 crossing g_engine[7].u_engine to top
+   bist_fast           178.0      0 inside the top                                 -5.6      2 crossing g_engine[2].u_engine to top
+
+.. list-table:: Worst hold by location (ps), round 7 against round 9
+   :header-rows: 1
+
+   * - Session
+     - Inside the top, round 7
+     - Inside the top, round 9
+     - Across the boundary, round 7
+     - Across the boundary, round 9
+   * - func, SS
+     - -9.7
+     - +16.9
+     - +13.7
+     - +13.7
+   * - shift, SS
+     - -9.7
+     - +12.5
+     - +13.7
+     - +13.7
+   * - func, FF
+     - -1.6
+     - +1.1
+     - -5.6
+     - -5.6
+
+Every hold miss at the top's input ports is gone at both corners (``m_axi_wready`` and the
+``scan_in`` ports; the worst input is now ``scan_in[35]`` at +12.5 ps in shift at SS). Two paths
+from engine 2 into column 2 still miss at FF in every mode: ``u_index_log.entries[4]`` to
+``sts_entries_out[4]`` at -5.6 ps and ``u_engine_ctrl.bist_fail[4]`` to ``bist_fail_out[4]`` at
+-2.0 ps. The top's timing against the engine's views, which carry no OCV derate, reads them above
+the stage's 3 ps hold margin, so the stage does not repair them; round 8 did only because it read
+sign-off's parasitics, on which the first path stood at 1.6 ps. A hold margin for the column
+registers fed by the engines, of the size of the engine's OCV at the boundary (11.3 ps traced on
+T10), was not tried.

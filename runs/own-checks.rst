@@ -516,3 +516,10 @@ SS) and +7.0 ps (engine 2, shift, SS) against 8 ps. The corner gap is still ther
 tap was sized (engine 0: 12.7 ps between SS and FF, 7.6 ps on ECO 6); the sizing splits it about
 the midpoint. The same check, run by hand on the promoted layout before sign-off had finished, read
 the same func and shift figures.
+
+In ``make signoff`` at ``739a858``, from an empty ``build/``, the targets step judged T12 after
+its ECO round 9 (round 7's steps and the input-port hold step). Its column readings are the same
+as in the table above in all 64 checks, to the 0.1 ps that the check prints, and all 24 own checks
+pass (``check_targets: 24 passed, 0 failed in 469 s``). The cell check read 38,266 cells with
+4,088 hold buffers (6.18% of the cell area) and 6.9% SLVT at the top, and 34,514 cells with 1,684
+hold buffers (3.42%) in the engine.

@@ -519,3 +519,13 @@ router's count.
      - 0 (router: 69, 5, 1, 0)
      - 25 cells added or resized (22 hold buffers), 50 nets routed; own column check (func, shift) passes
      - ``eco.rst``, ``flat-timing.rst``
+   * - T12 ECO 9
+     - top, T12 with the stage of ``739a858`` (as ECO 7, and the input ports' hold repaired 25 ps early), in ``make signoff`` at ``739a858`` from an empty ``build/`` (E16 and T12's flow stages rebuilt exactly)
+     - ECO, routing, extraction, GDS, sign-off: ``SIGNOFF PASS encoder: 29 passed`` (setup +10.59 ps, hold +1.6 ps at FF; ``signoff.rst``); own checks 24 of 24; flat hold +13.7 ps at SS, -5.6 ps at FF (boundary)
+     - +11.0 (ECO extraction)
+     - 0
+     - +1.6 ps (ECO extraction)
+     - n/a
+     - 0 (router: 905, 29, 12, 5, 5, 0, after the DRT-1231 retry)
+     - 92 cells added or resized (41 hold buffers at the input ports), 180 nets routed in one pass; own column check as ECO 7 (SS +2.0 to +7.1 ps, FF -2.0 to -6.0 ps)
+     - ``eco.rst``, ``flat-timing.rst``

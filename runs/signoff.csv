@@ -3,19 +3,19 @@ encoder,bench_cycles,54944
 encoder,bench_pixels_per_cycle,10.74
 encoder,bench_workload_end_ns,55268.5
 encoder,bench_workload_start_ns,324.5
-encoder,cell_area_um2,6663.76
+encoder,cell_area_um2,6665.22
 encoder,core_area_um2,225887
 encoder,die_area_um2,227962
 encoder,excepted_endpoints,2017
 encoder,exceptions,11
-encoder,hold_slack_ns,0.001631
+encoder,hold_slack_ns,0.001627
 encoder,max_delays_ns,1
 encoder,period_ns,1
-encoder,power_mw,362.021
-encoder,setup_slack_ns,0.010652
+encoder,power_mw,362.022
+encoder,setup_slack_ns,0.010592
 encoder,synth_cells,22958
 encoder,timed_endpoints,76112
-encoder,wire_length_um,892161
+encoder,wire_length_um,892177
 engine,cell_area_um2,4962.75
 engine,core_area_um2,18074.2
 engine,die_area_um2,18645.5

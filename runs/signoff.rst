@@ -5,6 +5,78 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+One make signoff from an empty build folder at commit 739a858 (E16 and T12 after its ECO round 9)
+-------------------------------------------------------------------------------------------------
+
+``make signoff`` ran at commit ``739a858`` in a fresh clone whose ``build/`` was linked to an empty
+folder outside it, so every stage of both levels ran. The engine's flow rebuilt E15 and its ECO
+stage E16 exactly (``6_flow.odb`` ``59bf962d...`` and ``6_final.odb`` ``2f7d618e...`` by SHA-256,
+the same as in the run at ``20a67d4``), and the top's flow rebuilt T12 exactly (``3_place.odb``
+``83ea113e...``, ``6_flow.odb`` ``629578f4...``). The top's ECO stage ran round 9, round 7's steps
+with the input-port hold step that this commit turns on (``runs/eco.rst``). The steps (the run's
+log):
+
+.. code-block:: text
+
+   === engine-gds: passed in 1587 s
+   === engine-eco: passed in 710 s         (E16 repeated exactly)
+   === engine-views: passed in 144 s
+   === encoder-gds: passed in 3978 s       (T12 repeated exactly)
+   === encoder-eco: passed in 2697 s       (round 9: 92 cells, 180 nets, routed after the DRT-1231 retry)
+   === signoff-engine: passed in 1027 s    SIGNOFF PASS engine: 28 passed
+   === scan-handoff: passed in 2 s
+   === signoff-encoder: passed in 3026 s   SIGNOFF PASS encoder: 29 passed
+   === scan-sim: passed in 550 s
+   === bist-sim: passed in 482 s
+   === targets: passed in 469 s            (check_targets: 24 passed, 0 failed)
+   === flat-timing: passed in 2296 s
+   === ir-report: passed in 62 s
+   === handoff: passed in 73 s
+   signoff.sh: 0 failed (none) in 15042 s
+
+Both levels passed and every own check passed: ``SIGNOFF PASS engine: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`` and ``SIGNOFF PASS encoder: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record``. The figures that the run recorded
+(``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine E16
+     - Top T12 after round 9
+   * - Setup (ps, SS)
+     - +13.6
+     - +10.59 (func and bist; +150.2 in shift and capture)
+   * - Hold (ps, FF)
+     - +4.0
+     - +1.6 (+16.9 at SS, +8.8 at TT)
+   * - Port registers from their mean (ps)
+     - met
+     - 41.0 against 50
+   * - Slowest clock pin at TT (ps)
+     - met
+     - 47.1 against 60
+   * - Static IR, worst net
+     - 0.51% (3.59 mV, VDD)
+     - 1.18% (8.28 mV, VSS), 1.11% on VDD
+   * - Power (mW)
+     - 41.51
+     - 362.02
+   * - Placed cells, cell area
+     - 34,514, 4,962.8 um2
+     - 38,266, 6,665.2 um2
+   * - Die area (um2)
+     - 18,646
+     - 227,962
+
+Against round 7 the top's hold buffers rose from 4,068 to 4,088 and its cell area by 1.5 um2.
+Flat timing met setup everywhere and hold at SS in every mode (+13.7 ps in func, +12.5 ps in
+shift); the input-port misses of round 7 are gone. Hold at FF still reads -5.6 ps across the
+boundary on two paths from engine 2 into column 2 (``runs/flat-timing.rst``). The scan shift
+simulation flushed all 36 chains and the full BIST from the TAP passed on the final netlists. The
+IR report read the drops of the sign-off runs above.
+
 Sign-off of a scratch eighth ECO round of the top (not in make signoff)
 -----------------------------------------------------------------------
 
