@@ -69,25 +69,35 @@ engine-gds: settle
 # Views of the partition, one corner a session so that each view keeps its own delays. The placed
 # views let the top start early; the final ones come from the routed partition and its SPEF. The
 # flow's abstract step writes the LEF, and views.tcl then writes each corner's Liberty again with
-# setup and hold arcs that follow the slew at the pin, and the kit's slew limit on every input.
-engine_view = $(call orfs,engine,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
-  CORNERS=$(1) VIEW_CORNER=$(1) $(2))
+# setup and hold arcs that follow the slew at the pin and carry the engine's derates, an earliest
+# clock-to-output arc beside each latest one, and the kit's slew limit on every input.
+# The three corners' sessions run side by side (4 threads each), each with a log of its own.
+# A view holds one clock-to-output arc a pin: the slow view gives the latest arrival, for setup,
+# and the fast and typical views the earliest, for hold.
+engine_views = rm -f build/flow/engine/views_*.rc; for corner in fast slow typical; do \
+    arrival=$$([ $$corner = slow ] && echo latest || echo earliest); \
+    ( cd build/flow/engine && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+      DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk PROJECT_DIR=$(CURDIR) WORK_HOME=. NUM_CORES=$(FLOW_CORES) \
+      "DONT_USE_CELLS=$(ORFS_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+      RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_CORNER=$$corner VIEW_OUTPUT_ARRIVAL=$$arrival $(1) \
+      > $(CURDIR)/build/flow/engine/views_$$corner.out 2>&1; echo $$? > $(CURDIR)/build/flow/engine/views_$$corner.rc ) & \
+  done; wait; status=0; \
+  for corner in fast slow typical; do \
+    cat build/flow/engine/views_$$corner.out; \
+    if [ "$$(cat build/flow/engine/views_$$corner.rc)" != 0 ]; then echo "views: $$corner failed"; status=1; fi; \
+  done; exit $$status
 
 engine-views-placed: engine-place
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=typical)
-	$(call engine_view,fast,ABSTRACT_SOURCE=3_6_place_repair_timing)
-	$(call engine_view,slow,ABSTRACT_SOURCE=3_6_place_repair_timing)
-	$(call engine_view,typical,ABSTRACT_SOURCE=3_6_place_repair_timing)
+	$(call engine_views,ABSTRACT_SOURCE=3_6_place_repair_timing)
 
 engine-views: engine-gds
 	$(call orfs,engine,do-generate_abstract CORNERS=fast)
 	$(call orfs,engine,do-generate_abstract CORNERS=slow)
 	$(call orfs,engine,do-generate_abstract CORNERS=typical)
-	$(call engine_view,fast)
-	$(call engine_view,slow)
-	$(call engine_view,typical)
+	$(call engine_views)
 
 # ECO on the routed layout: the variant "eco" starts from the flow's own final database and its
 # parasitics (ECO_FROM=flow, kept as 6_flow.* before the first promotion), or, for a further round,

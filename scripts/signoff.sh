@@ -71,7 +71,7 @@ finish() {
 step engine-gds make engine-gds
 step engine-eco make engine-eco
 step engine-views make engine-views
-background signoff-engine signoff run -j 4 --record signoff/engine.toml
+background signoff-engine signoff run -j 4 signoff/engine.toml
 step encoder-gds make encoder-gds
 step encoder-eco make encoder-eco
 finish signoff-engine
@@ -79,14 +79,16 @@ finish signoff-engine
 # Sign-off of the top beside the simulations, which read only the final netlists. The own checks
 # (the BIST cycle counts of sign-off's bench logs), flat timing, the IR report and the hand-off read
 # the top's sign-off run, so they come after it.
-# Both sign-off runs renew runs/signoff.csv, whose figures the documents cite.
-background signoff-encoder signoff run -j 8 --record signoff/encoder.toml
+# Both sign-off runs compare their figures with runs/signoff.csv (the record check), which is renewed
+# by hand with --record after a change that moves them, and committed.
+background signoff-encoder signoff run -j 8 signoff/encoder.toml
 step scan-handoff make scan-handoff
 background scan-sim bash tests/scan/run.sh
 background bist-sim make bist-sim
 finish signoff-encoder scan-sim bist-sim
 step targets bash scripts/check_targets.sh
-step flat-timing make flat-timing
+# Flat timing is part of the verdict: negative slack in any session fails the step.
+step flat-timing env FLAT_STRICT=1 make flat-timing
 step ir-report make ir-report
 step handoff make handoff
 
