@@ -87,17 +87,31 @@ engine_views = rm -f build/flow/engine/views_*.rc; for corner in fast slow typic
     if [ "$$(cat build/flow/engine/views_$$corner.rc)" != 0 ]; then echo "views: $$corner failed"; status=1; fi; \
   done; exit $$status
 
+# The views are written again only when the database, its constraints and parasitics, or the
+# scripts and recipes that write them change (views.sha): each writing times every check of the
+# engine at eight slews, some five minutes.
+views_sha = $(call results,engine)/views.sha
+views_digest = cat $(call results,engine)/6_final.odb $(call results,engine)/6_final.sdc \
+  $(call results,engine)/6_final.spef flow/common/views.tcl scripts/view_slews.py Makefile | sha256sum | cut -d' ' -f1
+
 engine-views-placed: engine-place
+	rm -f $(views_sha)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow)
 	$(call orfs,engine,do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=typical)
 	$(call engine_views,ABSTRACT_SOURCE=3_6_place_repair_timing)
 
 engine-views: engine-gds
-	$(call orfs,engine,do-generate_abstract CORNERS=fast)
-	$(call orfs,engine,do-generate_abstract CORNERS=slow)
-	$(call orfs,engine,do-generate_abstract CORNERS=typical)
-	$(call engine_views)
+	@digest=$$($(views_digest)); \
+	if [ "$$(cat $(views_sha) 2>/dev/null)" = "$$digest" ] \
+	    && ls $(call results,engine)/engine_{fast,slow,typical}.lib >/dev/null 2>&1; then \
+	  echo "engine-views: inputs unchanged (sha256 $$digest), views kept"; exit 0; \
+	fi; \
+	rm -f $(views_sha); \
+	( $(call orfs,engine,do-generate_abstract CORNERS=fast) ) && \
+	( $(call orfs,engine,do-generate_abstract CORNERS=slow) ) && \
+	( $(call orfs,engine,do-generate_abstract CORNERS=typical) ) && \
+	( $(call engine_views) ) && echo $$digest > $(views_sha)
 
 # ECO on the routed layout: the variant "eco" starts from the flow's own final database and its
 # parasitics (ECO_FROM=flow, kept as 6_flow.* before the first promotion), or, for a further round,
