@@ -811,3 +811,79 @@ the stage's 3 ps hold margin, so the stage does not repair them; round 8 did onl
 sign-off's parasitics, on which the first path stood at 1.6 ps. A hold margin for the column
 registers fed by the engines, of the size of the engine's OCV at the boundary (11.3 ps traced on
 T10), was not tried.
+
+The boundary miss at FF traced to the engine's views
+----------------------------------------------------
+
+The top's sign-off of T12 (round 9) read ``sts_entries_out[4]`` in column 2 at +2.6 ps, where flat
+timing reads -5.6 ps. The two readings share the trunk and the tap ``clktap_4``, and they part
+inside the engine. The engine's views are written by ``write_timing_model``, which (as its source
+shows) sets the derates aside while it times, and gives each clocked output its latest arrival. The
+top then derates the view's clock-to-output arc by its own 0.95, but from the latest arrival, and
+reads the view's setup and hold values, which carry no OCV at all, as they stand.
+
+Engine E16 alone, FF, flow parasitics, without derates, output load set aside as the model does:
+
+.. list-table:: Clocked arrivals at two engine outputs (ps)
+   :header-rows: 1
+
+   * - Output
+     - Earliest
+     - Latest (the view's arc)
+   * - ``sts_entries[4]``, falling
+     - 221.2
+     - 230.8
+   * - ``bist_fail[4]``, rising
+     - 226.1
+     - 233.2
+
+Over all 436 clocked outputs the earliest arrival lies 5.0 to 12.2 ps (median 6.9 ps) before the
+latest. Over the 282 data inputs, timing each check again with the engine's derates raises the hold
+values by 10.0 to 12.9 ps and the setup values by 9.8 to 11.8 ps at FF (``st_data[130]`` falling:
+hold 100.45 to 111.84 ps, setup -79.13 to -67.95 ps), which is the 11.3 ps of OCV traced on T10.
+The same scratch session without derates reproduced the view's values exactly, and the engine's
+sign-off SPEF gave the same arrivals as the flow's.
+
+The fix is in the views (``flow/common/views.tcl``, ``scripts/view_slews.py``, commit ``0982a1e``).
+Each check is timed again with the derates at each of the eight input slews, and the margins timed
+without derates at the first and last slew must equal the model's (they do, within 0.0001 ps).
+Each output's earliest and latest arrival are timed as well, and the model's arc must equal the
+latest (within 0.001 ps). A Liberty view holds one clock-to-output arc a pin: a second arc between
+the same pins was tried, and OpenSTA then read both at the first arc's values. The fast and typical
+views therefore give the earliest arrival, for hold, and the slow view the latest, for setup.
+Setup at the engine's outputs is read with the earliest arrival at FF and TT (by up to 12.2 ps
+optimistic against margins above 100 ps), and hold with the latest at SS (by up to 12.2 ps
+optimistic); flat timing, now part of the verdict, reads both in full.
+
+Read on T12's round-9 layout and sign-off parasitics in a scratch OpenSTA session (func, FF), with
+the engine's old and new fast view:
+
+.. list-table:: Top against the engine's views, T12 round 9, func, FF (ps)
+   :header-rows: 1
+
+   * - Path
+     - Old view
+     - New view
+     - Flat timing
+   * - ``u_index_log.entries[4]`` to ``sts_entries_out[4]``, column 2
+     - +2.6
+     - -6.5
+     - -5.6
+   * - ``bist_fail[4]`` to ``bist_fail_out[4]``, column 2
+     - +4.0
+     - -2.8
+     - -2.0
+
+The new view reads each path within 1 ps of flat timing, on the safe side. Five boundary endpoints
+miss hold at FF with the new view (-6.5 to -0.4 ps), which the top's ECO now sees and repairs.
+At SS the slow view's output arcs are unchanged, and the worst setup from an engine into a column
+register read +82.9 ps with both views.
+
+Flat timing in the verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs flat timing with ``FLAT_STRICT=1``, so negative slack in any session fails
+the step. On the round-9 layouts (func, FF alone) the script fails as it should::
+
+   func_fast             362.2        271.9        178.0        170.3          4.0          4.0         -5.6          1.6
+   flat_timing: FAIL: negative slack with FLAT_STRICT=1
