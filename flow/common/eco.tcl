@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/common/eco_clock.tcl
 source $::env(PROJECT_DIR)/flow/common/eco_spef.tcl
+source $::env(PROJECT_DIR)/flow/common/eco_access.tcl
 set_thread_count [expr {min($::env(NUM_CORES), 4)}]
 
 # Load the judged layout without its written constraints
@@ -802,6 +803,29 @@ for {set pass 1} {1} {incr pass} {
     puts "eco: rule dropped on [llength $dropped] routed nets, kept on $kept nets to route: $dropped"
   }
 
+  # Take out kept wires cut at a pin of their own net
+  # A cut of an earlier router run that lies on a pin can stop a worker of this run with DRT-1231
+  # (rounds 7 and 9, both from T12's flow layout, stopped their first attempt on
+  # status_copy[83]/SE). The wires of such nets are taken out, so that the first attempt routes them
+  # with the rest. On T12's flow layout that is 8 nets. Re-encoding the cut end as an extended one
+  # also let the first iteration through, but it edits kept geometry and leaves the router only the
+  # wire's other ends on the pin to find it by.
+  lassign [eco_pin_cuts $block] truncated cuts
+  set cut_nets [dict create]
+  foreach cut $cuts {
+    lassign $cut net pin layer x y
+    dict lappend cut_nets [$net getName] [format "%s %s (%.3f, %.3f)" $pin $layer \
+      [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $truncated truncated wire ends read, [llength $cuts] cuts at a pin of their own net;\
+    wires of [dict size $cut_nets] nets taken out"
+  dict for {name places} $cut_nets {
+    puts "eco:   $name cut at [join [lsort -unique $places] {, }]"
+  }
+
   # Route them in detail
   # The router keeps every net that still has wires as it is, and routes the rest.
   # A pin that legalisation has crowded can lose its access point (DRT-1231) on a net that was not
@@ -835,7 +859,9 @@ for {set pass 1} {1} {incr pass} {
     if {$cleared == 0} {
       error "eco: DRT-1231 with no pin left to clear"
     }
-    puts "eco: attempt $attempt stopped on pins without access; wires of $cleared more nets taken out"
+    set failed [expr {$attempt == 1 ? "first routing attempt" : "routing attempt $attempt"}]
+    puts "eco: $failed failed with DRT-1231 (pin without access point); wires of $cleared more nets\
+      taken out, routing again"
   }
   # Reroute the signal nets that the router's report names, twice at most
   # Each router run stops after ECO_ROUTE_ITERATIONS iterations: T10's count stood still from the
