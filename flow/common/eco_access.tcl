@@ -107,6 +107,17 @@ proc eco_pin_cuts {block} {
       }
 
       # Keep cuts on a pin of the net
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $layer && [$box xMin] <= $x && $x <= [$box xMax]
+                && [$box yMin] <= $y && $y <= [$box yMax]} {
+              lappend cuts [list $net PIN/[$bterm getName] [$layer getName] $x $y]
+              break
+            }
+          }
+        }
+      }
       foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
         if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
