@@ -129,7 +129,9 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
   ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L "ECO_PORT_SKIP=scan_* *rst_n" ECO_PASSES=$(ECO_PASSES) \
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 # The top's ECO also times its scan outputs as the shift mode does (shift period and scan-port
-# budget of its constraints), drops the non-default rule of nets whose wires it keeps, pads its
+# budget of its constraints), drops the non-default rule of nets whose wires it keeps, takes out the
+# wires of nets cut at one of their own pins before it routes (rounds 7 and 9 stopped there with
+# DRT-1231), pads its
 # new cells by one site, reroutes the nets within 2 um (then 4 um) of a violation that its router
 # leaves, balances the port registers by delaying whole leaves (moving registers between leaves
 # reroutes whole clock leaf nets, which T12's round could not route), moves only far registers
@@ -155,7 +157,7 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 ENGINE_FIGURES = build/flow/encoder/engine_func_slow.txt
 ENGINE_FIGURES_FAST = build/flow/encoder/engine_func_fast.txt
 ENGINE_ECO_ARGS ?=
-ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
+ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_PIN_CUTS=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
   ECO_PORT_BALANCE=leaf ECO_CLOCK_SLEW=60 ECO_COLUMN_OFFSET=6 ECO_COLUMN_LEAVES=0 ECO_COLUMN_RESIZE=2 ECO_COLUMN_BLOCK=engine \
   ECO_INPUT_HOLD_SHIFT=25 "ECO_INPUT_HOLD_PORTS=cmd_* pix_* m_axi_* scan_in*" \
   ECO_BLOCK_FIGURES=$(CURDIR)/$(ENGINE_FIGURES),$(CURDIR)/$(ENGINE_FIGURES_FAST)

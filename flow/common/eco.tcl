@@ -810,7 +810,12 @@ for {set pass 1} {1} {incr pass} {
   # with the rest. On T12's flow layout that is 8 nets. Re-encoding the cut end as an extended one
   # also let the first iteration through, but it edits kept geometry and leaves the router only the
   # wire's other ends on the pin to find it by.
-  lassign [eco_pin_cuts $block] truncated cuts
+  # ECO_PIN_CUTS=drop turns this on; the engine's ECO has never stopped there and keeps its layout.
+  set cuts {}
+  set truncated 0
+  if {[info exists ::env(ECO_PIN_CUTS)] && $::env(ECO_PIN_CUTS) eq "drop"} {
+    lassign [eco_pin_cuts $block] truncated cuts
+  }
   set cut_nets [dict create]
   foreach cut $cuts {
     lassign $cut net pin layer x y
