@@ -825,8 +825,10 @@ for {set pass 1} {1} {incr pass} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: $truncated truncated wire ends read, [llength $cuts] cuts at a pin of their own net;\
-    wires of [dict size $cut_nets] nets taken out"
+  if {[info exists ::env(ECO_PIN_CUTS)] && $::env(ECO_PIN_CUTS) eq "drop"} {
+    puts "eco: $truncated truncated wire ends read, [llength $cuts] cuts at a pin of their own net;\
+      wires of [dict size $cut_nets] nets taken out"
+  }
   dict for {name places} $cut_nets {
     puts "eco:   $name cut at [join [lsort -unique $places] {, }]"
   }
