@@ -594,40 +594,93 @@ Clock distribution
 
 Each level has one clock tree for ``clk``, and every branch to a flip-flop, a clock gate or an SRAM
 parts from it as close to the leaves as the placement allows. Clock gates are therefore not roots
-of trees of their own.
+of trees of their own. The engine's tree and the top's own tree are built by the same rules, and
+the figures are in the table below.
 
-- After placement, every clock gate is cloned so that each clone drives at most 24 flip-flops that
-  lie within 24 um (width plus height), and each clone is placed at the centre of its flip-flops.
-  A clone that drives flip-flops is an ``ICGx4``. A gate behind another gate (the engine-wide gate
-  in the engine controller feeds 29 inferred gates) is cloned as a pair, so that each second-level
-  clone has a first-level clone (``ICGx2``) of its own beside it. Clones keep the original's enable
-  and test enable, so in shift every clone is opened by ``scan_en``. In capture ``scan_en`` is 0,
-  and pattern generation must model each clone with its functional enable.
+- After placement, every clock gate is cloned so that each clone drives a group of flip-flops that
+  lie together, and each clone is placed at the centre of its group. A gate behind another gate (the
+  engine-wide gate in the engine controller feeds 29 inferred gates) is cloned as a pair, so that
+  each second-level clone has a first-level clone of its own beside it. Clones keep the original's
+  enable and test enable, so in shift every clone is opened by ``scan_en``. In capture ``scan_en``
+  is 0, and pattern generation must model each clone with its functional enable.
 - The tree is built over the ungated flip-flops and the clones' clock pins as one tree. The nets
   behind the clones are short and get no tree, and no delay chain is put at the root to balance
   them.
 - Each SRAM clock pin is taken off the net before the tree is built and joins the nearest leaf of
   the register tree afterwards, through a buffer of its own beside the pin.
 - After the tree, every leaf that reaches its flip-flops or SRAM pin early is brought up to the
-  latest leaf within 10 ps by buffers. An ungated leaf net that also feeds clones gets its buffers
-  between the leaf and its own flip-flops, so that the clones behind it keep their arrival.
-- ``scan_mode`` and ``scan_en`` are distributed by placed buffer trees, each buffer driving at
-  most 24 pins that lie together, before the clock tree and the repairs.
+  latest leaf by buffers in front of its driver, with arrivals read at the slow corner. An ungated
+  leaf net that also feeds clones gets its buffers between the leaf and its own flip-flops, so that
+  the clones behind it keep their arrival.
+- ``scan_mode`` and ``scan_en`` are distributed by placed buffer trees, each buffer driving pins
+  that lie together, before the clock tree and the repairs.
 
-For the engine the aim is an insertion delay of at most 300 ps at the slow corner, a spread of leaf
-arrivals within 30 ps at the slow and the fast corner, and clock tree plus hold buffers within 10% of
-the placed cell area. The engine's timing views carry its insertion delay, which the top adds at
-each engine's ``clk`` pin.
+.. list-table:: Clock distribution figures
+   :header-rows: 1
 
-At the top, the ``clk`` port lies in the centre channel of the south row. A trunk of ``BUFx16f``
-repeaters every 150 um, routed with double spacing, runs from it along the spine to a tap
-beside each engine's ``clk`` pin. The top's own flip-flops and clone clock pins hang on a tree
-rooted at the trunk's centre. The trunk runs along the middle of the spine, so that the north and
-the south engine of a column are reached over equal wire. Balancing counts each engine at its pin
-plus its view's insertion delay, and brings every leaf of the top, the port registers' among them,
-up to the latest within 10 ps. The aim is the engines'
-flip-flops at most 650 ps from the ``clk`` port at the slow corner. Every engine port is registered
-next to its pin, so each crossing between the levels is one short register-to-register path.
+   * - Item
+     - Value
+   * - Flip-flops behind one clone
+     - at most 24, within 24 um (width plus height)
+   * - Clone cell
+     - ``ICGx4``, and ``ICGx2`` for the first-level clone of a pair
+   * - Buffer at an SRAM clock pin
+     - ``BUFx4``
+   * - Leaf balancing
+     - a leaf more than 10 ps before the latest is raised, at the slow corner
+   * - Test-net buffer
+     - ``BUFx4``, at most 24 pins
+   * - Engine insertion delay (aim)
+     - at most 300 ps at the slow corner
+   * - Spread of the engine's leaf arrivals (aim)
+     - within 30 ps at the slow and at the fast corner
+   * - Engine clock tree and hold buffers (aim)
+     - within 10% of the placed cell area
+   * - Top trunk
+     - ``BUFx16f`` repeaters at most 150 um apart, nets at double spacing on M2 to M7
+   * - Tap at each engine ``clk`` pin, as the flow builds it
+     - ``BUFx8``, 3 um from the pin towards the spine
+   * - Engines' flip-flops from the top's ``clk`` port (aim)
+     - at most 650 ps at the slow corner
+   * - Top's column registers against each engine's port registers
+     - within 8 ps, in every mode at the slow and at the fast corner
+
+The engine's timing views carry its insertion delay, which the top adds at each engine's ``clk``
+pin.
+
+At the top, the ``clk`` port lies in the centre channel of the south row. The trunk is built
+before the tree. It climbs from the port to the line halfway between the south and the north
+engines' ``clk`` pins and splits there into a binary tree along that line, so that every column
+sees the same length of trunk, and a tap beside each engine pin ends it. Where the keep-out lies on
+that line, the trunk runs 4 um north of the keep-out, and each column's branch drops to the middle
+line through one more repeater. The north and the south engine of a column are therefore reached
+over equal wire, and no trunk wire has to be routed round the keep-out. The top's own flip-flops
+and clone clock pins hang on a buffer at the trunk's centre, whose net is the root of the top's
+tree, and the branches to the engines stay off that net.
+
+Balancing at the top counts each engine at its ``clk`` pin plus the largest clock-tree path of its
+slow view, which belongs to the engine's latest register and not to its port registers, and brings
+every leaf of the top up to the latest. Every engine port is registered next to its pin, so each
+crossing between the levels is one short register-to-register path.
+
+Column registers. The top's registers that launch into an engine or capture from it must stand
+within 8 ps of that engine's port registers, in every mode at the slow and at the fast corner. Each
+side is taken as the mean insertion of its registers, midway between the early and the late arrival,
+without derates. Both levels' port budgets carry the 8 ps hold uncertainty, which the real crossing
+needs only once, so an offset within 8 ps costs no hold margin. The engine writes its own figure for
+each corner as a function of the slew at its ``clk`` pin. The trunk is mostly wire and the engine's
+tree mostly cells, so the offset moves between the corners, and the balancing at placement, which
+reads estimated wires at one corner, cannot hold it. After routing, the ECO stage therefore reads
+every column at both corners. For each engine beyond 6 ps it tries a buffer in front of the engine's
+``clk`` pin if the engine is late, and then every strength of the tap and of the trunk buffer above
+the pin. An edit is kept only if it brings the worse corner nearer, leaves every other engine within
+6 ps or no worse than before, and takes no engine pin's slew over 60 ps.
+
+Shift. The ``apb_clk`` registers are not balanced to ``clk``, and in shift both clocks come from one
+tester source. Hold from ``apb_clk`` into the ``clk`` copies of the APB settings and into the first
+stages of the request synchronisers is therefore not timed in shift, because ``scan_en`` selects SI
+on those flip-flops and their D pins capture nothing. Every chain crossing between the two clocks
+keeps its lockup latch.
 
 Static IR drop. The limit of 3% at 1.25 times the heavier of the two workloads is 2.4% at the
 workload's own power, shared as 1.8% for the top and 0.6% for an engine. Bumps at 50 um pitch
