@@ -5,9 +5,16 @@ The architecture was reviewed before design work by reviewers who had no part in
 the requirements and the architecture. Each finding below came with a concrete failing case, and the
 specification carries its fix. A second review of the same documents added the findings C1 to C4.
 The K rows are a review of the clock distribution plan of both levels by a reviewer who had no part
-in that plan, and their fixes are not in the specification yet. The last column names the bench run
-(``+test=NAME`` of the encoder bench, or of the engine bench where stated) or the flow run that
-covers the finding. Where a run is still missing, the column says so.
+in that plan. The rules that their fixes established, as the flow builds them, are in the
+specification (Floorplan and clocking, Clock distribution). Where a fix was not adopted or is still
+open, its row says so here and the specification leaves it out.
+
+The last column names the bench run (``+test=NAME`` of the encoder bench, or of the engine bench
+where stated) or the flow run that covers the finding, and the run record that holds its figures.
+The bench runs belong to sign-off's bench check of their level. Unless a row names another run, the
+figures come from ``make signoff`` at commit ``739a858`` from an empty build folder (run records,
+Sign-off runs), in which both levels passed sign-off and every own target check passed. Where a run
+is still missing, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +112,15 @@ covers the finding. Where a run is still missing, the column says so.
      - Static IR with each bump as one source point reads about 3%, against the top's share of 1.8%.
      - Minor
      - Each bump is several source points on the M9 straps under its pad.
-     - Top sign-off run T6, with five points under each pad (``signoff/encoder.bumps.toml``): 5.5%,
-       open (``runs/signoff.rst``)
+     - Sign-off's IR check in ``make signoff`` at ``739a858``, with each bump as five source points
+       on every M9 strap of its net under the pad (700 points a net,
+       ``signoff/encoder.bumps.toml``): T12 after ECO round 9 reads 1.18% on VSS and 1.11% on VDD
+       against the top's 1.8%, and E16 reads 0.51% against the engine's 0.6%. These figures are at
+       the power of each level's sign-off workload, noise-frame coding at the top (each engine
+       counted at the power of its own image-coding run) and image coding in the engine. E16 has not
+       been run on noise frames or in BIST (BIST only on E13), and the top's BIST workload has not
+       been run, so the heavier workload of each level is not shown yet. Open until both workloads
+       are run at both levels.
    * - C1
      - The next frame's first command closed the frame on arrival, so the last tiles still in the
        engines were marked missing. Reading "arrives" as "is accepted" fails too, since acceptance
@@ -140,7 +154,10 @@ covers the finding. Where a run is still missing, the column says so.
      - Only one of ``clk`` and ``apb_clk`` is pulsed in each capture cycle. The capture
        constraints keep the two clocks asynchronous, and the scan hand-off states the rule for
        pattern generation.
-     - Capture-mode constraints; the scan hand-off is not written yet
+     - The capture constraints keep the asynchronous bound between ``clk`` and ``apb_clk``, and the
+       chain file that ``make scan-handoff`` writes states the rule for pattern generation
+       (``capture_rule``). Both were used in ``make signoff`` at ``739a858``, whose scan shift
+       simulation flushed all 36 chains. No capture pattern was simulated.
    * - K1
      - Clones keep the original's cell, and every gate is ``ICGx1`` (the wrapper and the gates that
        synthesis infers). On the kit's Liberty, with no wire, ``ICGx1`` driving 24 ``SDFHx1`` clock
@@ -152,7 +169,11 @@ covers the finding. Where a run is still missing, the column says so.
      - Clone at ``ICGx3`` or larger for 24 flip-flops (39 ps typical slew, 58 ps delay at SS), or
        at most 8 flip-flops for an ``ICGx1``, and split a gate's flip-flops evenly over its clones.
        Even then the pair takes about 100 ps, which leaves the tree no more than E13's 200 ps.
-     - Fixed: clones are ``ICGx4`` (``ICGx2`` for the first of a pair), at most 24 flip-flops within 24 um. Run E14 at the tree stage: clock-pin slew 44.8 ps at worst at TT, insertion 282 ps at SS (``runs/engine-clock-tree.rst``)
+     - Fixed: clones are ``ICGx4`` (``ICGx2`` for the first of a pair), each driving at most 24
+       flip-flops within 24 um. Run E14 at the tree stage: clock-pin slew 44.8 ps at TT at worst,
+       insertion 282 ps at SS (Engine clock tree, Run E14). E16, built by the same tree scripts and
+       rebuilt exactly in ``make signoff`` at ``739a858``: insertion 280 ps at SS, and sign-off's
+       clocks check passed (Sign-off runs).
    * - K2
      - The plan covers ``clk`` alone. Shift times ``apb_clk`` and ``clk`` as one tester clock, and
        the ``apb_clk`` registers stay near 220 ps (run T6) while every ``clk`` register of the top
@@ -166,7 +187,13 @@ covers the finding. Where a run is still missing, the column says so.
        clocks arrive together in shift. Otherwise add a shift-only hold exception on the
        functional inputs of those registers, which shift never captures, with its reason, and keep
        the lockup latch of each segment.
-     - Fixed by a shift-only hold exception on the 77 functional captures of ``apb_clk`` data (``runs/scan.rst``); every chain crossing keeps its lockup latch, checked by ``check_chains.tcl`` and ``tests/chains/run.sh``
+     - Fixed by the exception: the shift constraints take the hold check from ``apb_clk`` off the 77
+       functional captures of ``apb_clk`` data (the ``clk`` copies of the APB settings and the first
+       stages of the request synchronisers), whose D pins capture nothing while ``scan_en`` selects
+       SI (Scan chains). Every chain crossing keeps its lockup latch. In ``make signoff`` at
+       ``739a858`` sign-off's slack check met hold in shift at SS and FF, and the own chain check
+       found the 77 lockup crossings with none missing. ``tests/chains/run.sh`` shows that check
+       failing on a bypassed latch.
    * - K3
      - The tree is built over ungated flip-flops and clone clock pins together, and an early leaf is
        raised by buffers in front of its driver. In the placement of run E13, 791 of the 1,333
@@ -178,7 +205,11 @@ covers the finding. Where a run is still missing, the column says so.
      - Keep clone clock pins and ungated flip-flops on separate leaf nets when the tree is built,
        or put the raising buffers between the leaf and its ungated flip-flops only. Stop the stage
        when the spread after balancing is over the aim.
-     - Fixed: a leaf net that feeds clones gets its raising buffers between the leaf and its own flip-flops only. Run E14: leaf spread 27 ps at SS
+     - Fixed: a leaf net that also feeds clones gets its raising buffers between the leaf and its
+       own flip-flops only, so the clones behind it keep their arrival. Run E14 at the tree stage:
+       register arrivals within 27 ps at SS (Engine clock tree, Run E14). The stage does not stop on
+       a spread over the aim, and the spread was not read again on E16, whose tree scripts are those
+       of E14.
    * - K4
      - Each SRAM clock pin joins the nearest leaf of the tree. In the placement of run E13 the
        pins of tile-buffer banks 2 and 3 and of the index SRAM have no ungated flip-flop within
@@ -192,7 +223,10 @@ covers the finding. Where a run is still missing, the column says so.
        chain of its own to that arrival, and hold the SRAM pins to the 30 ps spread. Size the
        buffer for the pin. In E13 a ``BUFx4`` into the 25 fF of a row-buffer clock gave 86 ps of
        slew at SS.
-     - Fixed: SRAM clock pins are balanced like register leaves, through their own buffers (run E14)
+     - Fixed: each SRAM clock pin is driven by a ``BUFx4`` of its own beside the pin, joined to the
+       nearest leaf of the register tree, and the balancing raises it like a register leaf (Engine
+       clock tree, Run E14). The buffer is the same for every SRAM and is not sized for its pin. E16
+       passes sign-off's slack and clocks checks in ``make signoff`` at ``739a858``.
    * - K5
      - Each column stage register serves the north and the south engine of its column, so it can
        be balanced to one engine's arrival only. The plan gives a latency aim for the engines but
@@ -205,7 +239,16 @@ covers the finding. Where a run is still missing, the column says so.
      - Add an aim of about 15 ps at SS between the eight engine pins, with equal wire from the
        trunk to the north and the south pin of a column, and balance each column stage to the mean
        of its two engines.
-     - Trunk moved to the middle of the spine, so both pins of a column get equal wire; the spread of the engine pins is read from the next top run
+     - Partly adopted. The trunk reaches the north and the south pin of a column over equal wire,
+       and where the keep-out lies on its line it runs north of the keep-out and drops to the middle
+       line at each column. T11 as the flow routed it: the eight pins within 2.4 ps at SS, against
+       40.7 ps in T10 (Top clock tree, Trunk north of the keep-out). The 15 ps aim between the
+       engine pins was not adopted. The ECO's column step moves each engine's pin to meet its column
+       registers instead, so in ``make signoff`` at ``739a858`` the pins read 313.0 to 342.6 ps at
+       SS, engines 3 and 7 being latest behind the step's buffers. The hazard itself is bounded by
+       the own clock check (column registers within 8 ps of each engine's port registers), which
+       passed all 64 readings in that run: +2.0 to +7.1 ps at SS and -2.0 to -6.0 ps at FF (Own
+       checks).
    * - K6
      - The top adds the largest ``max_clock_tree_path`` of the engine's slow view, which belongs
        to the engine's latest register or SRAM pin and not to its port registers, at one corner.
@@ -216,7 +259,15 @@ covers the finding. Where a run is still missing, the column says so.
      - The engine run writes the mean arrival of its port registers at each corner, the top
        balances the column stages to the slow figure and checks the fast one, and a top run uses
        only the views of the engine run that it places.
-     - Partly: a top run now restarts its tree and repairs whenever the engine views change (``scripts/stage_inputs.py``). Balancing still adds the latest register of the slow view, not the port registers' mean: open
+     - Open. The engine run writes its port registers' mean insertion at SS and FF (``make
+       engine-figures``), and a top run restarts its tree and repairs whenever the engine's views
+       change (``scripts/stage_inputs.py``). The flow's balancing still adds the latest register of
+       the slow view, not the port registers' mean. The views now carry the engine's derates on
+       their setup and hold values, and the fast and typical views give each output its earliest
+       clock-to-output arrival, the slow view its latest (Flat timing, The boundary miss at FF
+       traced to the engine's views). That does not change the insertion that the balancing reads.
+       After routing, the ECO's column step balances the column registers to the port registers'
+       mean at both corners, which the own clock check confirms (K5).
    * - K7
      - Leaves are balanced at SS only, but gate delay and buffer delay don't scale alike. On the
        kit's Liberty a pair of ``ICGx1`` gates with 24 flip-flops takes 137 ps at SS and about 65 ps
@@ -227,7 +278,11 @@ covers the finding. Where a run is still missing, the column says so.
      - Minor
      - State the spread aim at FF as well and measure it there. Larger clones (K1) halve the
        difference.
-     - Fixed aim stated at SS and FF. Run E14 at the tree stage: 27 ps at SS, 19 ps at FF
+     - Fixed: the aim is stated at SS and FF. Run E14 at the tree stage: 27 ps at SS, 19 ps at FF
+       (Engine clock tree, Run E14). The balancing itself reads the slow corner only, and the spread
+       at FF was not read again on E16. At the top the same difference between wire and cells moves
+       the column offsets between corners, which the ECO's column step and the own clock check read
+       at both (K5).
    * - K8
      - The plan says that in shift and capture every clone is opened by ``scan_en``. In capture
        ``scan_en`` is 0, and each clone passes the clock only when its functional enable is 1. A
@@ -236,4 +291,7 @@ covers the finding. Where a run is still missing, the column says so.
      - Minor
      - State that ``scan_en`` opens the clones in shift only, and that pattern generation models
        every clone in capture with its functional enable.
-     - Fixed in the specification (Clock distribution)
+     - Fixed in the specification (Floorplan and clocking, Clock distribution) and in the rules for
+       pattern generation of the integration notes (Test, Scan): ``scan_en`` opens the clones in
+       shift only, and in capture each gate follows its functional enable. No capture pattern was
+       simulated.
