@@ -1,0 +1,122 @@
+Release 1.1
+===========
+
+Release 1.1 is the raw wavelet tile encoder at its release commit: eight engine partitions around
+the top level in ASAP7 for a 1.0 GHz core clock, with scan, memory BIST and the TAP. Each engine
+codes 128 x 32 tiles of 12-bit Bayer data with a three-level reversible 5/3 wavelet and adaptive
+Golomb-Rice codes, and the top dispatches the tiles, allocates their offsets, merges the engines'
+indexes and writes each frame over a 256-bit AXI4 master. The layouts and every result in these
+notes come from one ``make signoff`` of the release commit from an empty build folder, which builds
+both levels to GDS, runs their ECO stages and judges the result.
+
+Changes since release 1.0
+-------------------------
+
+Floorplan, clock trunk and scan ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The engine outline is 140.076 x 133.11 um, sized for the specification's 53% utilization, and
+  the die is 603.936 x 377.46 um with 96 supply bumps.
+- The top's clock trunk runs north of the keep-out and drops to the middle line at each column, so
+  that no trunk wire is routed round the keep-out and both engines of a column get equal wire.
+- The scan ports of each chain lie in the south row's channel beside the column that the chain
+  passes.
+
+Top closure by ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of each level is a step of ``make signoff``. It starts from the flow's own routed
+layout and parasitics, or from the final layout with the sign-off run that judged it
+(``ECO_FROM=final``). It moves far clock sinks to a nearer leaf, balances the port registers, sizes
+up drivers that are over the slew limit on routed parasitics and routes only the nets that it
+changed. When the router stops with violations, the nets that it names are rerouted, and each
+router run is stopped after 24 iterations. The stage repeats on its own extraction while misses
+remain. At the top, whose flow repair now keeps a 20% slew margin, the stage also does the
+following:
+
+- It moves a far register only where its clock pin is over 60 ps of slew, and balances the port
+  registers by delaying whole leaves instead of moving registers between them.
+- It balances each engine's column registers to that engine's port registers at SS and FF, with a
+  buffer in front of a late engine's clock pin and the tap and trunk buffers above each pin sized
+  by trial.
+- It repairs the input ports' hold with their minimum input delay 25 ps earlier, which is the
+  reference that flat timing uses.
+- It times the scan outputs as the shift mode does.
+- It also reroutes the nets of every cell within 2 um, then 4 um, of a violation that the router
+  leaves.
+
+The sign-off run and flat timing in the verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make signoff`` builds both levels from an empty build folder, ECO stages included, and runs
+  both sign-offs, the scan hand-off and shift simulation, the BIST simulation, the own target
+  checks, flat timing, the IR report and the hand-off views, at pinned thread counts. It fails
+  where any step fails, and ``make signoff FROM=step`` resumes it at a step.
+- Flow stages, ECO stages and the engine's views rerun when the content of their inputs changes,
+  not their dates.
+- Flat timing is judged strictly, so negative slack in any of its sessions fails the run, and the
+  sign-off figures are compared with ``runs/signoff.csv`` instead of being recorded.
+- The own clock check counts each engine's port registers from its ``clk`` pin at the slew that the
+  top delivers there, not through the sign-off driving cell.
+
+Engine views with OCV and earliest output arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The engine's views give setup and hold arcs over the slew at each input pin, and the kit's 320 ps
+  slew limit on every input.
+- Their setup and hold values carry the engine's derates. The fast and typical views give each
+  output its earliest clock-to-output arrival, for hold, and the slow view its latest, for setup.
+- The top's placement, tree and repairs rerun whenever the views change, and the views are kept
+  while the engine's final layout, constraints, parasitics and the scripts that write them are
+  unchanged.
+
+ECO routing's pin cuts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before its first routing attempt, the top's ECO takes out the wires of every net that is cut at one
+of its own pins or ports, because such a cut on a line of the router's workers stopped rounds 7 and
+9 with DRT-1231. A retry that still happens is printed as a failure of the first attempt. The
+engine's ECO runs without this step.
+
+IR workloads (in progress)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power and static IR of both levels under both workloads of the specification, full-rate coding of
+noise frames and BIST on every SRAM, with the heavier one as each level's sign-off workload and the
+drops at 1.25 times that workload added over the levels in the IR report. This work was in progress
+when these notes were drafted. If it is not in the release commit, it belongs in the open items.
+
+Verification assertions (in progress)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bench assertions for four of the six surviving mutants, on the SRAM enables at every SRAM's pins,
+the status handshake to ``tck`` and the dropped beats after a time-out or abort, with each rule
+stated in the specification or the interface description, and the planned cell count restated from
+the placed design. This work was in progress when these notes were drafted. If it is not in the
+release commit, the four mutants stay among the open items.
+
+Records
+~~~~~~~
+
+The run records cover the ``make signoff`` runs since release 1.0 with their ECO rounds, own checks
+and flat timing, the trace of DRT-1231 to a cut wire on a router worker line, and the trace of the
+boundary hold miss at FF to the engine's views. The README and the integration notes were renewed
+from the later full runs.
+
+Where the layouts come from
+---------------------------
+
+This table is filled from the ``make signoff`` of the release commit, with each level's run, the
+commits of its flow and ECO stage, and its sign-off line.
+
+Verdicts
+--------
+
+This section gives each level's sign-off line and figures, the own target checks, flat timing, and
+the scan and BIST simulations on the final netlists, all from that same run.
+
+Open items
+----------
+
+This section lists every miss of that run with its figure and cause, as ``signoff/pending`` and the
+run records give them.
