@@ -37,7 +37,8 @@
       "+test=bist +seed=4 +sram_fault=u_ix:200:77:0",
       "+test=bist +seed=5 +sram_fault=u_tb3:131:62:1",
       "+test=bist +seed=6 +sram_fault=u_rb1:37:6:0",
-      "+test=stalls +seed=7"
+      "+test=stalls +seed=7",
+      "+test=noise +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,7 +11,7 @@ encoder,exceptions,11
 encoder,hold_slack_ns,0.001627
 encoder,max_delays_ns,1
 encoder,period_ns,1
-encoder,power_mw,362.022
+encoder,power_mw,379.354
 encoder,setup_slack_ns,0.010592
 encoder,synth_cells,22958
 encoder,timed_endpoints,76112
@@ -23,7 +23,7 @@ engine,excepted_endpoints,0
 engine,exceptions,6
 engine,hold_slack_ns,0.003986
 engine,period_ns,1
-engine,power_mw,41.5094
+engine,power_mw,43.6634
 engine,setup_slack_ns,0.013589
 engine,synth_cells,30522
 engine,timed_endpoints,50284

@@ -76,15 +76,26 @@ step encoder-gds make encoder-gds
 step encoder-eco make encoder-eco
 finish signoff-engine
 
-# Sign-off of the top beside the simulations, which read only the final netlists. The own checks
-# (the BIST cycle counts of sign-off's bench logs), flat timing, the IR report and the hand-off read
-# the top's sign-off run, so they come after it.
+# Sign-off of the top beside the simulations, which read only the final netlists, and beside the
+# engine's power and IR under its other workload. The own checks (the BIST cycle counts of
+# sign-off's bench logs), flat timing, the IR report and the hand-off read the top's sign-off run,
+# so they come after it.
 # Both sign-off runs renew runs/signoff.csv, whose figures the documents cite.
 background signoff-encoder signoff run -j 8 --record signoff/encoder.toml
+
+# Run lvs with the engine's other workload, because only a run that hashed the engine's GDS is taken
+# as that engine's power at the top
+background signoff-engine-bist signoff run -j 4 --only power,ir,lvs -D workload=test=bist,seed=3 \
+  --out build/signoff/engine-bist signoff/engine.toml
 step scan-handoff make scan-handoff
 background scan-sim bash tests/scan/run.sh
 background bist-sim make bist-sim
-finish signoff-encoder scan-sim bist-sim
+finish signoff-encoder signoff-engine-bist scan-sim bist-sim
+
+# Power and IR of the top under its other workload, with each engine at the power of its own run
+# of that workload
+step signoff-encoder-bist signoff run -j 8 --only power,ir -D workload=test=bist,seed=7 \
+  -D engine_run=build/signoff/engine-bist --out build/signoff/encoder-bist signoff/encoder.toml
 step targets bash scripts/check_targets.sh
 step flat-timing make flat-timing
 step ir-report make ir-report

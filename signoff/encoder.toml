@@ -1,15 +1,22 @@
 include = ["signoff/encoder.limits.toml", "signoff/encoder.bumps.toml"]
 design = "design.json"
 
-# The power workload: full-rate coding of noise frames; all-SRAM BIST is the other (-D workload=...)
+# The power workload: full-rate coding of noise frames, the heavier of the two, since the engines carry
+# most of the top's power and each drew 43.66 mW in noise coding against 34.18 mW in BIST (E16)
+# BIST on all 56 SRAMs is the other, with the engine's run of that workload:
+# -D workload=test=bist,seed=7 -D engine_run=build/signoff/engine-bist
 [vars]
 workload = "test=workload,seed=1"
+engine_run = "build/signoff/engine"
 
 # The flow variant whose layout is judged: base, or eco once make encoder-eco has run (-D layout=eco)
 layout = "base"
 
+# Both workloads print the window of their steady part
 [power]
 workload = "$workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 [files]
 synth = "build/flow/encoder/results/asap7/encoder/base/1_2_yosys.v"
@@ -37,6 +44,7 @@ name = "engine"
 lef = "build/flow/engine/results/asap7/engine/base/engine.lef"
 gds = "build/flow/engine/results/asap7/engine/base/6_final.gds"
 lib = { slow = "build/flow/engine/results/asap7/engine/base/engine_slow.lib", typical = "build/flow/engine/results/asap7/engine/base/engine_typical.lib", fast = "build/flow/engine/results/asap7/engine/base/engine_fast.lib" }
+report = "$engine_run/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,15 +1,20 @@
 include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
-# The power workload: coding of the test images; all-SRAM BIST is the other (-D workload=...)
+# The power workload: full-rate coding of noise tiles, the heavier of the two, since it drew 43.66 mW
+# against 34.18 mW for BIST on all seven SRAMs (E16, runs/ir-workloads.rst)
+# BIST is the other: -D workload=test=bist,seed=3
 [vars]
-workload = "test=images,seed=1"
+workload = "test=noise,seed=13"
 
 # The flow variant whose layout is judged: base, or eco once make engine-eco has run (-D layout=eco)
 layout = "base"
 
+# Both workloads print the window of their steady part
 [power]
 workload = "$workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 [files]
 synth = "build/flow/engine/results/asap7/engine/base/1_2_yosys.v"

@@ -609,6 +609,8 @@ module encoder_tb;
     $display("FIGURE cycles %0d", used);
     $display("FIGURE workload_start_ns %0.1f", u_reader.first_offer_ns);
     $display("FIGURE workload_end_ns %0.1f", u_axi.last_response_ns);
+    $display("FIGURE power_start_ns %0.1f", u_reader.first_offer_ns);
+    $display("FIGURE power_end_ns %0.1f", u_axi.last_response_ns);
     if (rate < 8.9) begin
       fail($sformatf("sustained rate %0.2f pixels a cycle, below 8.9", rate));
     end
@@ -1315,6 +1317,8 @@ module encoder_tb;
     longint started;
     longint accepted_at;
     longint credit_at;
+    realtime started_ns;
+    realtime accepted_ns;
     watchdog_ns = 100000.0 * clk_period;
 
     bring_up();
@@ -1338,6 +1342,7 @@ module encoder_tb;
     $display("bist: full run");
     write_mbist_ctrl(2'b01);
     started = cycle;
+    started_ns = $realtime;
     read_mbist(status);
     if (!status[64]) begin
       fail("MBIST_STATUS.BUSY low after the start");
@@ -1353,6 +1358,7 @@ module encoder_tb;
           @(posedge clk);
         end
         accepted_at = cycle;
+        accepted_ns = $realtime;
       end
       begin
         while (u_reader.credits[3] != 4 || u_reader.strays[3] != 0) begin
@@ -1381,6 +1387,12 @@ module encoder_tb;
     // column stages and the wait for the busy flags
     $display("bist: command accepted %0d cycles and pixel credit returned %0d cycles after the start request",
              accepted_at - started, credit_at - started);
+
+    // Mark the full run, up to the first command accepted after it, as the window for power
+    if (accepted_at >= 0) begin
+      $display("FIGURE power_start_ns %0.1f", started_ns);
+      $display("FIGURE power_end_ns %0.1f", accepted_ns);
+    end
     if (accepted_at < 0 || accepted_at - started < BIST_CYCLES ||
         accepted_at - started > BIST_CYCLES + BIST_LATENCY) begin
       fail($sformatf("command accepted %0d cycles after the BIST start request, expected %0d to %0d",

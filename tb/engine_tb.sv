@@ -131,6 +131,7 @@ module engine_tb;
   bit       commands_on = 1'b1;
   bit       pixels_on = 1'b1;
   int       foreign_pct = 5;
+  int       foreign_command_pct = 5;
   int       commands_sent = 0;
   int       strays_pending = 0;
   longint   last_command_cycle = 0;
@@ -262,7 +263,7 @@ module engine_tb;
                              offset: 0, frame: frame_number});
         end
         void'(commands.pop_front());
-      end else if (foreign_pct > 0 && random_range(99) < foreign_pct) begin
+      end else if (foreign_command_pct > 0 && random_range(99) < foreign_command_pct) begin
         st_head <= 1'b1;
         st_head_tag <= other_tag();
         st_head_tile <= 12'(random32());
@@ -760,6 +761,7 @@ module engine_tb;
     flat = need_image("flat");
     tiles = INDEX_ENTRIES + 1;
     foreign_pct = 0;
+    foreign_command_pct = 0;
     drain_credit_pct = 100;
     reset_engine();
     start_frame(16'h7A5C);
@@ -864,14 +866,69 @@ module engine_tb;
     check_index();
   endtask
 
+  // Noise tiles back to back, with the stream full and every drain credit given at once
+  task automatic test_noise();
+    int tiles;
+    int tile;
+    int noise;
+    longint first_cycle;
+    realtime first_ns;
+    real per_tile;
+    tiles = 12;
+    void'($value$plusargs("tiles=%d", tiles));
+    if (tiles < 4) begin
+      fail($sformatf("+tiles=%0d, at least 4 are needed", tiles));
+      tiles = 4;
+    end
+    watchdog_ns = 1000.0 + real'(tiles + 2) * 4000.0 * clk_period;
+
+    noise = count_images("uniform");
+    foreign_pct = 100;
+    foreign_command_pct = 1;
+    drain_credit_pct = 100;
+    reset_engine();
+    start_frame(random_range(65535));
+    tile = random_range(1000);
+    for (int t = 0; t < tiles; t++) begin
+      push_command(tile++, need_image("uniform", random_range(noise - 1)));
+    end
+
+    // Time the tiles between the first drain and the last but one, where coding and draining overlap
+    while (tiles_drained < 1) begin
+      @(posedge clk);
+    end
+    first_cycle = cycle;
+    first_ns = $realtime;
+    while (tiles_drained < tiles - 1) begin
+      @(posedge clk);
+    end
+    per_tile = real'(cycle - first_cycle) / real'(tiles - 2);
+    $display("[%0.1f ns] engine: %0d noise tiles, %0.1f cycles a tile in steady state", $realtime, tiles, per_tile);
+    $display("FIGURE tile_cycles %0.1f", per_tile);
+    $display("FIGURE power_start_ns %0.1f", first_ns);
+    $display("FIGURE power_end_ns %0.1f", $realtime);
+
+    // Eight engines at this pace must carry the 8.9 pixels a cycle of 4K at 1,000 frames a second
+    if (per_tile > 8.0 * 4096.0 / 8.9) begin
+      fail($sformatf("%0.1f cycles a noise tile, above the %0.1f that eight engines may take", per_tile,
+                     8.0 * 4096.0 / 8.9));
+    end
+    wait_drained(5000);
+    wait_idle();
+    check_index();
+  endtask
+
   // Start BIST and check its length, flags and result
-  task automatic run_bist(input string label, input logic [6:0] expected, input int restart = 0);
+  task automatic run_bist(input string label, input logic [6:0] expected, input int restart = 0,
+                          input bit window = 1'b0);
     longint started;
+    realtime start_ns;
     @(negedge clk);
     bist_start = 1'b1;
     @(negedge clk);
     bist_start = 1'b0;
     started = cycle;
+    start_ns = $realtime;
     busy_rise_cycle = -1;
     busy_fall_cycle = -1;
     cycles(4);
@@ -897,6 +954,12 @@ module engine_tb;
     end
     $display("[%0.1f ns] %s: BIST busy for %0d cycles, fail %b done %b", $realtime, label,
              busy_fall_cycle - busy_rise_cycle, bist_fail, bist_done);
+
+    // Mark the run as the window for power
+    if (window) begin
+      $display("FIGURE power_start_ns %0.1f", start_ns);
+      $display("FIGURE power_end_ns %0.1f", $realtime);
+    end
 
     // 5,120 March operations and two cycles to compare the last read
     if (busy_fall_cycle - busy_rise_cycle != BIST_CYCLES) begin
@@ -943,7 +1006,7 @@ module engine_tb;
     if (bist_done || bist_busy) begin
       fail($sformatf("after reset: bist_busy %b bist_done %b", bist_busy, bist_done));
     end
-    run_bist("first run", expected);
+    run_bist("first run", expected, 0, 1'b1);
 
     // Abort a second run; an aborted run never shows done
     $display("[%0.1f ns] engine: abort a BIST run", $realtime);
@@ -996,6 +1059,7 @@ module engine_tb;
       "index_full":  test_index_full();
       "bist":        test_bist();
       "stalls":      test_stalls();
+      "noise":       test_noise();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     $display("engine test %s done at %0.1f ns", test_name, $realtime);
