@@ -219,13 +219,14 @@ early:
 check-floorplan:
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Flat timing and the IR report, from the sign-off runs of both levels
+# Flat timing and the IR report, from the sign-off runs of both levels (the IR report from the
+# runs of both workloads, build/signoff/NAME and NAME-bist)
 .PHONY: flat-timing ir-report
 flat-timing:
 	bash scripts/flat_timing.sh
 
 ir-report:
-	$(PYTHON) scripts/ir_report.py
+	$(PYTHON) scripts/ir_report.py --segments
 
 # Layout pictures
 image:

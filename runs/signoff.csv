@@ -1,6 +1,8 @@
 name,figure,value
 encoder,bench_cycles,54944
 encoder,bench_pixels_per_cycle,10.74
+encoder,bench_power_end_ns,55268.5
+encoder,bench_power_start_ns,324.5
 encoder,bench_workload_end_ns,55268.5
 encoder,bench_workload_start_ns,324.5
 encoder,cell_area_um2,6665.22
@@ -16,6 +18,9 @@ encoder,setup_slack_ns,0.010592
 encoder,synth_cells,22958
 encoder,timed_endpoints,76112
 encoder,wire_length_um,892177
+engine,bench_power_end_ns,28668.5
+engine,bench_power_start_ns,2919.5
+engine,bench_tile_cycles,2574.9
 engine,cell_area_um2,4962.75
 engine,core_area_um2,18074.2
 engine,die_area_um2,18645.5
