@@ -7,6 +7,7 @@ import glob
 import gzip
 import hashlib
 import json
+import math
 import os
 import re
 import subprocess
@@ -35,9 +36,12 @@ def progress(text):
 
 def number(text, where):
     try:
-        return float(text)
+        value = float(text)
     except ValueError:
         raise ReportError(f"{where}: {text!r} is not a number") from None
+    if not math.isfinite(value):
+        raise ReportError(f"{where}: {text!r} is not a finite number")
+    return value
 
 
 def read_rows(path, columns):
