@@ -13,8 +13,10 @@ layout stand in tables whose caption names the run that made them. They give eng
 after its ECO) and top run T12 after its seventh ECO round, from ``make signoff`` at commit
 ``20a67d4``, in which both levels are signed off: the floorplan, pins and power grid as read from
 those final layouts, and the clock, scan, BIST, power and IR figures from the reports of that run.
-The few figures that the run did not make (the engine's BIST power, the RTL runs of the BIST
-sequence and the comparison of the engine's views with flat timing) name their own run.
+The few figures that the run did not make (the RTL runs of the BIST sequence and the comparison of
+the engine's views with flat timing) name their own run. The power and IR figures come from runs of
+both workloads on the final layouts of ``make signoff`` at ``739a858``, which have the same
+floorplan, pins and grid.
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``: GDS (the engines'
 layout is merged into the top's), abstract LEF, Liberty at the slow, typical and fast corners, the
@@ -670,13 +672,21 @@ so the limit is shared as 0.6% for an engine and 1.8% for the top at the workloa
 and 2.25% at 1.25 times). The engine is analysed from its own M6 supply pins as ideal sources. The
 top is analysed with each bump as ideal source points on every M9 strap of its net under the pad,
 five on each strap and 4 um apart (700 points on each net), with each engine drawing the power of
-its own run. Both analyses are static, with activity from a simulation without cell delays, at
-0.7 V. The SRAM power comes from the kit's typical-only SRAM models and is more than half of an
-engine's power (25.2 of 41.5 mW in E16), so every figure in this section is an estimate.
+its own run of the same workload. Both analyses are static, with activity from a simulation without
+cell delays, at 0.7 V, averaged over the steady part of each workload. The SRAM power comes from the
+kit's typical-only SRAM models and is more than half of an engine's power (25.2 of 43.7 mW in noise
+coding), so every figure in this section is an estimate.
+
+The workloads are these bench runs. The engine codes 12 noise tiles back to back with the stream
+full and every drain credit given at once (``test=noise``), and runs March C- on its seven SRAMs
+(``test=bist``). The top codes three frames of 48 noise tiles at full input rate (``test=workload``),
+and runs BIST from the TAP on all 56 SRAMs (``test=bist``). Noise coding is the heavier workload at
+both levels and is the sign-off workload of each. ``make signoff`` runs the other one with
+sign-off's power and ir checks alone, and ``make ir-report`` restates all four runs.
 
 .. list-table:: Static IR drop at each workload's own power (estimates), engine run E16 and top
-   run T12 after its seventh ECO round (``make signoff`` at ``20a67d4``), and engine run E13 for
-   BIST
+   run T12 after its ninth ECO round (layouts of ``make signoff`` at ``739a858``, power and IR runs
+   of ``runs/ir-workloads.rst``)
    :header-rows: 1
 
    * - Level
@@ -684,87 +694,77 @@ engine's power (25.2 of 41.5 mW in E16), so every figure in this section is an e
      - Power
      - VDD
      - VSS
-   * - engine, E16
-     - image coding (``test=images``), the heavier
-     - 41.51 mW
+   * - engine
+     - noise coding (``test=noise``), the heavier
+     - 43.66 mW
      - 0.513% (3.59 mV)
      - 0.474% (3.32 mV)
-   * - engine, E16
-     - BIST on all seven SRAMs
-     - not run
-     -
-     -
-   * - engine, E13
+   * - engine
      - BIST on all seven SRAMs (``test=bist``)
-     - 33.99 mW
-     - 0.492% (3.44 mV)
-     - 0.457% (3.20 mV)
-   * - top, T12 after ECO 7
-     - noise-frame coding (``test=workload``)
-     - 362.0 mW
-     - 1.112% (7.78 mV)
-     - 1.183% (8.28 mV)
-   * - top, T12 after ECO 7
-     - BIST on all 56 SRAMs
-     - not run
-     -
-     -
+     - 34.18 mW
+     - 0.511% (3.58 mV)
+     - 0.472% (3.31 mV)
+   * - top
+     - noise-frame coding (``test=workload``), the heavier
+     - 379.35 mW
+     - 1.169% (8.19 mV)
+     - 1.244% (8.71 mV)
+   * - top
+     - BIST on all 56 SRAMs (``test=bist``)
+     - 291.92 mW
+     - 0.913% (6.39 mV)
+     - 0.973% (6.81 mV)
 
-At the top the coding workload is taken as the heavier one without a BIST run, because the engines
-carry 92% of the top's power in coding (332.1 of 362.0 mW in T12 after its seventh ECO round) and an
-engine draws 22% less in BIST than in coding (E13, the last engine run with a BIST power analysis).
-
-.. list-table:: Drop at 1.25 times the heavier workload (estimates), engine run E16 and top
-   run T12 after its seventh ECO round (``make signoff`` at ``20a67d4``)
+.. list-table:: Drop at 1.25 times the heavier workload (estimates), the same runs
    :header-rows: 1
 
    * - Level
      - VDD
      - VSS
      - Share of the limit
-   * - engine (E16, image coding)
-     - 0.641% (4.5 mV)
-     - 0.592% (4.1 mV)
+   * - engine (noise coding)
+     - 0.641% (4.49 mV)
+     - 0.593% (4.15 mV)
      - 0.75%
-   * - top (T12 after ECO 7, noise-frame coding)
-     - 1.390% (9.7 mV)
-     - 1.479% (10.4 mV)
+   * - top (noise-frame coding)
+     - 1.462% (10.23 mV)
+     - 1.556% (10.89 mV)
      - 2.25%
    * - sum of the levels
-     - 2.03% (14.2 mV)
-     - 2.07% (14.5 mV)
+     - 2.103% (14.72 mV)
+     - 2.148% (15.04 mV)
      - 3% (21 mV)
 
 A static drop is linear in the current, so the scaled figures are the runs' drops times 1.25. The
 sum adds the worst point of each level. The two lie in different places, so the sum bounds the drop
 at any one cell from above. The engine's worst points are the supply pins of its row buffer
-``u_rb1``, in the half away from the spine. The top's worst points are engine supply pins, in the
-middle of engine 4 on VDD and of engine 3 on VSS. Note that the analysis feeds each engine's current
-into the middle of every M6 supply pin, and the M7 straps of the top straddle those points, so the
-top's figure rests on that model of the engine's abstract. How the drop of T12 divides between the
-M7 to M9 grid and the vias onto the engines' pins has not been analysed.
+``u_rb1``, in the half away from the spine, and they hardly move with the workload because the SRAM
+models give each macro nearly the same power whatever it does. The top's worst points are engine
+supply pins, in the middle of engine 4 on VDD and of engine 3 on VSS. Note that the analysis feeds
+each engine's current into the middle of every M6 supply pin, and the M7 straps of the top straddle
+those points, so the top's figure rests on that model of the engine's abstract. How the drop divides
+between the M7 to M9 grid and the vias onto the engines' pins has not been analysed.
 
-.. list-table:: Worst points of the static IR analysis, engine run E16 and top run T12 after its
-   seventh ECO round (``make signoff`` at ``20a67d4``)
+.. list-table:: Worst points of the static IR analysis under noise coding, the same runs
    :header-rows: 1
 
    * - Level
      - Net
      - Pin
      - Place (um)
-   * - engine, E16
+   * - engine
      - VDD
      - ``u_memories.u_rb1.u_macro``
      - x 79.2, y 113.9 in engine coordinates
-   * - engine, E16
+   * - engine
      - VSS
      - ``u_memories.u_rb1.u_macro``
      - x 79.2, y 113.9 in engine coordinates
-   * - top, T12 after ECO 7
+   * - top
      - VDD
      - ``g_engine[4].u_engine``
      - x 73.9, y 70.1
-   * - top, T12 after ECO 7
+   * - top
      - VSS
      - ``g_engine[3].u_engine``
      - x 530.1, y 307.0

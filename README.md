@@ -64,7 +64,7 @@ The figures below come from E16 and from T12 after its ECO round 9, both from `m
 | Engine insertion delay at most 300 ps at SS | 280 ps | E16 |
 | Engine registers at most 650 ps from the top's clk port at SS | engine clock pins at 313.0 to 326.4 ps, and 341.6 and 342.6 ps for engines 3 and 7 behind the column step's buffers (own clock check), plus 280 ps: at most about 623 ps | E16, T12 after ECO 9 |
 | Column registers within 8 ps of the engines' port registers, every mode at SS and FF (own clock check) | all 64 readings pass: +2.0 to +7.1 ps at SS, -2.0 to -6.0 ps at FF | T12 after ECO 9 |
-| Static IR: engine's share 0.6%, top's 1.8% | engine 0.51% (3.59 mV); top 1.18% (8.28 mV) in sign-off's IR check, with the image-coding workload | E16, T12 after ECO 9 (sign-off) |
+| Static IR within 3% at 1.25 times the heavier workload (engine's share 0.6%, top's 1.8% at its own power) | noise coding is the heavier at both levels: engine 0.513% (3.59 mV), top 1.244% (8.71 mV) at their own power; sum at 1.25 times 2.103% on VDD and 2.148% on VSS (`runs/ir-report.txt`) | E16, T12 after ECO 9 (power and ir of both workloads, `runs/ir-workloads.rst`) |
 | Throughput at least 8.9 pixels a cycle | 10.74 (bench workload: three back-to-back frames of 48 noise tiles) | bench `test=workload` |
 | Engine utilization 53% (own check 51% to 55%) within an outline of at most 18,700 um2 | 53.9% in 18,646 um2 | E16 |
 | Clock tree and hold buffers within 10% of the placed cell area | hold buffers 3.4% (engine) and 6.18% (top, 4,088 cells) of the cell area (own check) | E16, T12 after ECO 9 |
@@ -120,9 +120,10 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
 - The integration notes (`doc/integration.rst`) give the floorplan, pins, grid, clock, scan, BIST,
   power and IR figures of E16 and T12 after ECO 7 (`make signoff` at `20a67d4`). Round 9 has the
   same floorplan, pins, grid and clock pins; its power (362.02 mW), IR drops and chains read the
-  same in `make signoff` at `739a858`, but the notes were not renewed from that run. The engine's
-  BIST power (E13), the RTL runs of the BIST sequence and the comparison of the engine's views with
-  flat timing (E14 and T9) still name earlier runs.
+  same in `make signoff` at `739a858`, but the notes were not renewed from that run, except power
+  and IR, which come from runs of both workloads on its layouts (`runs/ir-workloads.rst`). The RTL
+  runs of the BIST sequence and the comparison of the engine's views with flat timing (E14 and T9)
+  still name earlier runs.
 
 ## Tools
 
