@@ -1,8 +1,8 @@
 include = ["signoff/encoder.limits.toml", "signoff/encoder.bumps.toml"]
 design = "design.json"
 
-# The power workload: full-rate coding of noise frames, the heavier of the two, since the engines carry
-# most of the top's power and each drew 43.66 mW in noise coding against 34.18 mW in BIST (E16)
+# The power workload: full-rate coding of noise frames, the heavier of the two, since it drew 379.35 mW
+# against 291.92 mW for BIST, each with the engines' own run of it (T12 after ECO 9, runs/ir-workloads.rst)
 # BIST on all 56 SRAMs is the other, with the engine's run of that workload:
 # -D workload=test=bist,seed=7 -D engine_run=build/signoff/engine-bist
 [vars]
