@@ -201,13 +201,16 @@ every run wrote under ``R=/var/cache/rwe-ir12``::
 
 Each engine run took about 3 minutes and each top run about 18. ``signoff run --only
 lock,design,bench`` passed on both levels with the new bench runs (engine 11 of 11 bench items,
-encoder 17 of 17).
+encoder 17 of 17). ``signoff run signoff/engine.toml --only coverage,mutants -j 4`` passed with the
+noise run among the engine's runs: lines 99.78%, branches 99.74%, mutants 28 of 30 and 20 of 20,
+with the same two survivors as ``runs/mutants.rst`` lists (8 and 20).
 
 Not run
 -------
 
-- No whole sign-off ran with the new configuration. Coverage, mutants and gatesim have not seen the
-  engine's noise run, and the next ``make signoff`` runs them.
+- No whole sign-off ran with the new configuration. Gatesim has not run the engine's noise run, and
+  the top's coverage and mutants were not run again after its bench printed the power windows. The
+  next ``make signoff`` runs them.
 - The new steps of ``scripts/signoff.sh`` and ``make ir-report`` with its default folders were not
   run. The same commands ran by hand with other output folders.
 - The report's failure on a sum over 3% was not exercised.
