@@ -107,6 +107,7 @@ Results
      - 2.148% (15.04 mV)
      - 3%
 
+Each of the four workload runs ended with ``BENCH PASS`` on the final netlist in its power check.
 Noise coding is the heavier workload at both levels, so it stays the top's sign-off workload and
 becomes the engine's. Sign-off's ir check passes at its own power on both levels (0.51271% against
 0.6 on the engine, 1.2444% against 1.8 on the top). The top's power splits into 349.3 mW of engines
@@ -203,14 +204,14 @@ Each engine run took about 3 minutes and each top run about 18. ``signoff run --
 lock,design,bench`` passed on both levels with the new bench runs (engine 11 of 11 bench items,
 encoder 17 of 17). ``signoff run signoff/engine.toml --only coverage,mutants -j 4`` passed with the
 noise run among the engine's runs: lines 99.78%, branches 99.74%, mutants 28 of 30 and 20 of 20,
-with the same two survivors as ``runs/mutants.rst`` lists (8 and 20).
+with the same two survivors as ``runs/mutants.rst`` lists (8 and 20). ``--only gatesim`` passed 16 of
+16, the noise run among them on the synthesised and the final netlist from all four starts.
 
 Not run
 -------
 
-- No whole sign-off ran with the new configuration. Gatesim has not run the engine's noise run, and
-  the top's coverage and mutants were not run again after its bench printed the power windows. The
-  next ``make signoff`` runs them.
+- No whole sign-off ran with the new configuration. The top's coverage, mutants and gatesim were
+  not run again after its bench printed the power windows. The next ``make signoff`` runs them.
 - The new steps of ``scripts/signoff.sh`` and ``make ir-report`` with its default folders were not
   run. The same commands ran by hand with other output folders.
 - The report's failure on a sum over 3% was not exercised.
