@@ -59,9 +59,9 @@
       "+test=abort +seed=5",
       "+test=registers +seed=6",
       "+test=bist +seed=7",
-      "+test=bist_fault +seed=8 +sram_fault=u_tb1:17:5:1",
-      "+test=bist_fault +seed=11 +sram_fault=u_rb0:9:3:0",
-      "+test=bist_fault +seed=12 +sram_fault=u_ix:143:101:1",
+      "+test=bist_fault +seed=8 +sram_fault=u_tb1:17:5:1 +tck_pause=0",
+      "+test=bist_fault +seed=11 +sram_fault=u_rb0:9:3:0 +tck_pause=2",
+      "+test=bist_fault +seed=12 +sram_fault=u_ix:143:101:1 +tck_pause=4",
       "+test=resets +seed=9",
       "+test=sweep +seed=10"
     ]

@@ -75,6 +75,15 @@ the encoder takes every beat.
      - NUM_ENGINES
      - One pulse returns one credit of that engine
 
+Time-out and abort. Let cycle ``L`` be the cycle in which the last beat that the encoder forwarded
+was at the pins, and ``N`` the value of ``INACTIVITY``. If no further beat for an engine that is owed
+beats reaches the pins, the frame times out. Beats at the pins up to cycle ``L + N + 4`` are still
+forwarded, and the engines' flush discards them. Every beat from cycle ``L + N + 5`` until the next
+frame opens is dropped and counted in ``DROPPED`` and in the frame header. After a write of
+``CTRL.ABORT`` the first dropped beat is not fixed to a cycle at the pins, because the abort crosses
+from ``apb_clk`` and arrives in the core within 20 ``apb_clk`` cycles. Beats are dropped from the
+second ``clk`` cycle after its arrival.
+
 AXI4 write master (east edge, ``clk``). Signals that AXI4 lets a master leave out are left out: every
 burst is INCR with 32-byte beats (``AWSIZE`` 5), every strobe is set, and all IDs are 0.
 

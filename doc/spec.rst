@@ -361,6 +361,33 @@ drained in the order they were coded.
 
 Descriptor beat: bits 23:0 offset, 31:24 rows, 43:32 tile number, 46:44 engine number, the rest zero.
 
+SRAM enables. An SRAM is enabled only in a cycle in which it is read or written for one of the uses
+below, and its enables are low in every other cycle, so that an idle SRAM draws no read power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Enabled for
+   * - Tile-buffer banks 0 and 1
+     - a packer word into the first half of a row (both banks at one address), a header write, a
+       drain read
+   * - Tile-buffer banks 2 and 3
+     - a packer word into the second half of a row (both banks at one address), a header write, a
+       drain read
+   * - Index
+     - an entry write, a read on ``ix_rd``
+   * - Row buffers
+     - the transform's reads (read port) and writes (write port) of a tile's state rows
+   * - All seven
+     - every cycle of a BIST run, from the BIST controller
+
+A drain read takes a whole row, so it enables all four banks at one address and never coincides
+with a write. After the engine has shown ``sts_idle`` for eight cycles with no command, pixel beat,
+grant, drain credit, index read, flush, frame start or BIST start at its inputs, no SRAM is
+enabled until one of these arrives. In scan mode no SRAM is enabled at all (see Test). The SRAM
+models of the testbenches check these two rules at the pins of every SRAM.
+
 Index. One ``fakeram_256x128`` SRAM holds two 64-bit entries a word, entry ``e`` in word ``e / 2`` at
 bits ``64 (e mod 2)`` upwards. An entry holds bits 11:0 tile number, 35:12 offset, 43:36 rows, 44 valid,
 the rest zero. Entries are logged in allocation order and counted on ``sts_entries`` from the frame's
@@ -507,7 +534,8 @@ flip-flops are spread like the columns. Within a segment the ``apb_clk`` flip-fl
 lockup latch and the ``clk`` flip-flops. A gate at the segment's end holds the north engine's scan
 input low outside shift, and a buffer every 80 um carries the run from there to the engine pin. The TAP (the ``tck`` flip-flops) and the reset synchronisers
 are not on chains. The chain definitions for pattern generation are written by ``make scan-handoff``. In scan mode each collar bypasses its SRAM so
-that no unknown value reaches a flip-flop, and clock gates are enabled by ``scan_en``.
+that no unknown value reaches a flip-flop, and holds every enable of the SRAM low whatever the
+logic in front of it requests. Clock gates are enabled by ``scan_en``.
 
 Memory BIST. The TAP instruction MBIST_CTRL starts BIST in every engine, and only while the encoder
 is idle; otherwise the request is refused and ``MBIST_STATUS.REFUSED`` is set. While BIST runs no
@@ -526,7 +554,12 @@ for each engine.
 
 TAP. IEEE 1149.1, with a 4-bit instruction register that resets to IDCODE. The TAP's copy of
 MBIST_STATUS is renewed every 6 ``tck`` cycles while ``tck`` runs, so after a pause of ``tck`` you
-clock at least 7 cycles (for example in Run-Test/Idle) before Capture-DR of MBIST_STATUS. After
+clock at least 7 cycles (for example in Run-Test/Idle) before Capture-DR of MBIST_STATUS. Each
+renewal is a request and acknowledge handshake with ``clk``. The ``clk`` side takes the status word
+when the request arrives and holds it unchanged until the acknowledge has returned to ``tck`` and the
+copy has been made, so ``tck`` never samples a word that is changing. A Capture-DR in the third
+``tck`` cycle after a pause (straight from Run-Test/Idle) therefore shows the status from before the
+pause, even when the status changed during it. After
 ``trst_n`` is released, the abort it caused stays asserted in the core until ``tck`` has given two
 rising edges.
 

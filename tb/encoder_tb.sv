@@ -43,6 +43,8 @@ module encoder_tb;
   localparam int SWEEP_CYCLES = 32;
   localparam int TIMEOUT_FIRST = 12;
   localparam int TIMEOUT_STEPS = 16;
+  localparam int TIMEOUT_DROP = 5;
+  localparam int STATUS_PERIOD = 6;
 
   // Clocks and resets
   logic   clk = 1'b0;
@@ -288,6 +290,22 @@ module encoder_tb;
     end
   end
 
+  // Count tck edges since trst_n, which fix the phase of the TAP's status handshake
+  longint tck_edges = 0;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tck_edges <= 0;
+    end else begin
+      tck_edges <= tck_edges + 1;
+    end
+  end
+
+  // Tell the SRAM models when no SRAM may be enabled
+  always @(scan_mode) begin
+    collar_checks_pkg::scan_held = scan_mode;
+  end
+
   // Watchdog and error limit
   initial begin
     forever begin
@@ -523,6 +541,45 @@ module encoder_tb;
     logic [127:0] data_out;
     tap_instruction(IR_MBIST_CTRL);
     u_tap.scan_data(2, 128'(value), data_out);
+  endtask
+
+  // Idle in Run-Test/Idle until a core cycle, stop tck after an edge of the given phase of the status
+  // handshake, and leave it stopped until a later core cycle
+  task automatic pause_tck(input int phase, input longint from_cycle, input longint until_cycle);
+    forever begin
+      #1.0;
+      if (u_tap.state.name() == "RUN_TEST_IDLE" && cycle >= from_cycle && tck_edges % STATUS_PERIOD == phase) begin
+        break;
+      end
+      u_tap.step(1'b0);
+    end
+    tck_running = 1'b0;
+    $display("[%0.1f ns] tck stopped after edge %0d (phase %0d of %0d)", $realtime, tck_edges, phase,
+             STATUS_PERIOD);
+    while (cycle < until_cycle) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Restart tck straight into a scan of MBIST_STATUS, so that Capture-DR comes in the third cycle
+  task automatic restart_read_mbist(output logic [66:0] status);
+    logic [127:0] data_out;
+    u_tap.tms = 1'b1;
+    tck_running = 1'b1;
+    @(posedge tck);
+    u_tap.step(1'b0);
+    u_tap.step(1'b0);
+    data_out = '0;
+    for (int i = 0; i < 67; i++) begin
+      @(negedge tck);
+      u_tap.tdi = 1'b0;
+      u_tap.tms = (i == 66);
+      @(posedge tck);
+      data_out[i] = tdo;
+    end
+    u_tap.step(1'b1);
+    u_tap.step(1'b0);
+    status = data_out[66:0];
   endtask
 
   // Poll MBIST_STATUS until BUSY falls
@@ -1067,6 +1124,14 @@ module encoder_tb;
                      seen_missing));
     end
 
+    // Offer a beat in the last cycle that is still forwarded after a time-out, and one in the first cycle
+    // that is dropped
+    $display("abort: beats around the first dropped cycle after a time-out");
+    write_register(REG_INACTIVITY, 32'd200);
+    settle();
+    timeout_probe(images[0], engine, 200, 1'b0, done);
+    timeout_probe(images[0], engine, 200, 1'b1, done);
+
     // Code a good frame on every engine after the sweep
     write_register(REG_INACTIVITY, 32'd0);
     configure(random_base(), 4, 2, 8'hFF);
@@ -1107,6 +1172,65 @@ module encoder_tb;
     written = u_checker.last_records;
     u_reader.drop_pending();
     wait_credits_home();
+  endtask
+
+  // Send a full tile and one beat of the next, then one more beat for the same engine in cycle
+  // TIMEOUT_DROP - 1 after the time-out (forwarded) or TIMEOUT_DROP (dropped), and check the dropped count
+  task automatic timeout_probe(input int image, input int engine, input int limit, input bit dropped, inout int done);
+    longint sent;
+    longint last_beat;
+    longint probe;
+    logic [31:0] dropped_before;
+    u_checker.expect_next(4, 1'b0);
+    read_register(REG_DROPPED, dropped_before);
+    sent = u_reader.beats_sent;
+    u_reader.push_command(0, 1'b1, 1'b0, image);
+    u_reader.push_command(1, 1'b0, 1'b0, image, dropped ? 1 : 2);
+
+    // Find the cycle of the last beat at the pins and hold the next one back
+    @(negedge clk);
+    while (u_reader.beats_sent < sent + TILE_BEATS + 1) begin
+      @(negedge clk);
+    end
+    u_reader.pixels_on = 1'b0;
+    last_beat = cycle;
+    if (pix_valid !== 1'b1 || int'(pix_tag) != engine) begin
+      fail($sformatf("the last beat of the probe frame is not on the pins (valid %b, tag %0d, engine %0d)",
+                     pix_valid, pix_tag, engine));
+    end
+
+    // Put the probe on the pins in its cycle, as a stray when it must be dropped
+    probe = last_beat + limit + TIMEOUT_DROP - (dropped ? 0 : 1);
+    if (dropped) begin
+      u_reader.drop_pending();
+      u_reader.push_strays(engine, 1);
+    end
+    while (cycle < probe - 1) begin
+      @(negedge clk);
+    end
+    u_reader.pixels_on = 1'b1;
+    @(negedge clk);
+    u_reader.pixels_on = 1'b0;
+    if (pix_valid !== 1'b1 || int'(pix_tag) != engine || cycle != probe) begin
+      fail($sformatf("probe beat not on the pins in cycle %0d (valid %b, tag %0d, cycle %0d)", probe, pix_valid,
+                     pix_tag, cycle));
+    end
+    $display("[%0.1f ns] probe beat %0d cycles after the last beat, time-out at %0d, expected %s", $realtime,
+             probe - last_beat, limit, dropped ? "dropped" : "forwarded");
+
+    // Close the frame and compare the count of dropped beats
+    while (u_checker.frames_done < done + 1) begin
+      @(posedge clk);
+      if (cycle - last_beat > 20000) begin
+        fail("probe frame not closed 20000 cycles after its last beat");
+        finish_run();
+      end
+    end
+    done++;
+    u_reader.drop_pending();
+    u_reader.pixels_on = 1'b1;
+    wait_credits_home();
+    await_register("DROPPED after the probe", REG_DROPPED, dropped_before + (dropped ? 32'd1 : 32'd0), 32'h0000_FFFF, 10);
   endtask
 
   // Register map, interrupts and the TAP's IDCODE and BYPASS
@@ -1432,6 +1556,7 @@ module encoder_tb;
     string macros [7];
     int macro;
     int engines;
+    int phase;
     watchdog_ns = 60000.0 * clk_period;
 
     // Derive the fail bits from +sram_fault and +fault_engines
@@ -1463,6 +1588,21 @@ module encoder_tb;
     set_ctrl(CTRL_BIST_DONE_IE);
     write_mbist_ctrl(2'b01);
     started = cycle;
+
+    // Stop tck across the end of the run. The first capture after the restart must still show the word
+    // that the pending handshake took before the stop.
+    if ($value$plusargs("tck_pause=%d", phase)) begin
+      $display("bist_fault: tck stopped across the end of the run, phase %0d", phase);
+      tap_instruction(IR_MBIST_STATUS);
+      pause_tck(phase, started + BIST_CYCLES - 400, started + BIST_CYCLES + BIST_LATENCY + 200);
+      restart_read_mbist(status);
+      $display("[%0.1f ns] MBIST_STATUS in the third tck cycle after the restart: busy %b done %b", $realtime,
+               status[64], status[63:56]);
+      if (status[64] !== 1'b1 || status[63:56] !== 8'h00) begin
+        fail($sformatf("MBIST_STATUS captured in the third tck cycle after the restart shows busy %b done %b, expected the word from before the stop (busy 1, done 0)",
+                       status[64], status[63:56]));
+      end
+    end
     await_bist(started, status);
     if (status[55:0] !== expected || status[63:56] != 8'hFF || status[65] || status[66]) begin
       fail($sformatf("BIST with %s: fail %h, expected %h; done %b refused %b aborted %b", fault, status[55:0],
@@ -1525,6 +1665,28 @@ module encoder_tb;
     configure(random_base(), 4, 4, 8'hEF);
     set_ctrl(CTRL_ENABLE);
     settle();
+
+    // Enter scan mode while the engines code, then reset every domain before leaving it, as a tester
+    // does. The SRAM models check that no SRAM is enabled meanwhile.
+    $display("resets: scan mode while the engines code");
+    queue_frame(16, noise_images, 1'b1);
+    wait_accepted(8);
+    cycles(300 + random_range(300));
+    @(negedge clk);
+    scan_mode = 1'b1;
+    $display("[%0.3f ns] scan_mode high for 600 cycles", $realtime);
+    cycles(600);
+    if (u_axi.bursts != 0) begin
+      fail("a burst was written before the scan window ended; the window must end before the first tile is coded");
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    trst_n = 1'b0;
+    cycles(4);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    recover();
 
     // Reset the core alone in a frame
     $display("resets: rst_n alone");

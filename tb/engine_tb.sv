@@ -175,6 +175,9 @@ module engine_tb;
   int       polled_reads = 0;
   int       polled_entries = 0;
 
+  // Cycles in a row with the engine idle and no work offered
+  int       quiet_cycles = 0;
+
   // Clock
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -474,6 +477,25 @@ module engine_tb;
     end
   end
 
+  // Tell the SRAM models when no SRAM may be enabled: in scan mode, and once the engine has been idle,
+  // with no input that starts work, for eight cycles
+  always @(scan_mode) begin
+    collar_checks_pkg::scan_held = scan_mode;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && sts_idle && !bist_busy && !bist_start && !st_head && !st_valid && !ix_rd && !al_gnt &&
+        !dr_credit && !ctl_flush && !ctl_frame_start) begin
+      quiet_cycles++;
+    end else begin
+      quiet_cycles = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    collar_checks_pkg::engine_quiet = quiet_cycles >= 8;
+  end
+
   // Check the idle flag
   always @(posedge clk) begin
     if (rst_n && sts_idle && (coding.size() > 0 || granted.size() > 0) && cycle - last_command_cycle > 4) begin
@@ -697,9 +719,9 @@ module engine_tb;
       ix_rd = random_range(1);
       ix_addr = 8'(random_range(logged.size() / 2));
       @(negedge clk);
-      if (!dr_req || al_req || dr_valid) begin
-        fail($sformatf("in scan mode dr_req %b al_req %b dr_valid %b, expected the request held", dr_req, al_req,
-                       dr_valid));
+      if (!dr_req || al_req || dr_valid || int'(dr_rows) != granted[0].rows) begin
+        fail($sformatf("in scan mode dr_req %b al_req %b dr_valid %b dr_rows %0d, expected the request held with %0d rows",
+                       dr_req, al_req, dr_valid, dr_rows, granted[0].rows));
         break;
       end
     end

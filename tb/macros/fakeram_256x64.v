@@ -76,4 +76,15 @@ module fakeram_256x64 (
     end
   end
 
+  // Check the enable against the testbench's flags. The collar holds it low in scan mode, and an idle
+  // engine has no access to make.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && collar_checks_pkg::scan_held) begin
+      $error("%m: SRAM enabled while scan_mode is high (we_in %b, addr_in %0d)", we_in, addr_in);
+    end
+    if (ce_in === 1'b1 && collar_checks_pkg::engine_quiet) begin
+      $error("%m: SRAM enabled while its engine is idle (we_in %b, addr_in %0d)", we_in, addr_in);
+    end
+  end
+
 endmodule

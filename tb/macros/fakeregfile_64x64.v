@@ -83,4 +83,15 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Check the enables against the testbench's flags. The collar holds them low in scan mode, and an
+  // idle engine has no access to make.
+  always @(posedge rclk) begin
+    if ((ren_in === 1'b1 || wen_in === 1'b1) && collar_checks_pkg::scan_held) begin
+      $error("%m: SRAM enabled while scan_mode is high (ren_in %b, wen_in %b)", ren_in, wen_in);
+    end
+    if ((ren_in === 1'b1 || wen_in === 1'b1) && collar_checks_pkg::engine_quiet) begin
+      $error("%m: SRAM enabled while its engine is idle (ren_in %b, wen_in %b)", ren_in, wen_in);
+    end
+  end
+
 endmodule
