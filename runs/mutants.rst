@@ -2,46 +2,118 @@ Surviving mutants
 =================
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each
-level, and a mutant is caught when some bench run fails or hangs. Both levels pass the bars (26 of
-30 and 14 of 20), but six mutants survived the last runs before this record: two at the engine and
-four at the top. For each one the specification was read for what the mutated logic must do, and
-the RTL for what the mutant changes at the ports. Where the specification states the behaviour, the
-bench now tests it. Where it does not, the mutant is listed below with the reason and stays a
-survivor.
+level, and a mutant is caught when some bench run fails or hangs. At ``739a858`` both levels passed
+the bars (26 of 30 and 14 of 20) with six survivors: engine 8 and 20, encoder 11, 25, 97 and 109.
+Four of them change behaviour that the specification can state and the benches did not look at. The
+specification and the interface description now state each rule, the benches check it, and all
+four are caught. Engine 20 and encoder 11 keep the reasons given below.
 
 Runs
 ----
 
-Both runs use the same draw as before (the draw follows each expression's text, which did not
-change)::
+Each level was run before and after the bench changes, with the RTL unchanged and each run in its
+own output folder::
 
-    signoff run signoff/engine.toml -j 4 --only bench,mutants --out build/so_engine
-    signoff run signoff/encoder.toml -j 4 --only bench,mutants --out build/so_encoder
+    signoff run signoff/engine.toml -j 4 --only mutants --out OUT
+    signoff run signoff/encoder.toml -j 4 --only mutants --out OUT
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Caught before
-     - Caught after
-     - Bench time before
-     - Bench time after
+     - Before (bench of ``cda8a93``)
+     - After (bench of ``b0664ab``)
+     - RTL simulation after
    * - Engine
-     - 28 of 30, 20 of 20
-     - 28 of 30, 20 of 20
-     - 3.3 s
-     - 4.0 s
+     - 28 of 30, 19 of 20 (two more proved equivalent); survivors 8, 20 and 101
+     - 29 of 30, 20 of 20 (two more proved equivalent); survivor 20
+     - 3.5 s (4.0 s in the previous record)
    * - Encoder
-     - 28 of 30, 18 of 20
-     - 28 of 30, 18 of 20
-     - 6.8 s
-     - 8.9 s
+     - 28 of 30, 18 of 20; survivors 11, 25, 97 and 109
+     - 29 of 30 (one more proved equivalent), 20 of 20; survivor 11
+     - 9.2 s (8.9 s in the previous record)
 
-The bench times are sign-off's sums of RTL simulation over all runs, on a shared machine whose load
-was about 24 on 15 cores during the runs after. The encoder's CI runs did not change (its new run
-``index_full`` is not in ``design.json``), and the engine's runs simulate the same cycles as before,
-so the differences come from the load. The encoder's mutant check took 1,141 s against 445 s
-before, for the same reason.
+The engine's control draw before the changes held a survivor that the record of ``739a858`` did not
+show: mutant 101, ``drain_ctrl.sv:165``, where the tile number and rows are loaded in every state but
+the header state. The record of ``739a858`` gives 20 of 20 for the same RTL and bench, and the
+cause of the difference was not found. In the draw after the changes, number 101 is a different mutant (``packer.sv:40``, caught), so the
+drain-control mutant was tried by hand instead (see below). The encoder's mutant check took 837 s
+before and 602 s after, on a shared machine. The CI checks at ``b0664ab`` (``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants`` at both levels) repeated the after column exactly.
+
+What caught each mutant
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Rule, where it is stated
+     - Check
+     - Run that failed first
+   * - Engine 8: ``tile_buffer.sv:117``, chip enable of tile-buffer bank 3 stuck at 1
+     - No SRAM is enabled once the engine has been idle for eight cycles with no work at its inputs
+       (specification, engine partition, SRAM enables)
+     - The SRAM models check every enable against a flag that the engine bench raises after eight
+       idle cycles
+     - ``test=bist,seed=4``: ``SRAM enabled while its engine is idle (we_in 0, addr_in 1)`` in
+       ``u_tb3``
+   * - Encoder 25: ``frame_ctrl.sv:254``, ``settle == '0`` inverted
+     - After a time-out, beats up to cycle ``L + N + 4`` are forwarded and beats from ``L + N + 5``
+       are dropped (interface description, time-out and abort)
+     - The ``abort`` run offers one beat in cycle ``L + 204`` and, in a second frame, one in cycle
+       ``L + 205`` with ``INACTIVITY`` 200, and compares the frame header's dropped count and
+       ``DROPPED``
+     - ``test=abort,seed=5``: ``frame 25: dropped beats is 0, expected 1``
+   * - Encoder 97: ``collar_ram256x64.sv:33``, ``!scan_mode`` stuck at 1 in bank 3 of engine 1
+     - No SRAM is enabled in scan mode (specification, test, and SRAM enables)
+     - The SRAM models check every enable against ``scan_mode``. The ``resets`` run now holds
+       ``scan_mode`` for 600 cycles while the engines code a frame, then resets every domain
+     - ``test=resets,seed=9``: ``SRAM enabled while scan_mode is high (we_in 1, addr_in 48)`` in
+       engine 1, ``u_tb3``
+   * - Encoder 109: ``tap_ctrl.sv:209``, the load condition of ``status_hold`` stuck at 1
+     - The ``clk`` side holds the status word from the request until the copy is made, so a
+       Capture-DR in the third ``tck`` cycle after a pause shows the status from before the pause
+       (specification, test, TAP)
+     - The three ``bist_fault`` runs stop ``tck`` across the end of the BIST run, after an edge of
+       phase 0, 2 and 4 of the 6-cycle handshake, and capture MBIST_STATUS in the third cycle after
+       the restart
+     - ``test=bist_fault,seed=12,...,tck_pause=4``: ``MBIST_STATUS captured in the third tck cycle
+       after the restart shows busy 0 done 11111111, expected the word from before the stop``
+
+The time-out latency follows from the input stage and frame control: a beat at the pins in cycle
+``L`` is forwarded in cycle ``L + 1``, the quiet count starts in ``L + 3`` and reaches ``N`` in
+``L + N + 3``, and the flush pulse follows in ``L + N + 5`` and clears the owed counts at its end. A
+beat at the pins in cycle ``L + N + 5`` reaches the forwarding stage in ``L + N + 6`` and finds none
+owed. The mutant flushes one cycle later. The bench places
+both beats by cycle and checks that each is on the pins in its cycle.
+
+The mutant of 109 shows only when ``tck`` stops while a request is open and its word not yet
+copied. By reading the RTL, that is two neighbouring phases of the six, so three stops two phases
+apart always meet one of them. In sign-off's mutant run the stop after phase 4 caught it. Whether
+the other two stops also ran on the mutant, and passed, was not looked at.
+
+Checks seen failing
+-------------------
+
+Every new check failed on its mutant in sign-off's own mutant runs (lines above). The engine's
+checks were also run by hand on copies of the RTL in the build folder, with the engine bench built
+by Verilator as sign-off builds it:
+
+- ``tb_ce`` with bank 3 forced on (mutant 8): ``images``, ``stalls`` and ``bist`` all failed, for
+  example ``SRAM enabled while its engine is idle (we_in 0, addr_in 92)`` at 72,987 ns in
+  ``images``.
+- ``tile`` and ``rows`` loaded outside the header state (the earlier mutant 101): ``images``
+  failed with ``in scan mode dr_req 1 al_req 0 dr_valid 0 dr_rows 44, expected the request held
+  with 37 rows``, and ``stalls`` passed. In functional mode bank 0 keeps the header row on its read
+  port from the header read to the first row read, so the mutant loads the same value. In scan mode
+  the collar returns the captured write data instead, and the rows on ``dr_rows`` change while the
+  request is held, which the interface does not allow.
+
+The first version of the encoder's scan window left ``scan_mode`` on a rising edge of ``clk``. The
+SRAM models then read the enable after it had risen and the flag before it had fallen, and the
+check failed on the unmutated design in sign-off's mutant build. The window now ends on a falling
+edge, as the engine bench's does.
 
 Survivors
 ---------
@@ -53,13 +125,6 @@ Survivors
      - What the specification says
      - What the mutant changes at the ports
      - Outcome
-   * - Engine 8: ``tile_buffer.sv:117``, chip enable of tile-buffer bank 3 stuck at 1
-     - A drain beat is ``dr_data`` in a cycle with ``dr_valid`` (interface description, engine
-       ports). Nothing is said of ``dr_data`` in other cycles.
-     - Bank 3 reads the row at the write or header address in every cycle without a write. A beat
-       is taken from the read data one cycle after its own read, before the extra read lands, so
-       only ``dr_data[255:192]`` in cycles with ``dr_valid`` low changes.
-     - Survives. No requirement constrains the difference.
    * - Engine 20: ``clock_gate.sv:10``, clock of the gate of pixel FIFO entry 0 inverted
      - The sender holds four pixel credits an engine and spends one on each beat (interface
        description, pixels, and specification, ingress).
@@ -74,88 +139,22 @@ Survivors
      - At the top, none. The frame control starts BIST only when the engines are idle, and keeps
        further starts out until every engine's ``bist_busy`` has been seen low, so no start reaches
        a running engine.
-     - Survives at the top. The engine bench's ``bist`` runs now pulse ``bist_start`` again 3,900
-       to 4,900 cycles into the run after the abort, after the row buffers' shorter run has ended,
-       and check that the run keeps its 5,122 cycles and its fail bits.
-   * - Encoder 25: ``frame_ctrl.sv:254``, ``settle == '0`` inverted
-     - An abort or a time-out closes the frame at once: engines are flushed and the input stage
-       clears its owed counts (specification, frame control).
-     - The flush comes one cycle later and repeats until the merge starts. The repeats act on
-       engines that are already flushed. The later first flush lets the input stage forward a beat
-       for an owed engine in the third cycle of the flushing state, which the design drops and
-       counts, so the header's dropped count differs by one.
-     - Survives. "At once" fixes no cycle, so a test of that beat would copy the RTL's latency
-       rather than a requirement. The interface description could state the latency from the
-       time-out to the first dropped beat, and a test could then hold it.
-   * - Encoder 97: ``collar_ram256x64.sv:33``, ``!scan_mode`` stuck at 1 in bank 3 of engine 1
-     - In scan mode each collar bypasses its SRAM so that no unknown value reaches a flip-flop
-       (specification, test).
-     - The SRAM is enabled in scan mode, while the collar still returns the captured write data.
-       Only the SRAM's contents and its read register change. The functional logic sees the same
-       values in both, so it reads back a changed row only if it was written or read in scan mode,
-       and there the design without the mutant loses the row, which no correct frame allows.
-     - Survives. A bench run that holds ``scan_mode`` while records wait would pass with and without
-       the mutant, because no access happens then.
-   * - Encoder 109: ``tap_ctrl.sv:209``, the load condition of ``status_hold`` stuck at 1
-     - The TAP's copy of MBIST_STATUS is renewed every 6 ``tck`` cycles while ``tck`` runs
-       (specification, test).
-     - The held word follows ``bist_status`` in every ``clk`` cycle instead of being loaded once a
-       handshake. In simulation the ``tck`` side still takes a whole word, only a more recent one,
-       which the specification allows. The real fault, a word that changes while ``tck`` samples
-       it, needs metastable sampling, which an RTL simulation does not model.
-     - Survives. Sign-off's crossings check, not a bench, is the check for this structure.
+     - Survives at the top. The engine bench's ``bist`` runs pulse ``bist_start`` again 3,900 to
+       4,900 cycles into the run after the abort and check that the run keeps its 5,122 cycles and
+       its fail bits. In an earlier pass a hand run on a copy of the RTL with
+       ``start_run = bist_start`` failed that check (``run after the abort: bist_busy high for 5979
+       cycles, expected 5122``).
 
-Lockstep runs
--------------
-
-To see what each survivor changes at the ports, every bench run was repeated by hand with the
-reference RTL and sign-off's mutated netlist of the same level side by side. The reference drove the
-bench, and a wrapper in the build folder (not kept) compared every output of the two at each falling
-edge of ``clk`` (``apb_clk`` for the APB outputs, the rising edge of ``tck`` for ``tdo``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Runs
-     - Outputs that differed
-   * - Engine 8
-     - 7 engine runs
-     - ``dr_data`` in 130,437 samples of ``images``, 20,022 of ``stalls`` and 91 of ``bist`` (seed 3),
-       all in bits 255:192 and none in a cycle with ``dr_valid`` high
-   * - Engine 20
-     - 7 engine runs
-     - None
-   * - Encoder 11, 25 and 97
-     - 12 encoder runs each
-     - None
-   * - Encoder 109
-     - 12 encoder runs
-     - ``tdo`` in 8 samples of ``bist_fault`` (seed 11): the first MBIST_STATUS read during the run
-       shows the eight row-buffer fail bits (7 bits apart) in the mutant and not yet in the
-       reference, whose copy is a few ``tck`` cycles older
-
-For mutant 25 the lockstep runs confirm only that no run offers a beat in the one cycle that
-differs. No run was written to show that beat.
-
-Checks seen failing
--------------------
-
-The new engine check was run by hand on a copy of the RTL with ``start_run = bist_start`` (mutant 11
-at the engine), in the four ``bist`` runs of the engine bench. Every run failed, and passed on the
-RTL as it is::
-
-    BENCH FAIL at 13224.500 ns: run after the abort: bist_busy high for 5979 cycles, expected 5122
-    BENCH FAIL at 13387.500 ns: run after the abort: bist_busy high for 6142 cycles, expected 5122
-
-The first version of the check pulsed the second start 1,000 to 4,000 cycles into the run, and the
-mutated copy passed it: the 256-word controller carries on without restarting, and the row-buffer
-controller had not finished yet, so the run kept its length. The window was moved after the end of
-the row buffers' run for that reason.
+Lockstep runs of an earlier pass, with the reference RTL and sign-off's mutated netlist side by
+side, found no output of the encoder that differed for mutant 11 in any of the twelve runs, and
+none of the engine that differed for mutant 20 in any of the seven.
 
 Not done
 --------
 
-None of these survivors was proved equivalent by a tool. The reasons above come from reading the
-RTL and the specification, and the lockstep runs show only what the existing runs reach. Mutant 11
-at the engine level was not drawn by sign-off, so its check is seen failing only in the hand run.
+None of the survivors was proved equivalent by a tool. Their reasons come from reading the RTL and
+the specification. The abort's own latency (from the APB write to the first dropped beat) is given
+only as a bound, because the write crosses from ``apb_clk``, and no run tests it at a cycle.
+The SRAM models check the idle and scan rules only. The pairing of the tile-buffer banks and the
+other uses in the table of SRAM enables are stated but not checked, because each SRAM model sees
+only its own pins, and sign-off does not let a bench reach inside the design to compare them.

@@ -72,7 +72,7 @@ The figures below come from E16 and from T12 after its ECO round 9, both from `m
 | 36 chains within 2%, lockups at every crossing | 36 chains of 1,439 to 1,442 flip-flops, 41 lockup latches at the top and 77 lockup crossings, none missing (own check); the scan shift simulation flushes all 36 chains on the final netlists (`make scan-sim`, 550 s) | T12 after ECO 9, E16 |
 | BIST under 20,000 cycles; full BIST from the TAP on the final netlists | 5,122 cycles in the engine bench; the full BIST from the TAP passes on the final netlists (`make bist-sim`, 482 s) | E16, T12 after ECO 9 |
 | Coverage 90% of lines and branches | engine 99.8% and 99.7%, encoder 99.4% and 98.7% | sign-off `coverage`, `make signoff` at `739a858` |
-| Mutants: 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20, top 28 of 30 and 18 of 20 (93.3% and 100%, 93.3% and 90.0%), the same six survivors | sign-off `mutants`, `make signoff` at `739a858` |
+| Mutants: 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (96.7% and 100% at both levels), survivors engine 20 and top 11 | sign-off `mutants` at `b0664ab` (`--only`, CI's checks) |
 | Die area at most 18,700 um2 (engine) and 228,500 um2 (top) | 18,646 and 227,962 um2 | sign-off `goals` |
 | About 183,000 placed cells: engines of about 21,000, a top of 15,000 | placed before the clock tree: engine 30,167, top 28,927, 270,263 in all (the own cell check run by hand on each level's `3_place.odb`); final cells with the clock trees and hold buffers: engine 34,514, top 38,266, 314,378 in all (own check) | E16, T12 after ECO 9 |
 
@@ -115,8 +115,8 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   tree was not tried.
 - The cell count is over the planned 183,000: 270,263 placed before the clock tree in `make signoff`
   at `739a858`, because each engine is about 45% larger than planned (`runs/engine-count.rst`).
-- Six surviving mutants (two engine, four top) stay listed with their reasons in `runs/mutants.rst`;
-  no test that the specification supports kills them.
+- Two surviving mutants (engine 20, top 11) stay listed with their reasons in `runs/mutants.rst`;
+  the other four of `739a858` are caught by bench checks of rules that the specification now states.
 - The integration notes (`doc/integration.rst`) give the floorplan, pins, grid, clock, scan, BIST,
   power and IR figures of E16 and T12 after ECO 7 (`make signoff` at `20a67d4`). Round 9 has the
   same floorplan, pins, grid and clock pins; its power (362.02 mW), IR drops and chains read the
