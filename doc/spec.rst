@@ -84,6 +84,15 @@ Sizes and margins
      - about 28,000 cycles, 2.8% of a frame's time at 8.9 pixels a cycle
      - about 13 cycles a tile, measured in a unit test of the merge unit that is not kept in the
        repository
+   * - Placed cells, engine
+     - about 30,000
+     - 30,167 as placed before the clock tree in the ``make signoff`` at ``739a858``
+   * - Placed cells, top
+     - about 29,000
+     - 28,927, the engines counted as macros, from the same run
+   * - Placed cells in all
+     - about 270,000 with eight engines
+     - 8 x 30,167 + 28,927 = 270,263
 
 Frame layout in memory
 ----------------------

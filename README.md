@@ -113,8 +113,9 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.r
   before the first attempt was not put into the stage.
 - The top's own tree is nine to ten levels deep (about 260 ps from its root at SS); a shallower top
   tree was not tried.
-- The cell count is over the planned 183,000: 270,263 placed before the clock tree in `make signoff`
-  at `739a858`, because each engine is about 45% larger than planned (`runs/engine-count.rst`).
+- The cell count is over the first estimate of 183,000: 270,263 placed before the clock tree in
+  `make signoff` at `739a858`, because each engine is about 45% larger than planned. The
+  specification now plans about 270,000 (`runs/engine-count.rst`).
 - Two surviving mutants (engine 20, top 11) stay listed with their reasons in `runs/mutants.rst`;
   the other four of `739a858` are caught by bench checks of rules that the specification now states.
 - The integration notes (`doc/integration.rst`) give the floorplan, pins, grid, clock, scan, BIST,
