@@ -38,8 +38,9 @@ show: mutant 101, ``drain_ctrl.sv:165``, where the tile number and rows are load
 the header state. The record of ``739a858`` gives 20 of 20 for the same RTL and bench, and the
 cause of the difference was not found. In the draw after the changes, number 101 is a different mutant (``packer.sv:40``, caught), so the
 drain-control mutant was tried by hand instead (see below). The encoder's mutant check took 837 s
-before and 602 s after, on a shared machine. The CI checks at ``b0664ab`` (``lock``, ``design``,
-``bench``, ``coverage`` and ``mutants`` at both levels) repeated the after column exactly.
+before and 602 s after, on a shared machine. The CI checks at ``b0664ab`` (``design``, ``bench``,
+``coverage`` and ``mutants`` at both levels) repeated the after column exactly. Their ``lock`` check
+had no lock to compare from the checkout they ran in, so it was not compared.
 
 What caught each mutant
 -----------------------
