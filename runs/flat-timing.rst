@@ -887,3 +887,67 @@ the step. On the round-9 layouts (func, FF alone) the script fails as it should:
 
    func_fast             362.2        271.9        178.0        170.3          4.0          4.0         -5.6          1.6
    flat_timing: FAIL: negative slack with FLAT_STRICT=1
+
+E16 with T13 after its ECO round (views with the engine's OCV)
+--------------------------------------------------------------
+
+T13 is the top placed, clocked, routed and repaired against the engine's new views
+(``runs/eco.rst``). Flat timing ran with ``FLAT_STRICT=1`` in every mode at SS and FF on the
+top's sign-off extraction (a ``signoff run --only parasitics`` of the same layout with its own
+``--out``, so that it could run beside the top's full sign-off), in the build folder of the
+incremental run at ``bd073fa``:
+
+.. code-block:: text
+
+   session          setup ps   viol worst setup path                            hold ps   viol worst hold path
+   func_slow            12.4      0 inside the top                                 12.6      0 inside the top
+   func_fast           179.3      0 inside the top                                  3.0      0 inside the top
+   shift_slow          150.0      0 inside the top                                 -6.3      1 inside the top
+   shift_fast          269.5      0 inside the top                                  2.5      0 inside the top
+   capture_slow        150.0      0 inside the top                                 12.6      0 inside the top
+   capture_fast        269.5      0 inside the top                                  3.0      0 inside the top
+   bist_slow            12.4      0 inside the top                                 12.6      0 inside the top
+   bist_fast           179.3      0 inside the top                                  3.0      0 inside the top
+   flat_timing: FAIL: negative slack with FLAT_STRICT=1
+
+.. list-table:: Across the boundary, every path between an engine and the top (ps)
+   :header-rows: 1
+
+   * - Session
+     - Setup, T12 round 9
+     - Setup, T13
+     - Hold, T12 round 9
+     - Hold, T13
+   * - func and bist, SS
+     - +61.5
+     - +75.8
+     - +13.7
+     - +16.8
+   * - func and bist, FF
+     - +420.6
+     - +421.2
+     - -5.6
+     - +3.9
+   * - shift, SS
+     - +226.4
+     - +231.3
+     - +13.7
+     - +16.8
+   * - shift, FF
+     - +412.6
+     - +414.2
+     - -5.6
+     - +3.9
+
+Every path across the boundary now meets hold at both corners in every mode, and the setup margins
+across it did not shrink although the top now times them with the engine's OCV. The worst hold
+across the boundary is +3.9 ps at FF, close to the ECO's 3 ps margin, as expected now that the top
+reads these paths as flat timing does.
+
+One hold miss is left, inside the top in shift at SS: ``scan_in[35]`` into the scan input of
+``g_column[3].u_column_stage.eng_dr_credit[1]`` at -6.3 ps. Its input delay counts from the
+reference register that the flat session picks near the mean clock arrival of all its registers,
+here ``g_engine[6].u_engine/u_transform.u_level3.deposit_field[67]`` at 535.7 ps (early), while the
+column register is clocked at 643.4 ps (late); the data path from the port is 105.4 ps. This is the
+port-budget reference traced on T10 and T12: the stage repairs the input ports with their minimum
+input delay 25 ps early, which covered round 9's ports (+12.5 ps) but not this one on T13.
