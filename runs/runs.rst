@@ -529,3 +529,23 @@ router's count.
      - 0 (router: 905, 29, 12, 5, 5, 0, after the DRT-1231 retry)
      - 92 cells added or resized (41 hold buffers at the input ports), 180 nets routed in one pass; own column check as ECO 7 (SS +2.0 to +7.1 ps, FF -2.0 to -6.0 ps)
      - ``eco.rst``, ``flat-timing.rst``
+   * - T13
+     - top, E16's views with the engine's OCV on their checks and the earliest output arrivals in the fast and typical views (commit ``0982a1e``), otherwise as T12; in a copy of the ``739a858`` build folder, kept stages by content
+     - GDS (the flow's layout; its sign-off was not run)
+     - n/a
+     - n/a
+     - -16.6 ps before the ECO (the ECO's reading; T12: -6.8 ps)
+     - 0
+     - 0 (detailed routing 2,531 s)
+     - 279,169 instances with fill
+     - ``eco.rst``
+   * - T13 ECO
+     - top, T13 with the stage of ``bd073fa`` (round 9's steps and the cut step before routing), in the same folder
+     - ECO, routing, extraction, GDS, sign-off: ``SIGNOFF PASS encoder: 28 passed`` (lock not applicable there; setup +11.3 ps, hold +3.1 ps at FF); own checks 24 of 24; flat hold across the boundary +3.9 ps at FF, +16.8 ps at SS; flat fails strictly on ``scan_in[35]`` -6.3 ps in shift at SS
+     - +11.3 (sign-off)
+     - 0
+     - +3.1 ps (sign-off, FF)
+     - n/a
+     - 0 (router: 868, 42, 34, 8, 8, 0, first attempt, no DRT-1231)
+     - 123 cells added or resized (47 hold buffers), 242 nets routed, 6 nets cut at their pins taken out; 38,337 cells
+     - ``eco.rst``, ``flat-timing.rst``, ``signoff.rst``

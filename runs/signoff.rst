@@ -5,6 +5,67 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
+Incremental run at bd073fa: E16 and T13 after its ECO round, the sign-off steps by hand
+--------------------------------------------------------------------------------------------
+
+This run is no ``make signoff``. It ran in a copy of the build folder of the run at ``739a858``
+(below), from a checkout at ``0982a1e`` for the views and the top's flow and at ``bd073fa`` for the
+ECO stages and the sign-off steps, which were started by hand so that both levels could renew
+``runs/signoff.csv`` with ``--record`` (``make signoff`` now compares with it). Every flow stage was
+kept or rerun by the content of its inputs: the engine's flow stages were kept, its ECO stage ran
+again (its script changed) and rebuilt E16 exactly (``6_final.odb`` ``2f7d618e...``), the engine's
+views were written again with the engine's OCV, and the top's flow ran again from placement (T13)
+and then its ECO stage. The checkout stood in a folder with no copy of the locked limits beside it,
+so both runs read ``lock`` as not applicable; CI's run of the lock check at ``ee460d0`` passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS encoder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Main figures (sign-off's report)
+   :header-rows: 1
+
+   * - Figure
+     - E16
+     - T12 after round 9 (``739a858``)
+     - T13 after its round
+   * - Setup slack, SS
+     - +13.6 ps
+     - +10.59 ps
+     - +11.29 ps
+   * - Hold slack, FF
+     - +4.0 ps
+     - +1.63 ps
+     - +3.14 ps
+   * - Port skew
+     - 51.1 ps
+     - 41.0 ps
+     - 40.9 ps
+   * - Slowest clock pin at TT
+     - 49.3 ps
+     - 47.1 ps
+     - 47.2 ps
+   * - Power, sign-off workload
+     - 43.66 mW (noise coding)
+     - 362.02 mW (coding, engines at their image-coding power)
+     - 379.39 mW (coding, engines at their noise-coding power)
+   * - Static IR
+     - 0.513%
+     - 1.18%
+     - 1.244%
+   * - Placed cells
+     - 34,514
+     - 38,266
+     - 38,337
+
+The other steps of ``make signoff`` ran by hand on the same results: the scan hand-off and the scan
+shift simulation through all 36 chains (passed), the BIST simulation from the TAP (passed), the
+engine's power, IR and LVS under BIST (``--only power,ir,lvs``), the own checks (``check_targets:
+24 passed, 0 failed in 452 s``; a first start beside the top's BIST power run reported every input
+as missing and failed all 32 items, for a cause that was not traced; started again alone it passed)
+and flat timing (``runs/flat-timing.rst``), which fails strictly on one input port in shift at SS.
+
 One make signoff from an empty build folder at commit 739a858 (E16 and T12 after its ECO round 9)
 -------------------------------------------------------------------------------------------------
 

@@ -8,49 +8,39 @@ a tile table and a frame header to memory over a 256-bit AXI4 master. Eight engi
 dispatches tiles, allocates offsets, merges the engines' indexes and carries APB control, memory
 BIST and an IEEE 1149.1 TAP. The target is ASAP7 at 1.0 GHz.
 
-![Top T12 after its ECO round 9 in `make signoff` at `739a858` from an empty build folder, the layout that the committed ECO stage builds (the final placement picture that the flow's finishing stage drew): eight engines in two rows, the column stages in the channel between them, the keep-out at two thirds of the width, and on the south edge the scan ports of chains 0 to 17 between engines 4 and 5, the clock and TAP in the centre channel, and the other scan ports in the east channel](runs/encoder_final.png)
+![Top T13 after its ECO round, the top placed, clocked and routed against the engine's views with the engine's OCV (the final placement picture that the flow's finishing stage drew): eight engines in two rows, the column stages in the channel between them, the keep-out at two thirds of the width, and on the south edge the scan ports of chains 0 to 17 between engines 4 and 5, the clock and TAP in the centre channel, and the other scan ports in the east channel](runs/encoder_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 integration notes for the SoC are in `doc/integration.rst`, the review of the plan is in
-`doc/design_review.rst`, and the release notes are in `doc/release-1.0.rst`. Run records are in
+`doc/design_review.rst`, and the release notes are in `doc/release-1.0.rst` (release 1.1 is drafted in `doc/release-1.1.rst` and not yet cut). Run records are in
 `runs/`: the table of runs in `runs/runs.rst`, the sign-off runs in `runs/signoff.rst` and the
 recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-Both levels are signed off, and every own target check passes, in one `make signoff` at commit
-`739a858` from an empty `build/`, on E16 and on T12 after its ECO round 9, the layout that the
-committed ECO stage builds: `SIGNOFF PASS engine: 28 passed`, `SIGNOFF PASS encoder: 29 passed`
-and `check_targets: 24 passed, 0 failed` (`runs/signoff.rst`). Every stage ran; the flow rebuilt
-E15, E16 and T12's flow layout exactly (the same databases by SHA-256 as the earlier runs of the
-same inputs):
+The engine's timing views now carry the engine's own OCV on their setup and hold values, and the
+fast and typical views give each output's earliest clock-to-output arrival (`runs/flat-timing.rst`,
+"The boundary miss at FF traced to the engine's views"). Without them the top read hold from an
+engine into a column register up to 9 ps better than flat timing did, which left the last boundary
+miss (-5.6 ps at FF) unseen by the top's ECO. The top was rebuilt against the new views (run T13)
+and repaired by one round of the committed ECO stage, whose first routing attempt now runs without
+DRT-1231. These results come from an incremental run at commit `bd073fa` (the build folder of the
+`make signoff` at `739a858`, every stage kept or rerun by content, the sign-off steps run by hand
+with `--record`), not yet from one `make signoff` of a clean checkout:
 
-    === engine-gds: passed in 1587 s
-    === engine-eco: passed in 710 s         (E16 repeated exactly)
-    === engine-views: passed in 144 s
-    === encoder-gds: passed in 3978 s       (T12 repeated exactly)
-    === encoder-eco: passed in 2697 s       (round 9, routed in one pass)
-    === signoff-engine: passed in 1027 s    SIGNOFF PASS engine: 28 passed
-    === signoff-encoder: passed in 3026 s   SIGNOFF PASS encoder: 29 passed
-    === scan-sim: passed in 550 s
-    === bist-sim: passed in 482 s
-    === targets: passed in 469 s            (24 passed, 0 failed)
-    === flat-timing: passed in 2296 s
-    === ir-report: passed in 62 s
-    === handoff: passed in 73 s
-    signoff.sh: 0 failed (none) in 15042 s
+- Engine E16 (kept; its ECO stage rebuilt the same database by SHA-256): `SIGNOFF PASS engine: 27
+  passed` (setup +13.6 ps, hold +4.0 ps at FF; noise coding is now its sign-off workload).
+- Top T13 after its ECO round: `SIGNOFF PASS encoder: 28 passed`: setup +11.3 ps at SS, hold +3.1 ps
+  at FF, port skew 40.9 ps against 50, the slowest clock pin 47.2 ps at TT, IR 1.244%, 379.39 mW.
+  Both runs read `lock` as not applicable, because the checkout of that run stood beside no copy of
+  the locked limits; CI's run of the lock check at `ee460d0` passed.
+- Flat timing (`FLAT_STRICT=1`, now part of the verdict of `make signoff`): setup met in every
+  session, and every path across the boundary meets hold (+3.9 ps at FF, +16.8 ps at SS; T12 round
+  9: -5.6 ps). It fails on one input port in shift at SS (`scan_in[35]` -6.3 ps), whose input
+  delay counts from an engine register that the flat session picks as its reference.
+- Scan shift and BIST simulations on the final netlists passed.
 
-- Engine E16: `SIGNOFF PASS engine: 28 passed` (setup +13.6 ps, hold +4.0 ps at FF).
-- Top T12 after round 9: `SIGNOFF PASS encoder: 29 passed`: setup +10.59 ps at SS, hold +1.6 ps
-  at FF, port skew 41.0 ps against 50, the slowest clock pin 47.1 ps at TT against 60, no slew pin
-  over 320 ps, DRC, LVS, IR (1.18%), equivalence, rtl, gate-level simulation, crossings, levels,
-  coverage, mutants and the goals.
-- Round 9 is round 7's steps (the column step sizes the tap and trunk buffers above each engine's
-  clock pin by trial at both corners) with the input ports' hold repaired 25 ps early
-  (`ECO_INPUT_HOLD_SHIFT`, on from `739a858`): 41 hold buffers more than round 7.
-- Flat timing (own check, not a sign-off item) meets setup everywhere and hold at SS in every mode
-  and at every input port. It still reads -5.6 ps hold at FF on two paths from engine 2 into
-  column 2 (`runs/flat-timing.rst`).
+The release run, one `make signoff` of the release commit from an empty `build/`, has not been made.
 
 The figures below come from E16 and from T12 after its ECO round 9, both from `make signoff` at
 `739a858` (`runs/signoff.rst`), unless the row names another run.
@@ -80,51 +70,56 @@ The figures below come from E16 and from T12 after its ECO round 9, both from `m
 
 Closed in this pass:
 
-- One `make signoff` from an empty `build/` at the final design commit `739a858`, with both levels
-  passing and every own target check passing, and flat timing, the IR report and the hand-off views
-  in the same run (`runs/signoff.rst`). The engine's and the top's flow stages repeat the earlier
-  runs exactly, so the results rebuild from the committed files.
-- Hold at the top's input ports in flat timing: the ECO stage now repairs their hold with the
-  minimum input delay 25 ps earlier, because the flat session counts the port budgets from an
-  engine register that sits 23.9 ps earlier than the top's own reference. Round 7 read -9.7 ps
-  (`m_axi_wready`) and -8.5 ps (`scan_in`) at SS and -1.6 ps at FF; round 9 meets hold at every
-  input port (+12.5 ps at worst, in shift at SS) with 41 hold buffers (`runs/eco.rst`,
-  `runs/flat-timing.rst`).
-- The cause of DRT-1231 in the top's ECO routing is traced (below).
-- The placed cell counts before the clock tree are read for the final runs (targets table).
-- The integration notes give the figures of the signed-off layouts (below for the exceptions).
+- The boundary hold miss at FF, at its cause: the engine's views lacked the engine's OCV on their
+  checks and gave each output its latest arrival. With the new views the top reads those paths
+  within 1 ps of flat timing, its ECO repairs them, and flat timing of E16 with T13 meets hold on
+  every path across the boundary in every mode at both corners (`runs/flat-timing.rst`). Setup
+  across the boundary did not shrink (+75.8 ps at SS).
+- Flat timing is part of the verdict of `make signoff` (`FLAT_STRICT=1`); the script fails on the
+  round-9 layouts, which read -5.6 ps.
+- The top's ECO stage takes out the wires of nets cut at one of their own pins before it routes, so
+  that its first attempt routes without DRT-1231 (T13: 6 nets, no retry); a retry is logged as a
+  failure of the first attempt (`runs/eco.rst`).
+- Power and static IR of both levels under both workloads of the specification, noise coding and
+  BIST on every SRAM: noise coding is the heavier at both levels and is now each level's sign-off
+  workload; at 1.25 times it the two levels' drops add to 2.10% on VDD and 2.15% on VSS
+  (`runs/ir-workloads.rst`, on the 739a858 layouts).
+- Four of the six surviving mutants are caught by bench checks of rules that the specification now
+  states (SRAM enables per collar, no SRAM enabled in scan mode, the status word held from request
+  to acknowledge, the cycle of the first dropped beat after a time-out): mutants 29 of 30 and 20 of
+  20 at both levels (`runs/mutants.rst`).
+- The specification states the planned size from the placed counts (about 270,000 cells).
+- `make signoff` compares the sign-off figures with the committed `runs/signoff.csv` (the `record`
+  check) instead of renewing it; the file was renewed with `--record` from the T13 runs.
+- CI dry run of `.ci/run` from a clean clone of `ee460d0` with an empty `HOME`: 12 of 12 in 1,795 s
+  while the top's sign-off shared the machine.
 
-Open, with the best figure and cause of each (`signoff/pending`, `runs/signoff.rst`,
-`runs/flat-timing.rst`):
+Open, with the best figure and cause of each (`signoff/pending`, `runs/flat-timing.rst`):
 
-- Flat timing of E16 with T12 after ECO 9 (own check, `make signoff` at `739a858`): setup met in
-  every session, hold met at SS in every mode. Hold -5.6 ps at FF in every mode on two paths from
-  engine 2 into column 2 (`u_index_log.entries[4]` to `sts_entries_out[4]` -5.6 ps,
-  `bist_fail[4]` to `bist_fail_out[4]` -2.0 ps). The engine views carry no OCV derate, so the top's
-  timing reads these paths above the ECO's 3 ps hold margin and does not repair them. Best figure
-  -2.1 ps, from a scratch eighth round whose hold repair read sign-off's parasitics. A hold margin
-  of the engine's OCV at the column registers that the engines feed was not tried.
-- DRT-1231 (a pin without access, `u_apb_regs.status_copy[83]/SE`) stops the router's first
-  attempt in every top ECO round that starts from T12's flow layout, and the stage's retry routes
-  on. The cause is now traced (`runs/eco.rst`, "Pin access of u_apb_regs.status_copy[83]/SE"): the
-  net's kept M2 wire has a truncated end exactly on a boundary of the router's first-iteration
-  workers, and the worker on the far side holds none of the pin's access points. Re-encoding that
-  one end let a scratch first iteration run through with 0 violations. Taking out such nets' wires
-  before the first attempt was not put into the stage.
-- The top's own tree is nine to ten levels deep (about 260 ps from its root at SS); a shallower top
-  tree was not tried.
-- The cell count is over the first estimate of 183,000: 270,263 placed before the clock tree in
-  `make signoff` at `739a858`, because each engine is about 45% larger than planned. The
-  specification now plans about 270,000 (`runs/engine-count.rst`).
-- Two surviving mutants (engine 20, top 11) stay listed with their reasons in `runs/mutants.rst`;
-  the other four of `739a858` are caught by bench checks of rules that the specification now states.
-- The integration notes (`doc/integration.rst`) give the floorplan, pins, grid, clock, scan, BIST,
-  power and IR figures of E16 and T12 after ECO 7 (`make signoff` at `20a67d4`). Round 9 has the
-  same floorplan, pins, grid and clock pins; its power (362.02 mW), IR drops and chains read the
-  same in `make signoff` at `739a858`, but the notes were not renewed from that run, except power
-  and IR, which come from runs of both workloads on its layouts (`runs/ir-workloads.rst`). The RTL
-  runs of the BIST sequence and the comparison of the engine's views with flat timing (E14 and T9)
-  still name earlier runs.
+- Flat timing fails strictly on `scan_in[35]` in shift at SS (-6.3 ps on T13). The flat session
+  counts input delays from a register that it picks among all registers, an engine register 107.7
+  ps before the column register that captures; the top's ECO repairs its input ports with their
+  minimum input delay 25 ps early, which was enough on T12 (+12.5 ps) but not here. A trial with 35
+  ps is recorded in `runs/eco.rst`; it is not in the committed flow.
+- Release 1.1 is not cut: the clean `make signoff` of the release commit, the `--release` runs of
+  both levels and the final release notes wait for the item above.
+- The slow view gives the latest clock-to-output arrival and the fast and typical views the
+  earliest, because a Liberty view holds one arc a pin (a second arc was read at the first one's
+  values): the top reads hold at SS and setup at FF and TT at the engine's outputs up to 12.2 ps
+  optimistic. Flat timing reads both in full and meets them.
+- Balancing still adds the latest register of the engine's slow view, not the port registers' mean
+  (review K6); the ECO's column step corrects the column registers after routing.
+- The top's own tree is nine to ten levels deep (about 260 ps from its root at SS); a shallower tree
+  was not tried.
+- The cell count is over the first estimate of 183,000 (270,263 placed before the clock tree at
+  `739a858`); the specification now plans about 270,000 (`runs/engine-count.rst`). No throughput at
+  six or seven engines was measured: seven engines cannot be built without an RTL change, and the
+  six-engine bench copy stalled (recorded there).
+- Two surviving mutants (engine 20, top 11) keep their listed reasons (`runs/mutants.rst`).
+- The SRAM models' power is nearly constant and above the specification's figures for the row
+  buffers, so the engine's drop barely moves between workloads (`runs/ir-workloads.rst`).
+- The integration notes give the figures of the 739a858 layouts (power and IR from the runs of both
+  workloads); they are renewed from the release run.
 
 ## Tools
 
@@ -144,12 +139,14 @@ sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both le
 encoder bench again with the grant-latency checker bound into every engine (`make bench-bound`),
 takes the engine through placement with the project's flow and floorplan checks, writes the
 engine's placed timing views, and runs sign-off's early checks on the placed engine and the
-synthesised top. A dry run of `.ci/run` from a clean clone of commit `629a298` (the design and
-scripts of `739a858`), with an empty `HOME` and 8 flow threads, passed 12 of 12 steps in 23 minutes
-while the top's flow of `make signoff` shared the machine (`test: 12 passed, 0 failed in 1365 s`).
+synthesised top. A dry run of `.ci/run` from a clean clone of commit `ee460d0`, with an empty `HOME` and 8 flow
+threads, passed 12 of 12 steps in 30 minutes while the top's sign-off shared the machine
+(`test: 12 passed, 0 failed in 1795 s`).
 
 The full build and sign-off is `make signoff`: the engine to GDS, its ECO stage and views, the top
-to GDS and its ECO stage, sign-off of each level (each renews `runs/signoff.csv`), the scan hand-off
+to GDS and its ECO stage, sign-off of each level (each compares its figures with the committed
+`runs/signoff.csv`; renew the file with `signoff run --record` after a change that moves them), the
+engine's and the top's power and IR under BIST, the scan hand-off
 and shift simulation and the BIST simulation beside the top's sign-off, then the project's own
 target checks, flat timing, the IR report and the hand-off views. It fails where any step fails,
 and `make signoff FROM=step` resumes it at a step. Make `build/` a link to a folder outside the
