@@ -895,7 +895,7 @@ T13 is the top placed, clocked, routed and repaired against the engine's new vie
 (``runs/eco.rst``). Flat timing ran with ``FLAT_STRICT=1`` in every mode at SS and FF on the
 top's sign-off extraction (a ``signoff run --only parasitics`` of the same layout with its own
 ``--out``, so that it could run beside the top's full sign-off), in the build folder of the
-incremental run at ``bd073fa``:
+incremental run at ``ee460d0``:
 
 .. code-block:: text
 

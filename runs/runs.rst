@@ -540,7 +540,7 @@ router's count.
      - 279,169 instances with fill
      - ``eco.rst``
    * - T13 ECO
-     - top, T13 with the stage of ``bd073fa`` (round 9's steps and the cut step before routing), in the same folder
+     - top, T13 with the stage of ``ee460d0`` (round 9's steps and the cut step before routing), in the same folder
      - ECO, routing, extraction, GDS, sign-off: ``SIGNOFF PASS encoder: 28 passed`` (lock not applicable there; setup +11.3 ps, hold +3.1 ps at FF); own checks 24 of 24; flat hold across the boundary +3.9 ps at FF, +16.8 ps at SS; flat fails strictly on ``scan_in[35]`` -6.3 ps in shift at SS
      - +11.3 (sign-off)
      - 0

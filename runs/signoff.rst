@@ -5,12 +5,12 @@ Each level is judged by the machine's ``signoff`` command (version 1.6d) on its 
 the engine first, since the top reads the engine's views and its run. The figures below are copied
 from each run's report; the committed ``runs/signoff.csv`` holds the recorded figures.
 
-Incremental run at bd073fa: E16 and T13 after its ECO round, the sign-off steps by hand
+Incremental run at ee460d0: E16 and T13 after its ECO round, the sign-off steps by hand
 --------------------------------------------------------------------------------------------
 
 This run is no ``make signoff``. It ran in a copy of the build folder of the run at ``739a858``
-(below), from a checkout at ``0982a1e`` for the views and the top's flow and at ``bd073fa`` for the
-ECO stages and the sign-off steps, which were started by hand so that both levels could renew
+(below), from a checkout at ``0982a1e`` for the views and the top's flow, at ``bd073fa`` for the engine's
+ECO stage and at ``ee460d0`` for the top's ECO stage and the sign-off steps, which were started by hand so that both levels could renew
 ``runs/signoff.csv`` with ``--record`` (``make signoff`` now compares with it). Every flow stage was
 kept or rerun by the content of its inputs: the engine's flow stages were kept, its ECO stage ran
 again (its script changed) and rebuilt E16 exactly (``6_final.odb`` ``2f7d618e...``), the engine's

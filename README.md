@@ -24,7 +24,7 @@ fast and typical views give each output's earliest clock-to-output arrival (`run
 engine into a column register up to 9 ps better than flat timing did, which left the last boundary
 miss (-5.6 ps at FF) unseen by the top's ECO. The top was rebuilt against the new views (run T13)
 and repaired by one round of the committed ECO stage, whose first routing attempt now runs without
-DRT-1231. These results come from an incremental run at commit `bd073fa` (the build folder of the
+DRT-1231. These results come from an incremental run at commits `0982a1e` to `ee460d0` (the build folder of the
 `make signoff` at `739a858`, every stage kept or rerun by content, the sign-off steps run by hand
 with `--record`), not yet from one `make signoff` of a clean checkout:
 
@@ -100,7 +100,9 @@ Open, with the best figure and cause of each (`signoff/pending`, `runs/flat-timi
   counts input delays from a register that it picks among all registers, an engine register 107.7
   ps before the column register that captures; the top's ECO repairs its input ports with their
   minimum input delay 25 ps early, which was enough on T12 (+12.5 ps) but not here. A trial with 35
-  ps is recorded in `runs/eco.rst`; it is not in the committed flow.
+  ps repaired 14 more endpoints but left this one at -7.1 ps, so the stage does not see it failing
+  on its own reading (`runs/eco.rst`); the cause was not traced, and the trial is not in the
+  committed flow.
 - Release 1.1 is not cut: the clean `make signoff` of the release commit, the `--release` runs of
   both levels and the final release notes wait for the item above.
 - The slow view gives the latest clock-to-output arrival and the fast and typical views the
