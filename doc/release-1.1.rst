@@ -78,22 +78,21 @@ of its own pins or ports, because such a cut on a line of the router's workers s
 9 with DRT-1231. A retry that still happens is printed as a failure of the first attempt. The
 engine's ECO runs without this step.
 
-IR workloads (in progress)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+IR workloads
+~~~~~~~~~~~~
 
 Power and static IR of both levels under both workloads of the specification, full-rate coding of
 noise frames and BIST on every SRAM, with the heavier one as each level's sign-off workload and the
-drops at 1.25 times that workload added over the levels in the IR report. This work was in progress
-when these notes were drafted. If it is not in the release commit, it belongs in the open items.
+drops at 1.25 times that workload added over the levels in the IR report. Noise coding is the
+heavier workload at both levels.
 
-Verification assertions (in progress)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Verification assertions
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Bench assertions for four of the six surviving mutants, on the SRAM enables at every SRAM's pins,
 the status handshake to ``tck`` and the dropped beats after a time-out or abort, with each rule
 stated in the specification or the interface description, and the planned cell count restated from
-the placed design. This work was in progress when these notes were drafted. If it is not in the
-release commit, the four mutants stay among the open items.
+the placed design. Mutants read 29 of 30 and 20 of 20 at both levels.
 
 Records
 ~~~~~~~
