@@ -78,6 +78,27 @@ proc report_eco { stage } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Hold at the input ports against an earlier reference (ECO_INPUT_HOLD_SHIFT, see the hold repair)
+proc eco_input_hold_shifted {} {
+  return [expr {[info exists ::env(ECO_INPUT_HOLD_SHIFT)] && $::env(ECO_INPUT_HOLD_SHIFT) ne ""}]
+}
+
+# Move the minimum input delay of the ports ECO_INPUT_HOLD_PORTS earlier by ECO_INPUT_HOLD_SHIFT ps;
+# returns the ports. eco_read_constraints puts the constraints back.
+proc eco_shift_input_hold {} {
+  set shifted {}
+  foreach port [get_ports $::env(ECO_INPUT_HOLD_PORTS)] {
+    if {[get_property $port direction] eq "input"} {
+      lappend shifted $port
+    }
+  }
+  if {[llength $shifted] == 0} {
+    error "eco: ECO_INPUT_HOLD_PORTS ($::env(ECO_INPUT_HOLD_PORTS)) names no input port"
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-1.0 * $::env(ECO_INPUT_HOLD_SHIFT)}] $shifted
+  return $shifted
+}
+
 report_eco before
 set clock [expr {[info exists ::env(RWE_BALANCE_CLOCK)] ? $::env(RWE_BALANCE_CLOCK) : "clk"}]
 set micron [$block getDbUnitsPerMicron]
@@ -669,17 +690,8 @@ for {set pass 1} {1} {incr pass} {
   # runs/flat-timing.rst). With ECO_INPUT_HOLD_SHIFT (ps) set, the hold repair runs with the
   # minimum input delay of the ports ECO_INPUT_HOLD_PORTS moved that much earlier, so that those
   # inputs meet hold from the earlier reference too; the constraints are read again after it.
-  if {[info exists ::env(ECO_INPUT_HOLD_SHIFT)] && $::env(ECO_INPUT_HOLD_SHIFT) ne ""} {
-    set shifted {}
-    foreach port [get_ports $::env(ECO_INPUT_HOLD_PORTS)] {
-      if {[get_property $port direction] eq "input"} {
-        lappend shifted $port
-      }
-    }
-    if {[llength $shifted] == 0} {
-      error "eco: ECO_INPUT_HOLD_PORTS ($::env(ECO_INPUT_HOLD_PORTS)) names no input port"
-    }
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-1.0 * $::env(ECO_INPUT_HOLD_SHIFT)}] $shifted
+  if {[eco_input_hold_shifted]} {
+    set shifted [eco_shift_input_hold]
     puts [format "eco: %d input ports repaired for hold with their minimum input delay %.1f ps earlier" \
       [llength $shifted] $::env(ECO_INPUT_HOLD_SHIFT)]
     report_checks -path_delay min -from $shifted -format end -group_path_count 10
@@ -978,6 +990,25 @@ for {set pass 1} {1} {incr pass} {
   }
   report_eco "pass $pass extracted"
 
+  # Judge the input ports' hold against the same earlier reference that the repair used
+  # The routing of a pass can change the wires that the repair timed: on T13 the slew step sized
+  # the driver of scan_in[35] (BUFx2 to BUFx5), the router laid that net again, and its path to
+  # g_column[3].u_column_stage.eng_dr_credit[1] came out 40 ps faster than the flow's wire that the
+  # repair had read (113.9 against 73.5 ps through scan_head_35 at SS, in a trial with a 35 ps
+  # shift). The extracted check read the constraints without the shift, so the stage ended while
+  # the path missed the shifted budget by 17.1 ps, and flat timing read it at -7.1 ps. A miss here
+  # asks for another pass.
+  set shifted_miss 0
+  if {[eco_input_hold_shifted]} {
+    set shifted [eco_shift_input_hold]
+    set shifted_hold [sta::worst_slack_cmd min]
+    puts [format "eco: pass %d extracted, %d input ports with their minimum input delay %.1f ps earlier: hold %s ps" \
+      $pass [llength $shifted] $::env(ECO_INPUT_HOLD_SHIFT) [ps $shifted_hold]]
+    report_checks -path_delay min -from $shifted -format end -group_path_count 10
+    set shifted_miss [expr {$shifted_hold < 0}]
+    eco_read_constraints
+  }
+
   # Another pass while the extraction still shows misses
   set far 0
   set registers [eco_clock_registers $clock]
@@ -988,7 +1019,7 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   set misses [expr {([sta::worst_slack_cmd max] < 0) + ([sta::worst_slack_cmd min] < 0) \
-    + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $far}]
+    + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $far + $shifted_miss}]
   puts "eco: pass $pass leaves $misses kinds of miss or violating pins, $far far registers"
   if {$misses == 0} {
     break
