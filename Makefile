@@ -148,18 +148,20 @@ export ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=base ECO_SLEW_M
 # sizing read every engine within 7.0 ps at both corners (engines 0, 1, 4 and 5 from -10.6 to
 # -11.3 ps at FF; the tap buffers alone left engines 4 and 5 at 7.4 and 7.3 ps). The engine's ECO
 # runs without these settings: its E16 round routed cleanly.
-# The input ports are repaired for hold with their minimum input delay 25 ps earlier
+# The input ports are repaired for hold with their minimum input delay 35 ps earlier
 # (ECO_INPUT_HOLD_SHIFT): flat timing counts their budget from an engine register that sits earlier
-# than the top register the constraints pick (T12 after round 7: m_axi_wready to m_axi_wlast -9.7 ps
-# flat at SS, +14.2 ps in sign-off). Scratch round 8 on round 7's layout with this setting read
-# +13.5 ps flat at SS and passed a whole sign-off run (runs/eco.rst, "Input-port hold against the whole
-# block's mean").
+# than the top register the constraints pick, by 23.9 ps on T12 after round 7 (m_axi_wready to
+# m_axi_wlast -9.7 ps flat at SS, +14.2 ps in sign-off) and 25.0 ps on T13 (scan_in[35]), so 25 ps
+# left no room for the difference between the stage's extraction and sign-off's. Scratch round 8 on
+# T12 with 25 ps read +13.5 ps flat at SS and passed a whole sign-off run (runs/eco.rst, "Input-port
+# hold against the whole block's mean"); a trial on T13 with 35 ps added 14 hold buffers and read
+# setup +12.3 ps after extraction.
 ENGINE_FIGURES = build/flow/encoder/engine_func_slow.txt
 ENGINE_FIGURES_FAST = build/flow/encoder/engine_func_fast.txt
 ENGINE_ECO_ARGS ?=
 ENCODER_ECO_ARGS ?= "ECO_SCAN_OUT_SHIFT=10000 4000" ECO_KEPT_NDR=drop ECO_PIN_CUTS=drop ECO_CELL_PADDING=1 ECO_RIP_RADIUS=2 \
   ECO_PORT_BALANCE=leaf ECO_CLOCK_SLEW=60 ECO_COLUMN_OFFSET=6 ECO_COLUMN_LEAVES=0 ECO_COLUMN_RESIZE=2 ECO_COLUMN_BLOCK=engine \
-  ECO_INPUT_HOLD_SHIFT=25 "ECO_INPUT_HOLD_PORTS=cmd_* pix_* m_axi_* scan_in*" \
+  ECO_INPUT_HOLD_SHIFT=35 "ECO_INPUT_HOLD_PORTS=cmd_* pix_* m_axi_* scan_in*" \
   ECO_BLOCK_FIGURES=$(CURDIR)/$(ENGINE_FIGURES),$(CURDIR)/$(ENGINE_FIGURES_FAST)
 export ECO_VARIANT ECO_FROM ENGINE_ECO_ARGS ENCODER_ECO_ARGS
 eco_results = build/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
