@@ -39,8 +39,10 @@ following:
 - It balances each engine's column registers to that engine's port registers at SS and FF, with a
   buffer in front of a late engine's clock pin and the tap and trunk buffers above each pin sized
   by trial.
-- It repairs the input ports' hold with their minimum input delay 25 ps earlier, which is the
-  reference that flat timing uses.
+- It repairs the input ports' hold with their minimum input delay 35 ps earlier, since flat
+  timing counts their budgets from a register that sits up to 25 ps earlier than the top's own
+  reference. It judges its routed and extracted result against the same earlier reference, and a
+  miss there starts another pass.
 - It times the scan outputs as the shift mode does.
 - It also reroutes the nets of every cell within 2 um, then 4 um, of a violation that the router
   leaves.
