@@ -951,3 +951,28 @@ here ``g_engine[6].u_engine/u_transform.u_level3.deposit_field[67]`` at 535.7 ps
 column register is clocked at 643.4 ps (late); the data path from the port is 105.4 ps. This is the
 port-budget reference traced on T10 and T12: the stage repairs the input ports with their minimum
 input delay 25 ps early, which covered round 9's ports (+12.5 ps) but not this one on T13.
+
+E16 with T13 after the round with the check after extraction (commit ``621161a``)
+---------------------------------------------------------------------------------
+
+The ECO stage at ``621161a`` (input ports' hold 35 ps early, judged again after extraction, two
+passes, ``runs/eco.rst``) ran from T13's flow layout in the incremental run's build folder. Flat
+timing ran with ``FLAT_STRICT=1`` on the top's own sign-off extraction (``signoff run ... --only
+parasitics`` with its own ``--out``) and E16's sign-off run. From its summary:
+
+.. code-block:: text
+
+   session          setup ps   viol worst setup path                            hold ps   viol worst hold path      verdict
+   func_slow            12.3      0 inside the top                                 12.6      0 inside the top        ok
+   func_fast           179.3      0 inside the top                                  3.0      0 inside the top        ok
+   shift_slow          150.0      0 inside the top                                 12.6      0 inside the top        ok
+   shift_fast          269.5      0 inside the top                                  3.0      0 inside the top        ok
+   capture_slow        150.0      0 inside the top                                 12.6      0 inside the top        ok
+   capture_fast        269.5      0 inside the top                                  3.0      0 inside the top        ok
+   bist_slow            12.3      0 inside the top                                 12.6      0 inside the top        ok
+   bist_fast           179.3      0 inside the top                                  3.0      0 inside the top        ok
+
+Every session meets setup and hold. ``scan_in[35]`` no longer appears among the worst paths (T13's
+first round: -6.3 ps in shift at SS), and across the boundary hold reads +3.9 ps at FF and +16.8 ps
+at SS and setup +75.8 ps at SS, as before. The summary's second table prints the bist rows twice;
+the figures are equal, and the script was not changed for the release.
