@@ -974,5 +974,4 @@ parasitics`` with its own ``--out``) and E16's sign-off run. From its summary:
 
 Every session meets setup and hold. ``scan_in[35]`` no longer appears among the worst paths (T13's
 first round: -6.3 ps in shift at SS), and across the boundary hold reads +3.9 ps at FF and +16.8 ps
-at SS and setup +75.8 ps at SS, as before. The summary's second table prints the bist rows twice;
-the figures are equal, and the script was not changed for the release.
+at SS and setup +75.8 ps at SS, as before.
