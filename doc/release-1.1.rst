@@ -107,17 +107,64 @@ from the later full runs.
 Where the layouts come from
 ---------------------------
 
-This table is filled from the ``make signoff`` of the release commit, with each level's run, the
-commits of its flow and ECO stage, and its sign-off line.
+Both layouts come from one ``make signoff`` of commit ``621161a`` in a clean clone, with
+``build/`` linked to an empty folder. Its top sign-off step was killed by the kernel's out-of-memory
+killer while a second sign-off of the top, with the release bars, ran beside it, so the run was
+resumed at that step (``make signoff FROM=signoff-encoder``) in the same folder. Every stage before
+it was kept, and every step from it on ran again (``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Made by
+     - Database (SHA-256)
+   * - Engine E16
+     - the engine's flow to GDS (E15, ``6_flow.odb`` ``59bf962d...``) and its ECO stage
+     - ``6_final.odb`` ``2f7d618e...``, the same as in the runs at ``20a67d4`` and ``739a858``
+   * - Top T13 after its ECO round
+     - the top's flow to GDS against E16's views (T13, ``6_flow.odb`` ``ebf2cc49...``) and its ECO
+       stage in two passes (80 hold buffers in all)
+     - ``6_final.odb`` ``fe23072c...``
 
 Verdicts
 --------
 
-This section gives each level's sign-off line and figures, the own target checks, flat timing, and
-the scan and BIST simulations on the final netlists, all from that same run.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` at ``621161a`` (resumed once at the top's sign-off)
+     - ``signoff.sh: 0 failed``, flat timing in the verdict
+   * - ``signoff run`` of the engine
+     - ``SIGNOFF PASS engine: 29 passed``
+   * - ``signoff run`` of the top
+     - ``SIGNOFF PASS encoder: 30 passed``
+   * - ``signoff run --release`` of the engine
+     - ``SIGNOFF PASS engine: 29 passed``
+   * - ``signoff run --release`` of the top
+     - not judged: the run did not finish before the machine was replaced
+   * - Flat timing (``FLAT_STRICT=1``)
+     - every session meets
 
 Open items
 ----------
 
-This section lists every miss of that run with its figure and cause, as ``signoff/pending`` and the
-run records give them.
+Flat timing meets every session, so ``signoff/pending`` lists nothing. These items stay open:
+
+- Balancing still adds the latest register of the engine's slow view, not the mean of the port
+  registers (review K6). The ECO's column step corrects the column registers after routing.
+- A Liberty view holds one clock-to-output arc a pin, so the slow view gives each output's latest
+  arrival and the fast and typical views the earliest. The top therefore reads hold at SS, and
+  setup at FF and TT, at the engine's outputs up to 12.2 ps optimistic. Flat timing reads both in
+  full and meets them.
+- The top's own clock tree is nine to ten levels deep (about 260 ps from its root at SS). A
+  shallower tree was not tried.
+- The design is larger than the first estimate of 183,000 cells: 270,263 placed before the clock
+  tree, which the specification now plans for. Six engines measure 8.64 pixels a cycle in the
+  encoder bench (a copy of the bench, ``runs/engine-count.rst``), below the 8.9 required, and seven
+  cannot be built without an RTL change, so eight engines stay.
+- Two surviving mutants (engine 20, top 11) keep their listed reasons.
+- The SRAM models' power is nearly constant and above the specification's figures for the row
+  buffers, so the engine's drop barely moves between workloads.

@@ -52,7 +52,7 @@ Sizes and margins
      - 2,113
      - 33 rows of 64 steps, plus one (see Transform)
    * - Cycles a tile
-     - about 2,580
+     - about 2,580, which misses the requirements' about 2,100
      - 4,096 coefficients at two a cycle from one step at a time (2,432 cycles), plus the 129 steps
        before the first coefficient and one inserted step
    * - Engine throughput

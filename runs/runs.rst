@@ -549,3 +549,23 @@ router's count.
      - 0 (router: 868, 42, 34, 8, 8, 0, first attempt, no DRT-1231)
      - 123 cells added or resized (47 hold buffers), 242 nets routed, 6 nets cut at their pins taken out; 38,337 cells
      - ``eco.rst``, ``flat-timing.rst``, ``signoff.rst``
+   * - T13 ECO, second stage
+     - top, T13 with the stage of ``621161a`` (input ports' hold 35 ps early and judged again after extraction), in the incremental run's build folder
+     - ECO in two passes, routing, extraction, GDS; flat timing meets every session (hold +3.0 ps at FF, +12.6 ps at SS); not signed off there
+     - +12.3 (ECO extraction)
+     - 0
+     - +3.1 ps (ECO extraction; with the input ports shifted +3.1 ps)
+     - n/a
+     - 0 (router: 888, 52, 42, 8, 8, 0, then 92, 2, 3, 3, 0 in the second pass, no DRT-1231)
+     - 167 cells added or resized (80 hold buffers), 330 nets routed in two passes
+     - ``eco.rst``, ``flat-timing.rst``
+   * - Release run
+     - E16 and T13 after its ECO round, ``make signoff`` at ``621161a`` in a clean clone from an empty ``build/`` (E15, E16 and T13 rebuilt exactly; the top's ECO as the row above, ``6_final.odb`` ``fe23072c...``), resumed at the top's sign-off after the out-of-memory killer
+     - every step: ``SIGNOFF PASS engine: 29 passed``, ``SIGNOFF PASS encoder: 30 passed``; own checks 24 of 24; scan and BIST simulations pass; flat timing in the verdict
+     - +12.34 (sign-off)
+     - 0
+     - +3.14 ps (sign-off, FF)
+     - n/a
+     - 0
+     - 38,381 cells
+     - ``signoff.rst``
