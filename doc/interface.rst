@@ -75,9 +75,13 @@ the encoder takes every beat.
      - NUM_ENGINES
      - One pulse returns one credit of that engine
 
-Time-out and abort. Let cycle ``L`` be the cycle in which the last beat that the encoder forwarded
-was at the pins, and ``N`` the value of ``INACTIVITY``. If no further beat for an engine that is owed
-beats reaches the pins, the frame times out. Beats at the pins up to cycle ``L + N + 4`` are still
+Time-out and abort. Let ``N`` be the value of ``INACTIVITY``, and cycle ``L`` the last cycle in which
+a beat that the encoder forwarded was at the pins, or in which the reader held no credit of an engine
+that is owed beats. The reader holds four credits of each engine after ``rst_n``, gains one in the
+cycle after each ``pix_credit`` pulse and spends one with each beat at the pins. A stalled writer
+(``m_axi_wready`` held low, for example) keeps the credits of the engines behind it, so it moves
+``L`` on and never times a frame out. If no further beat for an engine that is owed beats reaches
+the pins, the frame times out. Beats at the pins up to cycle ``L + N + 4`` are still
 forwarded, and the engines' flush discards them. Every beat from cycle ``L + N + 5`` until the next
 frame opens is dropped and counted in ``DROPPED`` and in the frame header. After a write of
 ``CTRL.ABORT`` the first dropped beat is not fixed to a cycle at the pins, because the abort crosses
@@ -210,8 +214,9 @@ takes the set as the registers hold it.
      - ``INACTIVITY``
      - RW
      - 0x10000
-     - 23:0 cycles of ``clk`` without a forwarded pixel beat, while beats are owed, before the frame
-       closes; 0 disables the limit
+     - 23:0 cycles of ``clk`` from cycle ``L`` to a time-out (see Time-out and abort); 0 disables the
+       limit. A reader that sends every owed beat as soon as it holds the credit never times out with
+       a value of 2 or more
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C
@@ -311,7 +316,7 @@ Every engine input is registered next to its pin, and every output comes from a 
    * - ``ctl_frame_start``, ``ctl_frame_num``
      - in
      - 1, 16
-     - Pulse at a frame's opening, and its number
+     - Pulse at a frame's opening and at its close, and the frame's number
    * - ``ctl_flush``
      - in
      - 1

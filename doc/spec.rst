@@ -349,8 +349,9 @@ Engine partition
 Ingress. The engine takes stream beats whose tag equals ``engine_id``. A command (``st_head`` with
 ``st_head_tag`` equal to ``engine_id``) fills the one-entry command register. The engine pulses
 ``st_cmd_credit`` when the register empties, and withholds that credit once 512 tiles of the current
-frame have been accepted, until the next ``ctl_frame_start``. Pixel beats fill a four-beat FIFO. Each
-pop pulses ``st_pix_credit``. A pixel beat that arrives while the engine owes no pixels to a tile
+frame have been accepted, until the next ``ctl_frame_start``. The top pulses ``ctl_frame_start`` when
+a frame closes as well as when one opens, so that credit is back before the next frame. Pixel beats
+fill a four-beat FIFO. Each pop pulses ``st_pix_credit``. A pixel beat that arrives while the engine owes no pixels to a tile
 (after a flush, or with no command) is dropped, and its credit is returned all the same, so that the
 reader's credits are always restored.
 
@@ -438,7 +439,8 @@ active: commands are dispatched, and the frame stops dispatching when any of the
 - a command with ``cmd_last`` is accepted, or the frame's tile count of commands has been accepted;
 - a command with ``cmd_first`` is offered (``cmd_ready`` stays low for it);
 - ``CTRL.ABORT`` is written;
-- no pixel beat has been forwarded for ``INACTIVITY`` cycles while some engine is owed beats;
+- for ``INACTIVITY`` cycles no pixel beat has been forwarded, some engine is owed beats, and the
+  reader holds a pixel credit of every engine that is owed beats;
 - every enabled engine has accepted 512 tiles of the frame (its index is full).
 
 After an ordinary stop (the first two cases, and a full index) the frame waits until every dispatched tile has been
@@ -452,8 +454,11 @@ While no frame is open, a command without ``cmd_first`` is accepted and discarde
 
 The merge unit then reads the eight indexes in tile order, writes the tile table and the frame header,
 waits for every write response, and raises ``IRQ_STATUS.FRAME_DONE``. Only then is the next
-``cmd_first`` accepted. A tile that no engine logged is marked missing; one logged by two engines is
-kept once, from the lower engine, and marked duplicate. A tile logged twice by one engine keeps its
+``cmd_first`` accepted. In the same cycle the input stage sends a frame start down the stream, which
+clears the engines' indexes and returns any command credit withheld at 512 tiles. The first command of
+the next frame and the frame's copy of the registers are taken from the same register set. A tile
+that no engine logged is marked missing; one logged by two engines is kept once, from the lower
+engine, and marked duplicate. A tile logged twice by one engine keeps its
 first entry and is not marked.
 
 A lost command or a stray beat therefore costs at most one frame, and never stalls the encoder.

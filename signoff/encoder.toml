@@ -105,5 +105,5 @@ reason = "TRST resets the TAP controller asynchronously, as IEEE 1149.1 requires
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tap_ctrl.status_hold", "u_tap_ctrl.control", "u_apb_regs.status_hold", "u_apb_regs.event_hold", "u_apb_regs.settings"]
+from = ["u_tap_ctrl.status_hold", "u_tap_ctrl.control", "u_apb_regs.status_hold", "u_apb_regs.event_hold", "u_apb_regs.config_hold"]
 reason = "held words, taken in the other domain only after the matching request or acknowledge toggle has passed its synchroniser"

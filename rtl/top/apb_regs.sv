@@ -95,8 +95,9 @@ module apb_regs (
   logic [31:0] status_data;
 
   logic        settings_write;
+  logic        config_start;
+  config_t     config_hold;
   logic        config_request;
-  logic        config_request_last;
   logic        config_request_seen;
   logic        config_ack;
   logic        config_ack_seen;
@@ -157,13 +158,10 @@ module apb_regs (
   assign listed = (apb_paddr[11:6] == 6'd0) & (apb_paddr[1:0] == 2'd0) & (word <= LAST_END);
   assign write  = access & ready & apb_pwrite & listed;
 
-  // Write the settings. The reset waits until the core request has been low for two cycles, so that the
-  // settings never change while the core may still be taking them.
+  // Write the settings
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
-      if (!config_request & !config_request_last) begin
-        settings <= CONFIG_RESET;
-      end
+      settings <= CONFIG_RESET;
     end else if (write) begin
       case (word)
         CTRL: begin
@@ -254,9 +252,7 @@ module apb_regs (
   );
 
   // Send after a write to the settings, and when the core has no copy (after rst_n). An APB reset alone
-  // sends nothing, so the core keeps the configuration it runs with until software writes again. The
-  // settings registers themselves are the held data. The request is withdrawn from the setup phase of a
-  // write to them, three cycles before they change, and the core sees it fall within three clk cycles.
+  // sends nothing, so the core keeps the configuration it runs with until software writes again.
   assign settings_write = apb_psel & apb_pwrite & listed & (word != ID) & (word <= INACTIVITY);
 
   sync_bit u_config_missing_sync (
@@ -271,21 +267,27 @@ module apb_regs (
       config_pending <= 1'b0;
     end else if ((write & settings_write) | config_missing) begin
       config_pending <= 1'b1;
-    end else if (config_request) begin
+    end else if (config_start) begin
       config_pending <= 1'b0;
     end
   end
+
+  // Start a handshake once the last one has ended
+  assign config_start = !config_request & !config_ack_seen & config_pending;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
       config_request <= 1'b0;
     end else begin
-      config_request <= !config_ack_seen & !settings_write & (config_request | config_pending);
+      config_request <= !config_ack_seen & (config_request | config_pending);
     end
   end
 
+  // Hold the set for the core from the start of the handshake, so that writes may go on meanwhile
   always_ff @(posedge apb_clk) begin
-    config_request_last <= config_request;
+    if (config_start) begin
+      config_hold <= settings;
+    end
   end
 
   sync_bit u_config_request_sync (
@@ -307,7 +309,7 @@ module apb_regs (
     if (!rst_n) begin
       core_config <= CONFIG_RESET;
     end else if (config_request_seen & !config_ack) begin
-      core_config <= settings;
+      core_config <= config_hold;
     end
   end
 

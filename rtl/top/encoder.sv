@@ -115,6 +115,7 @@ module encoder #(
   logic                              offered_first;
   logic                              forwarded;
   logic                              owed_any;
+  logic                              reader_waits;
   logic                              all_full;
   logic                              drop_clear;
   logic [15:0]                       dropped_frame;
@@ -295,6 +296,8 @@ module encoder #(
     .open_en        (open_en),
     .dispatch_en    (dispatch_en),
     .engine_en      (engine_en),
+    .cfg_engine_en  (cfg_engine_en[NUM_ENGINES-1:0]),
+    .frame_end      (evt_frame_done),
     .flush          (flush),
     .hold_credits   (hold_credits),
     .acc_any        (acc_any),
@@ -304,6 +307,7 @@ module encoder #(
     .offered_first  (offered_first),
     .forwarded      (forwarded),
     .owed_any       (owed_any),
+    .reader_waits   (reader_waits),
     .all_full       (all_full),
     .drop_clear     (drop_clear),
     .dropped_total  (sts_dropped),
@@ -351,6 +355,8 @@ module encoder #(
     .offered_first      (offered_first),
     .forwarded          (forwarded),
     .owed_any           (owed_any),
+    .reader_waits       (reader_waits),
+    .choice_held        (cmd_ready),
     .all_full           (all_full),
     .engines_idle       (engines_idle),
     .alloc_en           (alloc_en),

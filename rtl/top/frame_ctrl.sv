@@ -37,6 +37,8 @@ module frame_ctrl #(
   input  logic                        offered_first,
   input  logic                        forwarded,
   input  logic                        owed_any,
+  input  logic                        reader_waits,
+  input  logic                        choice_held,
   input  logic                        all_full,
 
   // Engines, allocator, writer and merge unit
@@ -116,8 +118,10 @@ module frame_ctrl #(
   assign all_idle = &engines_idle;
 
   // Copy the frame registers while no frame is open
+  // The copy stops with the input stage's choice of engine (choice_held is its cmd_ready), so a
+  // frame keeps the set from which its first command's engine was picked.
   always_ff @(posedge clk) begin
-    if ((state == FRAME_IDLE) && !acc_open) begin
+    if ((state == FRAME_IDLE) && !acc_open && !choice_held) begin
       engine_en    <= cfg_engine_en[NUM_ENGINES-1:0];
       frame_base   <= cfg_frame_base;
       tiles_across <= cfg_tiles_across;
@@ -172,7 +176,10 @@ module frame_ctrl #(
   end
 
   // Time out when no beat is forwarded while beats are owed
-  assign counting_quiet = ((state == FRAME_ACTIVE) || (state == FRAME_STOPPING)) && owed_any && !forwarded;
+  // A cycle counts only while the reader holds a credit of every owed engine, so an engine stalled
+  // behind the AXI writer, which keeps the reader's credits, never times a frame out.
+  assign counting_quiet = ((state == FRAME_ACTIVE) || (state == FRAME_STOPPING)) && owed_any && !forwarded &&
+                          !reader_waits;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !counting_quiet) begin

@@ -24,6 +24,8 @@ module input_stage #(
   input  logic                        open_en,
   input  logic                        dispatch_en,
   input  logic [NUM_ENGINES-1:0]      engine_en,
+  input  logic [NUM_ENGINES-1:0]      cfg_engine_en,
+  input  logic                        frame_end,
   input  logic                        flush,
   input  logic                        hold_credits,
   output logic                        acc_any,
@@ -33,6 +35,7 @@ module input_stage #(
   output logic                        offered_first,
   output logic                        forwarded,
   output logic                        owed_any,
+  output logic                        reader_waits,
   output logic                        all_full,
 
   // Dropped beats
@@ -90,6 +93,9 @@ module input_stage #(
   logic                             drop;
   logic [NUM_ENGINES-1:0][2:0]      pending;
   logic [NUM_ENGINES-1:0]           send;
+  logic [NUM_ENGINES-1:0][2:0]      held;
+  logic [NUM_ENGINES-1:0]           starved;
+  logic                             waits_q;
 
   // Register the command pins
   assign accept = cmd_valid & cmd_ready;
@@ -111,7 +117,9 @@ module input_stage #(
   end
 
   // Pick round robin from the engine after the last one chosen
-  assign avail = credit & engine_en;
+  // A frame's first command is picked from the live ENGINE_EN, which the frame control copies with
+  // the same enable as the choice below, so the command and its frame follow one register set.
+  assign avail = credit & (open_en ? cfg_engine_en : engine_en);
 
   always_comb begin
     pick       = last_engine;
@@ -174,7 +182,7 @@ module input_stage #(
   assign acc_dispatch   = cmd_accept_q && (mode_q != MODE_DISCARD);
   assign acc_last       = cmd_last_q;
   assign offered_first  = cmd_valid_q && cmd_first_q && !cmd_accept_q;
-  assign st_frame_start = acc_open;
+  assign st_frame_start = acc_open || frame_end;
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -261,6 +269,37 @@ module input_stage #(
   assign st_valid = |forward;
   assign drop     = pix_valid_q && !st_valid;
   assign owed_any = |owed_nonzero;
+
+  // Count the credits that the reader holds, four an engine after rst_n
+  // A beat that arrives without a credit is not counted, so the count never wraps.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (!rst_n) begin
+        held[e] <= 3'd4 - {2'd0, pix_hit_q[e]};
+      end else begin
+        held[e] <= held[e] + {2'd0, pix_credit[e]} - {2'd0, pix_hit_q[e] && (held[e] != '0)};
+      end
+    end
+  end
+
+  // Flag an owed engine of which the reader holds no credit
+  // held lags the pins by a cycle for beats, so the beat in pix_hit_q is taken off here.
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      starved[e] = owed_nonzero[e] && (held[e] <= {2'd0, pix_hit_q[e]});
+    end
+  end
+
+  // Delay the flag to the time-out's view of the pins, where a forwarded beat appears two cycles late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waits_q      <= 1'b0;
+      reader_waits <= 1'b0;
+    end else begin
+      waits_q      <= |starved;
+      reader_waits <= waits_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
