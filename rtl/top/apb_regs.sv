@@ -253,7 +253,7 @@ module apb_regs (
 
   // Send after a write to the settings, and when the core has no copy (after rst_n). An APB reset alone
   // sends nothing, so the core keeps the configuration it runs with until software writes again.
-  assign settings_write = apb_psel & apb_pwrite & listed & (word != ID) & (word <= INACTIVITY);
+  assign settings_write = apb_psel & apb_pwrite & listed & (word != ID) & (word != STATUS) & (word <= INACTIVITY);
 
   sync_bit u_config_missing_sync (
     .clk   (apb_clk),
