@@ -32,7 +32,9 @@ far more than a tile's 256 pixel beats need.
    * - ``cmd_tile``
      - in
      - 12
-     - Tile number, row-major: ``row x TILES_ACROSS + column``
+     - Tile number, row-major: ``row x TILES_ACROSS + column``. A number at or beyond the frame's
+       tile count is coded and written but appears in no table entry, and the tiles that the same
+       engine logs after it in that frame are marked missing
    * - ``cmd_first``
      - in
      - 1
@@ -133,10 +135,12 @@ response. ``m_axi_bready`` is high outside reset.
 APB (south edge, ``apb_clk``): ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
 ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
 ``apb_pslverr`` and ``apb_irq``, as AMBA APB3. Every access takes two wait states. An access to an
-unlisted address returns ``apb_pslverr`` with read data 0 and changes nothing. ``apb_irq`` is high
+unlisted address returns ``apb_pslverr`` with read data 0 and changes nothing. A write to a read-only
+register returns no ``apb_pslverr``. ``apb_irq`` is high
 while any bit of ``IRQ_STATUS`` that ``CTRL`` enables is set.
 
-TAP (south edge, ``tck``): ``tck``, ``trst_n``, ``tms``, ``tdi`` and ``tdo``, as IEEE 1149.1. ``tdo``
+TAP (south edge, ``tck``): ``tck``, ``trst_n``, ``tms``, ``tdi`` and ``tdo``, with the controller and
+register protocol of IEEE 1149.1 but no boundary-scan register (see the specification, TAP). ``tdo``
 changes on the falling edge of ``tck`` and is driven low outside Shift-DR and Shift-IR (the block has
 no tri-state pads).
 
@@ -155,11 +159,15 @@ Registers are 32 bits on ``apb_clk``. Writes to the frame registers (``FRAME_BAS
 time. Each such write sends the whole set to the core, where it arrives within 20 ``apb_clk`` cycles.
 The frame logic takes its own copy when a frame opens, so a write during a frame takes effect at the
 next one, except ``CTRL.ENABLE``, which gates the acceptance of commands at once. Reads return the
-register as written. Status registers are copied from the core about every 16 ``apb_clk`` cycles.
+fields as written, and other bits read 0. Status registers are copied from the core about every 16
+``apb_clk`` cycles. ``IRQ_STATUS.FRAME_DONE`` is set with a copy that already shows the closed frame,
+so ``LAST_FRAME``, ``LAST_END`` and ``FRAME_COUNT`` read on the interrupt belong to that frame.
 
 After ``apb_rst_n`` alone the registers read their reset values, and the core keeps the
 configuration it had until software writes a register of the set again. After ``rst_n`` the core
-takes the set as the registers hold it.
+takes the set as the registers hold it, within 20 ``apb_clk`` cycles of the release of ``rst_n`` (or
+of ``apb_rst_n``, if that is released later). Until then the core holds the reset values, so no
+command is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -178,14 +186,15 @@ takes the set as the registers hold it.
      - ``CTRL``
      - RW
      - 0
-     - 0 ENABLE (commands are accepted), 1 ABORT (write 1, reads 0), 8 FRAME_DONE_IE, 9 AXI_ERROR_IE,
-       10 BIST_DONE_IE
+     - 0 ENABLE (no command is accepted while it is 0), 1 ABORT (write 1, reads 0), 8 FRAME_DONE_IE,
+       9 AXI_ERROR_IE, 10 BIST_DONE_IE
    * - 0x008
      - ``STATUS``
      - RO
      - 0
      - 2:0 frame state (0 idle, 1 active, 2 stopping, 3 flushing, 4 merging, 5 header), 4 BIST busy,
-       5 AXI_ERROR (sticky until cleared in IRQ_STATUS), 15:8 engines idle
+       5 AXI_ERROR (sticky until cleared in IRQ_STATUS), 15:8 engines idle (bits of engines at or
+       above NUM_ENGINES read 0)
    * - 0x00C
      - ``ENGINE_EN``
      - RW
@@ -216,7 +225,7 @@ takes the set as the registers hold it.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - 0 FRAME_DONE, 1 AXI_ERROR, 2 BIST_DONE
+     - 0 FRAME_DONE, 1 AXI_ERROR, 2 BIST_DONE (also set when ``trst_n`` stops a run)
    * - 0x024
      - ``FRAME_COUNT``
      - RO
@@ -347,7 +356,7 @@ Every engine input is registered next to its pin, and every output comes from a 
 MBIST_STATUS
 ------------
 
-Bit 0 is shifted out first.
+Bit 0 is shifted out first. The fail and done bits of engines at or above NUM_ENGINES read 0.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +385,7 @@ Where requests meet
      - Outcome
    * - Command dispatch
      - Several enabled engines hold a credit
-     - Round robin from the engine after the last one chosen
+     - Round robin from the engine after the last one chosen, starting at engine 0 after ``rst_n``
    * - Command dispatch
      - ``cmd_first`` offered while a frame is open
      - ``cmd_ready`` low until the frame has closed and its header is written
@@ -405,14 +414,20 @@ Where requests meet
      - Write to a frame register while a frame is open
      - Takes effect at the next frame
    * - APB registers
-     - ``CTRL.ABORT`` with no frame open
+     - ``CTRL.ABORT`` with no frame open, while the frame is flushing, or once the merge has begun
      - No effect
+   * - APB registers
+     - ``CTRL.ABORT`` while the frame is stopping
+     - The frame is flushed and closes with close reason 3 (APB abort)
    * - APB registers
      - W1C of ``IRQ_STATUS`` in the cycle its bit is set
      - The bit stays set
    * - BIST start
      - Start while a frame is open or a tile is pending
      - Refused, ``REFUSED`` set
+   * - BIST start
+     - Start while BIST runs
+     - Refused, ``REFUSED`` set, and the run goes on
    * - BIST and commands
      - Command offered during BIST
      - ``cmd_ready`` low until BIST ends
