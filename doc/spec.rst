@@ -157,7 +157,7 @@ upwards):
    * - 31:24
      - Rows of the tile record, header included, 0 for a missing tile
    * - 34:32
-     - Engine that coded the tile
+     - Engine that coded the tile, 0 for a missing tile
    * - 35
      - Missing: no engine logged this tile
    * - 36
@@ -446,7 +446,7 @@ written, and closes. An abort or an inactivity time-out closes it at once: engin
 input stage clears its owed counts, and tiles that already have an offset are written. Beats that
 arrive while a frame is closing, or before the next frame opens, are dropped as above.
 
-While no frame is open, a command without ``cmd_first`` is accepted and discarded, with
+While no frame is open and ``CTRL.ENABLE`` is set, a command without ``cmd_first`` is accepted and discarded, with
 ``cmd_engine`` 0, and its beats are dropped as strays. The reader is never left waiting on
 ``cmd_ready``.
 
@@ -527,8 +527,9 @@ must treat its pixel credits as reset to four an engine when ``rst_n`` is releas
      - ``scan_mode`` 0, ``scan_en`` 0, collars in BIST
 
 In capture, only one of ``clk`` and ``apb_clk`` is pulsed in each capture cycle, so a path between the
-two domains never captures on a skewed pair of edges. The capture constraints time the two clocks as
-exclusive for that reason, and pattern generation must follow the same rule.
+two domains never captures on a skewed pair of edges, and pattern generation must follow the same
+rule. The capture constraints keep the asynchronous bound of ``func`` on the paths between the two
+clocks (at most 1 ns, without a hold check).
 
 Test
 ----
@@ -561,7 +562,10 @@ takes 10 x 256 = 2,560 cycles a background, and an engine's run takes 5,122 cycl
 address on the read port. ``MBIST_STATUS`` holds one fail bit for each of the 56 SRAMs and one done bit
 for each engine.
 
-TAP. IEEE 1149.1, with a 4-bit instruction register that resets to IDCODE. The TAP's copy of
+TAP. The TAP follows the controller, instruction register and data-register protocol of IEEE
+1149.1, with a 4-bit instruction register that resets to IDCODE. The block has no boundary-scan
+register, so the standard's SAMPLE/PRELOAD and EXTEST are absent and their codes select BYPASS, as
+every unlisted code does. The TAP's copy of
 MBIST_STATUS is renewed every 6 ``tck`` cycles while ``tck`` runs, so after a pause of ``tck`` you
 clock at least 7 cycles (for example in Run-Test/Idle) before Capture-DR of MBIST_STATUS. Each
 renewal is a request and acknowledge handshake with ``clk``. The ``clk`` side takes the status word
