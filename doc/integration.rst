@@ -5,7 +5,8 @@ The raw wavelet tile encoder compresses 4K raw Bayer video at 1,000 frames a sec
 recorder SoC. You receive it as one hard block (module ``encoder``) in ASAP7 for a 1.0 GHz core
 clock. Eight engine partitions (module ``engine``, seven SRAMs each) stand in two rows around a
 spine of top-level logic, which dispatches tiles, allocates offsets, merges the engines' indexes and
-holds the AXI4 writer, the APB registers, the memory BIST control and an IEEE 1149.1 TAP. The frame
+holds the AXI4 writer, the APB registers, the memory BIST control and a TAP with the IEEE 1149.1
+protocol but no boundary scan. The frame
 reader feeds the block from the west, coded frames leave through the east edge, and control, test
 and the core clock enter from the south. The function of every port and register is given in the
 interface description, and the formats and rules in the specification. Figures that depend on a
@@ -25,10 +26,12 @@ pattern generation are written by ``make scan-handoff`` (see Test).
 
 In the engine's Liberty every setup and hold arc is a table over the slew at its pin (5 to 640 ps),
 and every input carries the kit's 320 ps slew limit, so your repair must keep the nets into an
-engine within it. The arcs are written without the 5% OCV derate of the engine's own paths and
-with an ideal clock edge at ``clk``. A path into an engine therefore reads better with the views
-than in flat timing (by 22.6 to 29.2 ps on the worst paths into run E14's engines in top run T9),
-and flat timing is the check of those paths.
+engine within it. The setup and hold values carry the engine's own derates (5%, and 10% on the
+SRAMs), with an ideal clock edge at ``clk``. Each output has one clock-to-output arc, the latest
+arrival in the slow view and the earliest in the typical and fast views. On the two boundary paths
+that miss hold at FF in flat timing, the fast view reads within 1 ps of flat timing, on the safe
+side (the Flat timing record, section The boundary miss at FF traced to the engine's views, top
+run T12 after its ninth ECO round). Flat timing remains the check of those paths.
 
 Ports and timing budgets
 ------------------------
@@ -499,7 +502,9 @@ that the chain file names.
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction register captures
+The TAP follows the controller, instruction register and data-register protocol of IEEE 1149.1,
+with a 4-bit instruction register. The block has no boundary-scan register, so SAMPLE/PRELOAD and
+EXTEST are absent and their codes select BYPASS. The instruction register captures
 ``0001``, resets to IDCODE, and every register shifts bit 0 first. ``tdo`` is low outside Shift-IR
 and Shift-DR.
 
@@ -786,10 +791,10 @@ made at that commit. The open items that bear on integration:
      - Figure
      - What it means for you
    * - Flat timing across the engine boundary (the engines' cells and the top's in one session, with
-       the engines' own 5% OCV, which the engine's Liberty leaves out)
+       the engines' own 5% OCV, which the engine's Liberty of that run left out)
      - hold -5.6 ps and -2.0 ps at FF on two paths from engine 2 into column 2's registers
      - A hold risk inside the block at the fast corner, on paths between an engine and the top that
-       the engine's views do not show; it stays open and does not reach your paths.
+       the engine's views of that run did not show; it stays open and does not reach your paths.
    * - Hold at input ports against the mean clock arrival of the whole block, the engines'
        registers included (flat timing; the top's sign-off counts from the mean of the top's own
        registers, 24 ps later, and meets)
