@@ -83,7 +83,7 @@ that is owed beats. The reader holds four credits of each engine after ``rst_n``
 cycle after each ``pix_credit`` pulse and spends one with each beat at the pins. A stalled writer
 (``m_axi_wready`` held low, for example) keeps the credits of the engines behind it, so it moves
 ``L`` on and never times a frame out. If no further beat for an engine that is owed beats reaches
-the pins, the frame times out. Beats at the pins up to cycle ``L + N + 4`` are still
+the pins by cycle ``L + N + 1``, the frame times out. Beats at the pins up to cycle ``L + N + 4`` are still
 forwarded, and the engines' flush discards them. Every beat from cycle ``L + N + 5`` until the next
 frame opens is dropped and counted in ``DROPPED`` and in the frame header. After a write of
 ``CTRL.ABORT`` the first dropped beat is not fixed to a cycle at the pins, because the abort crosses
@@ -140,7 +140,7 @@ APB (south edge, ``apb_clk``): ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_p
 ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
 ``apb_pslverr`` and ``apb_irq``, as AMBA APB3. Every access takes two wait states. An access to an
 unlisted address returns ``apb_pslverr`` with read data 0 and changes nothing. A write to a read-only
-register returns no ``apb_pslverr``. ``apb_irq`` is high
+register changes nothing and returns no ``apb_pslverr``. ``apb_irq`` is high
 while any bit of ``IRQ_STATUS`` that ``CTRL`` enables is set.
 
 TAP (south edge, ``tck``): ``tck``, ``trst_n``, ``tms``, ``tdi`` and ``tdo``, with the controller and

@@ -6,7 +6,8 @@ with a three-level reversible 5/3 wavelet and adaptive Golomb-Rice codes, and wr
 a tile table and a frame header to memory over a 256-bit AXI4 master. Eight engine partitions
 (module `engine`, seven SRAMs each) sit in two rows around a top level (module `encoder`) that
 dispatches tiles, allocates offsets, merges the engines' indexes and carries APB control, memory
-BIST and an IEEE 1149.1 TAP. The target is ASAP7 at 1.0 GHz.
+BIST and a TAP that follows IEEE 1149.1's controller, instruction register and data-register
+protocol (the block has no boundary-scan register). The target is ASAP7 at 1.0 GHz.
 
 ![Top T13 after its ECO round, the top placed, clocked and routed against the engine's views with the engine's OCV (the final placement picture that the flow's finishing stage drew): eight engines in two rows, the column stages in the channel between them, the keep-out at two thirds of the width, and on the south edge the scan ports of chains 0 to 17 between engines 4 and 5, the clock and TAP in the centre channel, and the other scan ports in the east channel](runs/encoder_final.png)
 
