@@ -419,7 +419,8 @@ Where requests meet
      - Write to a frame register while a frame is open
      - Takes effect at the next frame
    * - APB registers
-     - ``CTRL.ABORT`` with no frame open, while the frame is flushing, or once the merge has begun
+     - ``CTRL.ABORT`` that reaches the core before the second cycle after a frame's ``cmd_first`` is
+       accepted, while the frame is flushing, or once the merge has begun
      - No effect
    * - APB registers
      - ``CTRL.ABORT`` while the frame is stopping
