@@ -47,9 +47,11 @@ module apb_master
     end
   end
 
-  // Run one access, from the next falling edge or at once
+  // Run one access, from the next falling edge or at once. With hold set, psel stays high after the
+  // access so that the next one, started at once, follows back to back.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output bit error, input bit now = 1'b0);
+                        output logic [31:0] read_data, output bit error, input bit now = 1'b0,
+                        input bit hold = 1'b0);
     aborted = 1'b0;
     wait_states = 0;
     read_data = '0;
@@ -87,7 +89,7 @@ module apb_master
     read_data = prdata;
     error = pslverr;
     @(negedge apb_clk);
-    psel = 1'b0;
+    psel = hold;
     penable = 1'b0;
     accesses++;
 
@@ -100,6 +102,22 @@ module apb_master
       end
     end
     relaxed = 1'b0;
+  endtask
+
+  // Write registers back to back, psel high from the first setup phase to the last access phase
+  task automatic write_back_to_back(input logic [11:0] addresses [$], input logic [31:0] values [$],
+                                    output bit error);
+    logic [31:0] unused;
+    bit failed;
+    error = 1'b0;
+    foreach (addresses[i]) begin
+      access(1'b1, addresses[i], values[i], unused, failed, i > 0, i + 1 < addresses.size());
+      error |= failed;
+      if (aborted) begin
+        psel = 1'b0;
+        break;
+      end
+    end
   endtask
 
 endmodule
