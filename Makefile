@@ -19,7 +19,7 @@ results = build/flow/$(1)/results/asap7/$(1)/base
 help:
 	@echo "make cases | check-cases | model-check | lint"
 	@echo "make engine-place | engine-views | encoder-place | early | check-floorplan | image | ci"
-	@echo "make bench-bound | long-index-full"
+	@echo "make bench-bound | long-index-full | long-index-full-last"
 
 # Test cases from the reference model
 cases:
@@ -266,13 +266,18 @@ test:
 	bash scripts/test.sh
 
 # Encoder bench with the bound checkers (grant latency), every run of design.json
-.PHONY: bench-bound long-index-full
+.PHONY: bench-bound long-index-full long-index-full-last
 bench-bound:
 	bash tests/bench/run.sh
 
 # Full frame closed on four full indexes, about 1.35 million cycles, outside CI
 long-index-full:
 	bash tests/bench/run.sh +test=index_full +seed=13
+
+# Frame of 32 x 64 tiles on engines 0 to 3, closed by cmd_last as the indexes fill, then a frame with the same
+# ENGINE_EN, about 1.3 million cycles, outside CI
+long-index-full-last:
+	bash tests/bench/run.sh +test=index_full_last +seed=14
 
 # Scan chain hand-off file and shift simulation, on the final netlists of both levels
 .PHONY: scan-handoff scan-sim

@@ -259,6 +259,16 @@ module encoder_tb;
   bit          traffic_stop = 1'b0;
   int          traffic_running = 0;
 
+  // Commands accepted at the ports
+  typedef struct {
+    int  tile;
+    bit  first;
+    int  engine;
+    real time_ns;
+  } acceptance_t;
+
+  acceptance_t acceptances [$];
+
   // Clock generators with random phases
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -298,6 +308,13 @@ module encoder_tb;
       tck_edges <= 0;
     end else begin
       tck_edges <= tck_edges + 1;
+    end
+  end
+
+  // Log every accepted command with its engine
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+      acceptances.push_back('{tile: int'(cmd_tile), first: cmd_first, engine: int'(cmd_engine), time_ns: $realtime});
     end
   end
 
@@ -404,6 +421,39 @@ module encoder_tb;
     tiles_down = down;
     engine_mask = mask;
     u_checker.set_next(base, across, down, mask);
+  endtask
+
+  // Move the next frame and change its size, leaving ENGINE_EN as it is
+  task automatic place_frame(input logic [39:0] base, input int across, input int down);
+    write_register(REG_FRAME_BASE_LO, {base[31:12], 12'h000});
+    write_register(REG_FRAME_BASE_HI, {24'h0, base[39:32]});
+    write_register(REG_FRAME_SIZE, {17'h0, 7'(down), 2'b00, 6'(across)});
+    frame_base = base;
+    tiles_across = across;
+    tiles_down = down;
+    u_checker.set_next(base, across, down, engine_mask);
+  endtask
+
+  // Wait for a cmd_first accepted after entry from_index of the log, at most limit cycles after a given time
+  task automatic await_first(input string name, input int from_index, input real from_ns, input int limit);
+    int seen;
+    seen = from_index;
+    forever begin
+      for (int i = seen; i < acceptances.size(); i++) begin
+        if (acceptances[i].first) begin
+          $display("[%0.1f ns] %s: cmd_first accepted %0d cycles after %0.1f ns, engine %0d", acceptances[i].time_ns,
+                   name, int'((acceptances[i].time_ns - from_ns) / clk_period), from_ns, acceptances[i].engine);
+          return;
+        end
+      end
+      seen = acceptances.size();
+      if ($realtime - from_ns > real'(limit) * clk_period) begin
+        fail($sformatf("%s: cmd_first offered with ENGINE_EN %b not accepted within %0d cycles after %0.1f ns (cmd_ready %b)",
+                       name, engine_mask, limit, from_ns, cmd_ready));
+        finish_run();
+      end
+      @(posedge clk);
+    end
   endtask
 
   // Give the core time to see register writes before a frame opens
@@ -1985,6 +2035,7 @@ module encoder_tb;
     int enabled [$];
     int count;
     int limit;
+    int mark;
     logic [7:0] mask;
     watchdog_ns = 1800000.0 * clk_period;
 
@@ -2047,12 +2098,82 @@ module encoder_tb;
     settle();
     check_last_frame_registers();
 
-    // Every engine takes commands again in the next frame
-    configure(random_base(), 4, 2, 8'hFF);
+    // Offer the next frame with ENGINE_EN unchanged, so that only the engines with full indexes can take it
+    place_frame(random_base(), 4, 2);
     settle();
+    mark = acceptances.size();
     queue_frame(8, images, 1'b1);
+    await_first("index_full", mark, $realtime, 20000);
     wait_frames(2);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (mask[e] && u_checker.last_engine_records[e] == 0) begin
+        fail($sformatf("index_full: engine %0d, enabled, wrote no tile of the frame after the full one", e));
+      end
+    end
     check_last_frame_registers();
+  endtask
+
+  // A frame of 32 x 64 tiles on engines 0 to 3, closed by cmd_last as every index fills, and the next frame
+  // waiting behind it with ENGINE_EN unchanged (outside CI: about 1.3 million cycles)
+  task automatic test_index_full_last();
+    int images [$];
+    int count;
+    int limit;
+    int mark;
+    real closed_ns;
+    logic [7:0] mask;
+    watchdog_ns = 2000000.0 * clk_period;
+
+    for (int i = 0; i < image_count; i++) begin
+      images.push_back(i);
+    end
+    mask = 8'h0F;
+    count = 32 * 64;
+    limit = 1600000;
+
+    bring_up();
+    configure(random_base(), 32, 64, mask);
+    set_ctrl(CTRL_ENABLE | CTRL_FRAME_DONE_IE);
+    settle();
+
+    // Queue the next frame behind the full one, so that its cmd_first waits at the pins while the first closes
+    $display("index_full_last: %0d tiles to engines %b with cmd_last on the last, then a frame of 8", count, mask);
+    mark = acceptances.size() + count;
+    queue_frame(count, images, 1'b1);
+    wait_opened(1);
+    place_frame(random_base(), 4, 2);
+    queue_frame(8, images, 1'b1);
+    for (int part = 1; part <= 8; part++) begin
+      wait_accepted(count * part / 8, limit);
+      $display("[%0.1f ns] index_full_last: %0d commands accepted", $realtime, u_reader.accepted);
+    end
+
+    // Check the full frame
+    wait_frames(1, limit);
+    closed_ns = $realtime;
+    if (u_checker.last_reason != 1 || u_checker.last_records != count || u_checker.last_missing != 0 ||
+        u_checker.last_duplicate != 0) begin
+      fail($sformatf("index_full_last: full frame has reason %0d, %0d records, %0d missing, %0d duplicate, expected 1, %0d, 0 and 0",
+                     u_checker.last_reason, u_checker.last_records, u_checker.last_missing,
+                     u_checker.last_duplicate, count));
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (u_checker.last_engine_records[e] != (mask[e] ? 512 : 0)) begin
+        fail($sformatf("index_full_last: engine %0d wrote %0d tiles, expected %0d", e,
+                       u_checker.last_engine_records[e], mask[e] ? 512 : 0));
+      end
+    end
+
+    // Expect the waiting cmd_first soon after the header, with the same ENGINE_EN
+    await_first("index_full_last", mark, closed_ns, 20000);
+    wait_frames(2);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (mask[e] && u_checker.last_engine_records[e] == 0) begin
+        fail($sformatf("index_full_last: engine %0d, enabled, wrote no tile of the frame after the full one", e));
+      end
+    end
+    check_last_frame_registers();
+    expect_register("IRQ_STATUS", REG_IRQ_STATUS, IRQ_FRAME_DONE, IRQ_FRAME_DONE);
   endtask
 
   // Run the test named by +test
@@ -2072,18 +2193,19 @@ module encoder_tb;
     #1;
 
     case (test_name)
-      "workload":   test_workload();
-      "content":    test_content();
-      "lengths":    test_lengths();
-      "recovery":   test_recovery();
-      "abort":      test_abort();
-      "registers":  test_registers();
-      "bist":       test_bist();
-      "bist_fault": test_bist_fault();
-      "resets":     test_resets();
-      "sweep":      test_sweep();
-      "index_full": test_index_full();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "content":         test_content();
+      "lengths":         test_lengths();
+      "recovery":        test_recovery();
+      "abort":           test_abort();
+      "registers":       test_registers();
+      "bist":            test_bist();
+      "bist_fault":      test_bist_fault();
+      "resets":          test_resets();
+      "sweep":           test_sweep();
+      "index_full":      test_index_full();
+      "index_full_last": test_index_full_last();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s done at %0.1f ns, %0d frames checked", test_name, $realtime, u_checker.frames_done);
     finish_run();
