@@ -2176,6 +2176,271 @@ module encoder_tb;
     expect_register("IRQ_STATUS", REG_IRQ_STATUS, IRQ_FRAME_DONE, IRQ_FRAME_DONE);
   endtask
 
+  // One engine codes four noise tiles while m_axi_wready is held low for 90,000 cycles, with INACTIVITY at
+  // its reset value. The reader sends every beat as soon as it holds a credit, so the frame must not time out.
+  task automatic test_w_stall();
+    int engine;
+    watchdog_ns = 200000.0 * clk_period;
+
+    bring_up();
+    expect_register("INACTIVITY", REG_INACTIVITY, 32'h10000, 32'hFF_FFFF);
+    engine = random_range(ENGINES - 1);
+    configure(random_base(), 4, 1, 8'(1 << engine));
+    set_ctrl(CTRL_ENABLE);
+    settle();
+
+    // Hold W from before the first command until 90,000 cycles after the frame opens
+    $display("w_stall: four tiles to engine %0d, m_axi_wready low", engine);
+    u_axi.w_ready_pct = 0;
+    queue_frame(4, noise_images, 1'b1);
+    wait_opened(1);
+    cycles(90000);
+    $display("[%0.1f ns] w_stall: m_axi_wready high, %0d beats still to send, %0d bursts issued", $realtime,
+             u_reader.beats_pending(), u_axi.bursts);
+    u_axi.w_ready_pct = 100;
+
+    // Expect every tile and an ordinary close
+    wait_frames(1, 40000);
+    if (u_checker.last_reason != 1 || u_checker.last_records != 4 || u_checker.last_missing != 0) begin
+      fail($sformatf("w_stall: frame behind a held W channel has reason %0d, %0d records and %0d missing, expected 1, 4 and 0",
+                     u_checker.last_reason, u_checker.last_records, u_checker.last_missing));
+    end
+    wait_credits_home();
+    check_last_frame_registers();
+  endtask
+
+  // Find the end of a write transfer to an address at the pins
+  task automatic await_write_end(input logic [11:0] address, output real end_ns);
+    do begin
+      @(posedge apb_clk);
+    end while (!(apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr == address));
+    end_ns = $realtime;
+  endtask
+
+  // Write the whole set back to back with a new FRAME_BASE_LO, and have a cmd_first accepted 20 apb_clk
+  // cycles and three clk cycles after the FRAME_BASE_LO transfer ended
+  task automatic test_set_stream();
+    logic [39:0] old_base;
+    logic [39:0] new_base;
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    real written_ns;
+    int mark;
+    int waited;
+    bit error;
+    watchdog_ns = 60000.0 * clk_period;
+
+    old_base = random_base();
+    new_base = old_base ^ {8'h00, 12'(random_range(4094) + 1), 20'h00000};
+    bring_up();
+    configure(old_base, 2, 1, 8'hFF);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+
+    // Write every other register with the value it holds, so that only the base tells the two sets apart
+    addresses = '{REG_FRAME_BASE_LO, REG_FRAME_BASE_HI, REG_FRAME_SIZE, REG_ENGINE_EN, REG_INACTIVITY, REG_CTRL};
+    values = '{{new_base[31:12], 12'h000}, {24'h0, new_base[39:32]}, {17'h0, 7'd1, 2'b00, 6'd2}, 32'h0000_00FF,
+               32'h0001_0000, CTRL_ENABLE};
+    frame_base = new_base;
+    u_checker.set_next(new_base, 2, 1, 8'hFF);
+    mark = acceptances.size();
+    $display("set_stream: base %h to %h, six writes back to back", old_base, new_base);
+    fork
+      begin
+        u_apb.write_back_to_back(addresses, values, error);
+        if (error) begin
+          fail("set_stream: pslverr in the writes back to back");
+        end
+      end
+      begin
+        await_write_end(REG_FRAME_BASE_LO, written_ns);
+        apb_cycles(20);
+        @(posedge clk);
+        @(negedge clk);
+        u_reader.push_command(0, 1'b1, 1'b0, noise_images[0]);
+        u_reader.push_command(1, 1'b0, 1'b1, noise_images[noise_images.size() - 1]);
+      end
+    join
+    wait_accepted(1, 2000);
+    $display("[%0.1f ns] set_stream: cmd_first accepted %0.1f ns after the FRAME_BASE_LO transfer ended",
+             acceptances[mark].time_ns, acceptances[mark].time_ns - written_ns);
+
+    // Fail a late acceptance too, since the later writes of the set could then have reached the core first
+    if (acceptances[mark].time_ns > written_ns + 20.0 * apb_period + 6.0 * clk_period) begin
+      fail($sformatf("set_stream: cmd_first accepted %0.1f ns after the FRAME_BASE_LO transfer ended, more than 20 apb_clk and 6 clk cycles",
+                     acceptances[mark].time_ns - written_ns));
+    end
+
+    // Check every burst of the frame against the new base
+    waited = 0;
+    while (u_checker.frames_done < 1) begin
+      @(negedge clk);
+      if (m_axi_awvalid && m_axi_awready && (m_axi_awaddr < new_base || m_axi_awaddr >= new_base + 40'h10000)) begin
+        fail($sformatf("set_stream: burst at %h outside the frame at the new base %h (old base %h), frame opened %0.1f ns after the FRAME_BASE_LO write",
+                       m_axi_awaddr, new_base, old_base, acceptances[mark].time_ns - written_ns));
+        finish_run();
+      end
+      waited++;
+      if (waited > 30000) begin
+        fail("set_stream: frame not written within 30000 cycles");
+        finish_run();
+      end
+    end
+    check_last_frame_registers();
+  endtask
+
+  // Offer a cmd_first with CTRL.ENABLE 0, then write CTRL.ENABLE back to back 100 times
+  task automatic test_enable_stream();
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    real written_ns;
+    real accepted_ns;
+    real limit_ns;
+    int mark;
+    bit error;
+    watchdog_ns = 40000.0 * clk_period;
+
+    bring_up();
+    configure(random_base(), 2, 1, 8'hFF);
+    set_ctrl(32'h0);
+    settle();
+
+    // Offer the frame while commands are disabled
+    mark = acceptances.size();
+    u_reader.push_command(0, 1'b1, 1'b0, noise_images[0]);
+    u_reader.push_command(1, 1'b0, 1'b1, noise_images[noise_images.size() - 1]);
+    cycles(300);
+    if (acceptances.size() != mark) begin
+      fail("enable_stream: cmd_first accepted with CTRL.ENABLE 0");
+    end
+
+    // Stream the writes and find the end of the first
+    for (int i = 0; i < 100; i++) begin
+      addresses.push_back(REG_CTRL);
+      values.push_back(CTRL_ENABLE);
+    end
+    ctrl_value = CTRL_ENABLE;
+    $display("enable_stream: CTRL.ENABLE written 100 times back to back");
+    fork
+      begin
+        u_apb.write_back_to_back(addresses, values, error);
+        if (error) begin
+          fail("enable_stream: pslverr in the writes back to back");
+        end
+      end
+      await_write_end(REG_CTRL, written_ns);
+    join
+    $display("[%0.1f ns] enable_stream: stream ended, first write ended at %0.1f ns", $realtime, written_ns);
+
+    // Allow three clk cycles from the arrival of the set to the acceptance
+    accepted_ns = (acceptances.size() > mark) ? acceptances[mark].time_ns : -1.0;
+    limit_ns = written_ns + 20.0 * apb_period + 3.0 * clk_period;
+    if (accepted_ns < 0.0) begin
+      fail($sformatf("enable_stream: cmd_first not accepted during the stream of %0.1f ns, expected within 20 apb_clk cycles of the first CTRL write (by %0.1f ns)",
+                     $realtime - written_ns, limit_ns));
+    end else if (accepted_ns > limit_ns) begin
+      fail($sformatf("enable_stream: cmd_first accepted %0.1f ns after the first CTRL write, expected within 20 apb_clk cycles (by %0.1f ns)",
+                     accepted_ns - written_ns, limit_ns));
+    end else begin
+      $display("enable_stream: cmd_first accepted %0.1f ns after the first CTRL write ended", accepted_ns - written_ns);
+    end
+    wait_frames(1, 20000);
+    check_last_frame_registers();
+  endtask
+
+  // Next enabled engine after one, round robin
+  function automatic int next_enabled(input int engine, input logic [7:0] mask);
+    int next;
+    next = engine;
+    for (int i = 0; i < ENGINES; i++) begin
+      next = (next + 1) % ENGINES;
+      if (mask[next]) begin
+        return next;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Write a set with fewer engines during a frame, then stop that frame with the next cmd_first, whose
+  // engine must follow the new ENGINE_EN
+  task automatic test_mask_switch();
+    logic [7:0] every;
+    logic [7:0] switched;
+    int last;
+    int previous;
+    int expected;
+    int mark;
+    watchdog_ns = 60000.0 * clk_period;
+
+    // Choose the engine of frame A's last command so that the next engine under the old mask is disabled
+    // in the new one
+    if (ENGINES == 8) begin
+      switched = 8'hF9;
+      last = 0;
+    end else if (ENGINES == 6) begin
+      switched = 8'h27;
+      last = 2;
+    end else begin
+      fail($sformatf("mask_switch: no mask chosen for %0d engines", ENGINES));
+      return;
+    end
+    every = 8'((1 << ENGINES) - 1);
+    previous = (last + ENGINES - 2) % ENGINES;
+
+    bring_up();
+    set_ctrl(CTRL_ENABLE);
+
+    // Leave the round robin at one engine with a one-tile frame
+    configure(random_base(), 1, 1, 8'(1 << previous));
+    settle();
+    queue_frame(1, noise_images, 1'b1);
+    wait_frames(1);
+
+    // Open frame A on every engine with two of its four tiles
+    configure(random_base(), 4, 1, every);
+    settle();
+    u_checker.expect_next(2, 1'b1);
+    mark = acceptances.size();
+    u_reader.push_command(0, 1'b1, 1'b0, noise_images[0]);
+    u_reader.push_command(1, 1'b0, 1'b0, noise_images[noise_images.size() - 1]);
+    wait_accepted(3, 2000);
+    if (acceptances[mark].engine != next_enabled(previous, every) || acceptances[mark + 1].engine != last) begin
+      fail($sformatf("mask_switch: frame A's commands went to engines %0d and %0d, round robin after engine %0d gives %0d and %0d",
+                     acceptances[mark].engine, acceptances[mark + 1].engine, previous, next_enabled(previous, every), last));
+    end
+
+    // Write the whole set during A and let it reach the core
+    configure(random_base(), 3, 1, switched);
+    write_register(REG_INACTIVITY, 32'h0001_0000);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+    if (u_checker.frames_done != 1) begin
+      fail("mask_switch: frame A closed before the next cmd_first was offered");
+    end
+
+    // Offer the next frame, which stops A
+    $display("mask_switch: ENGINE_EN %b after engine %0d, next frame offered", switched, last);
+    mark = acceptances.size();
+    queue_frame(3, noise_images, 1'b1);
+    wait_accepted(6, 30000);
+
+    // Round robin goes on from engine last and skips the engines that the new mask disables: 0xF9 gives
+    // 3, 4 and 5, and 0x27 with six engines gives 5, 0 and 1
+    expected = last;
+    for (int i = 0; i < 3; i++) begin
+      expected = next_enabled(expected, switched);
+      if (acceptances[mark + i].engine != expected) begin
+        fail($sformatf("mask_switch: tile %0d of the frame after the ENGINE_EN change to %b went to engine %0d, expected %0d",
+                       i, switched, acceptances[mark + i].engine, expected));
+      end
+    end
+    wait_frames(3, 30000);
+    if (u_checker.last_records != 3) begin
+      fail($sformatf("mask_switch: frame after the ENGINE_EN change has %0d records, expected 3", u_checker.last_records));
+    end
+    check_last_frame_registers();
+  endtask
+
   // Run the test named by +test
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2205,6 +2470,10 @@ module encoder_tb;
       "sweep":           test_sweep();
       "index_full":      test_index_full();
       "index_full_last": test_index_full_last();
+      "w_stall":         test_w_stall();
+      "set_stream":      test_set_stream();
+      "enable_stream":   test_enable_stream();
+      "mask_switch":     test_mask_switch();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s done at %0.1f ns, %0d frames checked", test_name, $realtime, u_checker.frames_done);
