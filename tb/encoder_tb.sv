@@ -963,7 +963,7 @@ module encoder_tb;
     int limit;
     bit seen_missing;
     bit seen_written;
-    watchdog_ns = 200000.0 * clk_period;
+    watchdog_ns = 250000.0 * clk_period;
 
     images = noise_images;
     bring_up();
@@ -1095,11 +1095,11 @@ module encoder_tb;
     configure(random_base(), 2, 1, 8'(1 << engine));
     write_register(REG_INACTIVITY, 32'd6000);
     settle();
-    timeout_frame(images[0], done, written, latency);
+    timeout_frame(images[0], 6000, done, written, latency);
     if (written != 1) begin
-      fail($sformatf("tile timed out 6000 cycles after its last beat: %0d records, expected 1", written));
+      fail($sformatf("tile timed out 6000 cycles after cycle L: %0d records, expected 1", written));
     end
-    $display("abort: first write %0d cycles after the last beat", latency);
+    $display("abort: first write %0d cycles after cycle L", latency);
 
     // Bring the time-out forward one cycle a frame, from after the grant to before the request
     seen_missing = 1'b0;
@@ -1109,8 +1109,8 @@ module encoder_tb;
       limit = latency - TIMEOUT_FIRST - step;
       write_register(REG_INACTIVITY, 32'(limit));
       settle();
-      timeout_frame(images[0], done, written, unused);
-      $display("abort: time-out %0d cycles after the last beat, %0d records", limit, written);
+      timeout_frame(images[0], limit, done, written, unused);
+      $display("abort: time-out %0d cycles after cycle L, %0d records", limit, written);
       if (written == 1) begin
         seen_written = 1'b1;
         if (seen_missing) begin
@@ -1121,7 +1121,7 @@ module encoder_tb;
       end
     end
     if (!seen_written || !seen_missing) begin
-      fail($sformatf("time-outs from %0d to %0d cycles did not straddle the allocation (written %b, missing %b)",
+      fail($sformatf("time-outs from %0d to %0d cycles after cycle L did not straddle the allocation (written %b, missing %b)",
                      latency - TIMEOUT_FIRST, latency - TIMEOUT_FIRST - TIMEOUT_STEPS + 1, seen_written,
                      seen_missing));
     end
@@ -1141,36 +1141,137 @@ module encoder_tb;
     queue_frame(8, images, 1'b1);
     wait_frames(++done);
     wait_credits_home();
+
+    // Hold INACTIVITY at 2 while the reader sends every owed beat as soon as it holds the credit, once with
+    // a fast W channel and once with a slow one that keeps the credits of the engines behind it
+    $display("abort: no time-out at an inactivity limit of 2");
+    write_register(REG_INACTIVITY, 32'd2);
+    expect_register("INACTIVITY", REG_INACTIVITY, 32'd2, 32'h00FF_FFFF);
+    eager_frame(images, 8, 4, 100, done);
+    eager_frame(images, 8, 3, 25, done);
+    write_register(REG_INACTIVITY, 32'd0);
+  endtask
+
+  // Cycle L of the time-out rule and the quiet cycles after it, kept by track_inactivity
+  int     inactive_run = 0;
+  longint inactive_beat = -1;
+  longint inactive_last = -1;
+  longint inactive_timeout = -1;
+  int     inactive_quiet = 0;
+  int     inactive_longest = 0;
+
+  // Follow the pins from before a frame opens and keep cycle L, the last cycle with a forwarded beat or with
+  // an owed engine of which the reader holds no credit. Stop at the time-out, L + limit, or when another
+  // run starts. The reader's credits are read after its own update, so they count the credits gained and
+  // the beat spent in this cycle.
+  task automatic track_inactivity(input int limit);
+    int run;
+    int owed [ENGINES];
+    bit active;
+    bit any_owed;
+    run = ++inactive_run;
+    inactive_beat = -1;
+    inactive_last = -1;
+    inactive_timeout = -1;
+    inactive_quiet = 0;
+    inactive_longest = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      owed[e] = 0;
+    end
+    forever begin
+      @(negedge clk);
+      if (run != inactive_run) begin
+        return;
+      end
+
+      // Count a command's beats as owed from the cycle in which it is accepted
+      if (cmd_valid && cmd_ready) begin
+        owed[cmd_engine] += TILE_BEATS;
+      end
+
+      // Take a beat for an owed engine as forwarded
+      active = 1'b0;
+      if (pix_valid && owed[pix_tag] > 0) begin
+        owed[pix_tag]--;
+        inactive_beat = cycle;
+        active = 1'b1;
+      end
+
+      // Look for an owed engine without a credit at the reader
+      any_owed = 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (owed[e] > 0) begin
+          any_owed = 1'b1;
+          if (u_reader.credits[e] == 0) begin
+            active = 1'b1;
+          end
+        end
+      end
+
+      // Count quiet cycles only while some engine is owed beats
+      if (active) begin
+        inactive_last = cycle;
+        inactive_quiet = 0;
+      end else if (any_owed) begin
+        inactive_quiet++;
+        if (inactive_quiet > inactive_longest) begin
+          inactive_longest = inactive_quiet;
+        end
+        if (limit > 0 && inactive_quiet == limit) begin
+          inactive_timeout = cycle;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Check that the pins gave a time-out exactly limit cycles after cycle L, and stop following them
+  task automatic expect_tracked_timeout(input int limit);
+    if (inactive_timeout < 0) begin
+      fail($sformatf("frame closed on inactivity, but the pins give no time-out yet (L %0d, %0d quiet cycles of %0d)",
+                     inactive_last, inactive_quiet, limit));
+    end else if (inactive_last < 0 || inactive_timeout != inactive_last + limit) begin
+      fail($sformatf("time-out at cycle %0d is not %0d cycles after cycle L %0d", inactive_timeout, limit,
+                     inactive_last));
+    end
+    inactive_run++;
   endtask
 
   // Send a full tile and one beat of the next, let the frame time out, and return the records and the
-  // cycles from the last beat to the first write of the frame
-  task automatic timeout_frame(input int image, inout int done, output int written, output int latency);
-    longint sent;
-    longint bursts;
-    longint last_beat;
+  // cycles from cycle L to the first write of the frame
+  task automatic timeout_frame(input int image, input int limit, inout int done, output int written,
+                               output int latency);
+    longint started;
+    longint first_write;
     written = 0;
     latency = -1;
+    first_write = -1;
     u_checker.expect_next(4, 1'b0);
-    sent = u_reader.beats_sent;
-    bursts = u_axi.bursts;
+    fork
+      track_inactivity(limit);
+    join_none
     u_reader.push_command(0, 1'b1, 1'b0, image);
     u_reader.push_command(1, 1'b0, 1'b0, image, 1);
-    while (u_reader.beats_sent < sent + TILE_BEATS + 1) begin
-      @(posedge clk);
-    end
-    last_beat = cycle;
+
+    // Note the first AW handshake until the frame is written
+    started = cycle;
     while (u_checker.frames_done < done + 1) begin
-      @(posedge clk);
-      if (latency < 0 && u_axi.bursts != bursts) begin
-        latency = int'(cycle - last_beat);
+      @(negedge clk);
+      if (first_write < 0 && m_axi_awvalid && m_axi_awready) begin
+        first_write = cycle;
       end
-      if (cycle - last_beat > 20000) begin
-        fail("frame not closed 20000 cycles after its last beat");
+      if (cycle - started > limit + 20000) begin
+        fail($sformatf("frame not closed %0d cycles after its first command", limit + 20000));
         finish_run();
       end
     end
     done++;
+    expect_tracked_timeout(limit);
+    if (first_write >= 0) begin
+      latency = int'(first_write - inactive_last);
+    end
+    $display("abort: cycle L is the last forwarded beat + %0d, time-out at L + %0d, first write at L + %0d",
+             inactive_last - inactive_beat, inactive_timeout - inactive_last, first_write - inactive_last);
     written = u_checker.last_records;
     u_reader.drop_pending();
     wait_credits_home();
@@ -1186,6 +1287,9 @@ module encoder_tb;
     u_checker.expect_next(4, 1'b0);
     read_register(REG_DROPPED, dropped_before);
     sent = u_reader.beats_sent;
+    fork
+      track_inactivity(limit);
+    join_none
     u_reader.push_command(0, 1'b1, 1'b0, image);
     u_reader.push_command(1, 1'b0, 1'b0, image, dropped ? 1 : 2);
 
@@ -1201,8 +1305,20 @@ module encoder_tb;
                      pix_valid, pix_tag, engine));
     end
 
+    // Wait for a quiet cycle, after which no beat is sent and no credit spent, so cycle L is fixed
+    while (inactive_quiet == 0) begin
+      @(negedge clk);
+      if (cycle - last_beat > 2000) begin
+        fail("the reader holds no credit of the probe engine 2000 cycles after the last beat");
+        finish_run();
+      end
+    end
+
     // Put the probe on the pins in its cycle, as a stray when it must be dropped
-    probe = last_beat + limit + TIMEOUT_DROP - (dropped ? 0 : 1);
+    probe = inactive_last + limit + TIMEOUT_DROP - (dropped ? 0 : 1);
+    if (probe - 1 <= cycle) begin
+      fail($sformatf("cycle L %0d leaves no time to place the probe in cycle %0d", inactive_last, probe));
+    end
     if (dropped) begin
       u_reader.drop_pending();
       u_reader.push_strays(engine, 1);
@@ -1217,8 +1333,8 @@ module encoder_tb;
       fail($sformatf("probe beat not on the pins in cycle %0d (valid %b, tag %0d, cycle %0d)", probe, pix_valid,
                      pix_tag, cycle));
     end
-    $display("[%0.1f ns] probe beat %0d cycles after the last beat, time-out at %0d, expected %s", $realtime,
-             probe - last_beat, limit, dropped ? "dropped" : "forwarded");
+    $display("[%0.1f ns] probe beat %0d cycles after cycle L (the last beat + %0d), time-out at %0d, expected %s",
+             $realtime, probe - inactive_last, inactive_last - last_beat, limit, dropped ? "dropped" : "forwarded");
 
     // Close the frame and compare the count of dropped beats
     while (u_checker.frames_done < done + 1) begin
@@ -1229,10 +1345,41 @@ module encoder_tb;
       end
     end
     done++;
+    expect_tracked_timeout(limit);
     u_reader.drop_pending();
     u_reader.pixels_on = 1'b1;
     wait_credits_home();
     await_register("DROPPED after the probe", REG_DROPPED, dropped_before + (dropped ? 32'd1 : 32'd0), 32'h0000_FFFF, 10);
+  endtask
+
+  // Code a frame on every engine with the reader sending each owed beat as soon as it holds the credit,
+  // and expect it to close on its last command with every tile written
+  task automatic eager_frame(input int images [$], input int across, input int down, input int w_ready_pct,
+                             inout int done);
+    configure(random_base(), across, down, 8'hFF);
+    settle();
+    u_axi.w_ready_pct = w_ready_pct;
+    fork
+      track_inactivity(2);
+    join_none
+    queue_frame(across * down, images, 1'b1);
+    wait_frames(++done, 100000);
+    inactive_run++;
+    u_axi.w_ready_pct = 100;
+    $display("abort: %0d tiles with W ready %0d%%, longest quiet run after cycle L %0d, reason %0d", across * down,
+             w_ready_pct, inactive_longest, u_checker.last_reason);
+
+    // Reject a run whose reader waited with a credit, since it does not test the rule
+    if (inactive_timeout >= 0) begin
+      fail($sformatf("the reader left 2 quiet cycles after cycle %0d with a credit of every owed engine",
+                     inactive_last));
+    end
+    if (u_checker.last_reason != 1 || u_checker.last_records != across * down || u_checker.last_missing != 0) begin
+      fail($sformatf("frame at INACTIVITY 2: reason %0d, %0d records, %0d missing, expected reason 1, %0d records, none missing",
+                     u_checker.last_reason, u_checker.last_records, u_checker.last_missing, across * down));
+    end
+    wait_credits_home();
+    check_last_frame_registers();
   endtask
 
   // Register map, interrupts and the TAP's IDCODE and BYPASS
