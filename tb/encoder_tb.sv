@@ -1377,6 +1377,20 @@ module encoder_tb;
     if (u_checker.last_reason != 1 || u_checker.last_records != across * down || u_checker.last_missing != 0) begin
       fail($sformatf("frame at INACTIVITY 2: reason %0d, %0d records, %0d missing, expected reason 1, %0d records, none missing",
                      u_checker.last_reason, u_checker.last_records, u_checker.last_missing, across * down));
+
+      // Withdraw the rest of a frame that closed early, so that the next one starts clean, and skip the
+      // register checks, whose dropped count the checker cannot follow after a time-out
+      u_reader.commands_on = 1'b0;
+      u_reader.withdraw = 1'b1;
+      while (cmd_valid) begin
+        @(posedge clk);
+      end
+      u_reader.drop_commands();
+      u_reader.drop_pending();
+      u_reader.withdraw = 1'b0;
+      u_reader.commands_on = 1'b1;
+      wait_credits_home();
+      return;
     end
     wait_credits_home();
     check_last_frame_registers();
