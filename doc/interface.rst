@@ -160,8 +160,8 @@ Registers
 
 Registers are 32 bits on ``apb_clk``. Writes to the frame registers (``FRAME_BASE_LO``,
 ``FRAME_BASE_HI``, ``FRAME_SIZE``, ``ENGINE_EN`` and ``INACTIVITY``) and to ``CTRL`` may come at any
-time. Each such write sends the whole set to the core, where it arrives within 20 ``apb_clk`` cycles.
-The frame logic takes its own copy when a frame opens, so a write during a frame takes effect at the
+time. Each such write sends the whole set to the core, where it arrives within 20 ``apb_clk`` cycles
+of the end of the write's transfer. The frame logic takes its own copy when a frame opens, so a write during a frame takes effect at the
 next one, except ``CTRL.ENABLE``, which gates the acceptance of commands at once. Reads return the
 fields as written, and other bits read 0. Status registers are copied from the core about every 16
 ``apb_clk`` cycles. ``IRQ_STATUS.FRAME_DONE`` is set with a copy that already shows the closed frame,
