@@ -87,9 +87,12 @@ is still missing, the column says so.
      - The index-full rule counted logged entries, so an engine with 511 logged and one in coding
        still took tile 513, whose entry overwrote the frame's first two.
      - Serious
-     - Count accepted tiles and withhold the command credit at 512 until the next frame. A frame in
-       which every enabled engine is full stops and closes with the rest missing.
-     - Engine bench ``index_full``
+     - Count accepted tiles and withhold the command credit at 512 until the frame closes, when the
+       top sends a frame start that returns it. A frame in which every enabled engine is full stops
+       and closes with the rest missing.
+     - Engine bench ``index_full``; encoder bench ``index_full`` and ``index_full_last`` (``make
+       long-index-full``, ``make long-index-full-last``), each with the next frame on the same
+       ``ENGINE_EN``
    * - R9
      - The top's units came to 15,200 to 16,600 cells against 15,000, the 16-beat W buffer alone
        about 5,900.

@@ -23,36 +23,47 @@ The run checks:
   from the others;
 - ``LAST_FRAME``, ``LAST_END`` (with the reason) and ``DROPPED`` after the extra command's 256 beats
   were dropped as strays;
-- a following 4 x 2 frame on all eight engines, which shows that every engine takes commands again
-  after ``ctl_frame_start``.
+- a following 4 x 2 frame with ``ENGINE_EN`` unchanged, whose ``cmd_first`` must be accepted within
+  20,000 cycles of the frame's close and whose tiles must be written by the enabled engines.
+
+A second run, ``make long-index-full-last`` (``+test=index_full_last +seed=14``), enables engines 0
+to 3, offers 2,048 commands with ``cmd_last`` on the last, and expects close reason 1, 2,048
+records with none missing and 512 from each engine; the next frame follows with ``ENGINE_EN``
+unchanged under the same 20,000-cycle bound.
 
 Result
 ------
 
-The run passed. Verilator built the bench in 261 s on a loaded machine, and the run took 28 s for
-1,351,781 ns of simulated time at 1 ns a cycle.
+Both runs pass on the top RTL of commit ``a419bab`` (the bench of commit ``d4768ae``, grant-latency
+checker bound in), in 30 s and 31 s. The engines that took 512 tiles now get their withheld
+command credit back with the frame start that the top sends when the frame closes, so the next
+``cmd_first`` is accepted 2 and 8 cycles after the header::
 
-::
-
-    index_full: 2048 of 2176 tiles to engines 11010001, then one more command
-    [1314248.5 ns] index_full: 2048 commands accepted
     [1346540.5 ns] frame 0 checked: 2048 records, 128 missing, 0 duplicate, 0 dropped, end 318510, reason 5
-    [1351634.5 ns] frame 1 checked: 8 records, 0 missing, 0 duplicate, 256 dropped, end 1521, reason 1
+    [1347176.0 ns] index_full: cmd_first accepted 2 cycles after 1347173.8 ns, engine 0
+    [1353359.5 ns] frame 1 checked: 8 records, 0 missing, 0 duplicate, 256 dropped, end 1521, reason 1
     BENCH PASS
-    grant check: engine 0: 513 grants, 510 uncontended, the longest of these 5 cycles (limit 8)
 
-The first attempt failed in the test itself: it read ``DROPPED`` as soon as the reader had sent the
-stray beats, and the register copy still showed 255 of 256::
+    [1346246.5 ns] frame 0 checked: 2048 records, 0 missing, 0 duplicate, 0 dropped, end 320051, reason 1
+    [1346255.0 ns] index_full_last: cmd_first accepted 8 cycles after 1346247.5 ns, engine 0
+    [1352197.5 ns] frame 1 checked: 8 records, 0 missing, 0 duplicate, 0 dropped, end 1111, reason 1
+    BENCH PASS
 
-    BENCH FAIL at 1346896.270 ns: DROPPED reads 000000ff, expected 00000100 under mask 0000ffff
+On the top RTL before that change (commit ``6575776``) both runs fail, because the engines kept
+their credit until the next frame opened and the input stage accepts a ``cmd_first`` only for an
+engine that holds one::
 
-The test now waits until every pixel credit is home and the status copy has been renewed before it
-reads the registers. The frame itself had been checked in full in that attempt as well.
+    index_full: cmd_first offered with ENGINE_EN 11010001 not accepted within 20000 cycles after 1347173.8 ns (cmd_ready 0)
+    index_full_last: cmd_first offered with ENGINE_EN 00001111 not accepted within 20000 cycles after 1346247.5 ns (cmd_ready 0)
+
+An earlier version of ``index_full`` set ``ENGINE_EN`` to 0xFF for its follow-up frame; the four
+engines that the full frame had not used still held credits, so it passed on that RTL and did not
+show the stall.
 
 Not run
 -------
 
-Only seed 13 was run, with four engines. Full indexes with one, two or three enabled engines, a
+Only seeds 13 and 14 were run, with four engines. Full indexes with one, two or three enabled engines, a
 close by full indexes that meets an abort or a time-out, and the run on the synthesised or final
 netlist were not run. Sign-off's coverage figures do not include this run, so the close by full
 indexes still counts as uncovered there.
