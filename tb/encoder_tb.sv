@@ -1878,9 +1878,11 @@ module encoder_tb;
   // Each reset alone in traffic, all together from a random state, and first accesses after each
   task automatic test_resets();
     logic [31:0] value;
+    logic [11:0] read_only [7];
     bit error;
     int engine;
     int mark;
+    int logged;
     watchdog_ns = 200000.0 * clk_period;
 
     bring_up();
@@ -1971,6 +1973,35 @@ module encoder_tb;
     wait (traffic_running == 0);
     frames_or_recover(mark, 1, 30000);
     if (u_checker.frames_done == mark + 1) begin
+      check_last_frame_registers();
+    end
+
+    // Write every read-only register while the core keeps its configuration
+    $display("resets: writes to read-only registers after apb_rst_n alone");
+    read_only = '{REG_ID, REG_STATUS, REG_FRAME_COUNT, REG_LAST_FRAME, REG_DROPPED, REG_AXI_ERRORS, REG_LAST_END};
+    foreach (read_only[i]) begin
+      u_apb.access(1'b1, read_only[i], random32() | 32'h0000_0001, value, error);
+      if (u_apb.aborted || error !== 1'b0) begin
+        fail($sformatf("write to read-only register %h after apb_rst_n: pslverr %b, aborted %0d", read_only[i],
+                       error, u_apb.aborted));
+      end
+    end
+    expect_register("ID after writes to read-only registers", REG_ID, FRAME_MAGIC);
+
+    // Open a short frame on the kept configuration. Offer cmd_first only once any set that the writes sent
+    // has reached the core. No listed reason for a low cmd_ready then holds, so allow four cycles: one for
+    // the offer and three for the command spacing.
+    settle();
+    mark = u_checker.frames_done;
+    logged = acceptances.size();
+    queue_frame(4, noise_images, 1'b1);
+    await_first("resets: frame after read-only writes", logged, $realtime, 4);
+    frames_or_recover(mark, 1, 30000);
+    if (u_checker.frames_done == mark + 1) begin
+      if (u_checker.last_records != 4 || u_checker.last_missing != 12) begin
+        fail($sformatf("frame after read-only writes: %0d records and %0d missing, expected 4 and 12",
+                       u_checker.last_records, u_checker.last_missing));
+      end
       check_last_frame_registers();
     end
 
