@@ -63,11 +63,7 @@
       "+test=bist_fault +seed=11 +sram_fault=u_rb0:9:3:0 +tck_pause=2",
       "+test=bist_fault +seed=12 +sram_fault=u_ix:143:101:1 +tck_pause=4",
       "+test=resets +seed=9",
-      "+test=sweep +seed=10",
-      "+test=w_stall +seed=15",
-      "+test=set_stream +seed=16",
-      "+test=enable_stream +seed=17",
-      "+test=mask_switch +seed=18"
+      "+test=sweep +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2341,7 +2341,9 @@ module encoder_tb;
   // its reset value. The reader sends every beat as soon as it holds a credit, so the frame must not time out.
   task automatic test_w_stall();
     int engine;
-    watchdog_ns = 200000.0 * clk_period;
+    int done;
+    watchdog_ns = $realtime + 200000.0 * clk_period;
+    done = u_checker.frames_done;
 
     bring_up();
     expect_register("INACTIVITY", REG_INACTIVITY, 32'h10000, 32'hFF_FFFF);
@@ -2361,7 +2363,7 @@ module encoder_tb;
     u_axi.w_ready_pct = 100;
 
     // Expect every tile and an ordinary close
-    wait_frames(1, 40000);
+    wait_frames(done + 1, 40000);
     if (u_checker.last_reason != 1 || u_checker.last_records != 4 || u_checker.last_missing != 0) begin
       fail($sformatf("w_stall: frame behind a held W channel has reason %0d, %0d records and %0d missing, expected 1, 4 and 0",
                      u_checker.last_reason, u_checker.last_records, u_checker.last_missing));
@@ -2388,8 +2390,12 @@ module encoder_tb;
     real written_ns;
     int mark;
     int waited;
+    int done;
+    longint taken;
     bit error;
-    watchdog_ns = 60000.0 * clk_period;
+    watchdog_ns = $realtime + 60000.0 * clk_period;
+    done = u_checker.frames_done;
+    taken = u_reader.accepted;
 
     old_base = random_base();
     new_base = old_base ^ {8'h00, 12'(random_range(4094) + 1), 20'h00000};
@@ -2422,7 +2428,7 @@ module encoder_tb;
         u_reader.push_command(1, 1'b0, 1'b1, noise_images[noise_images.size() - 1]);
       end
     join
-    wait_accepted(1, 2000);
+    wait_accepted(taken + 1, 2000);
     $display("[%0.1f ns] set_stream: cmd_first accepted %0.1f ns after the FRAME_BASE_LO transfer ended",
              acceptances[mark].time_ns, acceptances[mark].time_ns - written_ns);
 
@@ -2434,7 +2440,7 @@ module encoder_tb;
 
     // Check every burst of the frame against the new base
     waited = 0;
-    while (u_checker.frames_done < 1) begin
+    while (u_checker.frames_done < done + 1) begin
       @(negedge clk);
       if (m_axi_awvalid && m_axi_awready && (m_axi_awaddr < new_base || m_axi_awaddr >= new_base + 40'h10000)) begin
         fail($sformatf("set_stream: burst at %h outside the frame at the new base %h (old base %h), frame opened %0.1f ns after the FRAME_BASE_LO write",
@@ -2458,8 +2464,10 @@ module encoder_tb;
     real accepted_ns;
     real limit_ns;
     int mark;
+    int done;
     bit error;
-    watchdog_ns = 40000.0 * clk_period;
+    watchdog_ns = $realtime + 40000.0 * clk_period;
+    done = u_checker.frames_done;
 
     bring_up();
     configure(random_base(), 2, 1, 8'hFF);
@@ -2505,7 +2513,7 @@ module encoder_tb;
     end else begin
       $display("enable_stream: cmd_first accepted %0.1f ns after the first CTRL write ended", accepted_ns - written_ns);
     end
-    wait_frames(1, 20000);
+    wait_frames(done + 1, 20000);
     check_last_frame_registers();
   endtask
 
@@ -2531,7 +2539,11 @@ module encoder_tb;
     int previous;
     int expected;
     int mark;
-    watchdog_ns = 60000.0 * clk_period;
+    int done;
+    longint taken;
+    watchdog_ns = $realtime + 60000.0 * clk_period;
+    done = u_checker.frames_done;
+    taken = u_reader.accepted;
 
     // Choose the engine of frame A's last command so that the next engine under the old mask is disabled
     // in the new one
@@ -2555,7 +2567,7 @@ module encoder_tb;
     configure(random_base(), 1, 1, 8'(1 << previous));
     settle();
     queue_frame(1, noise_images, 1'b1);
-    wait_frames(1);
+    wait_frames(done + 1);
 
     // Open frame A on every engine with two of its four tiles
     configure(random_base(), 4, 1, every);
@@ -2564,7 +2576,7 @@ module encoder_tb;
     mark = acceptances.size();
     u_reader.push_command(0, 1'b1, 1'b0, noise_images[0]);
     u_reader.push_command(1, 1'b0, 1'b0, noise_images[noise_images.size() - 1]);
-    wait_accepted(3, 2000);
+    wait_accepted(taken + 3, 2000);
     if (acceptances[mark].engine != next_enabled(previous, every) || acceptances[mark + 1].engine != last) begin
       fail($sformatf("mask_switch: frame A's commands went to engines %0d and %0d, round robin after engine %0d gives %0d and %0d",
                      acceptances[mark].engine, acceptances[mark + 1].engine, previous, next_enabled(previous, every), last));
@@ -2575,7 +2587,7 @@ module encoder_tb;
     write_register(REG_INACTIVITY, 32'h0001_0000);
     set_ctrl(CTRL_ENABLE);
     settle();
-    if (u_checker.frames_done != 1) begin
+    if (u_checker.frames_done != done + 1) begin
       fail("mask_switch: frame A closed before the next cmd_first was offered");
     end
 
@@ -2583,7 +2595,7 @@ module encoder_tb;
     $display("mask_switch: ENGINE_EN %b after engine %0d, next frame offered", switched, last);
     mark = acceptances.size();
     queue_frame(3, noise_images, 1'b1);
-    wait_accepted(6, 30000);
+    wait_accepted(taken + 6, 30000);
 
     // Round robin goes on from engine last and skips the engines that the new mask disables: 0xF9 gives
     // 3, 4 and 5, and 0x27 with six engines gives 5, 0 and 1
@@ -2595,11 +2607,37 @@ module encoder_tb;
                        i, switched, acceptances[mark + i].engine, expected));
       end
     end
-    wait_frames(3, 30000);
+    wait_frames(done + 3, 30000);
     if (u_checker.last_records != 3) begin
       fail($sformatf("mask_switch: frame after the ENGINE_EN change has %0d records, expected 3", u_checker.last_records));
     end
     check_last_frame_registers();
+  endtask
+
+  // Put the models back to their defaults for a test that follows another in the same run. Draw from the
+  // test's own seed, so that it makes the same choices as when it runs alone.
+  task automatic follow_with(input string name, input int test_seed);
+    $display("[%0.1f ns] test %s done, %0d frames checked, test %s follows with seed %0d", $realtime, test_name,
+             u_checker.frames_done, name, test_seed);
+    if (traffic_running != 0) begin
+      stop_traffic();
+    end
+    u_reader.drop_commands();
+    u_reader.commands_on = 1'b1;
+    u_reader.pixels_on = 1'b1;
+    u_reader.pixel_idle_pct = 0;
+    u_reader.command_gap_max = 0;
+    u_reader.offer_at_release = 1'b0;
+    u_reader.stray_at_release = -1;
+    u_reader.withdraw = 1'b0;
+    u_axi.aw_ready_pct = 100;
+    u_axi.w_ready_pct = 100;
+    u_axi.b_delay_max = 0;
+    u_axi.error_countdown = -1;
+    u_apb.relaxed = 1'b0;
+    u_checker.expect_next(1, 1'b1);
+    test_name = name;
+    seed_random(test_seed);
   endtask
 
   // Run the test named by +test
@@ -2622,9 +2660,23 @@ module encoder_tb;
       "workload":        test_workload();
       "content":         test_content();
       "lengths":         test_lengths();
-      "recovery":        test_recovery();
-      "abort":           test_abort();
-      "registers":       test_registers();
+      "recovery": begin
+        test_recovery();
+        follow_with("mask_switch", 18);
+        test_mask_switch();
+      end
+      "abort": begin
+        test_abort();
+        follow_with("w_stall", 15);
+        test_w_stall();
+      end
+      "registers": begin
+        test_registers();
+        follow_with("set_stream", 16);
+        test_set_stream();
+        follow_with("enable_stream", 17);
+        test_enable_stream();
+      end
       "bist":            test_bist();
       "bist_fault":      test_bist_fault();
       "resets":          test_resets();
