@@ -569,3 +569,23 @@ router's count.
      - 0
      - 38,381 cells
      - ``signoff.rst``
+   * - E17
+     - engine, the unchanged engine RTL laid out again on a replaced machine (flow, ECO stage and views by hand, kept by ``make signoff`` at ``a419bab``)
+     - GDS, ECO, views, sign-off: ``SIGNOFF PASS engine: 29 passed``; databases differ from E16's by SHA-256, figures equal
+     - +13.6 (sign-off)
+     - 0
+     - +4.0 ps (sign-off, FF)
+     - n/a
+     - 0
+     - 18,646 um2 die
+     - ``signoff.rst``
+   * - T14
+     - top, the mended top RTL of ``a419bab`` against E17's views, ``make signoff`` in the project checkout
+     - GDS, ECO in two passes (166 cells added or resized), sign-off: fails ``clocks`` only (tck leaf clock pins at up to 119.85 ps at TT against 60)
+     - +11.1 (ECO extraction)
+     - 0
+     - +3.2 ps (ECO extraction)
+     - 0
+     - 0 (router: first attempt in both passes)
+     - 39,174 cells locked after the ECO
+     - ``signoff.rst``

@@ -19,23 +19,32 @@ recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-Release 1.1 is commit `621161a` (`doc/release-1.1.rst`). One `make signoff` of that commit in a clean
-clone, with `build/` linked to an empty folder, built both levels and judged them (`runs/signoff.rst`,
-"Release run"). It rebuilt engine E16 and the top's flow layout T13 to the same databases by
-SHA-256 as the runs before, and the top's ECO stage repaired T13 in two passes. Its top sign-off
-step was killed by the out-of-memory killer while a second sign-off of the top ran beside it, and
-the run was resumed at that step (`make signoff FROM=signoff-encoder`, every later step run again):
+The design on main is not signed off. Its top RTL carries repairs at four faults at the ports (a
+stall after a frame that filled every enabled engine's index, an inactivity time-out under AXI write
+back-pressure, a register set that reached the core only after back-to-back writes stopped, and a
+first command that followed the previous `ENGINE_EN`) and at a write to `STATUS` that sent the
+register set to the core. The encoder bench checks each of them at the ports, and each check fails
+on the RTL before the repair (`runs/long-index-full.rst`, the `recovery`, `abort`, `registers` and
+`resets` runs). The engine's RTL is unchanged.
 
-- Engine E16: `SIGNOFF PASS engine: 29 passed` (setup +13.6 ps at SS, hold +4.0 ps at FF, noise
-  coding 43.66 mW, IR 0.513%), and `SIGNOFF PASS` with the release bars (`--release`).
-- Top T13 after its ECO round: `SIGNOFF PASS encoder: 30 passed` (setup +12.3 ps at SS, hold +3.1 ps
-  at FF, port registers 40.3 ps from their mean against 50, the slowest clock pin 47.2 ps at TT, IR
-  1.244%, 379.41 mW, 38,381 cells). The top's run with the release bars (`--release`) did not finish: it was stopped with the session, and its output was lost with the machine's build folder.
-- Flat timing of both layouts together (`FLAT_STRICT=1`, part of the verdict): the step passed, every session meets. The figures of these layouts are in `runs/flat-timing.rst` ("E16 with T13 after the round with the check after extraction"): hold +3.0 ps at FF and +12.6 ps at SS, setup at least +12.3 ps at SS.
-- The scan shift simulation through all 36 chains and the BIST from the TAP pass on the final
-  netlists, and the own target checks pass (24 of 24).
+Both levels were laid out again from that RTL (commit `a419bab`, E17 and T14, `runs/signoff.rst`,
+"Run of the mended top RTL"):
 
-The figures below come from that run (E16, and T13 after its ECO round) unless the row names another.
+- Engine E17: `SIGNOFF PASS engine: 29 passed`, with E16's figures to the last digit (setup
+  +13.6 ps at SS, hold +4.0 ps at FF, noise coding 43.66 mW); the databases differ from E16's by
+  SHA-256 on this machine.
+- Top T14 after its ECO stage: `SIGNOFF FAIL encoder (not signed off): 28 passed; failed: clocks,
+  record`. Setup +11.1 ps at SS, hold +3.2 ps at FF, 379.8 mW, 10.74 pixels a cycle; 15 clock pins
+  of a `tck` leaf in the TAP reach 119.85 ps at TT against 60, and the synthesised cell count moved
+  3.0% from `runs/signoff.csv` (both in `signoff/pending`).
+- The scan shift and BIST simulations pass on E17's and T14's final netlists. The top's power and IR
+  under BIST, the own target checks, flat timing, the IR report and the hand-off views were not
+  run on E17 with T14.
+
+Release 1.1 is commit `621161a` (`doc/release-1.1.rst`), the RTL before these repairs, signed off at
+both levels by one `make signoff` in a clean clone (`runs/signoff.rst`, "Release run"). The table
+below gives that release's figures (E16, and T13 after its ECO round) unless a row names another
+run; T14's own-check figures are not in it.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -60,6 +69,14 @@ The figures below come from that run (E16, and T13 after its ECO round) unless t
 | About 183,000 placed cells: engines of about 21,000, a top of 15,000 | placed before the clock tree: engine 30,167, top 28,927, 270,263 in all (the own cell check run by hand on each level's `3_place.odb` at `739a858`, the same flow layouts); final cells with the clock trees and hold buffers: engine 34,514, top 38,381, 314,493 in all | E16, T13 after its ECO round |
 
 ## What is closed and what is open
+
+Closed since release 1.1:
+
+- The four port faults of the top RTL and the `STATUS` write, each with a bench check that fails on
+  the RTL before the repair; the specification and interface description state the new rules
+  (frame start at a frame's close, the time-out's cycle `L` and the values of `INACTIVITY` that a
+  reader sending at once never meets, the register set held for its handshake).
+- The documents' gaps about the ports, registers, TAP and capture constraints.
 
 Closed for release 1.1:
 
@@ -91,7 +108,12 @@ Open, with the best figure and cause of each:
 - An engine takes 2,580 cycles a tile against the requirements' about 2,100, because the coder takes
   its two coefficients a cycle from one transform step at a time, after the 129 steps before the
   first coefficient. Eight engines still give 10.74 pixels a cycle; six would give 8.64, below 8.9.
-- The top's `--release` run of release 1.1 did not finish (see State of the design).
+- The top's `--release` run of release 1.1 did not finish: it was stopped with the session, and
+  its output was lost with the machine's build folder.
+- Top T14 (the mended RTL) does not sign off: the `tck` leaf `clknet_2_2__leaf_tck` (a BUFx8 driving
+  21 TAP registers) gives clock pins of up to 119.85 ps at TT against 60, and the ECO stage's clock
+  steps act on `clk` only; the record of the synthesised cells is to be renewed deliberately. Flat
+  timing and the own target checks of E17 with T14 were not run.
 - The integration notes (`doc/integration.rst`) still give the figures of the layouts of
   `make signoff` at `20a67d4` and `739a858` (E16 with T12); they were not renewed from the release
   run in this pass.
@@ -148,5 +170,5 @@ fit either (the release run lost its first top sign-off to the out-of-memory kil
 Other targets: `make engine-place`, `make engine-gds`, `make engine-eco`, `make engine-views`,
 `make encoder-gds`, `make encoder-eco` (`ECO_FROM=final` for a further round on the final layout),
 `make handoff`, `make scan-handoff`, `make scan-sim`, `make bist-sim`, `make flat-timing`,
-`make ir-report`, `make bumps`, `make early`, `make bench-bound`, `make long-index-full`,
+`make ir-report`, `make bumps`, `make early`, `make bench-bound`, `make long-index-full`, `make long-index-full-last`,
 `make cases` (regenerate `tests/cases` from the model) and `make image`.
