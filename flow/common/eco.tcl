@@ -163,6 +163,45 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   puts "eco: $moved far registers moved to a nearer leaf, $buffered buffered, $slew_kept far registers left within the clock slew"
+
+  # Split the slow leaves of the other clocks
+  # The tree builder times clock wires at M5's resistance (cts_pre.tcl), but the router lays a leaf
+  # on M2 to M4, at about twice the resistance a micron. On T14 three tck leaves ran from drivers
+  # 15 to 25 um off the TAP's own registers on to the clones of its clock gates, up to 146 um away,
+  # and 15 of the TAP's registers read 60.6 to 119.9 ps of clock slew at TT against sign-off's
+  # 60 ps (22 of them over 60 ps at SS). For each clock in ECO_LEAF_SPLIT, the registers on one net
+  # whose clock pin is slower than ECO_CLOCK_SLEW (ps, the slowest loaded corner) get one buffer
+  # at their centre, fed from that net: the leaf keeps its other pins, and the buffer drives a
+  # short net. The balanced clock is left to the steps above and below.
+  if {[info exists ::env(ECO_LEAF_SPLIT)] && $::env(ECO_LEAF_SPLIT) ne ""} {
+    if {![info exists ::env(ECO_CLOCK_SLEW)] || $::env(ECO_CLOCK_SLEW) eq ""} {
+      error "eco: ECO_LEAF_SPLIT needs ECO_CLOCK_SLEW"
+    }
+    foreach split_clock $::env(ECO_LEAF_SPLIT) {
+      if {$split_clock eq $clock} {
+        error "eco: ECO_LEAF_SPLIT names the balanced clock $clock"
+      }
+      if {[get_clocks -quiet $split_clock] eq ""} {
+        error "eco: ECO_LEAF_SPLIT names $split_clock, which is no clock"
+      }
+      set slow_pins [dict create]
+      set split_registers [eco_clock_registers $split_clock]
+      dict for {name entry} $split_registers {
+        set pin [dict get $::eco_register_pins $name]
+        if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+          set net [lindex $entry 1]
+          dict lappend slow_pins [$net getName] [lindex $entry 0]
+        }
+      }
+      set split_count 0
+      dict for {net_name iterms} $slow_pins {
+        set buffer [eco_clock_buffer $block $clock_master $iterms]
+        puts "eco: $split_clock leaf $net_name: [llength $iterms] registers over $::env(ECO_CLOCK_SLEW) ps on [$buffer getName]"
+        incr split_count [llength $iterms]
+      }
+      puts "eco: $split_clock: $split_count of [dict size $split_registers] registers over $::env(ECO_CLOCK_SLEW) ps of clock slew, [dict size $slow_pins] leaves split"
+    }
+  }
   eco_refresh $spef $::eco_clock_nets
 
   # Balance the port registers
