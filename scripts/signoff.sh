@@ -82,7 +82,11 @@ finish signoff-engine
 # so they come after it.
 # Both sign-off runs compare their figures with runs/signoff.csv (the record check), which is renewed
 # by hand with --record after a change that moves them, and committed.
-background signoff-encoder signoff run -j 8 signoff/encoder.toml
+# RECORD=1 renews runs/signoff.csv from this run of the top (sign-off's --record), for a change that
+# moves the top's recorded figures; the renewed file is then committed by hand
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+background signoff-encoder signoff run -j 8 signoff/encoder.toml "${record[@]}"
 
 # Run lvs with the engine's other workload, because only a run that hashed the engine's GDS is taken
 # as that engine's power at the top
