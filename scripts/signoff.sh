@@ -99,13 +99,16 @@ finish signoff-encoder signoff-engine-bist scan-sim bist-sim
 
 # Power and IR of the top under its other workload, with each engine at the power of its own run
 # of that workload
+# Flat timing (one thread, its eight sessions one after another) reads only the two sign-off runs'
+# netlists and parasitics, so it runs beside the steps below. It is part of the verdict: negative
+# slack in any session fails the step.
+background flat-timing env FLAT_STRICT=1 make flat-timing
 step signoff-encoder-bist signoff run -j 8 --only power,ir -D workload=test=bist,seed=7 \
   -D engine_run=build/signoff/engine-bist --out build/signoff/encoder-bist signoff/encoder.toml
 step targets bash scripts/check_targets.sh
-# Flat timing is part of the verdict: negative slack in any session fails the step.
-step flat-timing env FLAT_STRICT=1 make flat-timing
 step ir-report make ir-report
 step handoff make handoff
+finish flat-timing
 
 if [ $skipping -eq 1 ]; then
   echo "signoff.sh: no step named $from"
