@@ -589,3 +589,23 @@ router's count.
      - 0 (router: first attempt in both passes)
      - 39,174 cells locked after the ECO
      - ``signoff.rst``
+   * - T14, leaf split
+     - top, T14's flow layout through the ECO stage of ``6bea036`` (the slow ``tck`` leaves split), in the project checkout
+     - ECO in two passes (150 and 19 cells), then scan and BIST simulations pass; sign-off stopped by hand after ``clocks`` passed its slew items, a second sign-off lost with the machine
+     - +8.4 (ECO extraction)
+     - 0
+     - +3.2 ps (ECO extraction)
+     - 0
+     - 0 (router: first attempt in both passes)
+     - 39,178 cells locked after the ECO
+     - ``eco.rst``, ``signoff.rst``
+   * - E16 again
+     - engine, ``make signoff`` from an empty build folder at ``1274b59`` on a replaced machine
+     - GDS and ECO: both databases equal to E16's by SHA-256; the run stopped with the session (README)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,646 um2 die
+     - ``signoff.rst``

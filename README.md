@@ -32,14 +32,23 @@ Both levels were laid out again from that RTL (commit `a419bab`, E17 and T14, `r
 
 - Engine E17: `SIGNOFF PASS engine: 29 passed`, with E16's figures to the last digit (setup
   +13.6 ps at SS, hold +4.0 ps at FF, noise coding 43.66 mW); the databases differ from E16's by
-  SHA-256 on this machine.
-- Top T14 after its ECO stage: `SIGNOFF FAIL encoder (not signed off): 28 passed; failed: clocks,
-  record`. Setup +11.1 ps at SS, hold +3.2 ps at FF, 379.8 mW, 10.74 pixels a cycle; 15 clock pins
-  of a `tck` leaf in the TAP reach 119.85 ps at TT against 60, and the synthesised cell count moved
-  3.0% from `runs/signoff.csv` (both in `signoff/pending`).
-- The scan shift and BIST simulations pass on E17's and T14's final netlists. The top's power and IR
-  under BIST, the own target checks, flat timing, the IR report and the hand-off views were not
-  run on E17 with T14.
+  SHA-256 on that machine.
+- Top T14 after its first ECO stage: `SIGNOFF FAIL encoder (not signed off): 28 passed; failed:
+  clocks, record`. Setup +11.1 ps at SS, hold +3.2 ps at FF, 379.8 mW, 10.74 pixels a cycle; 15
+  clock pins of `tck` leaves in the TAP reached 119.85 ps at TT against 60, and the synthesised
+  cell count moved 3.0% from `runs/signoff.csv`.
+- The cause of the slow clock pins was traced (leaves routed on M2 to M4 from drivers 15 to 25 um
+  off the TAP's registers), and the ECO stage now splits such leaves of `tck` and `apb_clk`
+  (commit `6bea036`, `runs/eco.rst`, "T14: slow tck leaves split"). On T14 it split three `tck`
+  leaves (22 registers) and ended with no miss on its own reading (setup +8.4 ps, hold +3.2 ps on
+  its extraction). On that layout the scan shift and BIST simulations pass, and a sign-off run
+  passed every check that reported before it was stopped, `clocks` included; no sign-off run of
+  that layout finished (`runs/signoff.rst`, "Sign-off of T14 after the leaf-split ECO stage").
+  The pending rows `encoder:clocks` and `encoder:record` were removed, so the next top sign-off
+  must pass both checks itself; `make signoff` renews `runs/signoff.csv` with `RECORD=1`.
+- `RECORD=1 make signoff` from an empty build folder at `1274b59`, on a replaced machine, rebuilt
+  E16's engine databases exactly and did not reach the top's sign-off within the session
+  (`runs/signoff.rst`, "Rebuild from an empty build folder at 1274b59").
 
 Release 1.1 is commit `621161a` (`doc/release-1.1.rst`), the RTL before these repairs, signed off at
 both levels by one `make signoff` in a clean clone (`runs/signoff.rst`, "Release run"). The table
@@ -110,10 +119,11 @@ Open, with the best figure and cause of each:
   first coefficient. Eight engines still give 10.74 pixels a cycle; six would give 8.64, below 8.9.
 - The top's `--release` run of release 1.1 did not finish: it was stopped with the session, and
   its output was lost with the machine's build folder.
-- Top T14 (the mended RTL) does not sign off: the `tck` leaf `clknet_2_2__leaf_tck` (a BUFx8 driving
-  21 TAP registers) gives clock pins of up to 119.85 ps at TT against 60, and the ECO stage's clock
-  steps act on `clk` only; the record of the synthesised cells is to be renewed deliberately. Flat
-  timing and the own target checks of E17 with T14 were not run.
+- The top on the mended RTL is not signed off: no sign-off run of T14 after the leaf-split ECO
+  stage finished, and its power and IR under BIST, the own target checks, flat timing, the IR
+  report and the hand-off views have no result on it. A full `make signoff` from an empty build
+  folder took longer than the machine was kept on the last two machines (the engine's GDS and ECO steps
+  alone took 85 minutes on the last one, against 41 in the release run).
 - The integration notes (`doc/integration.rst`) still give the figures of the layouts of
   `make signoff` at `20a67d4` and `739a858` (E16 with T12); they were not renewed from the release
   run in this pass.
@@ -155,10 +165,11 @@ threads, passed 12 of 12 steps in 30 minutes while the top's sign-off shared the
 
 The full build and sign-off is `make signoff`: the engine to GDS, its ECO stage and views, the top
 to GDS and its ECO stage, sign-off of each level (each compares its figures with the committed
-`runs/signoff.csv`; renew the file with `signoff run --record` after a change that moves them), the
-engine's and the top's power and IR under BIST, the scan hand-off
-and shift simulation and the BIST simulation beside the top's sign-off, then the project's own
-target checks, flat timing, the IR report and the hand-off views. It fails where any step fails,
+`runs/signoff.csv`; after a change that moves the top's figures, `RECORD=1 make signoff` renews
+the file from the top's run, and the renewed file is committed), the engine's and the top's power
+and IR under BIST, the scan hand-off and shift simulation and the BIST simulation beside the top's
+sign-off, then flat timing beside the project's own target checks, the IR report and the hand-off
+views. It fails where any step fails,
 and `make signoff FROM=step` resumes it at a step. Make `build/` a link to a folder outside the
 checkout before a long run. Each flow stage, and the ECO stage, is rerun when the content of its
 inputs changes (`scripts/stage_inputs.py`, `scripts/eco_stage.sh`), not their dates. In the release run the engine took 29 minutes to GDS, 12 for its ECO stage, 7 for its
@@ -172,3 +183,10 @@ Other targets: `make engine-place`, `make engine-gds`, `make engine-eco`, `make 
 `make handoff`, `make scan-handoff`, `make scan-sim`, `make bist-sim`, `make flat-timing`,
 `make ir-report`, `make bumps`, `make early`, `make bench-bound`, `make long-index-full`, `make long-index-full-last`,
 `make cases` (regenerate `tests/cases` from the model) and `make image`.
+
+Scripts that are neither in the build nor in CI stay in the tree for the run records that used
+them: `scripts/grid_rebuild.tcl` and `scripts/grid_drop.tcl` (the top's supply grid and static drop
+by hand, `runs/ir-top.rst`, last run at `4a1eac3`), `scripts/place_timing.sh` (placed timing of a
+level, `runs/engine-placement.rst` and `runs/encoder-placement.rst`, at `c726d8a`) and
+`scripts/six_engine_bench.sh` (the six-engine throughput bench, `runs/engine-count.rst`, at
+`24ba60b`). Every ECO step of both levels is in `flow/common/eco*.tcl` and runs in `make signoff`.
