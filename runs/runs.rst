@@ -600,7 +600,7 @@ router's count.
      - 39,178 cells locked after the ECO
      - ``eco.rst``, ``signoff.rst``
    * - E16 again
-     - engine, ``make signoff`` from an empty build folder at ``1274b59`` on a replaced machine
+     - engine, ``make signoff`` from an empty build folder at ``91e673b`` on a replaced machine
      - GDS and ECO: both databases equal to E16's by SHA-256; the run stopped with the session (README)
      - n/a
      - n/a
