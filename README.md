@@ -47,8 +47,9 @@ Both levels were laid out again from that RTL (commit `a419bab`, E17 and T14, `r
   The pending rows `encoder:clocks` and `encoder:record` were removed, so the next top sign-off
   must pass both checks itself; `make signoff` renews `runs/signoff.csv` with `RECORD=1`.
 - `RECORD=1 make signoff` from an empty build folder at `91e673b`, on a replaced machine, rebuilt
-  E16's engine databases exactly and did not reach the top's sign-off within the session
-  (`runs/signoff.rst`, "Rebuild from an empty build folder at 91e673b").
+  E16's engine databases exactly (`SIGNOFF PASS engine: 29 passed`) and T14's flow layout to the
+  byte, and was stopped during the top's ECO stage (`runs/signoff.rst`, "Rebuild from an empty
+  build folder at 91e673b").
 
 Release 1.1 is commit `621161a` (`doc/release-1.1.rst`), the RTL before these repairs, signed off at
 both levels by one `make signoff` in a clean clone (`runs/signoff.rst`, "Release run"). The table
