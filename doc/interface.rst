@@ -223,9 +223,9 @@ command is accepted.
      - ``INACTIVITY``
      - RW
      - 0x10000
-     - 23:0 cycles of ``clk`` from cycle ``L`` to a time-out (see Time-out and abort); 0 disables the
-       limit. A reader that sends every owed beat as soon as it holds the credit never times out with
-       a value of 2 or more
+     - 23:0 ``N``: the frame times out when no beat comes by cycle ``L + N + 1`` (see Time-out and
+       abort); 0 disables the limit. A reader that sends every owed beat as soon as it holds the
+       credit never times out with a value of 2 or more
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C

@@ -439,7 +439,7 @@ active: commands are dispatched, and the frame stops dispatching when any of the
 - a command with ``cmd_last`` is accepted, or the frame's tile count of commands has been accepted;
 - a command with ``cmd_first`` is offered (``cmd_ready`` stays low for it);
 - ``CTRL.ABORT`` is written;
-- for ``INACTIVITY`` cycles no pixel beat has been forwarded, some engine is owed beats, and the
+- for more than ``INACTIVITY`` cycles no pixel beat has been forwarded, some engine is owed beats, and the
   reader holds a pixel credit of every engine that is owed beats;
 - every enabled engine has accepted 512 tiles of the frame (its index is full).
 
