@@ -104,6 +104,9 @@ module apb_regs (
   logic        config_pending;
   logic        config_loaded;
   logic        config_missing;
+  logic [1:0]  config_sync_ready;
+  logic        config_armed;
+  logic        config_take;
   config_t     core_config;
 
   logic        abort_write;
@@ -305,10 +308,29 @@ module apb_regs (
     end
   end
 
+  // The core takes a set only from a handshake whose request it saw rise after rst_n. A request that is
+  // already high when the synchroniser's output first counts (two cycles after the release) may belong to
+  // a handshake that began before the reset, so its set may be older than the registers: the core
+  // acknowledges it without taking it and keeps the reset values, and config_missing starts the handshake
+  // that brings the set as the registers hold it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_sync_ready <= 2'b00;
+      config_armed      <= 1'b0;
+    end else begin
+      config_sync_ready <= {config_sync_ready[0], 1'b1};
+      if (config_sync_ready[1] & !config_request_seen) begin
+        config_armed <= 1'b1;
+      end
+    end
+  end
+
+  assign config_take = config_armed & config_request_seen & !config_ack;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_config <= CONFIG_RESET;
-    end else if (config_request_seen & !config_ack) begin
+    end else if (config_take) begin
       core_config <= config_hold;
     end
   end
@@ -316,7 +338,7 @@ module apb_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_loaded <= 1'b0;
-    end else if (config_request_seen & !config_ack) begin
+    end else if (config_take) begin
       config_loaded <= 1'b1;
     end
   end
