@@ -75,7 +75,9 @@ if [ -f "$eco/6_final.odb" ] && cmp -s "$eco/6_final.odb" "$base/6_final.odb" &&
 fi
 
 # Run the ECO, then promote its layout to the level's final one
+# (a pass that a stopped run with this digest finished is kept and not run again)
 echo "eco_stage: $level ECO from $source_db with $spef"
+export ECO_INPUTS_DIGEST=$digest
 make --no-print-directory "$level-eco-run" ECO_SOURCE_DB="$source_db" ECO_SPEF="$spef"
 for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_1_merged.gds 6_final.gds; do
   cp "$eco/$file" "$base/$file"

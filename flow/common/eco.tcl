@@ -11,6 +11,27 @@ set_thread_count [expr {min($::env(NUM_CORES), 4)}]
 # when the tree was built (sign-off picks it again on the final layout: T9's first ECO read hold
 # +2.3 ps where sign-off read -10.7 ps). The project's SDC is read once the parasitics are in.
 set source_db $::env(ECO_SOURCE_DB)
+set eco_spef $::env(ECO_SPEF)
+
+# Resume after the last pass that a stopped run with the same inputs finished
+# A pass of the top takes one to two hours, most of it in routing, so each pass's routed and
+# extracted result is kept with the digest of the stage's inputs (ECO_INPUTS_DIGEST, from
+# scripts/eco_stage.sh), and a run with that digest starts from it.
+set checkpoint $::env(RESULTS_DIR)/eco_checkpoint
+set resumed 0
+if {[info exists ::env(ECO_INPUTS_DIGEST)] && [file exists $checkpoint.txt]} {
+  set handle [open $checkpoint.txt]
+  lassign [split [string trimright [read $handle] "\n"] "\n"] digest done
+  close $handle
+  if {$digest eq $::env(ECO_INPUTS_DIGEST) && [file exists $checkpoint.odb] && [file exists $checkpoint.spef]} {
+    set resumed $done
+    set source_db $checkpoint.odb
+    set eco_spef $checkpoint.spef
+    puts "eco: resuming after pass $resumed, from $checkpoint.odb with $checkpoint.spef"
+  } else {
+    puts "eco: $checkpoint.txt belongs to other inputs and is not used"
+  }
+}
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $source_db
@@ -20,7 +41,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Check that the parasitics belong to this layout
-eco_check_spef $block $::env(ECO_SPEF)
+eco_check_spef $block $eco_spef
 
 # Estimate the nets that the repairs change
 # Without an estimate the resizer times every net it has touched with no wire at all, so the first
@@ -28,7 +49,7 @@ eco_check_spef $block $::env(ECO_SPEF)
 # the routed parasitics then replace it on every net that stays as routed.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+  log_cmd read_spef -corner $corner $eco_spef
 }
 
 # Read the project's constraints on the built tree
@@ -107,9 +128,63 @@ set tolerance $::env(ECO_PORT_SKEW)
 set clock_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
 set ::eco_clock_count 0
 set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-set spef $::env(ECO_SPEF)
+set spef $eco_spef
 
-for {set pass 1} {1} {incr pass} {
+# Judge a pass's extracted result; returns 1 where another pass is to run
+proc eco_another_pass {pass clock reach} {
+  # Judge the input ports' hold against the same earlier reference that the repair used
+  # The routing of a pass can change the wires that the repair timed: on T13 the slew step sized
+  # the driver of scan_in[35] (BUFx2 to BUFx5), the router laid that net again, and its path to
+  # g_column[3].u_column_stage.eng_dr_credit[1] came out 40 ps faster than the flow's wire that the
+  # repair had read (113.9 against 73.5 ps through scan_head_35 at SS, in a trial with a 35 ps
+  # shift). The extracted check read the constraints without the shift, so the stage ended while
+  # the path missed the shifted budget by 17.1 ps, and flat timing read it at -7.1 ps. A miss here
+  # asks for another pass.
+  set shifted_miss 0
+  if {[eco_input_hold_shifted]} {
+    set shifted [eco_shift_input_hold]
+    set shifted_hold [sta::worst_slack_cmd min]
+    puts [format "eco: pass %d extracted, %d input ports with their minimum input delay %.1f ps earlier: hold %s ps" \
+      $pass [llength $shifted] $::env(ECO_INPUT_HOLD_SHIFT) [ps $shifted_hold]]
+    report_checks -path_delay min -from $shifted -format end -group_path_count 10
+    set shifted_miss [expr {$shifted_hold < 0}]
+    eco_read_constraints
+  }
+
+  # Count the misses that the extraction still shows
+  set far 0
+  set registers [eco_clock_registers $clock]
+  set leaves [eco_clock_leaves $registers]
+  dict for {name entry} $registers {
+    if {[eco_far_register $leaves $name $entry $reach]} {
+      incr far
+    }
+  }
+  set misses [expr {([sta::worst_slack_cmd max] < 0) + ([sta::worst_slack_cmd min] < 0) \
+    + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $far + $shifted_miss}]
+  puts "eco: pass $pass leaves $misses kinds of miss or violating pins, $far far registers"
+  if {$misses == 0} {
+    return 0
+  }
+  if {$pass >= $::env(ECO_PASSES)} {
+    puts "eco: stopped after $pass passes with misses left"
+    return 0
+  }
+  return 1
+}
+
+# Judge the kept pass of a resumed run first
+set passes_left 1
+if {$resumed > 0} {
+  report_eco "pass $resumed extracted"
+  set passes_left [eco_another_pass $resumed $clock $reach]
+  if {!$passes_left} {
+    file copy -force $checkpoint.odb $::env(RESULTS_DIR)/5_route.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  }
+}
+
+for {set pass [expr {$resumed + 1}]} {$passes_left} {incr pass} {
   puts "eco: pass $pass"
 
   # Take out the fillers
@@ -1029,42 +1104,20 @@ for {set pass 1} {1} {incr pass} {
   }
   report_eco "pass $pass extracted"
 
-  # Judge the input ports' hold against the same earlier reference that the repair used
-  # The routing of a pass can change the wires that the repair timed: on T13 the slew step sized
-  # the driver of scan_in[35] (BUFx2 to BUFx5), the router laid that net again, and its path to
-  # g_column[3].u_column_stage.eng_dr_credit[1] came out 40 ps faster than the flow's wire that the
-  # repair had read (113.9 against 73.5 ps through scan_head_35 at SS, in a trial with a 35 ps
-  # shift). The extracted check read the constraints without the shift, so the stage ended while
-  # the path missed the shifted budget by 17.1 ps, and flat timing read it at -7.1 ps. A miss here
-  # asks for another pass.
-  set shifted_miss 0
-  if {[eco_input_hold_shifted]} {
-    set shifted [eco_shift_input_hold]
-    set shifted_hold [sta::worst_slack_cmd min]
-    puts [format "eco: pass %d extracted, %d input ports with their minimum input delay %.1f ps earlier: hold %s ps" \
-      $pass [llength $shifted] $::env(ECO_INPUT_HOLD_SHIFT) [ps $shifted_hold]]
-    report_checks -path_delay min -from $shifted -format end -group_path_count 10
-    set shifted_miss [expr {$shifted_hold < 0}]
-    eco_read_constraints
+  # Keep the pass's result for a run that resumes
+  if {[info exists ::env(ECO_INPUTS_DIGEST)]} {
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $checkpoint.odb
+    file copy -force $spef $checkpoint.spef
+    set handle [open $checkpoint.txt.new w]
+    puts $handle $::env(ECO_INPUTS_DIGEST)
+    puts $handle $pass
+    close $handle
+    file rename -force $checkpoint.txt.new $checkpoint.txt
+    puts "eco: pass $pass kept in $checkpoint.odb"
   }
 
   # Another pass while the extraction still shows misses
-  set far 0
-  set registers [eco_clock_registers $clock]
-  set leaves [eco_clock_leaves $registers]
-  dict for {name entry} $registers {
-    if {[eco_far_register $leaves $name $entry $reach]} {
-      incr far
-    }
-  }
-  set misses [expr {([sta::worst_slack_cmd max] < 0) + ([sta::worst_slack_cmd min] < 0) \
-    + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $far + $shifted_miss}]
-  puts "eco: pass $pass leaves $misses kinds of miss or violating pins, $far far registers"
-  if {$misses == 0} {
-    break
-  }
-  if {$pass >= $::env(ECO_PASSES)} {
-    puts "eco: stopped after $pass passes with misses left"
+  if {![eco_another_pass $pass $clock $reach]} {
     break
   }
 }
