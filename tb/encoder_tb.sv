@@ -1930,6 +1930,7 @@ module encoder_tb;
     u_reader.stray_at_release = engine;
     #(32.0 * clk_period);
     rst_n = 1'b1;
+    @(posedge clk);
     u_reader.offer_at_release = 1'b0;
     write_register(REG_CTRL, ctrl_value);
 
@@ -2062,6 +2063,7 @@ module encoder_tb;
           u_reader.offer_at_release = 1'b1;
           u_reader.stray_at_release = random_range(ENGINES - 1);
           rst_n = 1'b1;
+          @(posedge clk);
           u_reader.offer_at_release = 1'b0;
         end
         begin
@@ -2548,6 +2550,167 @@ module encoder_tb;
     check_last_frame_registers();
   endtask
 
+  // Reset the core while the set that a FRAME_BASE_LO write sent is still crossing, write FRAME_BASE_LO
+  // again during the reset, and offer a one-tile frame from the release. The frame must take the second
+  // base, so cmd_ready stays low until the core holds it.
+  task automatic test_reset_set();
+    logic [39:0] old_base;
+    logic [39:0] new_base;
+    logic [39:0] record_address;
+    real written_ns;
+    real asserted_ns;
+    real rewritten_ns;
+    real released_ns;
+    real accepted_ns;
+    real limit_ns;
+    int hold;
+    int mark;
+    int done;
+    int waited;
+    int points;
+    int placed;
+    int fastest;
+    int slowest;
+    watchdog_ns = $realtime + 250000.0 * clk_period;
+    points = 0;
+    placed = 0;
+    fastest = -1;
+    slowest = -1;
+
+    bring_up();
+    configure(random_base(), 1, 1, 8'hFF);
+    set_ctrl(CTRL_ENABLE);
+    settle();
+
+    for (int offset = 2; offset <= 60; offset += 2) begin
+      points++;
+
+      // Pick two bases that differ from each other and from the one the core holds
+      do begin
+        old_base = random_base();
+        new_base = {old_base[39:32], 20'(random32()), 12'h000};
+      end while (old_base == frame_base || new_base == old_base || new_base == frame_base);
+
+      // Write the rest of the set and let it reach the core
+      write_register(REG_FRAME_BASE_HI, {24'h0, old_base[39:32]});
+      write_register(REG_FRAME_SIZE, {17'h0, 7'd1, 2'b00, 6'd1});
+      write_register(REG_ENGINE_EN, 32'h0000_00FF);
+      set_ctrl(CTRL_ENABLE);
+      settle();
+
+      // Write the old base and reset the core a given number of cycles after the transfer
+      fork
+        write_register(REG_FRAME_BASE_LO, {old_base[31:12], 12'h000});
+        begin
+          await_write_end(REG_FRAME_BASE_LO, written_ns);
+          cycles(offset);
+          #((real'(random_range(98)) + 1.3) / 100.0 * clk_period);
+          rst_n = 1'b0;
+          asserted_ns = $realtime;
+        end
+      join
+
+      // Queue the frame and write the new base while the core is in reset
+      done = u_checker.frames_done;
+      mark = acceptances.size();
+      frame_base = new_base;
+      u_checker.set_next(new_base, 1, 1, 8'hFF);
+      u_checker.expect_next(1, 1'b1);
+      u_reader.drop_commands();
+      u_reader.push_command(0, 1'b1, 1'b1, noise_images[random_range(noise_images.size() - 1)]);
+      u_reader.offer_at_release = 1'b1;
+      hold = 32 + random_range(8);
+      fork
+        write_register(REG_FRAME_BASE_LO, {new_base[31:12], 12'h000});
+        await_write_end(REG_FRAME_BASE_LO, rewritten_ns);
+      join
+      if ($realtime < asserted_ns + real'(hold) * clk_period) begin
+        #(asserted_ns + real'(hold) * clk_period - $realtime);
+      end
+      if (rewritten_ns >= $realtime) begin
+        fail($sformatf("reset_set: the write of %h ended at %0.1f ns, after the release of rst_n", new_base,
+                       rewritten_ns));
+      end
+      rst_n = 1'b1;
+      released_ns = $realtime;
+      $display("[%0.1f ns] reset_set: rst_n asserted %0.1f ns after the write of %h, %h written in the reset, released after %0.1f ns",
+               released_ns, asserted_ns - written_ns, old_base, new_base, released_ns - asserted_ns);
+      @(posedge clk);
+      u_reader.offer_at_release = 1'b0;
+      if (cmd_valid !== 1'b1) begin
+        fail("reset_set: cmd_first not offered in the first cycle after the release");
+      end
+
+      // Keep the command offered until it is taken
+      waited = 0;
+      forever begin
+        @(negedge clk);
+        if (acceptances.size() > mark) begin
+          break;
+        end
+        if (cmd_valid !== 1'b1) begin
+          fail($sformatf("reset_set: cmd_first not offered %0d cycles after the release", waited));
+          finish_run();
+        end
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("reset_set: cmd_first offered from the release of rst_n not accepted within 2000 cycles (base %h)",
+                         new_base));
+          finish_run();
+        end
+      end
+
+      // The set is due in the core 20 apb_clk cycles after the release at the pin. Allow three clk cycles
+      // more for it to raise cmd_ready and for the acceptance, as for a CTRL write.
+      accepted_ns = acceptances[mark].time_ns;
+      limit_ns = released_ns + 20.0 * apb_period + 3.0 * clk_period;
+      waited = int'((accepted_ns - released_ns) / clk_period);
+      if (accepted_ns > limit_ns) begin
+        fail($sformatf("reset_set: cmd_first accepted %0.1f ns after the release of rst_n, later than 20 apb_clk and 3 clk cycles (%0.1f ns)",
+                       accepted_ns - released_ns, limit_ns - released_ns));
+      end
+      if (fastest < 0 || waited < fastest) begin
+        fastest = waited;
+      end
+      if (waited > slowest) begin
+        slowest = waited;
+      end
+
+      // Check that the record, the frame's first burst, goes to the new base
+      record_address = new_base + 40'h40;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("reset_set: no burst within 20000 cycles of the cmd_first at base %h", new_base));
+          finish_run();
+        end
+      end while (!(m_axi_awvalid && m_axi_awready));
+      if (m_axi_awaddr !== record_address) begin
+        fail($sformatf("reset_set: rst_n %0d cycles after the write of base %h, %h written in the reset: first burst at %h, expected the record at %h (%h with the earlier base)",
+                       offset, old_base, new_base, m_axi_awaddr, record_address, old_base + 40'h40));
+
+        // Drop the misplaced frame with a core reset, so that the sweep goes on
+        rst_n = 1'b0;
+        cycles(32);
+        rst_n = 1'b1;
+        cycles(8);
+        continue;
+      end
+      wait_frames(done + 1, 20000);
+      if (u_checker.last_records != 1) begin
+        fail($sformatf("reset_set: frame at %h has %0d records, expected 1", new_base, u_checker.last_records));
+      end
+      check_last_frame_registers();
+      $display("[%0.1f ns] reset_set: offset %0d, cmd_first accepted %0d cycles after the release, record at %h",
+               $realtime, offset, int'((accepted_ns - released_ns) / clk_period), record_address);
+      placed++;
+    end
+    $display("reset_set: %0d of %0d frames at the base written in the reset, cmd_first accepted %0d to %0d cycles after the release",
+             placed, points, fastest, slowest);
+  endtask
+
   // Next enabled engine after one, round robin
   function automatic int next_enabled(input int engine, input logic [7:0] mask);
     int next;
@@ -2710,13 +2873,18 @@ module encoder_tb;
       end
       "bist":            test_bist();
       "bist_fault":      test_bist_fault();
-      "resets":          test_resets();
+      "resets": begin
+        test_resets();
+        follow_with("reset_set", 19);
+        test_reset_set();
+      end
       "sweep":           test_sweep();
       "index_full":      test_index_full();
       "index_full_last": test_index_full_last();
       "w_stall":         test_w_stall();
       "set_stream":      test_set_stream();
       "enable_stream":   test_enable_stream();
+      "reset_set":       test_reset_set();
       "mask_switch":     test_mask_switch();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
