@@ -742,7 +742,10 @@ for {set pass [expr {$resumed + 1}]} {$passes_left} {incr pass} {
   # repair_design judges a net by its own placement estimate, which read T9's long nets into the
   # engines (56 fF of routed wire, 331 ps at the driver) as within the limit. Their drivers step up
   # to the next stronger cell of their family, timed on the routed parasitics, until the pin keeps
-  # the slew margin. Flip-flops, clock gates and latches keep their cells.
+  # the slew margin. Flip-flops, clock gates and latches keep their cells. The steps go on until no
+  # driver can step up: on T15 the input buffers of apb_pwdata[18] to [30], at the die's south edge,
+  # drive 140 um of wire over engine 7 to the APB registers, and four steps (BUFx2 to BUFx5) left
+  # 326.8 ps there, with no room for a repeater over the engine.
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set slow_pins [dict create]
   foreach line [split $text \n] {
@@ -762,7 +765,7 @@ for {set pass [expr {$resumed + 1}]} {$passes_left} {incr pass} {
     dict set slow_pins $name [list $pin $limit]
   }
   set sized 0
-  for {set step 1} {$step <= 4} {incr step} {
+  for {set step 1} {1} {incr step} {
     set swapped {}
     dict for {name entry} $slow_pins {
       lassign $entry pin limit
