@@ -609,3 +609,23 @@ router's count.
      - n/a
      - 18,646 um2 die
      - ``signoff.rst``
+   * - E16 at ``8dd65c6``
+     - engine, ``RECORD=1 make signoff`` at ``8dd65c6``, flow, ECO and views kept by content
+     - sign-off: ``SIGNOFF PASS engine: 29 passed``
+     - +13.6 (sign-off)
+     - 0
+     - +4.0 ps at FF (sign-off)
+     - n/a
+     - 0
+     - 18,646 um2 die
+     - ``signoff.rst``
+   * - T15
+     - top, RTL of ``8dd65c6`` (the register set after ``rst_n``), ``RECORD=1 make signoff``
+     - GDS (flow), then the ECO stage's first pass (203 cells, kept as its checkpoint); the second pass stopped by hand with the session; the slew step changed after it (``4830ea6``), so the stage runs again
+     - -19.3 at the flow's end, -2.5 after the ECO's first pass (ECO extraction)
+     - -20.9, then -2.5
+     - -16.7 ps, then +0.5 ps (ECO extraction)
+     - 0
+     - 0 (flow, 7 iterations; ECO pass 1, 4 iterations)
+     - 281,489 instances with fill; 39,402 cells locked in the ECO's first pass
+     - ``signoff.rst``, ``encoder_t15_place.png``

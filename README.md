@@ -19,37 +19,31 @@ recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-The design on main is not signed off. Its top RTL carries repairs at four faults at the ports (a
-stall after a frame that filled every enabled engine's index, an inactivity time-out under AXI write
-back-pressure, a register set that reached the core only after back-to-back writes stopped, and a
-first command that followed the previous `ENGINE_EN`) and at a write to `STATUS` that sent the
-register set to the core. The encoder bench checks each of them at the ports, and each check fails
-on the RTL before the repair (`runs/long-index-full.rst`, the `recovery`, `abort`, `registers` and
-`resets` runs). The engine's RTL is unchanged.
+The design on main is not signed off. Its top RTL carries repairs at five faults at the ports since
+release 1.1 (a stall after a frame that filled every enabled engine's index, an inactivity time-out
+under AXI write back-pressure, a register set that reached the core only after back-to-back writes
+stopped, a first command that followed the previous `ENGINE_EN`, and an older register set taken
+after `rst_n` alone, commit `8dd65c6`) and at a write to `STATUS` that sent the register set to the
+core. The encoder bench checks each of them at the ports, and each check fails on the RTL before the
+repair (`runs/long-index-full.rst`, the `recovery`, `abort`, `registers` and `resets` runs; the
+`resets` run includes the `reset_set` test, which failed at all 30 of its points on the RTL before
+`8dd65c6` with eight and with six engines). The engine's RTL is unchanged.
 
-Both levels were laid out again from that RTL (commit `a419bab`, E17 and T14, `runs/signoff.rst`,
-"Run of the mended top RTL"):
+The current RTL is being laid out by `RECORD=1 make signoff` at `8dd65c6` (`runs/signoff.rst`,
+"Run of the RTL with the rst_n repair"): the engine rebuilt E16 and signed off again (`SIGNOFF PASS
+engine: 29 passed`), and the top's flow layout from the new RTL is T15. The ECO stage's first
+pass on T15 left five APB data inputs over the slew limit (414.5 ps at SS against 320, 140 um of M3
+over engine 7 from their input buffers), which its slew step could not size away in four steps. The
+step now sizes until no driver can step up (commit `4830ea6`, BUFx24 reads 309.5 and 316.6 ps on
+the two worst pins), so the ECO stage runs again from T15's flow layout; the run was stopped with
+the session during the stage's second pass. Every flow stage is kept by content, and a stopped ECO
+stage resumes after its last finished pass, so the same command continues from T15's flow layout
+if the build folder is kept. The top has no sign-off on the current RTL.
 
-- Engine E17: `SIGNOFF PASS engine: 29 passed`, with E16's figures to the last digit (setup
-  +13.6 ps at SS, hold +4.0 ps at FF, noise coding 43.66 mW); the databases differ from E16's by
-  SHA-256 on that machine.
-- Top T14 after its first ECO stage: `SIGNOFF FAIL encoder (not signed off): 28 passed; failed:
-  clocks, record`. Setup +11.1 ps at SS, hold +3.2 ps at FF, 379.8 mW, 10.74 pixels a cycle; 15
-  clock pins of `tck` leaves in the TAP reached 119.85 ps at TT against 60, and the synthesised
-  cell count moved 3.0% from `runs/signoff.csv`.
-- The cause of the slow clock pins was traced (leaves routed on M2 to M4 from drivers 15 to 25 um
-  off the TAP's registers), and the ECO stage now splits such leaves of `tck` and `apb_clk`
-  (commit `6bea036`, `runs/eco.rst`, "T14: slow tck leaves split"). On T14 it split three `tck`
-  leaves (22 registers) and ended with no miss on its own reading (setup +8.4 ps, hold +3.2 ps on
-  its extraction). On that layout the scan shift and BIST simulations pass, and a sign-off run
-  passed every check that reported before it was stopped, `clocks` included; no sign-off run of
-  that layout finished (`runs/signoff.rst`, "Sign-off of T14 after the leaf-split ECO stage").
-  The pending rows `encoder:clocks` and `encoder:record` were removed, so the next top sign-off
-  must pass both checks itself; `make signoff` renews `runs/signoff.csv` with `RECORD=1`.
-- `RECORD=1 make signoff` from an empty build folder at `91e673b`, on a replaced machine, rebuilt
-  E16's engine databases exactly (`SIGNOFF PASS engine: 29 passed`) and T14's flow layout to the
-  byte, and was stopped during the top's ECO stage (`runs/signoff.rst`, "Rebuild from an empty
-  build folder at 91e673b").
+The last top layout that sign-off judged is T14, from the RTL before the `rst_n` repair: its
+sign-off failed `clocks` (slow `tck` leaves in the TAP) and `record`, and the ECO stage's leaf
+split that mends the clock pins (commit `6bea036`) passed every check that reported in a sign-off
+run that did not finish (`runs/signoff.rst`).
 
 Release 1.1 is commit `621161a` (`doc/release-1.1.rst`), the RTL before these repairs, signed off at
 both levels by one `make signoff` in a clean clone (`runs/signoff.rst`, "Release run"). The table
@@ -86,7 +80,12 @@ Closed since release 1.1:
   the RTL before the repair; the specification and interface description state the new rules
   (frame start at a frame's close, the time-out's cycle `L` and the values of `INACTIVITY` that a
   reader sending at once never meets, the register set held for its handshake).
-- The documents' gaps about the ports, registers, TAP and capture constraints.
+- The register set after `rst_n` alone: the core takes a set only from a handshake whose request it
+  saw rise after the reset, so a handshake that the reset cut no longer loads an older set
+  (`8dd65c6`, the bench's `reset_set` test).
+- The documents' gaps about the ports, registers, TAP and capture constraints, and the time-out's
+  count in the specification's list of stops and the `INACTIVITY` row, which now follow the
+  interface description's Time-out and abort (`L + N + 1`).
 
 Closed for release 1.1:
 
@@ -120,14 +119,27 @@ Open, with the best figure and cause of each:
   first coefficient. Eight engines still give 10.74 pixels a cycle; six would give 8.64, below 8.9.
 - The top's `--release` run of release 1.1 did not finish: it was stopped with the session, and
   its output was lost with the machine's build folder.
-- The top on the mended RTL is not signed off: no sign-off run of T14 after the leaf-split ECO
-  stage finished, and its power and IR under BIST, the own target checks, flat timing, the IR
-  report and the hand-off views have no result on it. A full `make signoff` from an empty build
-  folder took longer than the machine was kept on the last two machines (the engine's GDS and ECO steps
-  alone took 85 minutes on the last one, against 41 in the release run).
+- The top on the current RTL is not signed off: T15's ECO stage, its sign-off, its power and IR
+  under BIST, the own target checks, flat timing, the IR report and the hand-off views have no
+  result yet. On the current machine (15 cores at 2.0 GHz) every step takes about twice as long as
+  in the release run; the top's flow took about 170 minutes and its ECO stage takes about two hours
+  a pass, so the top's layout and sign-off need more than one session, and the ECO stage resumes
+  after its last finished pass. The branch in which a resumed stage goes on with a further pass has
+  not run yet.
+- The APB data inputs `apb_pwdata[18]` to `[30]` enter at the south edge under engine 7's corner,
+  and their wires run 140 um over the engine. With the strongest buffer the worst pin reads 3.4 ps
+  under the slew limit on T15's first ECO pass; a repeater in the channel between engines 6 and 7
+  would leave more margin and has not been tried.
 - The integration notes (`doc/integration.rst`) still give the figures of the layouts of
-  `make signoff` at `20a67d4` and `739a858` (E16 with T12); they were not renewed from the release
-  run in this pass.
+  `make signoff` at `20a67d4` and `739a858` (E16 with T12), and their known-limits table still
+  lists the flat hold miss at FF that release 1.1 closed; they are to be renewed from the top's
+  signed-off layout.
+- The bench's frame checker flags a write only outside a 512 MiB window from the frame's base, so a
+  frame written at another base inside the window shows only as a time-out; the `reset_set` test
+  checks its first burst's address exactly. The `reset_set` test covers the release of `rst_n`
+  alone, not the case in which `apb_rst_n` is released later. After every `rst_n` the set crosses
+  twice (`config_missing` lags the core's copy through its synchroniser), which is redundant but
+  within the 20 `apb_clk` cycles (34 to 38 `clk` cycles in the bench).
 - The slow view gives the latest clock-to-output arrival and the fast and typical views the
   earliest, because a Liberty view holds one arc a pin: the top reads hold at SS and setup at FF
   and TT at the engine's outputs up to 12.2 ps optimistic. Flat timing reads both in full and meets
@@ -171,7 +183,8 @@ the file from the top's run, and the renewed file is committed), the engine's an
 and IR under BIST, the scan hand-off and shift simulation and the BIST simulation beside the top's
 sign-off, then flat timing beside the project's own target checks, the IR report and the hand-off
 views. It fails where any step fails,
-and `make signoff FROM=step` resumes it at a step. Make `build/` a link to a folder outside the
+and `make signoff FROM=step` resumes it at a step. A stopped ECO stage resumes after its last
+finished pass when its inputs are unchanged. Make `build/` a link to a folder outside the
 checkout before a long run. Each flow stage, and the ECO stage, is rerun when the content of its
 inputs changes (`scripts/stage_inputs.py`, `scripts/eco_stage.sh`), not their dates. In the release run the engine took 29 minutes to GDS, 12 for its ECO stage, 7 for its
 views and 17 for its sign-off, and the top 70 minutes to GDS, 71 for its ECO stage (two passes) and
