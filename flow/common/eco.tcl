@@ -745,7 +745,7 @@ for {set pass [expr {$resumed + 1}]} {$passes_left} {incr pass} {
   # the slew margin. Flip-flops, clock gates and latches keep their cells. The steps go on until no
   # driver can step up: on T15 the input buffers of apb_pwdata[18] to [30], at the die's south edge,
   # drive 140 um of wire over engine 7 to the APB registers, and four steps (BUFx2 to BUFx5) left
-  # 326.8 ps there, with no room for a repeater over the engine.
+  # 326.8 ps there. What sizing leaves goes to the repeater step below.
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set slow_pins [dict create]
   foreach line [split $text \n] {
@@ -795,6 +795,97 @@ for {set pass [expr {$resumed + 1}]} {$passes_left} {incr pass} {
     incr sized [llength $swapped]
     eco_refresh $spef $::eco_clock_nets
   }
+
+  # Split long nets that stay slow at the strongest driver
+  # The wire, not the driver, then sets the slew. A pin still over the margin whose driver is at
+  # least ECO_REPEATER_REACH um away gets a repeater (ECO_REPEATER_CELL) halfway to it, moved out of
+  # any macro that the halfway point falls in, and the pin hangs on the repeater. Both halves are
+  # timed on placement estimates until the pass is routed and extracted. BUFx4 at 60 um serve
+  # both levels unless set (an empty ECO_REPEATER_CELL turns the step off).
+  if {![info exists ::env(ECO_REPEATER_CELL)]} {
+    set ::env(ECO_REPEATER_CELL) BUFx4_ASAP7_75t_L
+  }
+  if {![info exists ::env(ECO_REPEATER_REACH)]} {
+    set ::env(ECO_REPEATER_REACH) 60
+  }
+  set repeaters 0
+  if {$::env(ECO_REPEATER_CELL) ne ""} {
+    set repeater_reach [expr {$::env(ECO_REPEATER_REACH) * $micron}]
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+      }
+    }
+    set split_loads [dict create]
+    dict for {name entry} $slow_pins {
+      lassign $entry pin limit
+      if {[get_property $pin slew_max] <= $limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      set driver [eco_driver $net]
+      if {$driver eq "" || [$net getSigType] ne "SIGNAL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $repeater_reach} {
+        continue
+      }
+      dict lappend split_loads [$net getName] [list $pin $x $y $driver_x $driver_y]
+    }
+    dict for {net_name loads} $split_loads {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load pin x y driver_x driver_y
+        lappend pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {($sum_x / [llength $loads] + $driver_x) / 2}]
+      set y [expr {($sum_y / [llength $loads] + $driver_y) / 2}]
+      foreach box $macros {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          set margin [expr {2 * $micron}]
+          set moves [list [list [expr {[$box xMin] - $margin}] $y] [list [expr {[$box xMax] + $margin}] $y] \
+            [list $x [expr {[$box yMin] - $margin}]] [list $x [expr {[$box yMax] + $margin}]]]
+          set best ""
+          foreach move $moves {
+            set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best $move
+              set best_distance $distance
+            }
+          }
+          lassign $best x y
+          break
+        }
+      }
+      set name ecoslew_$::eco_clock_count
+      incr ::eco_clock_count
+      insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) -net $net_name -load_pins $pins \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -buffer_name $name -net_name ${name}_net
+      set net [$block findNet $net_name]
+      foreach repeater_iterm [$net getITerms] {
+        if {[string match ${name}* [[$repeater_iterm getInst] getName]]} {
+          # (eco_refresh estimates these nets from here on)
+          lappend ::eco_clock_nets $net [[[$repeater_iterm getInst] findITerm Y] getNet]
+          puts [format "eco: repeater %s at (%.1f, %.1f) um on %s for %d pins" [[$repeater_iterm getInst] getName] \
+            [expr {double($x) / $micron}] [expr {double($y) / $micron}] $net_name [llength $pins]]
+        }
+      }
+      incr repeaters
+    }
+    if {$repeaters > 0} {
+      eco_refresh $spef $::eco_clock_nets
+    }
+  }
+  puts "eco: $repeaters repeaters on slow long nets"
   report_eco "pass $pass sized"
 
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
