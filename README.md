@@ -35,8 +35,9 @@ engine: 29 passed`), and the top's flow layout from the new RTL is T15. The ECO 
 pass on T15 left five APB data inputs over the slew limit (414.5 ps at SS against 320, 140 um of M3
 over engine 7 from their input buffers), which its slew step could not size away in four steps. The
 step now sizes until no driver can step up (commit `4830ea6`, BUFx24 reads 309.5 and 316.6 ps on
-the two worst pins), so the ECO stage runs again from T15's flow layout; the run was stopped with
-the session during the stage's second pass. Every flow stage is kept by content, and a stopped ECO
+the two worst pins), and a pin still over the margin on a long net gets a repeater halfway along
+(`4072870`), so the ECO stage runs again from T15's flow layout; the run was stopped with the
+session during the stage's second pass. Every flow stage is kept by content, and a stopped ECO
 stage resumes after its last finished pass, so the same command continues from T15's flow layout
 if the build folder is kept. The top has no sign-off on the current RTL.
 
@@ -127,9 +128,9 @@ Open, with the best figure and cause of each:
   after its last finished pass. The branch in which a resumed stage goes on with a further pass has
   not run yet.
 - The APB data inputs `apb_pwdata[18]` to `[30]` enter at the south edge under engine 7's corner,
-  and their wires run 140 um over the engine. With the strongest buffer the worst pin reads 3.4 ps
-  under the slew limit on T15's first ECO pass; a repeater in the channel between engines 6 and 7
-  would leave more margin and has not been tried.
+  and their wires run 140 um over the engine. The ECO stage's repeater step (`4072870`) puts a
+  repeater for each slow one in the channel between engines 6 and 7; it was tried on T15's kept
+  first pass by hand (placement estimates, `runs/eco.rst`), not yet in a run of the stage.
 - The integration notes (`doc/integration.rst`) still give the figures of the layouts of
   `make signoff` at `20a67d4` and `739a858` (E16 with T12), and their known-limits table still
   lists the flat hold miss at FF that release 1.1 closed; they are to be renewed from the top's
