@@ -621,11 +621,11 @@ router's count.
      - ``signoff.rst``
    * - T15
      - top, RTL of ``8dd65c6`` (the register set after ``rst_n``), ``RECORD=1 make signoff``
-     - GDS (flow), then the ECO stage's first pass (203 cells, kept as its checkpoint); the second pass stopped by hand with the session; the slew step changed after it (``4830ea6``), so the stage runs again
-     - -19.3 at the flow's end, -2.5 after the ECO's first pass (ECO extraction)
-     - -20.9, then -2.5
-     - -16.7 ps, then +0.5 ps (ECO extraction)
+     - GDS (flow), then the ECO stage in two passes (203 and 16 cells), stopped after two passes with one slew miss (349.2 ps) and the shifted input-port hold at -3.8 ps, not promoted (stopped by hand in its final report); the slew step changed after its first pass (``4830ea6``, ``4072870``), so the stage runs again
+     - -19.3 at the flow's end, +3.9 after the ECO's second pass (ECO extraction)
+     - -20.9, then 0
+     - -16.7 ps, then +3.2 ps (ECO extraction)
      - 0
-     - 0 (flow, 7 iterations; ECO pass 1, 4 iterations)
+     - 0 (flow, 7 iterations; ECO passes in their first attempt)
      - 281,489 instances with fill; 39,402 cells locked in the ECO's first pass
      - ``signoff.rst``, ``encoder_t15_place.png``

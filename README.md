@@ -36,8 +36,9 @@ pass on T15 left five APB data inputs over the slew limit (414.5 ps at SS agains
 over engine 7 from their input buffers), which its slew step could not size away in four steps. The
 step now sizes until no driver can step up (commit `4830ea6`, BUFx24 reads 309.5 and 316.6 ps on
 the two worst pins), and a pin still over the margin on a long net gets a repeater halfway along
-(`4072870`), so the ECO stage runs again from T15's flow layout; the run was stopped with the
-session during the stage's second pass. Every flow stage is kept by content, and a stopped ECO
+(`4072870`), so the ECO stage runs again from T15's flow layout. The run's own second pass, with
+the four-step sizing, ended with one APB input at 349.2 ps and the shifted input-port hold at -3.8 ps,
+and the run was stopped with the session before its layout was promoted. Every flow stage is kept by content, and a stopped ECO
 stage resumes after its last finished pass, so the same command continues from T15's flow layout
 if the build folder is kept. The top has no sign-off on the current RTL.
 
