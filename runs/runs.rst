@@ -629,3 +629,23 @@ router's count.
      - 0 (flow, 7 iterations; ECO passes in their first attempt)
      - 281,489 instances with fill; 39,402 cells locked in the ECO's first pass
      - ``signoff.rst``, ``encoder_t15_place.png``
+   * - E16 at ``7080e04``
+     - engine, ``RECORD=1 make signoff`` at ``7080e04``, flow, ECO and views kept by content
+     - sign-off: ``SIGNOFF PASS engine: 29 passed``
+     - +13.6 (sign-off)
+     - 0
+     - +4.0 ps at FF (sign-off)
+     - n/a
+     - 0
+     - 18,646 um2 die
+     - ``signoff.rst``
+   * - T15 after its ECO stage
+     - top, RTL of ``8dd65c6``, ``RECORD=1 make signoff`` at ``7080e04``: flow kept by content, ECO stage with the slew sizing and repeater steps from the flow layout
+     - ECO in two passes (207 and 13 cells, 7 repeaters), promoted (``6_final.odb`` ``39d70955...``); sign-off: ``SIGNOFF PASS encoder: 29 passed``
+     - +4.1 at SS (sign-off)
+     - 0
+     - +3.1 ps at FF (sign-off)
+     - 0
+     - 0 (ECO passes: 6 and 3 router iterations)
+     - 227,962 um2 die, 39,616 placed cells
+     - ``signoff.rst``, ``eco.rst``, ``encoder_final.png``

@@ -5,19 +5,19 @@ encoder,bench_power_end_ns,55268.5
 encoder,bench_power_start_ns,324.5
 encoder,bench_workload_end_ns,55268.5
 encoder,bench_workload_start_ns,324.5
-encoder,cell_area_um2,6671.21
+encoder,cell_area_um2,6796.8
 encoder,core_area_um2,225887
 encoder,die_area_um2,227962
 encoder,excepted_endpoints,2017
 encoder,exceptions,11
-encoder,hold_slack_ns,0.003139
+encoder,hold_slack_ns,0.00314
 encoder,max_delays_ns,1
 encoder,period_ns,1
-encoder,power_mw,379.393
-encoder,setup_slack_ns,0.011289
-encoder,synth_cells,22958
-encoder,timed_endpoints,76112
-encoder,wire_length_um,892335
+encoder,power_mw,379.46
+encoder,setup_slack_ns,0.004104
+encoder,synth_cells,23758
+encoder,timed_endpoints,76808
+encoder,wire_length_um,906468
 engine,bench_power_end_ns,28668.5
 engine,bench_power_start_ns,2919.5
 engine,bench_tile_cycles,2574.9

@@ -9,7 +9,7 @@ dispatches tiles, allocates offsets, merges the engines' indexes and carries APB
 BIST and a TAP that follows IEEE 1149.1's controller, instruction register and data-register
 protocol (the block has no boundary-scan register). The target is ASAP7 at 1.0 GHz.
 
-![Top T13 after its ECO round, the top placed, clocked and routed against the engine's views with the engine's OCV (the final placement picture that the flow's finishing stage drew): eight engines in two rows, the column stages in the channel between them, the keep-out at two thirds of the width, and on the south edge the scan ports of chains 0 to 17 between engines 4 and 5, the clock and TAP in the centre channel, and the other scan ports in the east channel](runs/encoder_final.png)
+![Top T15 after its ECO stage in `make signoff` at `7080e04`, the top placed, clocked and routed against the engine's views with the engine's OCV (the final placement picture that the flow's finishing stage drew): eight engines in two rows, the column stages in the channel between them, the keep-out at two thirds of the width, and on the south edge the scan ports of chains 0 to 17 between engines 4 and 5, the clock and TAP in the centre channel, and the other scan ports in the east channel](runs/encoder_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 integration notes for the SoC are in `doc/integration.rst`, the review of the plan is in
@@ -29,18 +29,15 @@ repair (`runs/long-index-full.rst`, the `recovery`, `abort`, `registers` and `re
 `resets` run includes the `reset_set` test, which failed at all 30 of its points on the RTL before
 `8dd65c6` with eight and with six engines). The engine's RTL is unchanged.
 
-The current RTL is being laid out by `RECORD=1 make signoff` at `8dd65c6` (`runs/signoff.rst`,
-"Run of the RTL with the rst_n repair"): the engine rebuilt E16 and signed off again (`SIGNOFF PASS
-engine: 29 passed`), and the top's flow layout from the new RTL is T15. The ECO stage's first
-pass on T15 left five APB data inputs over the slew limit (414.5 ps at SS against 320, 140 um of M3
-over engine 7 from their input buffers), which its slew step could not size away in four steps. The
-step now sizes until no driver can step up (commit `4830ea6`, BUFx24 reads 309.5 and 316.6 ps on
-the two worst pins), and a pin still over the margin on a long net gets a repeater halfway along
-(`4072870`), so the ECO stage runs again from T15's flow layout. The run's own second pass, with
-the four-step sizing, ended with one APB input at 349.2 ps and the shifted input-port hold at -3.8 ps,
-and the run was stopped with the session before its layout was promoted. Every flow stage is kept by content, and a stopped ECO
-stage resumes after its last finished pass, so the same command continues from T15's flow layout
-if the build folder is kept. The top has no sign-off on the current RTL.
+Both levels of the current RTL sign off in `RECORD=1 make signoff` at `7080e04` (`runs/signoff.rst`,
+"Run of the RTL with the rst_n repair at 7080e04"): `SIGNOFF PASS engine: 29 passed` (E16, kept by
+content) and `SIGNOFF PASS encoder: 29 passed` on T15 after its ECO stage (setup +4.1 ps at SS, hold
++3.1 ps at FF, port registers within 46.4 ps of their mean, slowest clock pin 42.8 ps at TT, static
+IR 1.245%). The ECO stage's slew sizing and repeater step cleared the APB data inputs over engine 7
+in its second pass (`runs/eco.rst`). The scan and BIST simulations passed on the new netlists. The
+own target checks, flat timing, the top's power and IR under BIST, the IR report and the hand-off
+views of that run had not finished when this README was written, so the design is not yet signed off
+as a whole.
 
 The last top layout that sign-off judged is T14, from the RTL before the `rst_n` repair: its
 sign-off failed `clocks` (slow `tck` leaves in the TAP) and `record`, and the ECO stage's leaf
@@ -121,17 +118,13 @@ Open, with the best figure and cause of each:
   first coefficient. Eight engines still give 10.74 pixels a cycle; six would give 8.64, below 8.9.
 - The top's `--release` run of release 1.1 did not finish: it was stopped with the session, and
   its output was lost with the machine's build folder.
-- The top on the current RTL is not signed off: T15's ECO stage, its sign-off, its power and IR
-  under BIST, the own target checks, flat timing, the IR report and the hand-off views have no
-  result yet. On the current machine (15 cores at 2.0 GHz) every step takes about twice as long as
-  in the release run; the top's flow took about 170 minutes and its ECO stage takes about two hours
-  a pass, so the top's layout and sign-off need more than one session, and the ECO stage resumes
-  after its last finished pass. The branch in which a resumed stage goes on with a further pass has
-  not run yet.
-- The APB data inputs `apb_pwdata[18]` to `[30]` enter at the south edge under engine 7's corner,
-  and their wires run 140 um over the engine. The ECO stage's repeater step (`4072870`) puts a
-  repeater for each slow one in the channel between engines 6 and 7; it was tried on T15's kept
-  first pass by hand (placement estimates, `runs/eco.rst`), not yet in a run of the stage.
+- The last steps of the run at `7080e04` (own target checks, flat timing, power and IR under BIST,
+  IR report, hand-off views) have no recorded result yet. On the current machine (15 cores at 2.0
+  GHz) the top's ECO stage takes about 75 minutes a pass and its sign-off about two hours. The
+  branch in which a resumed ECO stage goes on with a further pass has not run yet.
+- On the ECO stage's first pass the repeater step reads the flow's wire, and routing made three APB
+  data inputs slower than that reading, so the second pass placed their repeaters
+  (`runs/eco.rst`). Why one of those wires came out slower was not traced.
 - The integration notes (`doc/integration.rst`) still give the figures of the layouts of
   `make signoff` at `20a67d4` and `739a858` (E16 with T12), and their known-limits table still
   lists the flat hold miss at FF that release 1.1 closed; they are to be renewed from the top's
