@@ -11,13 +11,11 @@ reader feeds the block from the west, coded frames leave through the east edge, 
 and the core clock enter from the south. The function of every port and register is given in the
 interface description, and the formats and rules in the specification. Figures that depend on a
 layout stand in tables whose caption names the run that made them. They give engine run E16 (E15
-after its ECO) and top run T12 after its seventh ECO round, from ``make signoff`` at commit
-``20a67d4``, in which both levels are signed off: the floorplan, pins and power grid as read from
+after its ECO) and top run T15 after its ECO stage, from ``make signoff`` at commit ``7080e04``,
+in which both levels are signed off: the floorplan, pins and power grid as read from
 those final layouts, and the clock, scan, BIST, power and IR figures from the reports of that run.
 The few figures that the run did not make (the RTL runs of the BIST sequence and the comparison of
-the engine's views with flat timing) name their own run. The power and IR figures come from runs of
-both workloads on the final layouts of ``make signoff`` at ``739a858``, which have the same
-floorplan, pins and grid.
+the engine's views with flat timing) name their own run.
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``: GDS (the engines'
 layout is merged into the top's), abstract LEF, Liberty at the slow, typical and fast corners, the
@@ -29,9 +27,9 @@ and every input carries the kit's 320 ps slew limit, so your repair must keep th
 engine within it. The setup and hold values carry the engine's own derates (5%, and 10% on the
 SRAMs), with an ideal clock edge at ``clk``. Each output has one clock-to-output arc, the latest
 arrival in the slow view and the earliest in the typical and fast views. On the two boundary paths
-that miss hold at FF in flat timing, the fast view reads within 1 ps of flat timing, on the safe
-side (the Flat timing record, section The boundary miss at FF traced to the engine's views, top
-run T12 after its ninth ECO round). Flat timing remains the check of those paths.
+that missed hold at FF in flat timing of top run T12 after its ninth ECO round, the fast view read
+within 1 ps of flat timing, on the safe side (the Flat timing record, section The boundary miss at
+FF traced to the engine's views). Flat timing remains the check of those paths.
 
 Ports and timing budgets
 ------------------------
@@ -115,11 +113,11 @@ engines' registers through a trunk in the top and then each engine's own tree. T
 registers, which launch into the engines and capture from them, are balanced to the engines' port
 registers (within 8 ps in every mode at SS and FF, the project's own clock check). The top's other
 registers stand later than the engines' registers: at SS the top's registers on ``clk`` have a mean
-insertion of 0.597 ns, the engines' registers about 0.555 to 0.585 ns (clock pin at 0.313 to 0.343
+insertion of 0.608 ns, the engines' registers about 0.562 to 0.594 ns (clock pin at 0.320 to 0.352
 ns plus the engine's own mean of 0.242 ns).
 
-.. list-table:: Clocks and mean insertion delays, engine run E16 and top run T12 after its seventh
-   ECO round (``make signoff`` at ``20a67d4``): the mean over the registers (own clock check, SS and
+.. list-table:: Clocks and mean insertion delays, engine run E16 and top run T15 after its ECO
+   stage (``make signoff`` at ``7080e04``): the mean over the registers (own clock check, SS and
    FF) and over the port registers (sign-off's port-skew check, SS, TT and FF), in func
    :header-rows: 1
 
@@ -133,8 +131,8 @@ ns plus the engine's own mean of 0.242 ns).
      - 1.0 ns
      - 10 ns
      - engines, stream, allocator, merge, AXI writer, BIST
-     - 0.597, 0.374 ns (7,697 registers of the top)
-     - 0.598, 0.456, 0.375 ns (564 registers)
+     - 0.608, 0.381 ns (7,725 registers of the top)
+     - 0.609, 0.464, 0.381 ns (564 registers)
    * - ``clk`` inside an engine, from its pin
      -
      -
@@ -145,14 +143,14 @@ ns plus the engine's own mean of 0.242 ns).
      - 5.0 ns
      - 10 ns
      - APB registers
-     - 0.188, 0.111 ns
-     - 0.188, 0.139, 0.111 ns
+     - 0.175, 0.102 ns (327 registers)
+     - 0.175, 0.128, 0.102 ns (119 registers)
    * - ``tck``
      - 20 ns
      - 20 ns
      - TAP
-     - 0.205, 0.131 ns
-     - 0.205, 0.158, 0.131 ns
+     - 0.233, 0.151 ns (155 registers)
+     - 0.233, 0.180, 0.152 ns (10 registers)
 
 Each reset is asserted asynchronously and released through a two-stage synchroniser of its own
 clock. Apart from the TAP and the synchronisers themselves, the flip-flops are reset synchronously,
@@ -227,8 +225,8 @@ and in the south row otherwise, so column ``c`` holds engines ``c`` and ``c + 4`
 the rows is 103.68 um high and holds the top's own cells, which are placed by wire length. The AXI
 writer takes the east end of the spine, next to the AXI pins.
 
-.. list-table:: Engine placement and clock pins, top run T12 after its seventh ECO round
-   (``make signoff`` at ``20a67d4``, read from its final layout; um, die origin at the south-west
+.. list-table:: Engine placement and clock pins, top run T15 after its ECO stage
+   (``make signoff`` at ``7080e04``, read from its final layout; um, die origin at the south-west
    corner)
    :header-rows: 1
 
@@ -269,13 +267,13 @@ chain passes: chains 0 to 17 (columns 0 and 1) between engines 4 and 5, chains 1
 and 3) in the east channel, between engines 6 and 7, with ``scan_en`` and ``scan_mode``. The APB pins
 and ``rst_n`` may go anywhere on the south edge.
 
-.. list-table:: Pin positions, top run T12 after its seventh ECO round (``make signoff`` at
-   ``20a67d4``, read from its final layout; um)
+.. list-table:: Pin positions, top run T15 after its ECO stage (``make signoff`` at
+   ``7080e04``, read from its final layout; um)
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Position in T12
+     - Position in T15
      - Place set by the pin constraints
    * - ``cmd_*``, ``pix_*``
      - west
@@ -283,11 +281,11 @@ and ``rst_n`` may go anywhere on the south edge.
      - on the spine, y 143.7 to 233.7
    * - ``m_axi_*``
      - east
-     - y 143.8 to 226.2
+     - y 143.8 to 223.3
      - on the spine, y 143.7 to 233.7
    * - ``apb_*``, ``rst_n``
      - south
-     - x 461.6 to 487.3, ``rst_n`` at 441.2
+     - x 423.2 to 469.5, ``rst_n`` at 364.6
      - anywhere on the south edge
    * - ``clk``
      - south
@@ -303,11 +301,11 @@ and ``rst_n`` may go anywhere on the south edge.
      - channel between engines 4 and 5, x 144.9 to 154.9
    * - ``scan_in[35:18]``, ``scan_out[35:18]``
      - south
-     - x 449.1 to 459.0
+     - x 449.1 to 458.9
      - east channel, x 449.0 to 459.0
    * - ``scan_en``, ``scan_mode``
      - south
-     - x 450.0 to 450.1
+     - x 450.3 to 450.5
      - east channel, x 449.0 to 459.0
 
 From the clock port the top's clock trunk climbs through the centre channel to the middle of the
@@ -315,8 +313,8 @@ spine, runs along it to the middle of the columns and splits into a balanced tre
 beside each engine's ``clk`` pin, so the north and the south engine of a column are reached over
 equal wire. The top's own registers hang on a tree from a buffer at the trunk's centre and are
 balanced to the engines' registers. The APB pins and ``rst_n`` are placed by the pin placer, so a
-later top run can move them along the south edge. In T12, as in T10, the APB pins stand under
-engine 7 and ``rst_n`` under engine 6.
+later top run can move them along the south edge. In T15 the APB pins stand under engines 6 and 7
+and the channel between them, and ``rst_n`` under engine 6.
 
 Power grid
 ~~~~~~~~~~
@@ -326,8 +324,8 @@ and M6 straps outside the engines, and M7, M8 and M9 straps over the whole die. 
 the engines' M6 pins where they cross them. Every strap below is a VDD and VSS pair at the spacing
 given, and the pitch is the repeat of one net's strap.
 
-.. list-table:: Power grid, engine run E16 and top run T12 after its seventh ECO round (``make
-   signoff`` at ``20a67d4``, read from their final layouts; um)
+.. list-table:: Power grid, engine run E16 and top run T15 after its ECO stage (``make signoff``
+   at ``7080e04``, read from their final layouts; um)
    :header-rows: 1
 
    * - Level
@@ -415,8 +413,7 @@ a VSS M9 strap, and each 16 um pad connects to the two or three straps of its ow
 it. ``make bumps`` derives these positions from the top's floorplan with
 ``scripts/bump_sources.tcl`` and writes them, as source points for the IR analysis, into
 ``signoff/encoder.bumps.toml`` (generated, committed), 700 points on each net. The top's IR
-results below come from these bumps, as sign-off's IR check of T12 after its seventh ECO round read
-them. A different bump map needs a new IR run.
+results below come from these bumps, as sign-off's IR check of T15 after its ECO stage read them. A different bump map needs a new IR run.
 
 Test
 ----
@@ -477,16 +474,16 @@ shift order, with engine stages named ``INSTANCE/NAME``. ``make scan-sim`` shift
 through all chains at once on the final netlists in Icarus, and refuses netlists other than the ones
 that the chain file names.
 
-.. list-table:: Chains, engine run E16 and top run T12 after its seventh ECO round (``make
-   signoff`` at ``20a67d4``)
+.. list-table:: Chains, engine run E16 and top run T15 after its ECO stage (``make signoff`` at
+   ``7080e04``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Chains
-     - 36, of 1,439 to 1,442 flip-flops (0.21% apart)
+     - 36, of 1,442 to 1,445 flip-flops (0.21% apart)
    * - Scan flip-flops
-     - 7,906 in the top's segments (219 or 220 on each chain), 5,495 in each engine (9 chains of 610
+     - 8,007 in the top's segments (222 or 223 on each chain), 5,495 in each engine (9 chains of 610
        or 611)
    * - Lockup latches
      - 41 in the top, 9 in each engine
@@ -494,10 +491,10 @@ that the chain file names.
      - 159 flip-flops of the top, which are 155 of the TAP (its reset synchroniser included) and 2
        in each reset synchroniser of ``clk`` and ``apb_clk``, and none in the engines
    * - Shift cycles for one load
-     - 1,442, which is 14.42 us at 100 MHz
+     - 1,445, which is 14.45 us at 100 MHz
    * - Shift simulation (``make scan-sim``)
      - every chain shows its pattern after exactly its length, with the polarity of the chain file
-       (3,204 shift cycles, simulated in 548 s)
+       (3,210 shift cycles, simulated in 790 s)
 
 TAP
 ~~~
@@ -566,7 +563,7 @@ So engine 0 (north-west) holds bits 6 to 0 and done bit 56, engine 3 (north-east
 done bit 59, engine 4 (south-west) bits 34 to 28 and done bit 60, and engine 7 (south-east) bits 55
 to 49 and done bit 63. The encoder bench confirms the map with a stuck-at fault in one macro of
 every engine, which sets exactly that macro's eight fail bits (three runs, one each for ``u_tb1``,
-``u_ix`` and ``u_rb0``, in the sign-off run of T12 after its seventh ECO round).
+``u_ix`` and ``u_rb0``, in the sign-off run of T15 after its ECO stage).
 
 Full BIST from the TAP
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -624,8 +621,8 @@ by the 265th edge after Update-DR. Capture-DR of the last step comes 13 edges pl
 Update-DR and must follow that edge, so the wait must be at least 253 cycles. The table uses 260 for
 margin.
 
-.. list-table:: BIST timing, derived and simulated (engine run E16 and top run T12 after its
-   seventh ECO round, ``make signoff`` at ``20a67d4``; the RTL runs of the sequence were not
+.. list-table:: BIST timing, derived and simulated (engine run E16 and top run T15 after its ECO
+   stage, ``make signoff`` at ``7080e04``; the RTL runs of the sequence were not
    repeated in that run)
    :header-rows: 1
 
@@ -646,14 +643,13 @@ margin.
      - 253 cycles read the result at the two worst starting points, 252 read BUSY in one of them
    * - Start request to the first command accepted after BIST
      -
-     - 5,138 core cycles (encoder bench, ``test=bist``, in the sign-off run of T12 after ECO 7)
+     - 5,138 core cycles (encoder bench, ``test=bist``, in the sign-off run of T15)
    * - One engine's run at its ports, ``bist_start`` to ``bist_done``
      -
-     - 5,125 cycles in every engine (``make bist-sim`` on the final netlists of T12 after ECO 7
-       and E16)
+     - 5,125 cycles in every engine (``make bist-sim`` on the final netlists of T15 and E16)
    * - Start request to MBIST_STATUS read as idle, polling with reads of 72 ``tck`` cycles
      -
-     - 7,400 core cycles, at the fifth read (``make bist-sim``, T12 after ECO 7 and E16)
+     - 7,400 core cycles, at the fifth read (``make bist-sim``, T15 and E16)
 
 The simulated figures of the sequence come from runs of the encoder RTL in Icarus with a testbench
 that is not kept in the repository. It drove the sequence above with a wait of 300 cycles from six
@@ -663,7 +659,7 @@ points.
 
 ``make bist-sim`` runs full BIST from the TAP on the final netlists of both levels in Icarus,
 without the layout's delays, so it checks function and cycle counts and not timing. On the netlists
-of T12 after its seventh ECO round and E16 the run with good SRAMs passed, and the run with a stuck
+of T15 after its ECO stage and E16 the run with good SRAMs passed, and the run with a stuck
 bit in row buffer 1 of engine 5 (``5:rb1:37:12:1``) reported exactly that macro's fail bit (bit 41).
 Two of the three cycles that an engine's run takes at its ports over the 5,122 come from its port
 registers, and the third has not been traced.
@@ -690,8 +686,7 @@ both levels and is the sign-off workload of each. ``make signoff`` runs the othe
 sign-off's power and ir checks alone, and ``make ir-report`` restates all four runs.
 
 .. list-table:: Static IR drop at each workload's own power (estimates), engine run E16 and top
-   run T12 after its ninth ECO round (layouts of ``make signoff`` at ``739a858``, power and IR runs
-   of ``runs/ir-workloads.rst``)
+   run T15 after its ECO stage (``make signoff`` at ``7080e04``, restated by ``make ir-report``)
    :header-rows: 1
 
    * - Level
@@ -711,12 +706,12 @@ sign-off's power and ir checks alone, and ``make ir-report`` restates all four r
      - 0.472% (3.31 mV)
    * - top
      - noise-frame coding (``test=workload``), the heavier
-     - 379.35 mW
-     - 1.169% (8.19 mV)
-     - 1.244% (8.71 mV)
+     - 379.46 mW
+     - 1.170% (8.19 mV)
+     - 1.245% (8.71 mV)
    * - top
      - BIST on all 56 SRAMs (``test=bist``)
-     - 291.92 mW
+     - 291.94 mW
      - 0.913% (6.39 mV)
      - 0.973% (6.81 mV)
 
@@ -777,35 +772,28 @@ between the M7 to M9 grid and the vias onto the engines' pins has not been analy
 Known limits
 ------------
 
-Both levels are signed off in ``make signoff`` at commit ``20a67d4``: ``SIGNOFF PASS engine: 28
-passed`` (E16: setup +13.6 ps, hold +4.0 ps) and ``SIGNOFF PASS encoder: 29 passed`` (T12 after its
-seventh ECO round: setup +10.65 ps at SS, hold +1.6 ps at FF, port-register skew 41.0 ps, the
-slowest clock pin 47.1 ps at TT, static IR 1.18%), and the project's own target checks pass (24 of
-24). That run reused earlier flow stages, kept by content; a run from an empty build folder was not
-made at that commit. The open items that bear on integration:
+Both levels are signed off in ``make signoff`` at commit ``7080e04``: ``SIGNOFF PASS engine: 29
+passed`` (E16: setup +13.6 ps, hold +4.0 ps) and ``SIGNOFF PASS encoder: 29 passed`` (T15 after its
+ECO stage: setup +4.1 ps at SS, hold +3.1 ps at FF, port registers within 46.4 ps of their mean,
+the slowest clock pin 42.8 ps at TT, static IR 1.245%). The project's own target checks pass (24 of
+24), and flat timing of both levels meets in every session (setup +1.4 ps at SS, hold +3.1 ps at
+FF). That run kept the engine's stages and the top's flow by content from earlier runs of the same
+inputs, and a run from an empty build folder was not made at that commit. The open items that bear
+on integration:
 
-.. list-table:: Open items after ``make signoff`` at ``20a67d4`` (E16, T12 after ECO 7)
+.. list-table:: Open items after ``make signoff`` at ``7080e04`` (E16, T15 after its ECO stage)
    :header-rows: 1
 
    * - Item
      - Figure
      - What it means for you
-   * - Flat timing across the engine boundary (the engines' cells and the top's in one session, with
-       the engines' own 5% OCV, which the engine's Liberty of that run left out)
-     - hold -5.6 ps and -2.0 ps at FF on two paths from engine 2 into column 2's registers
-     - A hold risk inside the block at the fast corner, on paths between an engine and the top that
-       the engine's views of that run did not show; it stays open and does not reach your paths.
-   * - Hold at input ports against the mean clock arrival of the whole block, the engines'
-       registers included (flat timing; the top's sign-off counts from the mean of the top's own
-       registers, 24 ps later, and meets)
-     - ``m_axi_wready`` to ``u_axi_writer.m_axi_wlast`` -9.7 ps at SS and -1.6 ps at FF,
-       ``m_axi_wready`` to ``m_axi_wvalid`` -1.1 ps at SS; in shift at SS ``scan_in[4]``,
-       ``scan_in[8]``, ``scan_in[7]`` and ``scan_in[6]`` -8.5 to -6.2 ps
-     - If your clock at the launching registers is balanced to the block's mean insertion with no
-       delay outside, give these inputs at least 10 ps of minimum external delay. Counted from the
-       mean of the top's own registers, as the top's sign-off counts, they meet by 14.2 ps or more.
+   * - Setup margin across the engine boundary (flat timing, the engines' cells and the top's in one
+       session)
+     - +1.4 ps and +2.7 ps at SS from engine 6's drain valid into column 2's registers, against
+       +4.1 ps in the top's sign-off on the engine's views
+     - Timing inside the block meets with little margin. It does not reach your paths.
    * - Cell count
-     - 314,358 cells with clock trees and hold buffers (8 engines of 34,514 and a top of 38,246),
+     - 315,728 cells with clock trees and hold buffers (8 engines of 34,514 and a top of 39,616),
        over the planned 183,000
-     - Die area and power pass sign-off (die 227,962 um2 against 228,500, 362.02 mW on the coding
+     - Die area and power pass sign-off (die 227,962 um2 against 228,500, 379.46 mW on the coding
        workload).

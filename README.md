@@ -19,57 +19,48 @@ recorded figures in `runs/signoff.csv`.
 
 ## State of the design
 
-The design on main is not signed off. Its top RTL carries repairs at five faults at the ports since
-release 1.1 (a stall after a frame that filled every enabled engine's index, an inactivity time-out
-under AXI write back-pressure, a register set that reached the core only after back-to-back writes
-stopped, a first command that followed the previous `ENGINE_EN`, and an older register set taken
-after `rst_n` alone, commit `8dd65c6`) and at a write to `STATUS` that sent the register set to the
-core. The encoder bench checks each of them at the ports, and each check fails on the RTL before the
-repair (`runs/long-index-full.rst`, the `recovery`, `abort`, `registers` and `resets` runs; the
-`resets` run includes the `reset_set` test, which failed at all 30 of its points on the RTL before
-`8dd65c6` with eight and with six engines). The engine's RTL is unchanged.
+The design on main is signed off at both levels by `RECORD=1 make signoff` at commit `7080e04`
+(`runs/signoff.rst`, "Run of the RTL with the rst_n repair at 7080e04"): `SIGNOFF PASS engine: 29
+passed` (E16) and `SIGNOFF PASS encoder: 29 passed` (T15 after its ECO stage), and every step of the
+run passed (`signoff.sh: 0 failed (none) in 23300 s`), the scan and BIST simulations, the own target
+checks (24 of 24), flat timing of both levels in all eight sessions, the IR report and the hand-off
+views included. The run kept the engine's stages and the top's flow by content from earlier runs of
+the same inputs. A run from an empty build folder was not made at that commit.
 
-Both levels of the current RTL sign off in `RECORD=1 make signoff` at `7080e04` (`runs/signoff.rst`,
-"Run of the RTL with the rst_n repair at 7080e04"): `SIGNOFF PASS engine: 29 passed` (E16, kept by
-content) and `SIGNOFF PASS encoder: 29 passed` on T15 after its ECO stage (setup +4.1 ps at SS, hold
-+3.1 ps at FF, port registers within 46.4 ps of their mean, slowest clock pin 42.8 ps at TT, static
-IR 1.245%). The ECO stage's slew sizing and repeater step cleared the APB data inputs over engine 7
-in its second pass (`runs/eco.rst`). The scan and BIST simulations passed on the new netlists. The
-own target checks, flat timing, the top's power and IR under BIST, the IR report and the hand-off
-views of that run had not finished when this README was written, so the design is not yet signed off
-as a whole.
+The top RTL carries repairs at five faults at the ports since release 1.1 (a stall after a frame that
+filled every enabled engine's index, an inactivity time-out under AXI write back-pressure, a register
+set that reached the core only after back-to-back writes stopped, a first command that followed the
+previous `ENGINE_EN`, and an older register set taken after `rst_n` alone, commit `8dd65c6`) and at
+a write to `STATUS` that sent the register set to the core. The encoder bench checks each of them at
+the ports, and each check fails on the RTL before the repair (`runs/long-index-full.rst`, the
+`recovery`, `abort`, `registers` and `resets` runs; the `resets` run includes the `reset_set` test,
+which failed at all 30 of its points on the RTL before `8dd65c6` with eight and with six engines).
+The engine's RTL is unchanged since release 1.1 (commit `621161a`, `doc/release-1.1.rst`).
 
-The last top layout that sign-off judged is T14, from the RTL before the `rst_n` repair: its
-sign-off failed `clocks` (slow `tck` leaves in the TAP) and `record`, and the ECO stage's leaf
-split that mends the clock pins (commit `6bea036`) passed every check that reported in a sign-off
-run that did not finish (`runs/signoff.rst`).
-
-Release 1.1 is commit `621161a` (`doc/release-1.1.rst`), the RTL before these repairs, signed off at
-both levels by one `make signoff` in a clean clone (`runs/signoff.rst`, "Release run"). The table
-below gives that release's figures (E16, and T13 after its ECO round) unless a row names another
-run; T14's own-check figures are not in it.
+The table below gives the figures of the run at `7080e04` (E16, and T15 after its ECO stage) unless
+a row names another run.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 1.0 GHz at SS with 5% OCV and 10% on the SRAMs, every mode and corner: engine | setup +13.6 ps, hold +4.0 ps at FF | E16, sign-off |
-| The same for the top | setup +12.34 ps at SS (func and bist; +150 ps in shift and capture), hold +3.1 ps at FF (+14.0 ps at SS); flat timing of both levels meets every session (hold +3.0 ps at FF) | T13 after its ECO round, sign-off and flat timing |
-| Slew at most 320 ps | met at both levels | E16, T13 after its ECO round |
-| Clock-pin slew at TT at most 60 ps; port registers within sign-off's bound of their mean | engine met; top: slowest clock pin 47.2 ps at TT, port registers up to 40.3 ps from their mean against 50 | E16, T13 after its ECO round |
+| The same for the top | setup +4.1 ps at SS (func and bist; +174 ps in shift and capture), hold +3.1 ps at FF (+19.4 ps at SS); flat timing of both levels meets every session (setup +1.4 ps at SS, hold +3.1 ps at FF) | T15, sign-off and flat timing |
+| Slew at most 320 ps | met at both levels | E16, T15 |
+| Clock-pin slew at TT at most 60 ps; port registers within sign-off's bound of their mean | engine met; top: slowest clock pin 42.8 ps at TT, port registers up to 46.4 ps from their mean against 50 | E16, T15 |
 | Engine insertion delay at most 300 ps at SS | 280 ps | E16 |
-| Engine registers at most 650 ps from the top's clk port at SS | engine clock pins at 316.3 to 330.7 ps, and 342.2 and 343.3 ps for engines 3 and 7 behind the column step's buffers (own clock check), plus 280 ps: at most about 623 ps | E16, T13 after its ECO round |
-| Column registers within 8 ps of the engines' port registers, every mode at SS and FF (own clock check) | all 64 readings pass: +0.8 to +6.6 ps at SS, -1.7 to -5.2 ps at FF | T13 after its ECO round |
-| Static IR within 3% at 1.25 times the heavier workload (engine's share 0.6%, top's 1.8% at its own power) | noise coding is the heavier at both levels: engine 0.513% (3.59 mV), top 1.244% (8.71 mV) at their own power; their sum at 1.25 times the heavier workload is 2.148% against 3% (`runs/ir-report.txt`, from the T13 runs before the second ECO pass; the release run's IR step passed, and its output was lost with the build folder) | E16, T13 after its ECO round (power and ir of both workloads) |
+| Engine registers at most 650 ps from the top's clk port at SS | engine clock pins at 319.8 to 351.7 ps (own clock check), plus 280 ps: at most about 632 ps | E16, T15 |
+| Column registers within 8 ps of the engines' port registers, every mode at SS and FF (own clock check) | all 64 readings pass: -0.1 to +6.5 ps at SS, -6.6 to -1.5 ps at FF | T15 |
+| Static IR within 3% at 1.25 times the heavier workload (engine's share 0.6%, top's 1.8% at its own power) | noise coding is the heavier at both levels: engine 0.513% (3.59 mV), top 1.245% (8.71 mV) at their own power; their sum at 1.25 times the heavier workload is 2.148% against 3% (`runs/ir-report.txt`, generated in this run) | E16, T15 (power and ir of both workloads) |
 | An engine codes a tile in about 2,100 cycles (requirements) | 2,580 cycles in the engine bench's steady state (2,575 by the transform's own count): missed by about 23%, listed in `signoff/pending` | engine bench, `runs/engine-count.rst` |
 | Throughput at least 8.9 pixels a cycle | 10.74 (bench workload: three back-to-back frames of 48 noise tiles) | encoder bench `test=workload`, top sign-off |
 | Engine utilization 53% (own check 51% to 55%) within an outline of at most 18,700 um2 | 53.9% in 18,646 um2 | E16 |
-| Clock tree and hold buffers within 10% of the placed cell area | hold buffers 3.42% (engine) and 6.25% (top) of the cell area (own check) | E16, T13 after its ECO round |
-| SLVT at most 25% of cells | 5.4% (engine), 6.9% (top), own check | E16, T13 after its ECO round |
-| 36 chains within 2%, lockups at every crossing | 36 chains of 1,439 to 1,442 flip-flops, 41 lockup latches at the top and 77 lockup crossings, none missing (own check); the scan shift simulation flushes all 36 chains on the final netlists (`make scan-sim`, 597 s) | T13 after its ECO round, E16 |
-| BIST under 20,000 cycles; full BIST from the TAP on the final netlists | 5,122 cycles in the engine bench; the full BIST from the TAP passes on the final netlists (`make bist-sim`, 574 s) | E16, T13 after its ECO round |
+| Clock tree and hold buffers within 10% of the placed cell area | hold buffers 3.42% (engine) and 6.50% (top) of the cell area (own check) | E16, T15 |
+| SLVT at most 25% of cells | 5.4% (engine), 7.0% (top), own check | E16, T15 |
+| 36 chains within 2%, lockups at every crossing | 36 chains of 1,442 to 1,445 flip-flops, 41 lockup latches at the top and 77 lockup crossings, none missing (own check); the scan shift simulation flushes all 36 chains on the final netlists (`make scan-sim`, 858 s) | T15, E16 |
+| BIST under 20,000 cycles; full BIST from the TAP on the final netlists | 5,122 cycles in the engine bench; the full BIST from the TAP passes on the final netlists (`make bist-sim`, 866 s) | E16, T15 |
 | Coverage 90% of lines and branches | engine 99.8% and 99.7%, encoder 99.4% and 99.2% | sign-off `coverage` |
-| Mutants: 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (96.7% and 100% at both levels), survivors engine 20 and top 11 | sign-off `mutants` |
+| Mutants: 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20, survivors engine 20 and top 11 | sign-off `mutants` |
 | Die area at most 18,700 um2 (engine) and 228,500 um2 (top) | 18,646 and 227,962 um2 | sign-off `goals` |
-| About 183,000 placed cells: engines of about 21,000, a top of 15,000 | placed before the clock tree: engine 30,167, top 28,927, 270,263 in all (the own cell check run by hand on each level's `3_place.odb` at `739a858`, the same flow layouts); final cells with the clock trees and hold buffers: engine 34,514, top 38,381, 314,493 in all | E16, T13 after its ECO round |
+| About 183,000 placed cells: engines of about 21,000, a top of 15,000 | final cells with the clock trees and hold buffers: engine 34,514, top 39,616, 315,728 in all | E16, T15 |
 
 ## What is closed and what is open
 
@@ -82,6 +73,11 @@ Closed since release 1.1:
 - The register set after `rst_n` alone: the core takes a set only from a handshake whose request it
   saw rise after the reset, so a handshake that the reset cut no longer loads an older set
   (`8dd65c6`, the bench's `reset_set` test).
+- Layout and sign-off of the current RTL at both levels (`make signoff` at `7080e04`). The ECO
+  stage's slew step sizes a driver to the end of its range and then places a repeater halfway along
+  a long net (`4830ea6`, `4072870`), which cleared the APB data inputs over engine 7 on T15, and a
+  stopped ECO stage resumes after its last finished pass (`1e1919a`).
+- The integration notes' figures and known limits, renewed from that run.
 - The documents' gaps about the ports, registers, TAP and capture constraints, and the time-out's
   count in the specification's list of stops and the `INACTIVITY` row, which now follow the
   interface description's Time-out and abort (`L + N + 1`).
@@ -118,17 +114,14 @@ Open, with the best figure and cause of each:
   first coefficient. Eight engines still give 10.74 pixels a cycle; six would give 8.64, below 8.9.
 - The top's `--release` run of release 1.1 did not finish: it was stopped with the session, and
   its output was lost with the machine's build folder.
-- The last steps of the run at `7080e04` (own target checks, flat timing, power and IR under BIST,
-  IR report, hand-off views) have no recorded result yet. On the current machine (15 cores at 2.0
-  GHz) the top's ECO stage takes about 75 minutes a pass and its sign-off about two hours. The
-  branch in which a resumed ECO stage goes on with a further pass has not run yet.
+- The top's setup margin is small: +4.1 ps at SS in sign-off and +1.4 ps in flat timing, on the
+  paths from engine 6's drain valid into column 2's registers.
+- On the current machine (15 cores at 2.0 GHz) the top's ECO stage takes about 75 minutes a pass
+  and its sign-off about two hours, so `make signoff` takes about 6.5 hours with the top's flow kept.
+  The branch in which a resumed ECO stage goes on with a further pass has not run yet.
 - On the ECO stage's first pass the repeater step reads the flow's wire, and routing made three APB
   data inputs slower than that reading, so the second pass placed their repeaters
   (`runs/eco.rst`). Why one of those wires came out slower was not traced.
-- The integration notes (`doc/integration.rst`) still give the figures of the layouts of
-  `make signoff` at `20a67d4` and `739a858` (E16 with T12), and their known-limits table still
-  lists the flat hold miss at FF that release 1.1 closed; they are to be renewed from the top's
-  signed-off layout.
 - The bench's frame checker flags a write only outside a 512 MiB window from the frame's base, so a
   frame written at another base inside the window shows only as a time-out; the `reset_set` test
   checks its first burst's address exactly. The `reset_set` test covers the release of `rst_n`
