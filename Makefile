@@ -270,12 +270,12 @@ test:
 bench-bound:
 	bash tests/bench/run.sh
 
-# Full frame closed on four full indexes, about 1.35 million cycles, outside CI
+# Full frame closed on four full indexes, about 1.35 million cycles, outside sign-off's bench; run by make test
 long-index-full:
 	bash tests/bench/run.sh +test=index_full +seed=13
 
 # Frame of 32 x 64 tiles on engines 0 to 3, closed by cmd_last as the indexes fill, then a frame with the same
-# ENGINE_EN, about 1.3 million cycles, outside CI
+# ENGINE_EN, about 1.3 million cycles, outside sign-off's bench; run by make test
 long-index-full-last:
 	bash tests/bench/run.sh +test=index_full_last +seed=14
 

@@ -167,8 +167,9 @@ No exclusion is configured, so every figure above counts these points.
      - Needs 512 tiles accepted by every enabled engine in one frame, about 1.3 million cycles,
        which is beyond the bench's time budget and the gate-level runs that repeat it. The engine
        bench's ``index_full`` run tests the engine's side (the command credit withheld at 512
-       tiles). Close reason 5 at the top is tested outside CI by ``make long-index-full``
-       (``runs/long-index-full.rst``), which these figures do not include.
+       tiles). Close reason 5 at the top is tested by ``make long-index-full``
+       (``runs/long-index-full.rst``), which CI runs through ``make test`` but which these
+       figures do not include.
    * - The collars' scan-mode arms
      - encoder
      - The encoder bench has no scan-mode test. The engine bench reaches and checks them.

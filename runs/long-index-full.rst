@@ -4,9 +4,11 @@ Frame closed by full indexes
 A frame stops dispatching when every enabled engine has accepted 512 tiles of it, and then closes
 with reason 5 once the dispatched tiles are written. Each engine codes a tile in about 2,580
 cycles, so the close comes about 1.3 million cycles after the frame opens, whatever the number of
-engines. That is far beyond the 40 s that sign-off allows the bench, so the run is kept outside CI
-as ``make long-index-full`` (encoder bench, ``+test=index_full +seed=13``, with the grant-latency
-checker bound in, see ``runs/grant-check.rst``).
+engines. That is far beyond the 40 s that sign-off allows all the bench's runs together, so the run
+is not among sign-off's bench runs: it is ``make long-index-full`` (encoder bench,
+``+test=index_full +seed=13``, with the grant-latency checker bound in, see ``runs/grant-check.rst``),
+which CI runs through ``make test`` after ``make bench-bound`` has built the bench, in about 50 s on
+this machine.
 
 A full index on every enabled engine is reachable only with four engines or fewer: eight engines
 would need 4,096 tiles, and a frame holds at most 2,176. The run enables four engines drawn from
@@ -16,7 +18,10 @@ from all 56 generated test images.
 
 The run checks:
 
-- that the 2,049th command is not accepted before the frame's header is written;
+- that the 2,049th command is not accepted before the frame's header is written, and that the
+  header is written within 100,000 cycles of the 2,048th command's acceptance (the close comes
+  about 32,300 cycles after it: the last engines' queued tiles and the merge of 2,048 index
+  entries);
 - through the frame checker, every record row against the reference model, the tile table, the
   header fields and close reason 5;
 - 2,048 records, 128 missing tiles, no duplicate, and 512 records from each enabled engine and none
@@ -29,7 +34,7 @@ The run checks:
 A second run, ``make long-index-full-last`` (``+test=index_full_last +seed=14``), enables engines 0
 to 3, offers 2,048 commands with ``cmd_last`` on the last, and expects close reason 1, 2,048
 records with none missing and 512 from each engine; the next frame follows with ``ENGINE_EN``
-unchanged under the same 20,000-cycle bound.
+unchanged under the same 20,000-cycle bound. CI runs it through ``make test`` as well.
 
 Result
 ------
@@ -60,10 +65,41 @@ An earlier version of ``index_full`` set ``ENGINE_EN`` to 0xFF for its follow-up
 engines that the full frame had not used still held credits, so it passed on that RTL and did not
 show the stall.
 
+Faults in the input stage's tile count
+--------------------------------------
+
+The input stage counts the tiles dispatched in a frame and raises its full signal when the count
+reaches 512 for each enabled engine. Two one-line faults in that count passed every test that CI
+ran at commit ``882f1f8``, because none of those runs fills every enabled engine's index:
+
+- the comparison taking bits 12 to 10 of the count instead of 12 to 9, so that the full signal
+  would come at 1,024 tiles an engine with one to three engines enabled, and never within a frame
+  of at most 2,176 tiles with four or more (read from the expression, not simulated);
+- the count adding 0 instead of 1, so that it stays at 1 after the frame opens and the full signal
+  never comes.
+
+Each fault was put into a copy of the top RTL of commit ``882f1f8`` and run with ``make
+long-index-full``. With either fault the four engines withhold their command credits at 512 tiles,
+the extra command waits at the pins with ``cmd_ready`` low, and the frame does not close. On the
+bench of ``882f1f8`` both copies ran on until the bench's watchdog at 1,801,000 ns; with the bound on
+the close that the run now checks, both fail on it::
+
+    [1314248.5 ns] index_full: 2048 commands accepted
+    BENCH FAIL at 1414249.500 ns: frame with full indexes not closed within 100000 cycles of its command 2048 (cmd_ready 0)
+    BENCH FAIL: 1 checks failed
+
+On the unchanged RTL both runs pass with that bench (``index_full`` in 45 s, ``index_full_last`` in
+44 s, after a build of the bound bench of about 700 s), and print the same frame lines as quoted
+under Result.
+
+``index_full_last`` passed on both faulty copies: its frame stops on the ``cmd_last`` of the 2,048th
+command, the command at which the full signal rises on the unchanged RTL, so its close reason and
+records stay the same and the run cannot show either fault.
+
 Not run
 -------
 
 Only seeds 13 and 14 were run, with four engines. Full indexes with one, two or three enabled engines, a
 close by full indexes that meets an abort or a time-out, and the run on the synthesised or final
-netlist were not run. Sign-off's coverage figures do not include this run, so the close by full
-indexes still counts as uncovered there.
+netlist were not run. Sign-off's coverage and mutant figures do not include these runs, so the
+close by full indexes still counts as uncovered there.

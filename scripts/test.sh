@@ -38,6 +38,11 @@ step signoff-encoder-bench signoff run signoff/encoder.toml --only lock,design,b
 # Encoder bench runs again with the grant-latency checker bound into every engine
 step bench-bound make bench-bound
 
+# Frames closed as every enabled engine's index fills (about 1.3 million cycles each, beyond sign-off's
+# bench budget), on the bench that bench-bound built
+step long-index-full make long-index-full
+step long-index-full-last make long-index-full-last
+
 # Engine flow through global placement and legalisation, with its own checks
 placed=build/flow/engine/results/asap7/engine/base/3_6_place_repair_timing.odb
 step engine-place make engine-views-placed FLOW_CORES=8

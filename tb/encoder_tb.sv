@@ -2222,7 +2222,8 @@ module encoder_tb;
     frames_or_recover(done, 1, 20000);
   endtask
 
-  // A full 4K frame on four engines, closed when all four indexes are full (outside CI: about 1.3 million cycles)
+  // A full 4K frame on four engines, closed when all four indexes are full (about 1.3 million cycles: run by
+  // make long-index-full, not among sign-off's bench runs)
   task automatic test_index_full();
     int images [$];
     int order [$];
@@ -2230,6 +2231,7 @@ module encoder_tb;
     int count;
     int limit;
     int mark;
+    int waited;
     logic [7:0] mask;
     watchdog_ns = 1800000.0 * clk_period;
 
@@ -2264,12 +2266,21 @@ module encoder_tb;
       $display("[%0.1f ns] index_full: %0d commands accepted", $realtime, u_reader.accepted);
     end
 
-    // The extra command must wait until the frame has closed
+    // The extra command must wait until the frame has closed, and the frame must close once the engines have
+    // written their tiles: the last engine's queued tiles and the merge of 2,048 index entries (about 13 cycles
+    // each) take about 33,000 cycles, so 100,000 cycles after the count-th command bound it.
+    waited = 0;
     while (u_checker.frames_done < 1) begin
       @(posedge clk);
+      waited++;
       if (u_reader.accepted > count) begin
         fail($sformatf("command %0d accepted before the frame with full indexes closed", u_reader.accepted));
         break;
+      end
+      if (waited > 100000) begin
+        fail($sformatf("frame with full indexes not closed within 100000 cycles of its command %0d (cmd_ready %b)",
+                       count, cmd_ready));
+        finish_run();
       end
     end
     wait_frames(1, limit);
@@ -2308,7 +2319,8 @@ module encoder_tb;
   endtask
 
   // A frame of 32 x 64 tiles on engines 0 to 3, closed by cmd_last as every index fills, and the next frame
-  // waiting behind it with ENGINE_EN unchanged (outside CI: about 1.3 million cycles)
+  // waiting behind it with ENGINE_EN unchanged (about 1.3 million cycles: run by make long-index-full-last, not
+  // among sign-off's bench runs)
   task automatic test_index_full_last();
     int images [$];
     int count;

@@ -78,6 +78,11 @@ Closed since release 1.1:
   a long net (`4830ea6`, `4072870`), which cleared the APB data inputs over engine 7 on T15, and a
   stopped ECO stage resumes after its last finished pass (`1e1919a`).
 - The integration notes' figures and known limits, renewed from that run.
+- Two faults in the input stage's count of dispatched tiles (the full signal compared at the wrong
+  bits, the count not advancing) passed every test that CI ran at `882f1f8`. CI now runs `make
+  long-index-full`, which fails on each of them, on a bound of 100,000 cycles from the acceptance
+  of the frame's 2,048th command to its close (`runs/long-index-full.rst`, "Faults in the input
+  stage's tile count").
 - The documents' gaps about the ports, registers, TAP and capture constraints, and the time-out's
   count in the specification's list of stops and the `INACTIVITY` row, which now follow the
   interface description's Time-out and abort (`L + N + 1`).
@@ -158,6 +163,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the reference model and the generated cases, runs the four-state reset simulation, runs
 sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, runs the
 encoder bench again with the grant-latency checker bound into every engine (`make bench-bound`),
+runs that bench's two frames closed as every enabled engine's index fills (`make long-index-full`
+and `make long-index-full-last`, about 1.3 million cycles each, too long for sign-off's bench runs),
 takes the engine through placement with the project's flow and floorplan checks, writes the
 engine's placed timing views, and runs sign-off's early checks on the placed engine and the
 synthesised top. A dry run of `.ci/run` from a clean clone of commit `ee460d0`, with an empty `HOME` and 8 flow
