@@ -167,9 +167,10 @@ runs that bench's two frames closed as every enabled engine's index fills (`make
 and `make long-index-full-last`, about 1.3 million cycles each, too long for sign-off's bench runs),
 takes the engine through placement with the project's flow and floorplan checks, writes the
 engine's placed timing views, and runs sign-off's early checks on the placed engine and the
-synthesised top. A dry run of `.ci/run` from a clean clone of commit `ee460d0`, with an empty `HOME` and 8 flow
-threads, passed 12 of 12 steps in 30 minutes while the top's sign-off shared the machine
-(`test: 12 passed, 0 failed in 1795 s`).
+synthesised top. A dry run of `.ci/run` from a clean clone of commit `42b2045`, with an empty `HOME` and 8 flow
+threads, passed 14 of 14 steps in 58 minutes with nothing else running on the machine (`test: 14
+passed, 0 failed in 3454 s`); the two long runs took 49 s and 56 s, and sign-off's check of the
+encoder's bench, coverage and mutants 1,034 s.
 
 The full build and sign-off is `make signoff`: the engine to GDS, its ECO stage and views, the top
 to GDS and its ECO stage, sign-off of each level (each compares its figures with the committed
